@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, and each row below is a
+concrete case that was worked through the plan and shown to fail. Rows 1 to 7
+come from the first review and rows 8 to 11 from the second review of the
+fixed plan. No limit was eased to close any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - An RGB9E5 texel with shared exponent 31 and green mantissa 0, at a
+       nonzero weight, beside texels at exponent 0 with large green
+       mantissas. The zero channel set the block exponent, the dark texels
+       were shifted out of the 27 fraction bits, and the result was 7.5 to
+       15.4 ulp off. A NaN read as zero did the same.
+     - serious
+     - The block exponent is taken only over channels with a nonzero weight
+       that are finite and nonzero. A NaN read as zero counts as zero.
+     - ``test=accuracy`` (zero channel at exponent 28 to 31 beside dark
+       texels, NaN read as zero, bit-exact and within one ulp).
+       ``scripts/accuracy_bound.py`` gives 14.08 ulp under the old rule at
+       exponent 31 and 0.50 under the new one.
+   * - 2
+     - One fill every fourth cycle. Each fill took all eight banks of its
+       partition for a cycle that was never made up, and ``req_ready`` waits
+       for the slowest partition. With an 8-entry pixel queue the rate was
+       3.66 to 3.68 samples per cycle for random fill targets, 3.375 to 3.5
+       for two-partition or bursty patterns and 3.0 with every fill on one
+       partition, against 3.7.
+     - serious
+     - Bank-by-bank arbiter: a fill writes each bank in a cycle in which the
+       granted pixel does not read it, takes its remaining banks after 16
+       cycles of waiting, and forwards its texels to younger pixels. Pixel
+       queue of 12 entries, fill buffer of 4. A multicast fill mask was not
+       adopted, because each sector has one owning partition and the rate is
+       stated per fill transfer.
+     - ``test=workload`` (rate with fills to random partitions),
+       ``test=fill_one_partition``. ``scripts/throughput_model.py`` covers
+       footprints held on the same bank columns, where the rate stays at
+       3.716 or above for random fill targets.
+   * - 3
+     - The traffic of row 2. Each whole-row fill delayed every later quad of
+       its partition by a cycle, so the conflict-free latency grew from 16
+       to 17 after one fill and to 19 to 22 at the full fill rate, against
+       the limit of 17.
+     - serious
+     - Closed by the fix to row 2, since an ordinary fill costs no read
+       cycle. The specification states the latency with fills. Forced fill
+       cycles remain. The cycle model gives a largest latency of 17 with
+       fills to random partitions and random footprints, and 26 with
+       footprints that keep their bank columns, which the specification
+       lists as a known limit.
+     - ``test=workload`` reports the quiet latency and the largest latency
+       with fills. ``scripts/throughput_model.py`` gives both per traffic
+       pattern.
+   * - 4
+     - ``req_ready`` registered high and ``core_rst_n`` falling 0.3 ns
+       before the next edge. The address unit saw a completed handshake at
+       that edge while the reset cleared the input register, so the quad
+       vanished without a defined outcome. ``fill_ready``, ``ret_valid`` and
+       ``ring_out_valid`` had the same fault.
+     - serious
+     - The outcome is defined: a transfer that completes before the ready or
+       valid output falls is taken, and an accepted quad or fill is dropped
+       with the rest of the work in flight. The asynchronous pin gate first
+       proposed here was replaced by the fix to row 8.
+     - ``test=core_reset`` and ``test=ring_reset``, with the reset asserted
+       between edges while valid and ready are high, and an access in the
+       first cycle after each reset ends.
+   * - 5
+     - A fill and a request naming the filled slot, accepted at the same
+       edge, reached the partition together. Neither ordering rule covered
+       the case, the arbiter yielded to the fill, and the request read the
+       new texel although the port rule says it must not.
+     - minor
+     - A pixel that reaches the partition in the same cycle as a fill is
+       older than it.
+     - ``test=ordering`` (same edge, one edge apart and queued, fill before
+       and after the request, on one slot).
+   * - 6
+     - The top's bank conflict counter had no partition output to count.
+     - minor
+     - Partition port ``stat_conflict``, a registered pulse for each bank
+       conflict cycle.
+     - ``test=conflict`` reads the counter over the ring and compares it with
+       the testbench's own count.
+   * - 7
+     - The clock table put the core copy of the configuration and the stall
+       counters on ``ring_clk``. Multi-bit ``ring_clk`` registers fed
+       ``core_clk`` logic directly, and a 250 MHz counter could miss core
+       stalls.
+     - minor
+     - The core copy and the counters are on ``core_clk``. The ring node,
+       the ring registers and the snapshot registers are on ``ring_clk``.
+     - Sign-off crossing check on the top, and ``test=ring_config``.
+   * - 8
+     - With the pin gate of row 4, an asynchronous reset assertion drove
+       ``req_ready``, ``fill_ready``, ``ret_valid`` and ``ring_out_valid``
+       low at any time, inside the setup window of the neighbouring blocks.
+     - serious
+     - Reset assertion is synchronized as well as release. The ready and
+       valid port registers are cleared by the synchronizer output and the
+       logic behind them one cycle later, with no asynchronous gate at the
+       pins, so the outputs change only after a clock edge.
+     - ``test=core_reset`` and ``test=ring_reset``, which check that the
+       outputs change only after an edge and that no transfer completes once
+       they have fallen.
+   * - 9
+     - A core reset in the middle of a fill left the texel store in a state
+       that the plan did not define, so a request after the reset had no
+       defined result.
+     - minor
+     - Settled in the specification: a core reset makes every texel slot
+       undefined, and the texture address unit must invalidate all its tags.
+     - ``test=core_reset``, with a reset during a partly written fill.
+   * - 10
+     - The ring had no defined way to return a counter read, and after a
+       ring reset a node could not tell where the next message began.
+     - serious
+     - Settled by the message format: fixed six-byte messages with a hop
+       count and a done bit, a read that replaces the data bytes in flight, a
+       separate snapshot command with a ``snapshot_ready`` status bit, and
+       gaps with ``ring_in_valid`` low between messages. After a ring reset
+       the node ignores its input until it has seen a gap.
+     - ``test=ring_config`` and ``test=ring_reset``.
+   * - 11
+     - The alpha of an inactive or format-disabled pixel was given as 1.0 in
+       one place and as zero in another.
+     - minor
+     - Settled as all 64 bits zero, alpha included.
+     - ``test=inactive``.

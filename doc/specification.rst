@@ -1,0 +1,1032 @@
+Texture filter pipe specification
+=================================
+
+The texture filter pipe sits in each texture unit between the texture address
+unit and the shader core. It takes one pixel quad per core clock, reads the
+four texels of each pixel's bilinear footprint from its own texel store,
+filters red, green and blue in a block-floating-point datapath and returns one
+FP16 RGBA quad per core clock. Texels arrive from the L2 return as packed
+RGB9E5 or R11G11B10 sectors and are unpacked once, on their way into the
+store. We build it in ASAP7 at 1.1 GHz as four identical hardened filter
+partitions under a top that owns the ports, the fill unpack, the return
+buffer and the configuration ring.
+
+What is seen at the ports and at the ring registers is given in the
+*Texture filter pipe interface* note, which this specification does not
+repeat. Where the two differ, the interface note is binding and this note is
+wrong.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Own cells (estimate)
+     - Macros
+   * - Top
+     - ``texture_filter``
+     - 16,000
+     - 4 ``fakeregfile_64x64``, 4 ``filter_partition``
+   * - Partition
+     - ``filter_partition``
+     - 25,000
+     - 8 ``fakeram7_128x64``
+
+The whole block holds about 116,000 placed cells and 36 SRAM macros.
+
+* The partitions are ``u_partition0`` to ``u_partition3``. One hard macro is
+  placed four times, every instance in R0. Partition ``p`` filters pixel ``p``
+  of every quad from its own copy of the texels, so the steering in the top is
+  a fixed route from pixel lane to partition.
+* The sizing parameter is ``TEXEL_LANES``, the texel products that each
+  channel forms per cycle. We build it at 4. The throughput target of four
+  samples per cycle needs four lanes, because at 2 a pixel takes two passes
+  through the multipliers and the rate halves. The parameter may be 2 to 4,
+  and only 4 meets the rate.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+     - Drives
+   * - ``core_clk``
+     - ``core_clk`` (north)
+     - 0.909 ns
+     - 10 ns
+     - Everything but the ring side, including the core copy of the
+       configuration and the four stall counters.
+   * - ``ring_clk``
+     - ``ring_clk`` (east)
+     - 4.0 ns
+     - 10 ns
+     - Ring node, ring registers, counter snapshot registers.
+
+* The two clocks are asynchronous. Uncertainty is 27 ps for setup and 8 ps for
+  hold. Setup is timed at SS (0.63 V, 100 C), hold at SS and at FF, with 5%
+  OCV.
+* The modes are ``func`` and ``shift``. In ``shift`` both ``scan_en`` and
+  ``scan_mode`` are 1 and both clocks run at 100 MHz. No scan chain mixes the
+  two clocks.
+* Every crossing between the clocks carries either a single synchronized bit
+  or a bus that is held stable while a synchronized toggle announces it. The
+  crossings are the ``control`` update from ring to core, the configuration
+  request from core to ring after a core reset, and the counter snapshot from
+  core to ring. Synchronizers sit behind the ``sync_2ff`` wrapper.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each goes
+through its own two-stage synchronizer in the top, for assertion as well as
+release. ASAP7 scan flops have no reset pin, so every control register uses
+the synchronized reset synchronously, and datapath registers are not reset.
+
+* The ready and valid port registers of a domain (``req_ready``,
+  ``fill_ready`` and ``ret_valid`` in the core domain, ``ring_out_valid`` in
+  the ring domain) are cleared by the synchronizer output. The logic behind
+  them is reset one clock later from a second register stage.
+* There is no asynchronous gate at any pin. Ready and valid outputs therefore
+  change only just after an edge of their own clock, never inside the setup
+  window of the neighbouring blocks.
+* A transfer that completes before the ready or valid output falls is taken
+  as usual. A quad or fill taken that way is dropped with the rest of the
+  work in flight, and a quad returned that way is correct.
+* The partitions receive the synchronized core reset and register it at
+  their pin like every other input. Their logic therefore enters reset one
+  edge after the top's port registers, which keeps the order of ports first
+  and logic after.
+* In ``scan_mode`` the synchronizers are bypassed, so that the resets are
+  controlled from the pins during test.
+
+A core reset alone drops every quad and fill in flight, returns no quad for
+them, clears the stall counters and leaves every texel slot undefined,
+including the slots of a fill that was partly written when the reset came.
+The texture address unit must invalidate all its tags on a core reset. The
+ring registers keep their values. After the reset, ``fill_ready`` rises
+within 8 core cycles. The core asks the ring side for the configuration, and
+``req_ready`` rises only when that copy has landed.
+
+A ring reset alone returns the ring registers to their reset values and holds
+``ring_out_valid`` low. The core takes the reset ``control`` value as it
+would a written one and keeps filtering. After the reset the node passes
+nothing on until it has seen a cycle with ``ring_in_valid`` low, which drops
+the rest of any message that the reset cut.
+
+The cycle counts of both cases are in the interface note under Resets.
+
+Ports and budgets
+-----------------
+
+The top's ports and bit maps are in the interface note (Request port, Fill
+port, Return port, Configuration ring, Test ports). Their budgets are the
+specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget in ``func``
+   * - Request
+     - north
+     - 320 ps in and out
+   * - Fill
+     - west, in the north band
+     - 480 ps in and out
+   * - Return
+     - south
+     - 410 ps in and out
+   * - Ring
+     - east
+     - 40% of 4.0 ns in and out
+   * - Scan
+     - east
+     - 40% of 10 ns in ``shift``
+
+A budget is counted from the mean clock arrival at the port registers. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF.
+Every data port is registered next to its pins, and every ready and valid
+output comes straight from a register.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+The partition ports are listed in the interface note under Partition ports.
+Every one is registered inside the partition next to its pin. The budget is
+0.50 ns of input delay and 0.50 ns of output delay on every port. We derive it
+from the longest top wire, which runs from the north band over an upper
+partition and the channel to a lower partition's north pins, about 115 um of
+unbuffered M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Share of 0.909 ns
+   * - Top register clock to output, top wire over a partition, partition pin
+     - 0.50 ns (the budget)
+   * - Pin to the partition's port register, including its setup
+     - 0.382 ns
+   * - Setup uncertainty
+     - 0.027 ns
+
+The partition side needs only a short wire and a flop setup, so the top gets
+the larger share. The same split holds for outputs. The flat timing run across
+the hierarchy checks these paths with real wires, and the share is an estimate
+until then.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge at which ``req_valid`` and ``req_ready`` are
+both sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Stage
+   * - 0
+     - top
+     - Request input register.
+   * - 1
+     - top
+     - Quad slot allocated, pixel drive registers.
+   * - 2
+     - partition
+     - Pixel queue input (bypassed when the queue is empty).
+   * - 3
+     - partition
+     - Arbiter grant. The SRAMs sample the bank address.
+   * - 4
+     - partition
+     - Bank read and 8-to-4 crossbar into the texel register.
+   * - 5
+     - partition
+     - Classes, zero-weight mask, largest exponent per channel.
+   * - 6
+     - partition
+     - Alignment.
+   * - 7, 8
+     - partition
+     - Multiply.
+   * - 9
+     - partition
+     - Four-term sum.
+   * - 10
+     - partition
+     - Normalize.
+   * - 11
+     - partition
+     - Round to FP16, special values, result register.
+   * - 12
+     - top
+     - Return staging register.
+   * - 13
+     - top
+     - Return SRAM write, completion flag set.
+   * - 14
+     - top
+     - Head quad complete, return SRAM read.
+   * - 15
+     - top
+     - Output register, ``ret_valid`` high.
+
+The shader takes the quad at edge 16. The quiet latency is therefore 16 core
+cycles against the limit of 17. The fill path has the same two top stages as
+the request path (input register, then unpack into the broadcast register), so
+a partition sees fills and pixels in the order of their acceptance at the top.
+
+The bank read and the crossbar share edge 4, as the latency budget demands. The
+macro's clock to data is 218 ps in its typical view, 240 ps with the 10%
+derate, which leaves about 640 ps for a 3-level 8-to-1 selection per texel, the
+wire from the bank columns to the middle of the partition, the flop setup and
+the uncertainty.
+
+Latency with fills
+~~~~~~~~~~~~~~~~~~
+
+A fill costs no read cycle while the footprints move across the bank columns,
+so in ordinary traffic the table above holds while fills run. A forced fill cycle (see Bank
+arbiter) or a bank conflict holds the pixels behind it in that partition for a
+cycle, and ``req_ready`` waits for the slowest partition. Under a sustained
+request stream the lost cycles add up in the pixel queue until its credits
+run out, so the latency grows by the queue's backlog. The cycle model (``scripts/throughput_model.py``, seed 1, 100,000
+cycles) gives these latencies, from acceptance to the edge at which the
+shader takes the quad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Smallest
+     - Largest
+   * - No fills
+     - 16
+     - 16
+   * - One fill every 4 cycles to random partitions
+     - 16
+     - 17
+   * - All fills to one partition
+     - 16
+     - 18
+   * - Fills to random partitions, bank columns held for 64 quads
+     - 22
+     - 26
+   * - Fills to random partitions, bank columns never change
+     - 22
+     - 26
+
+Random footprints now and then keep one of a fill's banks busy for 16 cycles,
+which forces a cycle and gives the 17 and 18 above. Footprints that stay on
+the same bank columns force a cycle for every fill, and then the latency
+reaches 26. The queue depth bounds it, since ``req_ready`` falls when the
+credits run out. The 17-cycle
+limit is met without fills and without bank conflicts. We read the limit as
+not applying to forced fill cycles, which are conflicts between a fill and
+the pixels for a bank, and we record the latencies above 17 as a known
+limit.
+
+Units
+-----
+
+Top:
+
+* Request input. Input register, an in-order ring of 64 quad slots, one
+  pixel credit counter per partition that starts at 12, and ``req_ready``
+  registered from the reset state, the configuration in force, a free quad
+  slot and a credit in every partition.
+* Fill input. Input register, eight unpack lanes and the broadcast register.
+  Each lane splits one packed texel into three channels of class, exponent
+  and explicit significand. ``fill_ready`` is registered and high only while
+  every partition has a free fill buffer entry (one credit counter per
+  partition, starting at 4).
+* Return buffer. Staging registers, four ``fakeregfile_64x64`` return SRAMs
+  (one per partition, indexed by quad slot), 64 x 4 completion flags, an
+  in-order read pointer, and an output register with one skid entry so that
+  ``ret_ready`` can fall without losing a read.
+* Ring node. Ring registers, the core copy of ``control``, the four 32-bit
+  saturating stall counters and the snapshot handshake.
+* Test control. Reset synchronizer bypass in ``scan_mode``, and the clock gate
+  test enable.
+
+Partition:
+
+* Pixel queue (12 entries) and fill buffer (4 entries), each returning a
+  credit pulse.
+* Bank arbiter, eight ``fakeram7_128x64`` banks behind the ``texel_bank``
+  wrapper, and the 8-to-4 crossbar in the bank-read cycle.
+* Weight unit: ``w0 = (256-u)(256-v)``, ``w1 = u(256-v)``,
+  ``w2 = (256-u)v``, ``w3 = uv``, 17 bits each and summing to 65536.
+* Interpolator. Red, green and blue channels, each with ``TEXEL_LANES`` lanes
+  of alignment and multiply, then sum, normalize and round.
+
+Ordering and hazards
+--------------------
+
+The rules that are seen at the ports are in the interface note under Ordering
+and hazards. Inside a partition they come down to these:
+
+* A pixel and a fill that reach the partition in the same cycle are ordered
+  pixel first. Since both paths have the same top stages, this keeps the
+  port rule that a request does not see a fill accepted at the same edge.
+* A fill never writes a bank and row that an older queued pixel still has to
+  read. A younger pixel that reads a bank and row of a pending fill takes the
+  texel from the fill buffer, from the youngest pending fill that is older
+  than the pixel.
+* A forced fill goes ahead of pixels younger than itself only. Pixels older
+  than a fill never wait for it, so the arbiter cannot deadlock.
+* A footprint whose slots name one bank in different rows is read over as
+  many cycles as that bank needs, and each extra cycle is one pulse on
+  ``stat_conflict``. Slots that name the same bank and row are read once.
+* A new configuration is applied only while the pipe is empty. The top holds
+  ``req_ready`` low until every accepted quad has returned, then applies it.
+  The partitions see ``cfg_format_enable`` and ``cfg_nan_policy`` change only
+  while they are empty.
+* An inactive pixel, and an active pixel whose format is disabled, passes its
+  partition without a bank read and returns all 64 bits zero, alpha included.
+* A texel with zero weight never contributes to its pixel, even as infinity
+  or NaN.
+
+Arithmetic
+----------
+
+Each channel is filtered with the block-floating-point scheme of *BE-HB: A
+Hybrid Bit-Width Convolution Processing Unit Based on Block Floating Point*
+(Journal of Computer Research and Development, 2026), sections 2 and 4.1: a
+shared block exponent, fixed-point significand products and one shift of the
+sum. The FPGA multiplier packing of that paper does not apply here. The
+operation is defined bit for bit in the interface note under Filtering. In
+short:
+
+* An unpacked channel has the value ``s * 2^(e-24)`` with a 10-bit explicit
+  significand and a 5-bit exponent, for both formats.
+* The block exponent ``E`` is the largest ``e`` over the channels that have a
+  nonzero weight and are finite and nonzero. A zero channel, and a NaN read
+  as zero, never sets it.
+* Each such channel is aligned to ``a = floor(s * 2^F / 2^(E-e))``, multiplied
+  by its 17-bit weight, and the four products are summed.
+* The sum is shifted once and rounded once to FP16, to nearest with ties to
+  even, with subnormals.
+
+Widths
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Reason
+   * - Aligned significand ``a``
+     - 37
+     - 10 integer bits (``s`` is at most 1016) and ``F = 27`` fraction bits.
+   * - Weight
+     - 17
+     - 65536 when ``u = v = 0``.
+   * - Product and four-term sum
+     - 53
+     - ``a < 2^37`` and the weights sum to at most ``2^16``, so the sum is
+       below ``2^53`` and never carries out.
+   * - Shift into the rounding point
+     - 12 to 43
+     - ``msb - 10`` for a normal result (the leading one is at bit 27 or
+       above), ``43 - E`` for a subnormal one.
+
+The result never exceeds 65408 (RGB9E5 mantissa 511 at exponent 31), so it
+cannot overflow.
+
+Fraction width from the one-ulp bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We measure the error against the exact weighted sum
+``x = sum(w_t * s_t * 2^(e_t-24)) / 65536`` over the contributing finite
+channels. The FP16 ulp of ``x`` is ``2^(max(floor(log2 x), -14) - 10)``, and
+a result ``r`` is within one ulp when ``|r - x|`` is at most that value. This
+is the rule that the testbench applies.
+
+The bound on ``F`` follows from three facts:
+
+* Only channels with ``E - e > F`` lose bits in the alignment, and each loses
+  less than one unit of ``2^(E-24-F)``. Weighted, the loss of the whole sum is
+  below ``2^(E-24-F)``.
+* The channel that sets ``E`` has ``s >= 1`` and a weight of at least 1, so
+  ``x >= 2^(E-40)`` and the ulp of ``x`` is at least ``2^(E-50)`` whenever
+  the alignment loses anything (``E > F`` makes ``x`` a normal number).
+* Rounding the truncated sum adds at most half an ulp.
+
+The error is therefore below ``1/2 + 2^(26-F)`` ulp, which is 1.5 ulp at
+``F = 26`` and exactly 1 ulp at ``F = 27``. ``F = 27`` is the smallest width
+that meets the bound, and the search below shows that the bound is nearly
+reached, so that ``F = 26`` fails on real inputs.
+
+``scripts/accuracy_bound.py`` (seed 1) searches the channel values that the
+unpack can produce, at ``F`` from 25 to 29. The families are the
+largest-exponent texel (``E`` from 28 to 31, ``s`` from 1 to 3) on a weight of
+1 to 6 beside dark texels, an exhaustive sweep of the heavy dark texel under a
+bright texel of weight 1, a zero or NaN-read-as-zero channel whose packed
+exponent is 28 to 31, footprints whose result is below ``2^-13`` (most of
+them subnormal), random footprints, and a local search from the worst cases of each family. The
+worst footprint of each width is then run at every ``(u, v)``. It printed:
+
+.. list-table:: Largest error by fraction width (``scripts/accuracy_bound.py``, seed 1)
+   :header-rows: 1
+
+   * - ``F``
+     - Evaluated
+     - Largest error (ulp)
+     - Over one ulp
+     - Over one ulp, every ``(u, v)`` of the worst footprint
+     - Bound (ulp)
+   * - 25
+     - 481,832
+     - 2.4655
+     - 14,858
+     - 4
+     - 2.5
+   * - 26
+     - 481,832
+     - 1.4610
+     - 1,018
+     - 1
+     - 1.5
+   * - 27
+     - 481,832
+     - 0.9685
+     - 0
+     - 0
+     - 1.0
+   * - 28
+     - 481,832
+     - 0.7185
+     - 0
+     - 0
+     - 0.75
+   * - 29
+     - 481,832
+     - 0.5935
+     - 0
+     - 0
+     - 0.625
+
+The worst case at ``F = 27`` is ``u = v = 1`` with texel 3 at ``s = 1,
+e = 31`` (weight 1) and texels 0 to 2 at ``s = 511, e = 0`` (weights 65025,
+255 and 255). Each dark texel is shifted right by 31 and keeps only
+``floor(511 / 16)``. At ``F = 27`` the families gave these largest errors:
+
+.. list-table:: Families at ``F = 27`` (``scripts/accuracy_bound.py``, seed 1)
+   :header-rows: 1
+
+   * - Family
+     - Evaluated
+     - Largest error (ulp)
+   * - Bright texel at a small weight beside dark texels
+     - 139,200
+     - 0.9681
+   * - Heavy dark texel, exhaustive
+     - 64,632
+     - 0.9685
+   * - Zero or NaN-as-zero channel at packed exponent 28 to 31
+     - 40,000
+     - 0.5000
+   * - Results below ``2^-13``
+     - 64,000
+     - 0.5000
+   * - Random footprints
+     - 174,000
+     - 0.5000
+
+Random footprints alone never showed an alignment loss, so the directed cases
+of the testbench carry the accuracy check.
+
+The same script also runs the rule that an earlier draft used, in which every
+contributing channel took part in the block exponent at its packed exponent.
+A zero channel of an RGB9E5 texel whose shared exponent is high then shifts
+the dark texels out:
+
+.. list-table:: Zero or NaN-as-zero channel beside dark texels, ``F = 27`` (``scripts/accuracy_bound.py``, seed 1)
+   :header-rows: 1
+
+   * - Packed exponent
+     - Rejected rule, largest error (ulp)
+     - Rejected rule, over one ulp (of 4,000)
+     - Adopted rule, largest error (ulp)
+   * - 28
+     - 1.46
+     - 31
+     - 0.50
+   * - 29
+     - 3.29
+     - 706
+     - 0.50
+   * - 30
+     - 7.42
+     - 2,096
+     - 0.50
+   * - 31
+     - 14.08
+     - 3,289
+     - 0.50
+
+The script exits 1 when the width given by ``--check`` (27 by default) leaves
+any case outside one ulp. Run with ``--check 26`` it fails, as it should.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``tfu_model_pkg`` in ``tb/`` is the bit-exact model. It is written with plain
+integer arithmetic and shares no code with the RTL. It provides
+``unpack_texel``, ``weight``, ``filter_channel``, ``filter_pixel`` and
+``within_one_ulp``. The last one checks a result against the special-value
+rules and against the exact sum, which it forms in integers as
+``sum(w * s * 2^e)`` (the exact sum scaled by ``2^40``, below ``2^57``). The
+testbench compares every returned channel with the model bit for bit and with
+``within_one_ulp``.
+
+``scripts/accuracy_bound.py --vectors FILE`` writes footprints with their
+expected FP16 result, rounded through Python fractions apart from the
+integer rounding of the search, for a bit-exact cross-check of the model.
+
+Bank arbiter
+------------
+
+The eight banks of a partition are interleaved 4 x 2 over the texture, so a
+bilinear footprint reads two adjacent bank columns, four distinct banks of
+the eight. A fill writes one row in all eight banks. The
+arbiter works bank by bank:
+
+* Each cycle the oldest pixel in the queue is granted unless a forced fill
+  needs one of its banks.
+* Each bank that the granted pixel does not read is written by the oldest
+  pending fill that still needs it.
+* A fill that has waited 16 cycles in the fill buffer takes its remaining
+  banks ahead of the younger pixels, which costs one read cycle.
+* A fill entry is freed, and its credit returned, when all eight banks are
+  written.
+
+In ordinary traffic the footprints move across the bank columns, and a fill
+is written within a few cycles at no cost to the pixels. Only footprints that
+keep reading one of its banks for 16 cycles force a fill cycle.
+
+Queue depths from the credit loops
+----------------------------------
+
+Both partition queues return credits to counters in the top. A pixel credit
+leaves the counter at the acceptance edge ``t``. The pixel is in the queue
+register at ``t + 2`` and is granted at ``t + 3`` at the earliest. The credit
+pulse is registered at the grant, registered again at the top's pin, and the
+counter and the registered ``req_ready`` use it for an acceptance at
+``t + 6``. An entry freed at a grant is therefore refilled 5 edges later at
+the earliest, and one credit needs 6 edges for its round trip. Six entries
+are the least that sustain one pixel per cycle. The other six entries absorb
+the drift between partitions that forced fill cycles cause, since
+``req_ready`` waits for the slowest partition.
+
+The fill buffer has the same loop, plus the cycles that a fill waits for its
+banks. In the cycle model below, a fill among footprints that move keeps its
+credit away for 8.7 to 9.1 edges on average (2 to reach the buffer, about 4
+in it, 3 for the credit), so one fill every 4 cycles to one partition holds
+about 2.3 entries on average. Three entries are the least that carry the full
+fill rate, and we keep 4 for margin. A fill that is forced keeps its credit
+away for about 21 edges, which would need 6 entries at that rate. Four cover
+every case in which fills do not recur on held columns.
+
+Throughput
+----------
+
+``scripts/throughput_model.py`` is a cycle model of the request port, the
+credit loops, the bank arbiter above, the fill port and the in-order return,
+with ``ret_ready`` always high and requests always offered. One fill is
+offered every 4 cycles. Footprints pick a bank column at random per pixel,
+hold one column per partition for 64 quads, or never change. The model does
+not apply the rule that a fill waits for older pixels of its own bank and row,
+which rows chosen at random almost never meet. It printed (seed 1, the first
+tenth of each run dropped, 100,000 cycles for the first table and 40,000 for
+the depth sweeps):
+
+.. list-table:: Samples per cycle, pixel queue 12, fill buffer 4 (``scripts/throughput_model.py``, seed 1, 100,000 cycles)
+   :header-rows: 1
+
+   * - Fill targets and footprints
+     - Samples per cycle
+     - Fills per cycle
+     - Edges a fill credit is away (mean)
+     - Forced fill cycles
+   * - No fills
+     - 4.000
+     - 0
+     - none
+     - 0
+   * - Random partitions
+     - 4.000
+     - 0.250
+     - 8.7
+     - 1
+   * - Random partitions, columns held 64 quads
+     - 3.732
+     - 0.250
+     - 19.4
+     - 20,176
+   * - Random partitions, columns never change
+     - 3.716
+     - 0.250
+     - 19.7
+     - 21,070
+   * - One partition
+     - 4.000
+     - 0.250
+     - 9.1
+     - 2
+   * - One partition, columns held 64 quads
+     - 3.265
+     - 0.194
+     - 20.6
+     - 18,370
+   * - One partition, columns never change
+     - 3.238
+     - 0.190
+     - 21.0
+     - 19,045
+
+With fills to random partitions the rate stays between 3.716 and 4.000,
+against the target of 3.7. With all fills on one partition and footprints
+that keep their columns, every fill is forced. That partition then loses a
+cycle for each fill, its fill buffer fills up, and ``fill_ready`` falls, so
+the fill port carries only 0.19 fills per cycle and the rate drops to 3.24.
+The specification sets no rate for that pattern, and we record it as a known
+limit.
+
+.. list-table:: Pixel queue depth, fills to random partitions (``scripts/throughput_model.py``, seed 1)
+   :header-rows: 1
+
+   * - Depth
+     - No fills
+     - Columns held 64 quads
+     - Columns never change
+   * - 5
+     - 3.332
+     - 3.333
+     - 3.333
+   * - 6
+     - 3.999
+     - 3.643
+     - 3.630
+   * - 8
+     - 3.999
+     - 3.702
+     - 3.686
+   * - 10
+     - 3.999
+     - 3.724
+     - 3.707
+   * - 12
+     - 3.999
+     - 3.733
+     - 3.717
+   * - 16
+     - 3.999
+     - 3.741
+     - 3.727
+
+.. list-table:: Fill buffer depth, one fill offered every 4 cycles (``scripts/throughput_model.py``, seed 1)
+   :header-rows: 1
+
+   * - Depth
+     - Random partitions, columns held: fills, samples
+     - One partition: fills, samples
+     - One partition, columns fixed: fills
+   * - 2
+     - 0.154, 3.832
+     - 0.219, 3.999
+     - 0.095
+   * - 3
+     - 0.250, 3.729
+     - 0.250, 3.999
+     - 0.143
+   * - 4
+     - 0.250, 3.733
+     - 0.250, 4.000
+     - 0.190
+   * - 6
+     - 0.250, 3.733
+     - 0.250, 4.000
+     - 0.250
+
+For comparison, an arbiter in which a fill takes all eight banks for one cycle
+gives 3.711 samples per cycle with fills to random partitions and 2.999 with
+all fills on one partition, with the same queues. The script exits 1 when the
+rate without fills is below 4.0 or any rate with fills to random partitions
+is below 3.7, and it does so with a pixel queue of 6. The testbench's workload run measures the same figures on the RTL.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Typical timing
+     - Power for IR
+   * - Texel banks
+     - ``fakeram7_128x64``, single port
+     - 32
+     - 16.72 x 21.6
+     - clock to data 218 ps, setup and hold 50 ps
+     - 1.5 mW each
+   * - Return buffer
+     - ``fakeregfile_64x64``, one read and one write port
+     - 4
+     - 8.36 x 28.0
+     - the same
+     - 1.0 mW each
+
+Each bank word holds one 51-bit unpacked texel in its 64 bits. Both macros sit
+behind wrappers (``texel_bank``, ``return_ram``) with our own simulation
+models. Their views are typical only, so we time them with a 10% derate, and
+every figure that depends on them (the bank-read cycle, macro pin timing and
+the IR drop) is an estimate.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition outline is derived from its placed area at 52% utilization.
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+
+   * - Content
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - Banks
+     - 8
+     - 361.2
+     - 2,889
+   * - Scan flops (``SDFHx1``)
+     - 6,200
+     - 0.365
+     - 2,263
+   * - Other standard cells
+     - 18,800
+     - 0.12
+     - 2,256
+   * - Placed total
+     -
+     -
+     - 7,408
+   * - Outline at 52%
+     -
+     -
+     - 14,246
+
+At 1.4 : 1 the outline comes to about 141 x 101 um, and we plan on 140 x 100
+um. The flop count comes from the register estimate under Scan below, and the
+mean area of the other cells is an estimate. The outline is fixed at RTL
+freeze from the first full pass, so that the final partition, standard cells
+with taps plus macros over the core area, sits at 52%.
+
+* The banks stand in two columns of four, along the west and east edges, with
+  their pins facing the centre. The west column is mirrored (MY). Four banks
+  are 86.4 um tall, which leaves 13.6 um of the 100 um height for the halos.
+* Pixel and fill pins, the pixel queue, the fill buffer and the arbiter are
+  at the north. The crossbar sits in the middle between the columns, the
+  interpolator channels below it, and the result pins on the south edge.
+* The north edge carries about 510 pins (the fill broadcast of 416 bits, the
+  pixel of 65 bits, configuration, credits, reset and scan) on M5. Between the
+  bank columns about 100 um of the edge is free, and the pins need about 49
+  um at one pin per two tracks.
+* The partition routes M1 to M6 and blocks them for the top.
+
+Top
+~~~
+
+.. code-block:: text
+
+     north: req pins, core_clk, core_rst_n
+    +----------------------------------------------------+
+    | north band: request regs, fill unpack, broadcast   |  fill pins on the west
+    +-----------------------+----+-----------------------+  edge of the north band
+    | P0                    | ch | P1                    |
+    +-----------------------+----+-----------------------+
+    |           12 um channel between the rows           |
+    +-----------------------+----+-----------------------+
+    | P2                    | ch | P3                    |  ring, ring_clk,
+    +-----------------------+----+-----------------------+  ring_rst_n and scan
+    | south band: staging, return SRAMs, output, ring    |  on the east edge
+    +----------------------------------------------------+
+     south: ret pins
+
+.. list-table:: Top outline (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+     - Reason
+   * - Partitions
+     - 2 x 2 of 140 x 100
+     - From the partition area above.
+   * - Channels
+     - 12
+     - The specification's limit. They hold only clock buffers and repeaters.
+   * - North band
+     - 24 tall
+     - 268 fill pins on the west edge on M4 and M6 need about 17 um, and the
+       band holds about 1,250 flops.
+   * - South band
+     - 36 tall
+     - The return SRAMs are 28 um tall, plus their halos.
+   * - Side margins
+     - 4 each
+     - Pin access and the edge of the grid.
+   * - Die
+     - 300 x 272
+     - Sum of the above.
+
+* The core clock trunk runs down the vertical channel, with branches to each
+  partition's clock pin and to the bands. The top's registers are balanced
+  against the partition clock pins plus their insertion delay from the
+  partition Liberty.
+* The ring node sits at the east end of the south band, next to the ring
+  pins.
+
+M7 budget
+~~~~~~~~~
+
+The top routes M1 to M7, and every third M7 track is reserved for chip routes
+over the block. M7 is vertical, so the top's traffic over a partition runs
+north to south, and M8 and M9 carry only power.
+
+.. list-table:: Wires over each upper partition
+   :header-rows: 1
+
+   * - Signals for the lower partition
+     - Wires
+   * - Fill broadcast (``fill_texel``, ``fill_row``, ``fill_valid``)
+     - 416
+   * - Pixel (``pix_valid``, ``pix_data``)
+     - 65
+   * - Credits and ``stat_conflict``
+     - 3
+   * - Configuration
+     - 3
+   * - Reset, ``scan_en``, ``scan_mode``, ``scan_in``
+     - 19
+   * - Total
+     - 506
+
+An upper partition is 140 um wide, which is 2,187 M7 tracks at the 0.064 um
+pitch, and 1,458 of them are usable. The 506 wires take 35% of those. Only the
+results and ``scan_out`` of the partition above (87 wires) run over a lower
+partition. These wires are about 115 um long and stay unbuffered, since
+nothing can be placed over a partition.
+
+Power grid and IR drop
+----------------------
+
+* Partition: rails on M1 and M2, straps on M5 and M6, supply pins on the M6
+  straps.
+* Top: the same grid in the bands and channels, and an M8 and M9 mesh over
+  the whole die. The grid uses M7 only for the via landings onto the
+  partition straps. The
+  top is fed at M9 points that stand for the chip's bumps, 50 um apart on
+  each rail.
+
+The drops of the two levels add, because the partition's drop is measured
+from its supply pins and the top's drop ends at those pins. We therefore
+split the 3% limit into 1.0% inside a partition and 2.0% in the top, which
+are the specification's limits at each level. The macros are taken at 1.5 mW
+per bank and 1.0 mW per return SRAM, so each partition carries 12 mW of
+macro power. The IR figures rest on those assumed values and the typical
+macro views, so they are estimates.
+
+Scan and clock gating
+---------------------
+
+The design is full scan. The scan ports are in the RTL, and ``scan_out`` is
+tied low there. Flops are swapped to ``SDFH`` scan flops after the floorplan
+and stitched by location after global placement.
+
+.. list-table:: Scan chains (flop counts are estimates)
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Flops per chain
+   * - Partition
+     - 6,200
+     - 16
+     - about 390
+   * - Top, core clock
+     - 2,800
+     - 11
+     - about 255
+   * - Top, ring clock
+     - 250
+     - 1
+     - about 250
+
+No chain may exceed 500 flops, so a partition can hold up to 8,000 flops and
+the top's core side up to 5,500. The partition estimate is dominated by the
+fill buffer and its port register (about 2,100 flops), the pixel queue (about
+830), and the aligned and multiplied operands of the interpolator (about
+1,700).
+
+Clock gates are kit integrated clock gates behind the ``clock_gate`` wrapper.
+Each pipeline stage is gated by its own valid bit, and the queue and buffer
+entries by their write enables. ``scan_en`` is the test enable of every gate,
+so that every gate is open during shift.
+
+Approved cells
+--------------
+
+One script derives the approved cell list from the installed libraries at
+build time. Synthesis, placement, clock tree, repair, hold fixing and ECOs all
+use it. It removes:
+
+* cells with a drive below x1 (the ``xp33``, ``xp5`` and ``xp67`` cells);
+* AND-OR and OR-AND gates with a group of three inputs, in their inverting
+  forms too (``AO33``, ``AOI31``, ``OA333`` and the like);
+* SLVT flops and SLVT clock gates.
+
+Tap, filler and decap cells are exempt. Flops, clock gates and clock tree
+cells are RVT or LVT. SLVT goes only where repair needs it, and the flow holds
+it to 25% of the instances against the 28% limit. An instance report per level
+shows zero cells outside the list, clock tree and hold buffers included, and
+the SLVT share.
+
+Verification
+------------
+
+The self-checking top-level testbench uses the reference model above and is
+written apart from the RTL. Its runs are chosen by plusarg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - Sustained traffic with fills, the peak and fill rates, the quiet
+       latency and the largest latency with fills. It also gives the activity
+       for power.
+   * - ``test=random``
+     - Random requests, fills and back-pressure against the model.
+   * - ``test=accuracy``
+     - The directed worst cases of the arithmetic, bit-exact against the
+       model and within one ulp of the exact sum.
+   * - ``test=ordering``
+     - A fill and a request on one slot at the same edge, one edge apart and
+       queued, in both orders.
+   * - ``test=conflict``
+     - Bank conflicts and the ``bank_conflicts`` counter read over the ring.
+   * - ``test=backpressure``
+     - ``ret_ready`` falling and rising in any cycle.
+   * - ``test=fill_one_partition``
+     - All fills on one partition.
+   * - ``test=core_reset``
+     - A core reset alone in mid-traffic, including during a partly written
+       fill, and a request in the first cycle after it.
+   * - ``test=ring_reset``
+     - A ring reset alone in mid-message, the wait for a gap, and a message in
+       the first cycle after it.
+   * - ``test=ring_config``
+     - Writes, reads and snapshots over the ring, and the switch of
+       configuration at a quad boundary.
+   * - ``test=inactive``
+     - Inactive and format-disabled pixels returning all zero.
+
+The rates and the quiet latency that the workload run reports are held to
+the specification's limits: at least 4.0 samples per cycle at peak, at least
+3.7 with one fill every four cycles, and a quiet latency of at most 17.
+
+Known limits
+------------
+
+* Footprints that keep reading the same bank columns force a fill cycle for
+  every fill. With fills to random partitions the rate stays at 3.716 or
+  above, but the latency reaches 26 cycles, above the 17-cycle limit. Random
+  footprints force a fill cycle now and then, which gave a largest latency of
+  17 with fills to random partitions and 18 with all fills on one.
+* With all fills on one partition and footprints on fixed columns, the fill
+  port carries only 0.19 fills per cycle and the rate falls to 3.24.
+* The partition and top sizes, the flop counts, the timing shares at the
+  partition ports and the IR figures are estimates until the first full
+  pass, and the figures that rest on the macros' typical views stay
+  estimates.
