@@ -1,0 +1,188 @@
+set platform $::env(PLATFORM_DIR)
+set level $::env(CLOCK_LEVEL)
+set corner $::env(CLOCK_CORNER)
+set report $::env(CLOCK_REPORT)
+set check "clock_report $level $corner"
+
+proc fail {text} {
+  global check
+  puts "$check: FAIL: $text"
+  exit 1
+}
+
+proc require_files {files} {
+  foreach file $files {
+    if {![file readable $file]} {
+      fail "$file not found"
+    }
+  }
+}
+
+# LIMITS
+# The specification sizes the partition outline for 52% utilization at the
+# end of the flow, counting standard cells with taps and macros over the
+# core. It gives no limit for skew or insertion delay at either level, so
+# those are reported only.
+set utilization_limits {filter_partition 52.0}
+
+# LAYOUT
+require_files [concat $::env(CLOCK_LEFS) $::env(CLOCK_LIBERTY) [list $::env(CLOCK_DEF) $::env(CLOCK_SDC)]]
+foreach lef $::env(CLOCK_LEFS) {
+  read_lef $lef
+}
+foreach library $::env(CLOCK_LIBERTY) {
+  read_liberty $library
+}
+read_def $::env(CLOCK_DEF)
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  require_files [list $::env(CLOCK_SPEF)]
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted, $::env(CLOCK_SPEF)"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "$check: parasitics $parasitics"
+
+# UTILIZATION
+set block [ord::get_db_block]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+}
+set core [$block getCoreArea]
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set faults {}
+set lines {}
+if {[dict exists $utilization_limits $level]} {
+  set limit [dict get $utilization_limits $level]
+  lappend lines [format "utilization %.1f %% (limit %.1f %%)" $utilization $limit]
+  if {$utilization > $limit} {
+    lappend faults [format "utilization %.1f %% is over %.1f %%" $utilization $limit]
+  }
+} else {
+  lappend lines [format "utilization %.1f %% (no limit)" $utilization]
+}
+
+# CLOCK TREES
+# Each clock is followed from its port through buffers, inverters and clock
+# gates to its sinks. A register hangs on the tree when it meets a buffer or
+# an inverter on its way and its own clock net is one that the tree builder
+# marked as a clock net. The mark keeps a port buffer placed before the tree
+# from passing for one.
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+
+proc is_block {cell} {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
+}
+
+proc is_clock_net {net} {
+  set found [[ord::get_db_block] findNet [get_full_name $net]]
+  expr {$found ne "NULL" && [$found getSigType] eq "CLOCK"}
+}
+
+proc sinks_of {port} {
+  global register_pins
+  set found {}
+  set nets [list [list [get_nets -of_objects $port] 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net depth
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      if {[is_block $cell]} {
+        lappend found [list macro $pin $depth]
+      } elseif {[dict exists $register_pins $name]} {
+        if {![is_clock_net $net]} {
+          set depth 0
+        }
+        lappend found [list register $pin $depth]
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [list [get_nets -of_objects $output] [expr {$depth + 1}]]
+        }
+      } elseif {[get_property $cell is_clock_gate]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [list [get_nets -of_objects $output] $depth]
+        }
+      } else {
+        lappend found [list other $pin $depth]
+      }
+    }
+  }
+  return $found
+}
+
+proc statistics {values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  list [lindex $values 0] $mean [lindex $values end]
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    lappend faults "$name has [llength $sources] sources"
+    continue
+  }
+  set latencies {}
+  set macro_latencies {}
+  set untreed 0
+  foreach sink [sinks_of $sources] {
+    lassign $sink kind pin depth
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    if {$kind eq "register"} {
+      lappend latencies $arrival
+      if {$depth == 0} {
+        incr untreed
+      }
+    } else {
+      lappend macro_latencies $arrival
+    }
+  }
+  if {[llength $latencies] == 0} {
+    lappend faults "$name reaches no register"
+    continue
+  }
+  if {$untreed == [llength $latencies]} {
+    lappend faults "no clock tree on $name: none of its [llength $latencies] registers hangs on a tree"
+  } elseif {$untreed} {
+    lappend faults "$untreed of [llength $latencies] registers of $name hang on no tree"
+  }
+  lassign [statistics $latencies] earliest mean latest
+  lappend lines [format "%s: %d registers, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps (no limit)" \
+    $name [llength $latencies] $earliest $latest $mean [expr {$latest - $earliest}]]
+  if {[llength $macro_latencies]} {
+    lassign [statistics $macro_latencies] earliest mean latest
+    lappend lines [format "%s: %d macro clock pins and other sinks, arrival %.1f to %.1f ps (mean %.1f)" \
+      $name [llength $macro_latencies] $earliest $latest $mean]
+  }
+}
+
+set channel [open $report w]
+foreach line $lines {
+  puts $channel "$check: $line"
+  puts "$check: $line"
+}
+close $channel
+report_clock_skew >> $report
+
+foreach fault $faults {
+  puts "$check: $fault"
+}
+if {[llength $faults]} {
+  puts "$check: FAIL"
+  exit 1
+}
+puts "$check: PASS"

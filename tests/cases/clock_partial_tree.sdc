@@ -1,0 +1,3 @@
+create_clock -name clk -period 909 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports d]
+set_output_delay -clock clk 0 [get_ports q]
