@@ -1,0 +1,217 @@
+.PHONY: project-checks project-check-cases check-scan check-scan-partition check-scan-top check-scan-cases \
+  check-reset check-reset-partition check-reset-top check-reset-cases flat-timing flat-timing-cases \
+  clock-report clock-report-partition clock-report-top clock-report-cases check-m7-tracks check-m7-tracks-cases
+
+# INPUTS
+# Until the levels are routed the checks read the placed stage, and flat
+# timing runs without parasitics. Set CHECK_STAGE = final once final.v and
+# final.def exist.
+CHECKS = $(BUILD)/checks
+CHECK_THREADS = 4
+CHECK_STAGE = placed
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_layout = $(BUILD)/$(1)/$(CHECK_STAGE).def
+check_chains = $(BUILD)/$(1)/scan_chains.txt
+PARASITICS_DIR = $(BUILD)/signoff
+check_spef = $(PARASITICS_DIR)/$(1)/parasitics/$(2).spef
+PARTITION_COPIES = 0 1 2 3
+
+# Each check-*-cases target shows its check refusing a bad input.
+project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks
+project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases
+
+# GATE-LEVEL SIMULATION
+# Netlists run from X in four states, with the kit's cell models and the
+# project's own models of the clock gate and the SRAMs.
+KIT_CELL_MODELS = $(PLATFORM)/verilog/stdcell
+GATE_MODELS = tests/cells/ICGx2_ASAP7_75t_R.v tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv
+gate_sim = --kit-models $(KIT_CELL_MODELS) $(foreach model,$(GATE_MODELS),--models $(model)) --sim '$(SIM_GATE)'
+
+define require_gate_sim
+@test -n '$(SIM_GATE)' || { echo "$(1): FAIL: SIM_GATE, the simulator command for netlists, is not defined in tools/tools.mk"; exit 2; }
+endef
+
+# SCAN SHIFT
+# Both modes of test are held on and the resets released, and every clock
+# runs at the shift period of the specification.
+SHIFT_PERIOD_NS = 10
+scan_shift = $(PYTHON) -B scripts/scan_shift_check.py --period-ns $(SHIFT_PERIOD_NS) $(gate_sim) \
+  --hold scan_en=1 --hold scan_mode=1 --hold core_rst_n=1
+PARTITION_CHAIN_PORTS = u_partition0:0 u_partition1:16 u_partition2:32 u_partition3:48
+partition_chains = $(foreach copy,$(PARTITION_CHAIN_PORTS),--chains $(call check_chains,filter_partition):$(copy))
+
+check-scan: check-scan-partition check-scan-top
+
+check-scan-partition:
+	$(call require_gate_sim,scan_shift_check)
+	$(scan_shift) --top filter_partition --netlist $(call check_netlist,filter_partition) \
+	  --chains $(call check_chains,filter_partition) --work $(CHECKS)/scan_partition
+
+check-scan-top:
+	$(call require_gate_sim,scan_shift_check)
+	$(scan_shift) --top texture_filter --netlist $(call check_netlist,texture_filter) \
+	  --netlist $(call check_netlist,filter_partition) --hold ring_rst_n=1 \
+	  --chains $(call check_chains,texture_filter) $(partition_chains) --work $(CHECKS)/scan_top
+
+# A chain list with two neighbours swapped, and a netlist with one link tied
+# low, must both fail at the flop where the chain breaks.
+SCAN_CASES = $(CHECKS)/scan_cases
+
+check-scan-cases:
+	$(call require_gate_sim,scan_shift_check)
+	$(PYTHON) tests/cases/scan_chain_break.py --chains $(call check_chains,filter_partition) \
+	  --netlist $(call check_netlist,filter_partition) --out $(SCAN_CASES)
+	status=0; $(scan_shift) --top filter_partition --netlist $(call check_netlist,filter_partition) \
+	  --chains $(SCAN_CASES)/chains_swapped.txt --work $(SCAN_CASES)/swapped > $(SCAN_CASES)/swapped.txt 2>&1 || status=$$?; \
+	  grep "^scan_shift_check" $(SCAN_CASES)/swapped.txt; \
+	  test $$status -eq 1 && grep -q "chain 3: shift .*: first wrong flop at position 100" $(SCAN_CASES)/swapped.txt
+	status=0; $(scan_shift) --top filter_partition --netlist $(SCAN_CASES)/netlist_cut.v \
+	  --chains $(call check_chains,filter_partition) --work $(SCAN_CASES)/cut > $(SCAN_CASES)/cut.txt 2>&1 || status=$$?; \
+	  grep "^scan_shift_check" $(SCAN_CASES)/cut.txt; \
+	  test $$status -eq 1 && grep -q "chain 3: 335 flops listed, scan_out known after" $(SCAN_CASES)/cut.txt
+	@echo "scan_shift_check refused both broken chains"
+
+# RESET STATE
+# Each level's resets are asserted from the start, with every other input
+# held at 0, and released after 16 cycles of their clocks.
+reset_state = $(PYTHON) -B scripts/reset_state_check.py $(gate_sim)
+PARTITION_CONTROL = pix_credit fill_credit res_valid stat_conflict
+TOP_CORE_CONTROL = req_ready fill_ready ret_valid
+TOP_RING_CONTROL = ring_out_valid
+reset_partition = --top filter_partition --clock core_clk=0.909 --reset core_rst_n=core_clk \
+  $(foreach port,$(PARTITION_CONTROL),--output $(port)=core_clk)
+
+check-reset: check-reset-partition check-reset-top
+
+check-reset-partition:
+	$(call require_gate_sim,reset_state_check)
+	$(reset_state) $(reset_partition) --netlist $(call check_netlist,filter_partition) --work $(CHECKS)/reset_partition
+
+check-reset-top:
+	$(call require_gate_sim,reset_state_check)
+	$(reset_state) --top texture_filter --netlist $(call check_netlist,texture_filter) \
+	  --netlist $(call check_netlist,filter_partition) \
+	  --clock core_clk=0.909 --clock ring_clk=4.0 --reset core_rst_n=core_clk --reset ring_rst_n=ring_clk \
+	  $(foreach port,$(TOP_CORE_CONTROL),--output $(port)=core_clk) \
+	  $(foreach port,$(TOP_RING_CONTROL),--output $(port)=ring_clk) --work $(CHECKS)/reset_top
+
+# The head entry of the pixel queue without its reset keeps its unknown
+# start value, which reaches pix_credit once the reset is released.
+RESET_CASES = $(CHECKS)/reset_cases
+
+check-reset-cases:
+	$(call require_gate_sim,reset_state_check)
+	$(PYTHON) -B tests/cases/reset_cut.py --netlist $(call check_netlist,filter_partition) --top filter_partition \
+	  --flop 'u_pixel_queue.entry_valid[0]$$_DFF_P_' --reset-flop 'reset_n$$_DFF_P_' --out $(RESET_CASES)/netlist_cut.v
+	status=0; $(reset_state) $(reset_partition) --netlist $(RESET_CASES)/netlist_cut.v \
+	  --work $(RESET_CASES)/cut > $(RESET_CASES)/cut.txt 2>&1 || status=$$?; \
+	  grep "^reset_state_check" $(RESET_CASES)/cut.txt; \
+	  test $$status -eq 1 && grep -q "pix_credit is unknown" $(RESET_CASES)/cut.txt
+	@echo "reset_state_check refused the netlist with a reset removed"
+
+# FLAT TIMING
+# One session for each mode and corner: setup and hold at SS, hold at FF.
+STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+TIMING_SESSIONS = func:SS func:FF shift:SS shift:FF
+timing_liberty = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(firstword \
+  $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*)))) \
+  $(KIT_LIBERTY_DIR)/fakeram7_128x64.lib $(KIT_LIBERTY_DIR)/fakeregfile_64x64.lib
+timing_placed = $(if $(filter placed,$(CHECK_STAGE)),1,0)
+TYPICAL_ONLY_MACROS = fakeram7_128x64 fakeregfile_64x64
+
+flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; for session in $(TIMING_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
+	  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_TOP=texture_filter TIMING_LIBERTY="$$liberty" \
+	  TIMING_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
+	  TIMING_SDC=constraints/texture_filter.$$mode.sdc TIMING_PLACED=$(timing_placed) \
+	  TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_MACROS)' \
+	  TIMING_SPEF=$(call check_spef,texture_filter,$$corner) \
+	  TIMING_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$$corner))" \
+	  TIMING_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  grep "^flat_timing" $(CHECKS)/flat_timing/$$mode.$$corner.log \
+	    || { tail -5 $(CHECKS)/flat_timing/$$mode.$$corner.log; echo "flat_timing $$mode $$corner: FAIL: the session stopped"; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL in $$failed of 4 sessions"; exit 1; fi
+	@echo "flat_timing: PASS"
+
+# A 300 ps core clock on the partition's netlist must show negative setup
+# slack.
+flat-timing-cases:
+	@mkdir -p $(CHECKS)/flat_timing_cases
+	status=0; TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
+	  TIMING_NETLISTS=$(call check_netlist,filter_partition) TIMING_SDC=tests/cases/flat_timing_fast_clock.sdc \
+	  TIMING_TYPICAL_ONLY=fakeram7_128x64 \
+	  TIMING_PLACED=1 TIMING_REPORT=$(CHECKS)/flat_timing_cases/fast_clock.rpt \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_cases/fast_clock.log 2>&1 || status=$$?; \
+	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/fast_clock.log; \
+	  test $$status -eq 1 && grep -q "setup WNS -" $(CHECKS)/flat_timing_cases/fast_clock.log
+	@echo "flat_timing refused the 300 ps clock"
+
+# CLOCK REPORT
+# Utilization, skew and insertion delay of each level at SS and FF, in the
+# router's Tcl. The top sees each partition as a macro with its timing view.
+clock-report clock-report-partition clock-report-top clock-report-cases: PNR_THREADS = $(CHECK_THREADS)
+CLOCK_CORNERS = SS FF
+CELL_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PARTITION_VIEW_LEF = $(PARTITION)/filter_partition.lef
+PARTITION_VIEW_LIB = $(PARTITION)/filter_partition_CORNER.lib
+
+# Arguments: level, layout, macro LEFs, macro Liberty of the corner (with
+# CORNER in its name), SDC.
+define clock_report
+@mkdir -p $(CHECKS)/clock_report
+@failed=0; for corner in $(CLOCK_CORNERS); do \
+  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
+  PLATFORM_DIR=$(PLATFORM) CLOCK_LEVEL=$(1) CLOCK_CORNER=$$corner CLOCK_DEF=$(2) CLOCK_SDC=$(5) \
+  CLOCK_LEFS='$(CELL_LEFS) $(3)' CLOCK_LIBERTY="$$liberty $(subst CORNER,$$(echo $$corner | tr A-Z a-z),$(4))" \
+  CLOCK_SPEF=$(if $(filter placed,$(CHECK_STAGE)),,$(call check_spef,$(1),$$corner)) \
+  CLOCK_REPORT=$(CHECKS)/clock_report/$(1).$$corner.rpt \
+  $(PNR) scripts/clock_report.tcl > $(CHECKS)/clock_report/$(1).$$corner.log 2>&1 || failed=$$((failed + 1)); \
+  grep "^clock_report" $(CHECKS)/clock_report/$(1).$$corner.log \
+    || { tail -5 $(CHECKS)/clock_report/$(1).$$corner.log; echo "clock_report $(1) $$corner: FAIL: the session stopped"; }; \
+done; \
+if [ $$failed -ne 0 ]; then echo "clock_report $(1): FAIL at $$failed corners"; exit 1; fi
+endef
+
+clock-report: clock-report-partition clock-report-top
+
+clock-report-partition:
+	$(call clock_report,filter_partition,$(call check_layout,filter_partition),$(PARTITION_MACRO_LEF),,$(PARTITION_SDC))
+
+clock-report-top:
+	$(call clock_report,texture_filter,$(call check_layout,texture_filter),$(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF),$(PARTITION_VIEW_LIB),$(TOP_SDC))
+
+# Three registers of which one hangs on the clock port, in a core filled to
+# 84%, must fail on both counts.
+clock-report-cases:
+	@mkdir -p $(CHECKS)/clock_report_cases
+	status=0; PLATFORM_DIR=$(PLATFORM) CLOCK_LEVEL=filter_partition CLOCK_CORNER=SS \
+	  CLOCK_DEF=tests/cases/clock_partial_tree.def CLOCK_SDC=tests/cases/clock_partial_tree.sdc \
+	  CLOCK_LEFS='$(CELL_LEFS)' CLOCK_LIBERTY='$(call timing_liberty,SS)' \
+	  CLOCK_REPORT=$(CHECKS)/clock_report_cases/partial_tree.rpt \
+	  $(PNR) scripts/clock_report.tcl > $(CHECKS)/clock_report_cases/partial_tree.log 2>&1 || status=$$?; \
+	  grep "^clock_report" $(CHECKS)/clock_report_cases/partial_tree.log; \
+	  test $$status -eq 1 && grep -q "1 of 3 registers of clk hang on no tree" $(CHECKS)/clock_report_cases/partial_tree.log \
+	    && grep -q "utilization 83.8 % is over 52.0 %" $(CHECKS)/clock_report_cases/partial_tree.log
+	@echo "clock_report refused the partial tree"
+
+# RESERVED M7 TRACKS
+# Every third M7 track of the top, counted from the first one of the DEF's
+# grid, is kept free for chip routes.
+M7_PHASE = 0
+m7_tracks = $(PYTHON) scripts/m7_track_check.py --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --phase $(M7_PHASE)
+
+check-m7-tracks:
+	$(m7_tracks) --def $(call check_layout,texture_filter)
+
+check-m7-tracks-cases:
+	@mkdir -p $(CHECKS)
+	$(m7_tracks) --def tests/cases/m7_tracks_pass.def
+	status=0; $(m7_tracks) --def tests/cases/m7_tracks_fail.def > $(CHECKS)/m7_tracks_fail.txt 2>&1 || status=$$?; \
+	  cat $(CHECKS)/m7_tracks_fail.txt; \
+	  test $$status -eq 1 && grep -q "net data_d has M7 metal" $(CHECKS)/m7_tracks_fail.txt \
+	    && grep -q "net data_e has M7 metal" $(CHECKS)/m7_tracks_fail.txt
+	@echo "m7_track_check passed the clean case and refused the other"
