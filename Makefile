@@ -1,0 +1,123 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD = build
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_LIBERTY_DIR = $(PLATFORM)/lib/NLDM
+KIT_LEF_DIR = $(PLATFORM)/lef
+SDC_HELPER_DIR = /opt/signoff
+
+ifeq ($(wildcard $(KIT_LIBERTY_DIR)),)
+$(error the ASAP7 platform is not found under FLOW_HOME ($(FLOW_HOME)))
+endif
+
+.PHONY: all celllist synth-partition synth-top eqcheck-partition cell-report check-cell-scripts FORCE
+all: synth-partition synth-top
+
+# STAMPS
+# A stage's stamp holds the hashes of its inputs and is rewritten only when
+# they change. A fresh checkout renews every file date while build/ persists,
+# so stages rerun on content and never on dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# RTL
+COMMON_RTL = rtl/common/tfu_pkg.sv $(filter-out rtl/common/tfu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PARTITION_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.sv))
+TOP_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/partition/filter_partition.sv
+
+# APPROVED CELL LIST
+CELLLIST = $(BUILD)/celllist
+DONT_USE_FILE = $(CELLLIST)/dont_use.txt
+KIT_CELL_LIBERTY = $(sort $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_*.lib $(KIT_LIBERTY_DIR)/asap7sc7p5t_*.lib.gz))
+KIT_CELL_LEF = $(sort $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_*.lef))
+
+celllist: $(CELLLIST)/approved.txt
+
+$(CELLLIST)/inputs.sha256: FORCE
+	$(call stamp,scripts/cell_list.py $(KIT_CELL_LIBERTY) $(KIT_CELL_LEF))
+
+$(CELLLIST)/approved.txt $(CELLLIST)/dont_use.txt $(CELLLIST)/physical.txt &: $(CELLLIST)/inputs.sha256
+	$(PYTHON) scripts/cell_list.py --liberty-dir $(KIT_LIBERTY_DIR) --lef $(KIT_CELL_LEF) --out $(CELLLIST)
+
+# SYNTHESIS LIBRARIES
+# Slow corner, LVT and RVT. SLVT stays out of synthesis, since its share is
+# capped and kept for timing repair after placement.
+SYNTH_CELL_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))))
+SYNTH_CELL_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+
+# PARTITION SYNTHESIS
+PARTITION = $(BUILD)/filter_partition
+PARTITION_SDC = constraints/filter_partition.func.sdc
+PARTITION_MACRO_LIBERTY = $(KIT_LIBERTY_DIR)/fakeram7_128x64.lib
+PARTITION_MACRO_LEF = $(KIT_LEF_DIR)/fakeram7_128x64.lef
+PARTITION_NETLIST = $(PARTITION)/synth.v
+
+synth-partition: $(PARTITION_NETLIST)
+
+$(PARTITION)/synth.sha256: $(DONT_USE_FILE) FORCE
+	$(call stamp,tools/tools.mk tools/synth.tcl $(PARTITION_RTL) $(PARTITION_SDC) $(DONT_USE_FILE) $(SYNTH_CELL_LIBERTY) \
+	  $(SYNTH_CELL_LEF) $(PARTITION_MACRO_LIBERTY) $(PARTITION_MACRO_LEF) $(SDC_HELPER_DIR)/sdc.tcl,top filter_partition)
+
+$(PARTITION_NETLIST): $(PARTITION)/synth.sha256
+	$(call synthesize,filter_partition,$(PARTITION),$(PARTITION_RTL),$(PARTITION_SDC),$(PARTITION_MACRO_LIBERTY),$(PARTITION_MACRO_LEF),)
+	$(PYTHON) scripts/cell_report.py $@ --top filter_partition --cells $(CELLLIST) \
+	  --macro fakeram7_128x64 | tee $(PARTITION)/synth_cell_report.txt
+
+# TOP SYNTHESIS
+# The partition is a hard macro here. Until its timing view exists it is a
+# black box, which synthesis times by default margins at its pins.
+TOP = $(BUILD)/texture_filter
+TOP_SDC = constraints/texture_filter.func.sdc
+TOP_MACRO_LIBERTY = $(KIT_LIBERTY_DIR)/fakeregfile_64x64.lib
+TOP_MACRO_LEF = $(KIT_LEF_DIR)/fakeregfile_64x64.lef
+TOP_NETLIST = $(TOP)/synth.v
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP)/synth.sha256: $(DONT_USE_FILE) FORCE
+	$(call stamp,tools/tools.mk tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(DONT_USE_FILE) $(SYNTH_CELL_LIBERTY) \
+	  $(SYNTH_CELL_LEF) $(TOP_MACRO_LIBERTY) $(TOP_MACRO_LEF) $(SDC_HELPER_DIR)/sdc.tcl,top texture_filter black box filter_partition)
+
+$(TOP_NETLIST): $(TOP)/synth.sha256
+	$(call synthesize,texture_filter,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_MACRO_LIBERTY),$(TOP_MACRO_LEF),filter_partition)
+	$(PYTHON) scripts/cell_report.py $@ --top texture_filter --cells $(CELLLIST) \
+	  --macro fakeregfile_64x64 --macro filter_partition | tee $(TOP)/synth_cell_report.txt
+
+# EQUIVALENCE
+# Proves a netlist of the partition against its RTL, with scan held off and
+# the scan outputs left out of both sides. The synthesis stages guide it.
+EQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))))
+
+eqcheck-partition: $(PARTITION_NETLIST)
+	@test -n "$(NETLIST)" || { echo "eqcheck-partition: give NETLIST=path of a partition netlist"; exit 2; }
+	@test -f "$(NETLIST)" || { echo "eqcheck-partition: $(NETLIST) not found"; exit 2; }
+	$(call equivalence,$(PARTITION)/eqcheck,filter_partition,$(PARTITION_RTL),$(NETLIST),$(PARTITION)/stages,core_clk,scan_out,scan_en=0,$(PARTITION_MACRO_LIBERTY))
+
+# INSTANCE REPORT
+MACROS = fakeram7_128x64 fakeregfile_64x64 filter_partition
+
+cell-report: $(CELLLIST)/approved.txt
+	@test -n "$(NETLIST)" || { echo "cell-report: give NETLIST=path of a netlist"; exit 2; }
+	$(PYTHON) scripts/cell_report.py $(NETLIST) --cells $(CELLLIST) $(foreach macro,$(MACROS),--macro $(macro))
+
+# Each cell script must stop on a bad input: an AND-OR name without readable
+# input groups, and a netlist with a fractional drive and an AO32.
+check-cell-scripts: $(CELLLIST)/approved.txt
+	status=0; $(PYTHON) scripts/cell_list.py --liberty-dir tests/cases/cell_list_bad \
+	  --lef tests/cases/cell_list_bad/cells.lef --out $(BUILD)/cell_scripts_check 2>&1 | tee $(BUILD)/cell_list_bad.txt || status=$$?; \
+	  test $$status -eq 2 && grep -q "AOX21 has no readable input groups" $(BUILD)/cell_list_bad.txt
+	status=0; $(PYTHON) scripts/cell_report.py tests/cases/outside_list.v --cells $(CELLLIST) | tee $(BUILD)/cell_report_bad.txt || status=$$?; \
+	  test $$status -eq 1 && grep -q "NAND2xp5_ASAP7_75t_R 1" $(BUILD)/cell_report_bad.txt && grep -q "AO32x1_ASAP7_75t_R 1" $(BUILD)/cell_report_bad.txt
+	@echo "both cell scripts refused their bad inputs"
+
+FORCE:
+
+-include flow/layout.mk
