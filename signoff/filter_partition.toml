@@ -1,0 +1,50 @@
+include = "signoff/filter_partition.limits.toml"
+design = "designs/filter_partition.json"
+
+[files]
+synth = "build/filter_partition/synth.v"
+def = "build/filter_partition/final.def"
+gds = "build/filter_partition/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/filter_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/filter_partition.shift.sdc"]
+
+# Port budgets of the partition: half the period each side, which leaves the
+# top half a cycle for its wires over the other row of partitions.
+[[timing.port]]
+name = ["core_rst_n", "pix_*", "fill_*", "cfg_*", "stat_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
