@@ -1,0 +1,53 @@
+set flow_dir [file dirname [info script]]
+set input_db $::env(RESULTS_DIR)/5_scan_stitch.odb
+source $flow_dir/load.tcl
+source $flow_dir/common.tcl
+
+# REPAIR
+# Where the settings ask for it, the buffers of timing-driven placement are
+# taken out and the nets buffered again on the final placement (see the top's
+# settings). Slew, load and fanout repair also builds the buffer tree from
+# the scan enable port to every SE pin.
+if {$rebuffer_placed_nets} {
+  set channel [open $results/global_place_buffers.txt]
+  set added [split [string trim [read $channel]] "\n"]
+  close $channel
+  set stale [get_cells -quiet $added]
+  puts "repair: [llength $stale] buffers of global placement removed"
+  if {[llength $stale]} {
+    remove_buffers {*}$stale
+  }
+}
+estimate_parasitics -placement
+repair_design
+
+# Nets buffered again were buffered for slew and load alone, so their setup
+# timing is repaired here, in place of the repair that placement did.
+if {$rebuffer_placed_nets} {
+  repair_timing -setup
+}
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+if {$level eq "top"} {
+  puts "placement: [clear_channels] cells moved out of the channels"
+  detailed_placement
+  set left [clear_channels]
+  if {$left} {
+    error "$left cells other than repeaters stay in the channels"
+  }
+}
+check_placement -verbose
+check_macros
+check_supplies
+check_constraints $results/detail_place_constraints.rpt
+
+write_db $results/6_detail_place.odb
+write_def $results/placed.def
+write_verilog $results/placed.v
+
+# REPORTS
+estimate_parasitics -placement
+source $flow_dir/report_placed.tcl

@@ -1,0 +1,87 @@
+# DESIGN
+set design filter_partition
+set level partition
+set thread_count 8
+
+set macro_lefs [list $platform/lef/fakeram7_128x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram7_128x64.lib]
+
+# CELLS
+set tap_cell TAPCELL_ASAP7_75t_R
+set scan_flop SDFH
+
+# OUTLINE
+# The outline is sized from the synthesized netlist of the trial and fixed at
+# RTL freeze. Final utilization counts standard cells with taps plus macros
+# over the core:
+#
+#   core = (A_cells * (1 + g_scan) * (1 + g_late) + A_taps + A_macros) / 0.52
+#
+#   A_cells   3947 um2, synthesis of the trial RTL (28,322 cells, 5,347 flops)
+#   g_scan    +390 um2, each flop grows from 0.292 to 0.365 um2 as SDFHx1
+#   g_late    0.15, for the clock tree, hold buffers and timing repair
+#   A_taps    about 155 um2 at a tap pitch of 25 um
+#   A_macros  8 * 16.72 * 21.6 = 2889 um2
+#
+# That asks for 15,440 um2 of core. At a width of 1.4 times the height the
+# core is 147 by 105 um. The die is rounded to 150.336 by 110.16 um, 87 steps
+# of 1.728 um in x and 51 of 2.16 um in y, so that the top places every copy
+# on its own sites, rows and tracks. With margins of 0.864 and 2.16 um the
+# core is 148.608 by 105.84 um (2752 sites by 392 rows, 15,729 um2), which
+# gives 51.1 % at the end.
+set die_area {0 0 150.336 110.16}
+set core_area {0.864 2.16 149.472 108.0}
+set utilization_target 52.0
+
+# MACROS
+# Macro origins step by 0.432 um in x (sites and M5 tracks) and 2.16 um in y
+# (rows and M4 tracks), so every bank pin lies on an M4 track.
+set macro_step {0.432 2.16}
+set bank_master fakeram7_128x64
+set bank_orient_west MY
+set bank_orient_east R0
+set bank_column_gap 0.0
+set macro_halo {1.08 0.54}           ;# row-free margin x and y
+
+# A bank has 73 inputs, each of which may need up to five BUFx2 (0.087 um2)
+# for its 50 ps of hold, so a column of four banks takes up to 127 um2 of
+# buffers along its 86.4 um of pins. That fills 1.47 um at full density, and
+# the strip below is kept free of the placed logic for them.
+set pin_keepout_width 2.16
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_corner_avoidance 2.16
+set pin_sides {
+  top    {core_clk core_rst_n pix_valid pix_data* pix_credit fill_valid fill_row* fill_texel* fill_credit cfg_format_enable* cfg_nan_policy stat_conflict scan_en scan_mode scan_in*}
+  bottom {res_valid res_quad* res_data* scan_out*}
+}
+
+# TAPS AND ROUTING
+set tap_distance 25
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# POWER GRID
+set pdn_pin_layer M6
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513}
+set macro_grid_halo 0.54
+
+# SCAN
+# Chains run from scan_in on the north edge to scan_out on the south edge,
+# one vertical strip of the core each, ordered by strip from west to east.
+set scan_chains {
+  core_clk {first 0 count 16}
+}
+set scan_order north_to_south
+set scan_enable_port scan_en
+set scan_max_length 500
+set scan_first_stage_pattern {*stage1*}
+
+# PLACEMENT
+set place_density 0.62
+set rebuffer_placed_nets 0
