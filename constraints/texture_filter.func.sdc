@@ -83,9 +83,13 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[75]}]
 
 # RESETS
 # core_rst_n and ring_rst_n are asynchronous and enter two-stage synchronizers.
-# The wire to the first stage is bounded by one period of the stage's clock, so
-# an edge is seen within a cycle of reaching the pin. Hold is not checked,
-# because the reset has no timing relation to the clock.
+# The input delay of zero only names each pin's clock, so that the first
+# stages are constrained endpoints. The wire to the first stage is bounded by
+# one period of the stage's clock, so an edge is seen within a cycle of
+# reaching the pin. Hold is not checked, because the reset has no timing
+# relation to the clock.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -48,3 +48,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[62]", "res_data[63]"]
+reason = "alpha is 1.0 (16'h3C00) or zero, so these bits of it are zero in every result; the top stages only bit 58"

@@ -39,7 +39,8 @@ module return_buffer
   for (genvar partition = 0; partition < PARTITIONS; partition++) begin : g_stage
     logic        stage_clk;
     logic [5:0]  quad;
-    logic [63:0] data;
+    logic [47:0] color;
+    logic        alpha_one;
 
     clock_gate u_stage_gate (
       .clk         (clk),
@@ -50,11 +51,14 @@ module return_buffer
 
     always_ff @(posedge stage_clk) begin
       quad <= res_quad[6 * partition +: 6];
-      data <= res_data[64 * partition +: 64];
+      color <= res_data[64 * partition +: 48];
+      alpha_one <= res_data[64 * partition + 58];
     end
 
+    // Alpha is either 1.0 or zero, so only one of its bits is staged. The
+    // other alpha bits of res_data are constant and have no timing arc.
     assign stage_quad[partition] = quad;
-    assign stage_data[partition] = data;
+    assign stage_data[partition] = {alpha_one ? FP16_ONE : 16'h0000, color};
   end
 
   // HEAD POINTER

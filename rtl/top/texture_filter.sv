@@ -80,6 +80,16 @@ module texture_filter
     .ring_logic_rst_n (ring_logic_rst_n)
   );
 
+  // PARTITION RESETS
+  // Each partition takes the logic reset from a register of its own near its
+  // pin. The top's reset tree alone reaches the partition pins later than
+  // their input budget allows.
+  logic [3:0]   partition_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    partition_rst_n <= {4{core_logic_rst_n}};
+  end
+
   // REQUEST INPUT
   request_input u_request_input (
     .clk               (core_clk),
@@ -121,7 +131,7 @@ module texture_filter
   // PARTITIONS
   filter_partition u_partition0 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_logic_rst_n),
+    .core_rst_n        (partition_rst_n[0]),
     .pix_valid         (pix_valid[0]),
     .pix_data          (pix_data[63:0]),
     .pix_credit        (pix_credit[0]),
@@ -143,7 +153,7 @@ module texture_filter
 
   filter_partition u_partition1 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_logic_rst_n),
+    .core_rst_n        (partition_rst_n[1]),
     .pix_valid         (pix_valid[1]),
     .pix_data          (pix_data[127:64]),
     .pix_credit        (pix_credit[1]),
@@ -165,7 +175,7 @@ module texture_filter
 
   filter_partition u_partition2 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_logic_rst_n),
+    .core_rst_n        (partition_rst_n[2]),
     .pix_valid         (pix_valid[2]),
     .pix_data          (pix_data[191:128]),
     .pix_credit        (pix_credit[2]),
@@ -187,7 +197,7 @@ module texture_filter
 
   filter_partition u_partition3 (
     .core_clk          (core_clk),
-    .core_rst_n        (core_logic_rst_n),
+    .core_rst_n        (partition_rst_n[3]),
     .pix_valid         (pix_valid[3]),
     .pix_data          (pix_data[255:192]),
     .pix_credit        (pix_credit[3]),
