@@ -49,3 +49,7 @@ sed -e "s|@TOP@|$(2)|" \
     -e "s|,\]|]|g" -e "s|,}|}|g" tools/eqcheck.yaml > $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml
 endef
+
+# Gate-level runs: four states, the kit's cell models without their timing
+# blocks. The scan shift and four-state reset checks use it.
+SIM_GATE = poppy sim -nospecify --threads 4
