@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=accuracy +seed=1",
       "+test=ordering +seed=1",
       "+test=conflict +seed=1",

@@ -366,10 +366,14 @@ separated by at least one cycle with ``ring_in_valid`` low.
    * - 2 to 5
      - Data bits ``[7:0]``, ``[15:8]``, ``[23:16]``, ``[31:24]``.
 
-A message with ``done`` set is passed on unchanged. A message with ``done``
-clear and ``H`` not zero is passed on with ``H - 1``. A message with
-``done`` clear and ``H`` zero is for this node: it is passed on with
-``done`` set, and its command is carried out.
+Byte 0 leaves the node before byte 1 has arrived, so the hop count is
+handled without regard to ``done``: a nonzero ``H`` is passed on as ``H - 1``,
+and an ``H`` of zero is passed on as zero. A message that arrives with ``H``
+zero and ``done`` clear is for this node: it is passed on with ``done`` set,
+and its command is carried out. Any other message is passed on with bytes 1
+to 5 unchanged. A ring master therefore sends each message with ``H`` equal
+to the number of nodes before its target, and finds it back with ``H`` zero
+and ``done`` set.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -413,10 +417,11 @@ clear and ``H`` not zero is passed on with ``H - 1``. A message with
    * - 1
      - ``status``
      - read
-     - ``32'h0``
+     - ``32'h2``
      - ``[0]`` ``snapshot_ready``, ``[1]`` ``config_pending``: a written
        ``control`` value, or the reset value after a ring reset, has not yet
-       been applied by the core.
+       been applied by the core. It reads 1 after a ring reset until the core
+       has applied the reset value.
    * - 4
      - ``request_stalls``
      - read
