@@ -121,3 +121,30 @@ check-cell-scripts: $(CELLLIST)/approved.txt
 FORCE:
 
 -include flow/layout.mk
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, so that one run shows every
+# fault. The last line counts the steps, and any failure fails the run.
+CI = $(BUILD)/ci
+CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+
+define ci_step
+if $(2) > $(CI)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(CI)/tally; \
+else echo "FAIL $(1) (last lines of $(CI)/$(1).log follow)"; tail -25 $(CI)/$(1).log; echo fail >> $(CI)/tally; fi
+endef
+
+.PHONY: ci
+ci:
+	@rm -rf $(CI) && mkdir -p $(CI) && touch $(CI)/tally
+	@$(call ci_step,bench,signoff run signoff/texture_filter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_top)
+	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only lock,design --out $(CI)/signoff_partition)
+	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
+	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
+	@$(call ci_step,partition_equivalence,$(MAKE) eqcheck-partition NETLIST=$(PARTITION)/4_global_place.v)
+	@$(call ci_step,top_synthesis,$(MAKE) synth-top)
+	@$(call ci_step,partition_early,signoff run signoff/filter_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early_partition)
+	@$(call ci_step,top_early,signoff run signoff/texture_filter.toml --early $(TOP_NETLIST) --out $(CI)/early_top)
+	@$(call ci_step,check_cases,$(MAKE) project-check-cases)
+	@echo "$$(grep -c pass $(CI)/tally) passed, $$(grep -c fail $(CI)/tally) failed"
+	@! grep -q fail $(CI)/tally
