@@ -127,7 +127,7 @@ include scripts/checks.mk
 # Each step runs even when an earlier one failed, so that one run shows every
 # fault. The last line counts the steps, and any failure fails the run.
 CI = $(BUILD)/ci
-CI_SIGNOFF_CHECKS = lock,design,bench,mutants
+CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 
 define ci_step
 if $(2) > $(CI)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(CI)/tally; \
