@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 BUILD = build
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 KIT_LIBERTY_DIR = $(PLATFORM)/lib/NLDM
@@ -128,6 +129,7 @@ include scripts/checks.mk
 # fault. The last line counts the steps, and any failure fails the run.
 CI = $(BUILD)/ci
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
+CI_PARTITION_CHECKS = lock,design
 
 define ci_step
 if $(2) > $(CI)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(CI)/tally; \
@@ -138,7 +140,7 @@ endef
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI) && touch $(CI)/tally
 	@$(call ci_step,bench,signoff run signoff/texture_filter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_top)
-	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only lock,design --out $(CI)/signoff_partition)
+	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only $(CI_PARTITION_CHECKS) --out $(CI)/signoff_partition)
 	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
 	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
 	@$(call ci_step,partition_equivalence,$(MAKE) eqcheck-partition NETLIST=$(PARTITION)/4_global_place.v)
