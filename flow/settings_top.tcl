@@ -3,9 +3,17 @@ set design texture_filter
 set level top
 set thread_count 8
 
+# The partition enters as the views of its routed layout, a slow and a fast
+# timing view, and its GDS.
 set partition_dir $::env(PARTITION_DIR)
-set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_dir/filter_partition.lef]
-set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_dir/filter_partition_ss.lib]
+set partition_views $partition_dir/views
+set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_views/filter_partition.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ss.lib]
+set fast_macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ff.lib]
+set macro_gds [list $partition_dir/final.gds]
+# The SRAMs of the kit have no layout, at the top nor inside the partition
+# GDS, and stay empty cells there.
+set gds_allow_empty {fakeregfile_64x64|fakeram7_128x64}
 
 # CELLS
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -23,8 +31,11 @@ lassign [$partition_settings eval set die_area] - - partition_width partition_he
 interp delete $partition_settings
 
 # The vertical channel is 6 steps of 1.728 um, so the east column keeps the
-# partition pins on the top's M5 tracks. The horizontal channel is 8.64 um.
-# Both stay under the 12 um limit and hold only clock buffers and repeaters.
+# partition pins on the top's M5 tracks. The horizontal channel is 10.8 um
+# (5 row pairs), since at 8.64 um its horizontal tracks overflowed with the
+# repeaters of the nets to the lower partitions' pins. Both stay under the
+# 12 um limit. The horizontal channel holds clock buffers and repeaters, and
+# after the tree the vertical one holds clock buffers only (see top_cts.tcl).
 #
 # The north band is set by the fill pins rather than by its logic. Its west
 # edge takes the 268 fill pins on M4 and M6 at every second track, 18 pins a
@@ -35,7 +46,7 @@ interp delete $partition_settings
 set margin_x 1.728
 set margin_y 2.16
 set vertical_channel 10.368
-set horizontal_channel 8.64
+set horizontal_channel 10.8
 set north_band 21.6
 set south_band 38.88
 
@@ -67,13 +78,13 @@ set pin_sides [list \
   right  {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* core_rst_n scan_en scan_mode scan_in* scan_out*}]
 
 # TAPS AND ROUTING
-# Every third M7 track is kept for chip routes over the block, so the router
-# sees two thirds of the M7 capacity.
+# Every third M7 track is kept for chip routes over the block by routing
+# obstructions (see RESERVED M7 TRACKS below), so the router sees two thirds
+# of the M7 capacity without a further adjustment.
 set tap_distance 25
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set layer_adjustments {M7 0.34}
 
 # The top's long nets cross the partitions on M7 and run along the bands on
 # M6, so placement estimates its signal wires by those two layers.
@@ -82,16 +93,25 @@ set signal_wire_layers {M6 M7}
 # POWER GRID
 # M1 and M2 rails with M5 and M6 straps in the bands. M8 and M9 form a mesh
 # over the whole die, with the M9 straps of each net 50 um apart under the
-# chip's bump feed points. M9 reaches the M6 straps of the bands and of the
-# partitions through stacked vias, so M7 holds only their landings.
+# chip's bump feed points. M7 carries only thin straps on free tracks under
+# each M9 strap, which join the M8 straps to the M6 straps of the bands and
+# of the partitions, so the grid keeps off the reserved M7 tracks too.
 set pdn_pin_layer M9
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513}
 set m8_strap {-width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0}
 set m9_strap {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0}
-set stack_cut_pitch 0.114
+set m7_strap_width 0.032
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
 set macro_grid_halo 0.54
+
+# RESERVED M7 TRACKS
+# Tracks are counted from the first one of the M7 grid, and those whose index
+# modulo the period equals the phase are kept for chip routes.
+set m7_reserved_period 3
+set m7_reserved_phase 0
 
 # SCAN
 # The top's own chains start and end at the east edge, 11 on core_clk and
@@ -113,3 +133,39 @@ set scan_first_stage_pattern {*stage1*}
 # again on the final placement, and setup is repaired there.
 set place_density 0.55
 set rebuffer_placed_nets 1
+
+# CLOCK TREE
+# LVT buffers, estimated on M5 as for the partition. The core clock trunk
+# runs down the vertical channel to the four partition clock pins and the
+# bands, and the tree builder balances the top's registers against each
+# partition pin plus the insertion delay that the partition view gives.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# Without a skew limit the tree builder clocked the partition pins 100 to
+# 150 ps earlier than their insertion delay asks, and the paths out of the
+# partitions then took over 3,000 hold buffers. A limit of 30 ps, the port
+# skew that sign-off allows on ASAP7, brings the pins within 20 ps.
+set clock_tree_args {-max_skew 30}
+set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
+set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
+
+# The return SRAMs leave the clock while the tree is built and are then hung
+# on the register tree, since the tree builder would otherwise clock them on
+# a macro tree of their own, well ahead of the staging and output registers.
+set clock_macro_pins {fakeregfile_64x64 {wclk rclk}}
+set clock_macro_buffer BUFx6f_ASAP7_75t_L
+
+# TIMING REPAIR
+set setup_margin 5
+set hold_margin 5
+set slvt_cap_pct 25.0
+
+# ROUTING
+set pre_global_route_hook [file join [file dirname [info script]] top_route.tcl]
+set route_setup_gate -20
+set route_hold_gate -5
+# Fillers of every threshold voltage, since a row gap beside an LVT or SLVT
+# cell takes a filler of the same implant.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
