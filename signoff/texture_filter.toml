@@ -41,3 +41,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Bump feed points of the chip, 50 um apart on each M9 rail.
+[power]
+sources.VDD = [["M9", 36.728, 23.0], ["M9", 36.728, 73.0], ["M9", 36.728, 123.0], ["M9", 36.728, 173.0], ["M9", 36.728, 223.0], ["M9", 36.728, 273.0], ["M9", 86.728, 23.0], ["M9", 86.728, 73.0], ["M9", 86.728, 123.0], ["M9", 86.728, 173.0], ["M9", 86.728, 223.0], ["M9", 86.728, 273.0], ["M9", 136.728, 23.0], ["M9", 136.728, 73.0], ["M9", 136.728, 123.0], ["M9", 136.728, 173.0], ["M9", 136.728, 223.0], ["M9", 136.728, 273.0], ["M9", 186.728, 23.0], ["M9", 186.728, 73.0], ["M9", 186.728, 123.0], ["M9", 186.728, 173.0], ["M9", 186.728, 223.0], ["M9", 186.728, 273.0], ["M9", 236.728, 23.0], ["M9", 236.728, 73.0], ["M9", 236.728, 123.0], ["M9", 236.728, 173.0], ["M9", 236.728, 223.0], ["M9", 236.728, 273.0], ["M9", 286.728, 23.0], ["M9", 286.728, 73.0], ["M9", 286.728, 123.0], ["M9", 286.728, 173.0], ["M9", 286.728, 223.0], ["M9", 286.728, 273.0]]
+sources.VSS = [["M9", 11.728, 23.0], ["M9", 11.728, 73.0], ["M9", 11.728, 123.0], ["M9", 11.728, 173.0], ["M9", 11.728, 223.0], ["M9", 11.728, 273.0], ["M9", 61.728, 23.0], ["M9", 61.728, 73.0], ["M9", 61.728, 123.0], ["M9", 61.728, 173.0], ["M9", 61.728, 223.0], ["M9", 61.728, 273.0], ["M9", 111.728, 23.0], ["M9", 111.728, 73.0], ["M9", 111.728, 123.0], ["M9", 111.728, 173.0], ["M9", 111.728, 223.0], ["M9", 111.728, 273.0], ["M9", 161.728, 23.0], ["M9", 161.728, 73.0], ["M9", 161.728, 123.0], ["M9", 161.728, 173.0], ["M9", 161.728, 223.0], ["M9", 161.728, 273.0], ["M9", 211.728, 23.0], ["M9", 211.728, 73.0], ["M9", 211.728, 123.0], ["M9", 211.728, 173.0], ["M9", 211.728, 223.0], ["M9", 211.728, 273.0], ["M9", 261.728, 23.0], ["M9", 261.728, 73.0], ["M9", 261.728, 123.0], ["M9", 261.728, 173.0], ["M9", 261.728, 223.0], ["M9", 261.728, 273.0], ["M9", 311.728, 23.0], ["M9", 311.728, 73.0], ["M9", 311.728, 123.0], ["M9", 311.728, 173.0], ["M9", 311.728, 223.0], ["M9", 311.728, 273.0]]
