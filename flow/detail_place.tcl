@@ -33,7 +33,18 @@ detailed_placement
 improve_placement
 if {$level eq "top"} {
   puts "placement: [clear_channels] cells moved out of the channels"
+
+  # The legalizer may put a moved cell back into a channel, so the channels
+  # are blocked while it runs.
+  set channel_blockages {}
+  foreach channel [channel_boxes] {
+    lassign $channel llx lly urx ury
+    lappend channel_blockages [odb::dbBlockage_create [ord::get_db_block] $llx $lly $urx $ury]
+  }
   detailed_placement
+  foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   set left [clear_channels]
   if {$left} {
     error "$left cells other than repeaters stay in the channels"
