@@ -1496,6 +1496,8 @@ module tfu_tb;
       end
     end
     ordering_deep_queue();
+    ordering_full_queue();
+    ordering_held_fill();
     $display("ordering: %0d of 72 trials give a different result with the new texel", discriminating);
     if (discriminating < 54) begin
       fail("too few ordering trials tell the old texel from the new one");
@@ -1568,6 +1570,135 @@ module tfu_tb;
       end
       wait_drain();
     end
+  endtask
+
+  // Pixel of one partition that reads four rows of one bank, in random slot
+  // order, rows 16 + 4 * quad to 19 + 4 * quad, so that no other pixel of the
+  // trial reads them. The other partitions get ordinary footprints.
+  function automatic logic [255:0] private_rows_quad(input int partition, input int bank, input int quad);
+    logic [255:0] request;
+    logic [9:0] slots [4];
+    logic [9:0] swap;
+    int pick;
+    for (int t = 0; t < 4; t++) begin
+      slots[t] = make_slot(bank, 16 + 4 * quad + t);
+    end
+    for (int t = 3; t > 0; t--) begin
+      pick = stimulus.below(t + 1);
+      swap = slots[t];
+      slots[t] = slots[pick];
+      slots[pick] = swap;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      request[64 * p +: 64] = texture_pixel(stimulus.below(16), stimulus.below(8), 16, 8, FORMAT_RGB9E5, stimulus.fraction(), stimulus.fraction());
+    end
+    request[64 * partition +: 64] = make_pixel(1'b1, 1'(stimulus.below(2)), slots[0], slots[1], slots[2], slots[3], 8'(stimulus.between(1, 255)), 8'(stimulus.between(1, 255)));
+    return request;
+  endfunction
+
+  // Fills to rows that no pixel reads wait on the pixels' bank and take
+  // their forced cycles together, which stalls the partition long enough for
+  // all twelve pixel credits to be used. The fill after them writes a row of
+  // the quad accepted just before it, so that it can meet that pixel behind
+  // eleven queued ones, and a fill to an unread row follows it. The start of
+  // the row fill is swept over three quad counts to find the full queue.
+  task automatic ordering_full_queue();
+    int partition;
+    int bank;
+    int first_quad;
+    int force_quad;
+    int probe_quad;
+    int forced;
+    logic [255:0] request;
+    logic [63:0] probe_pixel;
+    logic format;
+    prefill(16, ROWS - 16, STYLE_PLAIN, 2);
+    for (int trial = 0; trial < 96; trial++) begin
+      wait_drain();
+      wait_cycles(2);
+      partition = trial % PARTITIONS;
+      bank = trial / PARTITIONS % BANKS;
+      forced = 2 + trial / 4 % 2;
+      force_quad = 13;
+      probe_quad = force_quad + 5 + trial / 32 % 3;
+      first_quad = request_handshakes;
+      for (int quad = 0; quad < 24; quad++) begin
+        request = private_rows_quad(partition, bank, quad);
+        if (quad == probe_quad - 1) begin
+          probe_pixel = request[64 * partition +: 64];
+        end
+        push_request(request, core_cycle + 2);
+      end
+      for (int fill = 0; fill < forced; fill++) begin
+        format = 1'(stimulus.below(2));
+        push_fill(partition, stimulus.below(16), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + force_quad);
+      end
+      format = 1'(stimulus.below(2));
+      push_fill(partition, int'(pixel_slot(probe_pixel, stimulus.below(4)) & 10'h7F), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + probe_quad);
+      format = 1'(stimulus.below(2));
+      push_fill(partition, stimulus.below(16), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + probe_quad);
+    end
+    wait_drain();
+  endtask
+
+  // Two fills of a stream write a row of the quad accepted just before them
+  // and wait for that pixel. The fills behind them go to unread rows and wait
+  // for them on the pixels' bank, and they must not hold up the pixels while
+  // they do. Two thirds of the trials space the fills at random. The rest
+  // send the waiting fill fifth, after a spacing that leaves it and the
+  // fills behind it in other fill buffer entries.
+  task automatic ordering_held_fill();
+    int partition;
+    int bank;
+    int first_quad;
+    int held;
+    int held_quad [2];
+    int spacing [9];
+    int offset;
+    int row;
+    int gate;
+    int which;
+    logic [255:0] request;
+    logic [63:0] held_pixel [2];
+    logic format;
+    for (int trial = 0; trial < 96; trial++) begin
+      wait_drain();
+      wait_cycles(2);
+      partition = trial % PARTITIONS;
+      bank = trial / PARTITIONS % BANKS;
+      first_quad = request_handshakes;
+      held = stimulus.between(0, 3);
+      held_quad[0] = stimulus.between(13, 16);
+      if (trial / 32 == 1) begin
+        held = 4;
+        held_quad[0] = 13 + trial / 4 % 4;
+        spacing = '{1, 9 + trial / 16 % 2, 13 - trial / 16 % 2, 2, 1, 3, 3, 3, 3};
+      end
+      held_quad[1] = held_quad[0] + stimulus.between(3, 6);
+      for (int quad = 0; quad < 24; quad++) begin
+        request = private_rows_quad(partition, bank, quad);
+        for (int k = 0; k < 2; k++) begin
+          if (quad == held_quad[k] - 1) begin
+            held_pixel[k] = request[64 * partition +: 64];
+          end
+        end
+        push_request(request, core_cycle + 2);
+      end
+      offset = stimulus.between(8, 16);
+      for (int fill = 0; fill < 9; fill++) begin
+        format = 1'(stimulus.below(2));
+        row = stimulus.below(16);
+        gate = 0;
+        if (fill == held || fill == held + 4) begin
+          which = (fill == held) ? 0 : 1;
+          row = int'(pixel_slot(held_pixel[which], stimulus.below(4)) & 10'h7F);
+          gate = first_quad + held_quad[which];
+        end
+        push_fill(partition, row, format, stimulus.sector(format, STYLE_PLAIN), core_cycle + offset, gate);
+        offset += (trial / 32 == 1) ? spacing[fill] : stimulus.between(1, 8);
+      end
+    end
+    wait_drain();
   endtask
 
   task automatic test_conflict();
