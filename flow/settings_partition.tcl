@@ -40,7 +40,10 @@ set macro_step {0.432 2.16}
 set bank_master fakeram7_128x64
 set bank_orient_west MY
 set bank_orient_east R0
-set bank_column_gap 0.0
+# Stacked banks stand one M4 step apart. Abutted, the lowest read data pin
+# of the upper bank (48 nm above its edge) left the router no clean access,
+# and every inner abutment kept a spacing fault and a short to VSS.
+set bank_column_gap 2.16
 set macro_halo {1.08 0.54}           ;# row-free margin x and y
 
 # A bank has 73 inputs, each of which may need up to five BUFx2 (0.087 um2)
@@ -85,3 +88,42 @@ set scan_first_stage_pattern {*stage1*}
 # PLACEMENT
 set place_density 0.62
 set rebuffer_placed_nets 0
+
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+# The tree is built of LVT buffers, which keep the insertion delay and the
+# clock pin slew low, and is estimated on M5, where it is routed.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# Macros named here leave the clock while the tree is built and are then
+# hung on the register tree. The banks stay on it: the tree builder clocks
+# them within 2 ps of the latest register, where the hung banks came 19 to
+# 29 ps late, with the same count of hold buffers.
+set clock_macro_pins {}
+set clock_macro_buffer BUFx6f_ASAP7_75t_L
+
+# TIMING REPAIR
+# Margins are in ps. Hold keeps 15 ps in hand: sign-off read 2 to 4 ps less
+# hold at FF than the flow's own extraction, and flat timing at the top
+# reads hold inside a partition 4 to 6 ps worse than the partition alone.
+set setup_margin 5
+set hold_margin 15
+set slvt_cap_pct 25.0
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow whose
+# setup and hold at the slow and the fast corner miss by no more than these
+# (ps), since repair after detailed routing moves little.
+set route_setup_gate -20
+set route_hold_gate -5
+
+# FINISH
+# Fillers come in every threshold voltage, since each gap takes the implant
+# of the cells beside it. The banks have no layout, so they stay empty cells
+# in the GDS. Macros with a layout of their own go into macro_gds.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set gds_allow_empty {fakeram7_128x64}
