@@ -1,0 +1,19 @@
+set platform $::env(PLATFORM_DIR)
+set results [file normalize $::env(RESULTS_DIR)]
+source $::env(FLOW_SETTINGS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $results/final.def
+
+# Signal wires over the cells and macros, without fillers and the grid.
+gui::fit
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+save_image -area [lrange $die_area 0 3] -resolution 0.3 $results/final.png
