@@ -90,3 +90,88 @@ check-floorplan: check-floorplan-partition $(TOP)/placed.def
 check-floorplan-bad: $(PARTITION)/placed.def
 	! $(call check_floorplan,$(PARTITION),tests/cases/floorplan_bad_settings.tcl)
 	@echo "check_floorplan refused tests/cases/floorplan_bad_settings.tcl"
+
+# LAYOUT FROM THE CLOCK TREE ON
+# Each of these stages keeps a stamp of its inputs' contents beside its
+# database, and runs again only when that changes. A fresh checkout renews
+# every file date while build/ persists, so dates alone would rerun them all.
+# A level's own hook files and other inputs (such as the views of a
+# hardened block) are added to BACKEND_EXTRA_<level folder>.
+.PHONY: cts-partition route-partition eco-partition gds-partition views-partition final-partition
+
+BACKEND_COMMON = $(LAYOUT_COMMON) flow/corners.tcl flow/reports.tcl
+backend_inputs = $(BACKEND_COMMON) $(sort $(call layout_settings,$(1)) flow/settings_partition.tcl) constraints/$(1).func.sdc \
+  $(DONT_USE_FILE) $(BACKEND_EXTRA_$(1))
+
+.PRECIOUS: $(BUILD)/%/7_cts.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/final.odb \
+  $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
+  $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/finish.sha256 $(PARTITION)/views/views.sha256
+
+$(BUILD)/%/7_cts.sha256: $(BUILD)/%/6_detail_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(call backend_inputs,$*),cts)
+
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.sha256
+	$(call layout_stage,cts)
+
+$(BUILD)/%/8_route.sha256: $(BUILD)/%/7_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl $(call backend_inputs,$*),route)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.sha256
+	$(call layout_stage,route)
+
+$(BUILD)/%/9_eco.sha256: $(BUILD)/%/8_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(call backend_inputs,$*),eco)
+
+$(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.sha256
+	$(call layout_stage,eco)
+
+# Fill, the final database, DEF and netlist, and the GDS merged by KLayout.
+$(BUILD)/%/finish.sha256: $(BUILD)/%/9_eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(call backend_inputs,$*),finish)
+
+# The stage writes the database first and the other views after it.
+$(BUILD)/%/final.odb: $(BUILD)/%/finish.sha256
+	$(call layout_stage,finish)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds: $(BUILD)/%/final.odb ;
+
+# VIEWS
+# The LEF and one Liberty view a corner, each corner in a session of its own,
+# so that no view takes another corner's delays.
+PARTITION_VIEWS = $(PARTITION)/views
+VIEW_CORNERS = ss tt ff
+
+$(PARTITION_VIEWS)/views.sha256: $(PARTITION)/final.odb FORCE
+	$(call stamp,$< flow/views.tcl $(call backend_inputs,filter_partition),views)
+
+$(PARTITION_VIEWS)/filter_partition_%.lib: $(PARTITION_VIEWS)/views.sha256
+	$(call view_stage,$*)
+
+$(PARTITION_VIEWS)/filter_partition.lef: $(PARTITION_VIEWS)/filter_partition_ss.lib
+
+define view_stage
+@mkdir -p $(PARTITION)/logs
+@echo "layout: views $(1) of filter_partition"
+PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(PARTITION) VIEW_CORNER=$(1) VIEW_DIR=$(PARTITION_VIEWS) \
+FLOW_SETTINGS=flow/settings_partition.tcl SDC_FILE=constraints/filter_partition.func.sdc \
+DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
+/usr/bin/time -f "views_$(1) %e s %M KB" -o $(PARTITION)/logs/views_$(1).time $(PNR) flow/views.tcl \
+  > $(PARTITION)/logs/views_$(1).log 2>&1 || { tail -40 $(PARTITION)/logs/views_$(1).log; exit 1; }
+@cat $(PARTITION)/logs/views_$(1).time
+endef
+
+# ROUTED PICTURE
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture_final.tcl
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(@D) FLOW_SETTINGS=$(call layout_settings,$*) PARTITION_DIR=$(PARTITION) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -gui flow/picture_final.tcl > $(@D)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(@D)/logs/picture_final.log; exit 1; }
+
+# PARTITION TARGETS
+cts-partition: $(PARTITION)/7_cts.odb
+route-partition: $(PARTITION)/8_route.odb
+eco-partition: $(PARTITION)/9_eco.odb
+gds-partition: $(PARTITION)/final.gds $(PARTITION)/final.png
+views-partition: $(PARTITION_VIEWS)/filter_partition.lef $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/filter_partition_$(corner).lib)
+final-partition: gds-partition views-partition
+
+-include flow/layout_top.mk
