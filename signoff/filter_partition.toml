@@ -10,6 +10,11 @@ gds = "build/filter_partition/final.gds"
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The return SRAMs belong to the top, whose RTL the partition's bench runs.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/filter_partition.func.sdc"]
@@ -53,3 +58,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 what = "constant_output"
 names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[62]", "res_data[63]"]
 reason = "alpha is 1.0 (16'h3C00) or zero, so these bits of it are zero in every result; the top stages only bit 58"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "a port of the partition's scan interface; the partition holds no reset bypass of its own, since the top drives its reset from a scan flop"
