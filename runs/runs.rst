@@ -1,0 +1,120 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at the slow
+corner (setup) and at the fast corner (hold), from the flow's own timing
+unless the stage says sign-off. Area is standard-cell area in um2, without
+fill and decap. The records beside this table give the cause, the fix and
+the report lines of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``trial_synthesis``
+     - both
+     - synthesis, timing estimate
+     - +1 (partition), +7 (top)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,947 (partition), 2,169 with macros (top)
+   * - ``trial_placement``
+     - partition
+     - detailed placement, ideal clocks
+     - +13.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,537
+   * - ``partition_cts_1``
+     - partition
+     - clock tree (estimate)
+     - +29.1
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 4,826
+   * - ``partition_route_1``, banks abutted
+     - partition
+     - detailed route
+     - +18.4 (global route)
+     - 0
+     - +10.3
+     - 0
+     - 12 router violations
+     - 4,877
+   * - ``partition_route_1``, banks 2.16 um apart
+     - partition
+     - detailed route
+     - +28.5
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,885
+   * - ``partition_signoff_1``
+     - partition
+     - sign-off timing and layout checks
+     - +34.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 4,885
+   * - ``partition_signoff_2``, hold margin 10 ps
+     - partition
+     - whole sign-off
+     - +29.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,878
+   * - ``partition_signoff_2``, hold margin 15 ps
+     - partition
+     - whole sign-off
+     - +30.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,960
+   * - ``partition_eco_1`` (forced hold miss, scratch)
+     - partition
+     - ECO
+     - +28.4
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 5,367
+   * - ``top_route_1``, tree without skew limit
+     - top
+     - clock tree
+     - +4.3
+     - 0
+     - -49.8 (slow corner, before repair)
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_route_1``, final scratch run
+     - top
+     - ECO and fill
+     - -7.1
+     - -7.1
+     - +7.3
+     - 0
+     - 0
+     - n/a
