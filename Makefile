@@ -150,3 +150,65 @@ ci:
 	@$(call ci_step,check_cases,$(MAKE) project-check-cases)
 	@echo "$$(grep -c pass $(CI)/tally) passed, $$(grep -c fail $(CI)/tally) failed"
 	@! grep -q fail $(CI)/tally
+
+# TOP VIEWS
+# The top's LEF and one Liberty view a corner for the cluster top, each in a
+# session of its own, as for the partition.
+TOP_VIEWS = $(TOP)/views
+
+$(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb flow/views.tcl flow/settings_top.tcl constraints/texture_filter.func.sdc
+	@mkdir -p $(TOP)/logs
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) \
+	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
+	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
+	$(PNR) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1 || { tail -40 $(TOP)/logs/views_$*.log; exit 1; }
+
+$(TOP_VIEWS)/texture_filter.lef: $(TOP_VIEWS)/texture_filter_ss.lib
+
+views-top: $(TOP_VIEWS)/texture_filter.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/texture_filter_$(corner).lib)
+
+# HAND-OFF
+# The views that go to the cluster top, gathered in one folder.
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff views-top signoff
+handoff: final-partition final-top views-top $(CELLLIST)/approved.txt
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/texture_filter.gds
+	cp $(PARTITION)/final.gds $(HANDOFF)/filter_partition.gds
+	cp $(TOP)/final.v $(HANDOFF)/texture_filter.v
+	cp $(PARTITION)/final.v $(HANDOFF)/filter_partition.v
+	cp $(TOP_VIEWS)/texture_filter.lef $(TOP_VIEWS)/texture_filter_*.lib $(HANDOFF)/
+	cp $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_*.lib $(HANDOFF)/
+	cp $(TOP)/views_ss.spef $(HANDOFF)/texture_filter_ss.spef
+	cp $(TOP)/views_ff.spef $(HANDOFF)/texture_filter_ff.spef
+	cp $(PARTITION)/views_ss.spef $(HANDOFF)/filter_partition_ss.spef
+	cp $(PARTITION)/views_ff.spef $(HANDOFF)/filter_partition_ff.spef
+	cp constraints/texture_filter.func.sdc constraints/texture_filter.shift.sdc $(HANDOFF)/
+	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt
+	{ $(PYTHON) scripts/cell_report.py $(TOP)/final.v --top texture_filter --cells $(CELLLIST) \
+	    --macro fakeregfile_64x64 --macro filter_partition; \
+	  $(PYTHON) scripts/cell_report.py $(PARTITION)/final.v --top filter_partition --cells $(CELLLIST) \
+	    --macro fakeram7_128x64; } > $(HANDOFF)/instance_report.txt
+	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# Both levels from RTL to GDS, then the whole sign-off of each level, the
+# partition first, and the project's own checks. Every step runs, and any
+# failure fails the target.
+SIGNOFF_LOGS = $(BUILD)/signoff_logs
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/tally
+	@$(call signoff_step,layout,$(MAKE) final-partition final-top)
+	@$(call signoff_step,filter_partition,signoff run signoff/filter_partition.toml)
+	@$(call signoff_step,texture_filter,signoff run signoff/texture_filter.toml)
+	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
+	@$(call signoff_step,instance_report,$(MAKE) handoff)
+	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"
+	@! grep -q fail $(SIGNOFF_LOGS)/tally
+
+define signoff_step
+if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(SIGNOFF_LOGS)/tally; \
+else echo "FAIL $(1): $$(tail -1 $(SIGNOFF_LOGS)/$(1).log)"; echo fail >> $(SIGNOFF_LOGS)/tally; fi
+endef
