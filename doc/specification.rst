@@ -100,10 +100,14 @@ the synchronized reset synchronously, and datapath registers are not reset.
 * A transfer that completes before the ready or valid output falls is taken
   as usual. A quad or fill taken that way is dropped with the rest of the
   work in flight, and a quad returned that way is correct.
-* The partitions receive the synchronized core reset and register it at
-  their pin like every other input. Their logic therefore enters reset one
-  edge after the top's port registers, which keeps the order of ports first
-  and logic after.
+* The top's logic reset lasts at least four core cycles, however short the
+  pulse at the pin, so that a short reset still reaches every register.
+* Each partition takes the logic reset from a register of its own beside its
+  pin, because the top's reset tree alone arrives later than the partition's
+  input budget, and registers it again at its pin like every other input.
+  The partitions therefore enter and leave reset two edges after the top's
+  logic. Their last credits and results fall while the top is still in
+  reset, and the top sends them nothing until they are out of it.
 * In ``scan_mode`` the synchronizers are bypassed, so that the resets are
   controlled from the pins during test.
 

@@ -25,8 +25,17 @@ module reset_control (
     .q   (core_sync_rst_n)
   );
 
+  // The logic reset lasts at least four cycles, however short the pulse that
+  // the synchronizer catches.
+  // The partitions take it two edges later through their own registers, and
+  // their last credits and results must fall while the top is still in reset.
+  // A reset of four cycles or more ends one cycle after the synchronizer
+  // output.
+  logic [3:0] core_history;              // synchronizer output at the last four edges
+
   always_ff @(posedge core_clk) begin
-    core_late_rst_n <= core_sync_rst_n;
+    core_history <= {core_history[2:0], core_sync_rst_n};
+    core_late_rst_n <= core_sync_rst_n & (core_late_rst_n || core_history == 4'b0000 || core_history == 4'b1111);
   end
 
   assign core_port_rst_n = scan_mode ? core_rst_n : core_sync_rst_n;
