@@ -9,6 +9,11 @@ module tfu_tb;
   localparam int HISTORY = 4096;         // core edges of stall counts kept for snapshots
   localparam int CYCLE_LIMIT = 60000;    // watchdog, core cycles per run
   localparam int STALL_LIMIT = 1500;     // core cycles without a transfer while work waits
+  // The oldest fill of a partition is written once it has waited 16 cycles in
+  // the buffer and the older pixels that read its bank and row have left, at
+  // most twelve pixels of four read cycles. With two edges into the buffer and
+  // three for the credit, fill_ready is low for at most 53 cycles at a time.
+  localparam int FILL_WAIT_LIMIT = 64;
 
   // CLOCKS AND RESETS
   realtime core_period = 0.909;
@@ -417,6 +422,8 @@ module tfu_tb;
   bit  return_hold = 1'b0;
   logic [255:0] return_hold_data;
   int  last_progress = 0;
+  int  fill_wait = 0;                    // consecutive edges with a fill offered and not taken
+  int  fill_wait_max = 0;
 
   logic mid_req_ready;
   logic mid_fill_ready;
@@ -587,6 +594,20 @@ module tfu_tb;
       else begin
         accept_fill();
       end
+    end
+
+    // FILL PROGRESS
+    if (fill_valid && fill_ready !== 1'b1 && core_low_edges == 0 && !fill_ready_awaited) begin
+      fill_wait++;
+      if (fill_wait > fill_wait_max) begin
+        fill_wait_max = fill_wait;
+      end
+      if (fill_wait > FILL_WAIT_LIMIT) begin
+        fail($sformatf("a fill was offered for %0d cycles without fill_ready", fill_wait));
+      end
+    end
+    else begin
+      fill_wait = 0;
     end
 
     if (measure_phase == 1 && req_valid && req_ready !== 1'b1 && core_low_edges == 0) begin
@@ -1181,6 +1202,7 @@ module tfu_tb;
 
   task automatic finish_run();
     check_counters_quiet();
+    $display("fills: longest wait for fill_ready %0d cycles", fill_wait_max);
     $display("run %s seed %0d: %0d quads checked, %0d quads and %0d fills dropped by reset, %0d pixels not checked, %0d core cycles", test_name, seed, quads_returned, quads_dropped, fills_dropped, pixels_dont_care, core_cycle);
     if (!failed) begin
       $display("BENCH PASS");
@@ -1498,6 +1520,7 @@ module tfu_tb;
     ordering_deep_queue();
     ordering_full_queue();
     ordering_held_fill();
+    ordering_held_columns();
     $display("ordering: %0d of 72 trials give a different result with the new texel", discriminating);
     if (discriminating < 54) begin
       fail("too few ordering trials tell the old texel from the new one");
@@ -1602,27 +1625,35 @@ module tfu_tb;
   // the quad accepted just before it, so that it can meet that pixel behind
   // eleven queued ones, and a fill to an unread row follows it. The start of
   // the row fill is swept over three quad counts to find the full queue.
+  // In the last 48 trials that quad is the last one, and four more fills to
+  // unread rows follow with no pixel behind them. The row fill must then be
+  // written once the twelve queued pixels have left, or the fills behind it
+  // fill the buffer and fill_ready stays low.
   task automatic ordering_full_queue();
     int partition;
     int bank;
     int first_quad;
     int force_quad;
     int probe_quad;
+    int quads;
     int forced;
+    bit last;
     logic [255:0] request;
     logic [63:0] probe_pixel;
     logic format;
     prefill(16, ROWS - 16, STYLE_PLAIN, 2);
-    for (int trial = 0; trial < 96; trial++) begin
+    for (int trial = 0; trial < 144; trial++) begin
       wait_drain();
       wait_cycles(2);
+      last = trial >= 96;
       partition = trial % PARTITIONS;
       bank = trial / PARTITIONS % BANKS;
       forced = 2 + trial / 4 % 2;
       force_quad = 13;
-      probe_quad = force_quad + 5 + trial / 32 % 3;
+      probe_quad = force_quad + 5 + (last ? trial / 16 % 3 : trial / 32 % 3);
+      quads = last ? probe_quad : 24;
       first_quad = request_handshakes;
-      for (int quad = 0; quad < 24; quad++) begin
+      for (int quad = 0; quad < quads; quad++) begin
         request = private_rows_quad(partition, bank, quad);
         if (quad == probe_quad - 1) begin
           probe_pixel = request[64 * partition +: 64];
@@ -1635,8 +1666,10 @@ module tfu_tb;
       end
       format = 1'(stimulus.below(2));
       push_fill(partition, int'(pixel_slot(probe_pixel, stimulus.below(4)) & 10'h7F), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + probe_quad);
-      format = 1'(stimulus.below(2));
-      push_fill(partition, stimulus.below(16), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + probe_quad);
+      for (int fill = 0; fill < (last ? 5 : 1); fill++) begin
+        format = 1'(stimulus.below(2));
+        push_fill(partition, stimulus.below(16), format, stimulus.sector(format, STYLE_PLAIN), 0, first_quad + probe_quad);
+      end
     end
     wait_drain();
   endtask
@@ -1696,6 +1729,42 @@ module tfu_tb;
         end
         push_fill(partition, row, format, stimulus.sector(format, STYLE_PLAIN), core_cycle + offset, gate);
         offset += (trial / 32 == 1) ? spacing[fill] : stimulus.between(1, 8);
+      end
+    end
+    wait_drain();
+  endtask
+
+  // The pixels of one partition keep reading the same four banks, so that
+  // every fill to it waits for its forced cycle, while fills to rows that no
+  // pixel reads arrive 1 to 12 cycles apart. The spacing lets fills complete
+  // out of step with their arrival, so that in turn each fill buffer entry
+  // holds the oldest fill beside younger ones. The fill wait limit checks
+  // that the oldest is forced every time.
+  task automatic ordering_held_columns();
+    int partition;
+    int column;
+    int offset;
+    int row;
+    logic [255:0] request;
+    logic format;
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_drain();
+      wait_cycles(2);
+      partition = trial % PARTITIONS;
+      column = stimulus.below(3);
+      for (int quad = 0; quad < 240; quad++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          request[64 * p +: 64] = texture_pixel(stimulus.below(16), stimulus.below(8), 16, 8, FORMAT_RGB9E5, stimulus.fraction(), stimulus.fraction());
+        end
+        row = stimulus.below(16);
+        request[64 * partition +: 64] = make_pixel(1'b1, 1'(stimulus.below(2)), make_slot(column, row), make_slot(column + 1, row), make_slot(column + 4, (row + 1) % 16), make_slot(column + 5, (row + 1) % 16), stimulus.fraction(), stimulus.fraction());
+        push_request(request, core_cycle + 2);
+      end
+      offset = 8;
+      for (int fill = 0; fill < 16; fill++) begin
+        format = 1'(stimulus.below(2));
+        push_fill(partition, stimulus.between(16, ROWS - 1), format, stimulus.sector(format, STYLE_PLAIN), core_cycle + offset);
+        offset += stimulus.between(1, 12);
       end
     end
     wait_drain();
