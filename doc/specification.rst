@@ -997,7 +997,9 @@ written apart from the RTL. Its runs are chosen by plusarg.
        model and within one ulp of the exact sum.
    * - ``test=ordering``
      - A fill and a request on one slot at the same edge, one edge apart and
-       queued, in both orders.
+       queued, in both orders. Fills that meet a pixel behind a full pixel
+       queue, and fills that must be forced while the pixels keep reading
+       the same bank columns.
    * - ``test=conflict``
      - Bank conflicts and the ``bank_conflicts`` counter read over the ring.
    * - ``test=backpressure``
@@ -1015,6 +1017,12 @@ written apart from the RTL. Its runs are chosen by plusarg.
        configuration at a quad boundary.
    * - ``test=inactive``
      - Inactive and format-disabled pixels returning all zero.
+
+Every run also checks that an offered fill is taken within 64 cycles
+outside a core reset. The bound follows from the arbiter: the oldest fill is
+forced after 16 cycles once the older pixels on its bank and row have left,
+which is at most twelve pixels of four read cycles each, and two edges into
+the buffer and three for the credit make 53 cycles in all.
 
 The rates and the quiet latency that the workload run reports are held to
 the specification's limits: at least 4.0 samples per cycle at peak, at least

@@ -43,9 +43,16 @@ The bank power and so the IR drop rest on the 1.5 mW per bank that the
 specification gives, and the banks' timing on their typical-only view: both
 are estimates.
 
-Five mutants survived within the bars (26 of 30 and 14 of 20 needed). One
-holds a clock gate's enable high, which only clocks the gated registers more
-often. Four sit in the pixel queue's blocking counts and in the fill
-buffer's choice of the oldest due fill, where an earlier round of tests at
-the top level caught their neighbours. They are the subject of the next
-round of tests.
+Five mutants survived within the bars (26 of 30 and 14 of 20 needed). Four
+sat in the pixel queue's blocking counts and in the fill buffer's choice of
+the oldest due fill. The ordering run then gained fills that meet a pixel
+behind a full pixel queue and fills that must be forced while the pixels
+hold the same bank columns, and every run now fails a fill that waits more
+than 64 cycles. Those four are caught since (``--only
+bench,coverage,mutants`` on both levels, every item passing).
+
+The fifth holds the enable of the blue channel's last stage clock gate high.
+The gated registers then reload, every cycle, the value that the stage
+before still holds, so they differ only before the first pixel after
+power-up, while ``res_valid`` is low and ``res_data`` is unspecified. No
+test at the ports can see it, and it stays listed as a known survivor.
