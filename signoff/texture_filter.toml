@@ -64,7 +64,7 @@ reason = "asynchronous ring reset pin, synchronized for assertion and release"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_unit.u_core_config.config_ack", "u_ring_unit.u_core_config.config_needed", "u_ring_unit.u_core_config.session_echo", "u_ring_unit.u_ring_node.config_request", "u_ring_unit.u_ring_node.session", "u_ring_unit.u_ring_node.snapshot_request", "u_ring_unit.u_stall_counters.snapshot_ack"]
+from = ["u_ring_unit.u_core_config.config_ack", "u_ring_unit.u_core_config.config_needed", "u_ring_unit.u_ring_node.config_request", "u_ring_unit.u_ring_node.session", "u_ring_unit.u_ring_node.snapshot_request", "u_ring_unit.u_stall_counters.snapshot_ack"]
 reason = "request, acknowledge and session toggles of the configuration and snapshot handshakes, each a single bit into a two-stage synchronizer"
 
 [[crossing]]

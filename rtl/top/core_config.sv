@@ -6,7 +6,6 @@ module core_config (
   // SESSION
   input  logic       session,             // ring_clk
   output logic       session_live,        // session as seen in this domain
-  output logic       session_echo,
 
   // CONFIGURATION CROSSING
   input  logic       config_request,      // ring_clk toggle
@@ -30,7 +29,6 @@ module core_config (
   } state_t;
 
   logic request_sync;
-  logic session_seen;
 
   // SYNCHRONIZERS
   sync_2ff u_session_sync (
@@ -44,15 +42,6 @@ module core_config (
     .d   (config_request),
     .q   (request_sync)
   );
-
-  // SESSION ECHO
-  // The echo follows the session one cycle behind the toggles, which are
-  // cleared while the session is down. The ring side therefore sees the
-  // cleared toggles no later than the falling echo.
-  always_ff @(posedge clk) begin
-    session_seen <= session_live;
-    session_echo <= session_seen;
-  end
 
   // TRANSFER
   state_t     state;
@@ -99,9 +88,10 @@ module core_config (
     end
   end
 
-  // The acknowledge toggle is cleared only with the session, not by a core
-  // reset. A transfer open at a core reset is then taken again afterwards,
-  // and the ring side never sees a toggle that no transfer caused.
+  // The acknowledge toggle is cleared only while the session is down, which
+  // also gives it its value after power-up, and never by a core reset. A
+  // transfer open at a core reset is then taken again afterwards, and the
+  // ring side never sees a toggle that no transfer caused.
   always_ff @(posedge clk) begin
     if (!session_live) begin
       config_ack <= 1'b0;

@@ -13,7 +13,6 @@ module ring_node (
 
   // SESSION
   output logic         session,
-  input  logic         session_echo,       // core_clk
 
   // CONFIGURATION CROSSING
   output logic         config_request,     // toggle
@@ -33,18 +32,11 @@ module ring_node (
   localparam logic [2:0] CONTROL_RESET = 3'b011;
   localparam logic [2:0] SESSION_HOLDOFF = 3'd4;
 
-  logic echo_sync;
   logic ack_sync;
   logic needed_sync;
   logic snapshot_ack_sync;
 
   // SYNCHRONIZERS
-  sync_2ff u_echo_sync (
-    .clk (clk),
-    .d   (session_echo),
-    .q   (echo_sync)
-  );
-
   sync_2ff u_ack_sync (
     .clk (clk),
     .d   (config_ack),
@@ -170,8 +162,7 @@ module ring_node (
 
   // OUTGOING BYTE
   // The hop count leaves before the done bit arrives, so it is decremented
-  // whenever it is not zero. A message passes its target with H = 0, so only
-  // a message sent with done set and H above zero is changed by this.
+  // whenever it is not zero.
   logic [7:0] out_byte;
   logic       out_valid;
 
@@ -208,11 +199,11 @@ module ring_node (
   assign ring_out_valid = out_valid & port_rst_n;
 
   // SESSION
-  // After a ring reset the session stays down for SESSION_HOLDOFF cycles before
-  // it looks at the echo. An echo still on its way from a session cut short by
-  // the reset has then landed, provided core_clk runs at least twice as fast.
+  // After a reset the session stays down for SESSION_HOLDOFF cycles. In that
+  // time the core side sees it down and clears its toggles, and the cleared
+  // toggles pass the synchronizers here, provided core_clk runs at least
+  // twice as fast as ring_clk. Both ends then start from zero.
   logic [2:0] holdoff_count;
-  logic       link_active;
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -227,12 +218,10 @@ module ring_node (
     if (!logic_rst_n) begin
       session <= 1'b0;
     end
-    else if ((holdoff_count == SESSION_HOLDOFF) & !echo_sync) begin
+    else if (holdoff_count == SESSION_HOLDOFF) begin
       session <= 1'b1;
     end
   end
-
-  assign link_active = session & echo_sync;
 
   // CONFIGURATION SEND
   logic config_unsent;
@@ -240,8 +229,8 @@ module ring_node (
   logic config_send;
 
   assign config_outstanding = config_request ^ ack_sync;
-  assign config_send = link_active & !config_outstanding & (config_unsent | needed_sync) & !write_commit;
-  assign config_pending = config_unsent | config_outstanding | needed_sync | !link_active;
+  assign config_send = session & !config_outstanding & (config_unsent | needed_sync) & !write_commit;
+  assign config_pending = config_unsent | config_outstanding | needed_sync;
 
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
@@ -258,7 +247,7 @@ module ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (!logic_rst_n | !link_active) begin
+    if (!logic_rst_n) begin
       config_request <= 1'b0;
     end
     else if (config_send) begin
@@ -280,11 +269,11 @@ module ring_node (
   logic snapshot_land;
 
   assign snapshot_outstanding = snapshot_request ^ snapshot_ack_sync;
-  assign snapshot_issue = link_active & !snapshot_waiting & snapshot_due & !snapshot_outstanding;
-  assign snapshot_land = link_active & snapshot_waiting & !snapshot_outstanding;
+  assign snapshot_issue = session & !snapshot_waiting & snapshot_due & !snapshot_outstanding;
+  assign snapshot_land = session & snapshot_waiting & !snapshot_outstanding;
 
   always_ff @(posedge clk) begin
-    if (!logic_rst_n | !link_active) begin
+    if (!logic_rst_n) begin
       snapshot_request <= 1'b0;
     end
     else if (snapshot_issue) begin

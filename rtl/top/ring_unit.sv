@@ -29,7 +29,6 @@ module ring_unit (
 
   logic         session;
   logic         session_live;
-  logic         session_echo;
   logic         config_request;
   logic [2:0]   config_hold;
   logic         config_ack;
@@ -49,7 +48,6 @@ module ring_unit (
     .ring_out_valid   (ring_out_valid),
     .ring_out_data    (ring_out_data),
     .session          (session),
-    .session_echo     (session_echo),
     .config_request   (config_request),
     .config_hold      (config_hold),
     .config_ack       (config_ack),
@@ -65,7 +63,6 @@ module ring_unit (
     .rst_n             (core_logic_rst_n),
     .session           (session),
     .session_live      (session_live),
-    .session_echo      (session_echo),
     .config_request    (config_request),
     .config_hold       (config_hold),
     .config_ack        (config_ack),

@@ -22,39 +22,63 @@ module stall_counters (
   logic [31:0] return_stalls;
   logic [31:0] bank_conflicts;
 
+  // EVENT REGISTERS
+  // The events come from across the top, so they are registered here and the
+  // 32-bit adders start from local flops.
+  logic       request_event;
+  logic       fill_event;
+  logic       return_event;
+  logic [2:0] conflict_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_event <= 1'b0;
+      fill_event <= 1'b0;
+      return_event <= 1'b0;
+      conflict_event <= 3'd0;
+    end
+    else begin
+      request_event <= stall_request;
+      fill_event <= stall_fill;
+      return_event <= stall_return;
+      conflict_event <= conflict_count;
+    end
+  end
+
   // COUNTERS
   stall_counter u_request_stalls (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment ({2'd0, stall_request}),
+    .increment ({2'd0, request_event}),
     .count     (request_stalls)
   );
 
   stall_counter u_fill_stalls (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment ({2'd0, stall_fill}),
+    .increment ({2'd0, fill_event}),
     .count     (fill_stalls)
   );
 
   stall_counter u_return_stalls (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment ({2'd0, stall_return}),
+    .increment ({2'd0, return_event}),
     .count     (return_stalls)
   );
 
   stall_counter u_bank_conflicts (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment (conflict_count),
+    .increment (conflict_event),
     .count     (bank_conflicts)
   );
 
   // SNAPSHOT ANSWER
   // The answer does not wait for the end of a core reset, so that a request
-  // open at a core reset is answered (with the cleared counts) and the ring
-  // side never waits for good.
+  // open at a core reset is answered with the cleared counts and the ring
+  // side is never left waiting. As with the configuration, the acknowledge
+  // is cleared only while the session is down.
   logic request_sync;
   logic answer;
 
