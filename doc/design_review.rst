@@ -137,3 +137,25 @@ fixed plan. No limit was eased to close any of them.
      - minor
      - Settled as all 64 bits zero, alpha included.
      - ``test=inactive``.
+   * - 12
+     - The first wording of the ring rules decremented the hop count only
+       when the done bit was clear, but byte 0 leaves a node one cycle after
+       it arrives, before byte 1 with the done bit has come in. No node could
+       meet both rules. The testbench showed it on its first run against
+       the RTL.
+     - minor
+     - A nonzero hop count is always decremented, and the target is the node
+       at which a message arrives with a hop count of zero and done clear.
+       The ``status`` reset value also now reads ``config_pending`` set
+       until the core has applied the reset value.
+     - ``test=ring_config``.
+   * - 13
+     - A core reset pulse short enough to reach the top's logic for one
+       cycle left the partitions, which take the reset later through their
+       own registers, returning credits and results to a top that had
+       already left reset.
+     - minor
+     - The top's logic reset lasts at least four cycles, however short the
+       pulse that the synchronizer catches.
+     - Not yet covered by a run: the resets of ``test=core_reset`` last ten
+       cycles or more.
