@@ -49,7 +49,7 @@ module core_config (
   logic [2:0] received;
   logic [2:0] in_force;
 
-  assign take = rst_n & session_live & (state == IDLE) & (request_sync != config_ack);
+  assign take = (state == IDLE) & (request_sync != config_ack);
 
   always_ff @(posedge clk) begin
     if (!rst_n | !session_live) begin
