@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``26ebc6f`` (the last commit that touches
+The RTL is frozen at commit ``bed0c5f`` (the last commit that touches
 ``rtl/``). From here on an RTL change needs a reason from a sign-off report,
 a review or a failing test, and is made as an ECO patch in ``eco/``.
 
