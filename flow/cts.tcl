@@ -18,19 +18,29 @@ detailed_placement
 # MACRO CLOCK PINS
 # Macros named in clock_macro_pins leave the clock net until the tree stands,
 # for a level where the tree builder would clock them on a tree of their own
-# well ahead of the registers. The partition names none.
+# well ahead of the registers. Each master lists its clock pins (a two-port
+# SRAM has a write and a read clock). The partition names none.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $clock_macro_pins $master_name]} continue
-  set iterm [$inst findITerm [dict get $clock_macro_pins $master_name]]
-  lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  foreach pin [dict get $clock_macro_pins $master_name] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "[$inst getName] has no connected clock pin $pin"
+    }
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
 }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets"
 
 # TREE
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+# A level may add options of the tree builder, such as a skew limit.
+if {![info exists clock_tree_args]} {
+  set clock_tree_args {}
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_args
 if {[info exists post_cts_hook]} {
   source $post_cts_hook
 }
@@ -38,7 +48,9 @@ if {[info exists post_cts_hook]} {
 # Each such macro clock pin gets a buffer of its own beside it, driven from
 # the net above the nearest leaf buffer, so that no leaf of the register tree
 # takes its load. The macro then comes one buffer and a wire after the
-# registers around it, and the reports after repair show by how much.
+# registers around it, and the reports after repair show by how much. A level
+# may hang the buffer clock_macro_lead tree levels higher, to clock its macros
+# that many buffers ahead.
 proc leaf_buffers {clock_net} {
   set leaves {}
   set nets [list $clock_net]
@@ -70,6 +82,9 @@ proc leaf_buffers {clock_net} {
 
 set db [ord::get_db]
 set buffer_master [$db findMaster $clock_macro_buffer]
+if {![info exists clock_macro_lead]} {
+  set clock_macro_lead 0
+}
 set index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm net_name
@@ -91,6 +106,11 @@ foreach entry $macro_clock_pins {
     error "no leaf buffer of $net_name for [$macro getName]"
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 0} {$level < $clock_macro_lead} {incr level} {
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
