@@ -1,7 +1,8 @@
 # LAYOUT THROUGH PLACEMENT
 # Each stage reads the database of the one before and writes its own, with a
 # DEF beside it, so a run restarts from the stage whose inputs changed. The
-# partition goes first, since the top places four copies of its abstract.
+# partition goes first, since the top places four copies of its routed views
+# (see layout_top.mk).
 
 .PHONY: place-partition place-top place layout-ci check-floorplan check-floorplan-partition check-floorplan-bad pictures
 
@@ -54,9 +55,6 @@ $(BUILD)/%/6_detail_place.odb $(BUILD)/%/placed.def &: $(BUILD)/%/5_scan_stitch.
 # The partition's abstract for the top: its LEF and a slow-corner timing view.
 $(PARTITION)/filter_partition.lef $(PARTITION)/filter_partition_ss.lib &: $(PARTITION)/6_detail_place.odb flow/abstract.tcl
 	$(call layout_stage,abstract)
-
-# The top's floorplan places the partition abstract.
-$(TOP)/1_floorplan.odb: $(PARTITION)/filter_partition.lef $(PARTITION)/filter_partition_ss.lib
 
 # PICTURES
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def flow/picture.tcl

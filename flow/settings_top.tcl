@@ -134,6 +134,9 @@ set scan_first_stage_pattern {*stage1*}
 set place_density 0.55
 set rebuffer_placed_nets 1
 
+# PORT BUFFERS
+set port_buffer BUFx2_ASAP7_75t_L
+
 # CLOCK TREE
 # LVT buffers, estimated on M5 as for the partition. The core clock trunk
 # runs down the vertical channel to the four partition clock pins and the
@@ -145,10 +148,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 
 # Without a skew limit the tree builder clocked the partition pins 100 to
 # 150 ps earlier than their insertion delay asks, and the paths out of the
-# partitions then took over 3,000 hold buffers. A limit of 30 ps, the port
-# skew that sign-off allows on ASAP7, brings the pins within 20 ps.
-set clock_tree_args {-max_skew 30}
-set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
+# partitions then took over 3,000 hold buffers. A skew bound of 30 ps, the
+# port skew that sign-off allows on ASAP7, brings the pins within 20 ps. The
+# bound is an option of the router's own, kept with the tools.
+source [file join [file dirname [info script]] .. tools router_options.tcl]
+set clock_tree_args $router_clock_tree_args(top)
 set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
 
 # The return SRAMs leave the clock while the tree is built and are then hung
@@ -156,6 +160,14 @@ set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
 # a macro tree of their own, well ahead of the staging and output registers.
 set clock_macro_pins {fakeregfile_64x64 {wclk rclk}}
 set clock_macro_buffer BUFx6f_ASAP7_75t_L
+
+# An SRAM input holds for 50 ps, more than the clock-to-output and inverter
+# of the staging registers that write it, and with the SRAM clocked 40 to
+# 50 ps after those registers at FF every write input missed hold by about
+# 30 ps. Each SRAM clock hangs one tree level higher, so the SRAM is clocked
+# close to its staging registers, and its write inputs still have most of
+# the period to spare.
+set clock_macro_lead 1
 
 # TIMING REPAIR
 set setup_margin 5
@@ -166,6 +178,15 @@ set slvt_cap_pct 25.0
 set pre_global_route_hook [file join [file dirname [info script]] top_route.tcl]
 set route_setup_gate -20
 set route_hold_gate -5
+
+# ECO
+# On the long nets over the partitions sign-off read up to 1.32 times the
+# slew of the flow's own extraction at SS (328 ps for 248 ps, 365 ps for
+# 287 ps), so the ECO stage holds slew to 230 ps against the libraries'
+# 320 ps.
+set eco_max_slew 230
+
+# FINISH
 # Fillers of every threshold voltage, since a row gap beside an LVT or SLVT
 # cell takes a filler of the same implant.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
