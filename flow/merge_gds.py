@@ -38,8 +38,22 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
+
+    # A cell takes its layout from the first file that has it. A hardened
+    # block's GDS carries its own copies of the kit cells and vias, which
+    # would otherwise add their shapes a second time to those already read.
+    # Cells still empty are marked as ghost cells, which a read always fills,
+    # and every other cell of the same name in a later file is skipped.
+    # Ghost cells that stay empty are kept as such, so they are not written.
+    ghosts = {cell.cell_index() for cell in layout.each_cell() if cell.is_ghost_cell()}
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
     for path in arguments.gds:
-        layout.read(path)
+        for cell in layout.each_cell():
+            cell.ghost_cell = cell.cell_index() != top.cell_index() and cell.is_empty()
+        layout.read(path, merge)
+    for cell in layout.each_cell():
+        cell.ghost_cell = cell.cell_index() in ghosts and cell.is_empty()
 
     merged = db.Layout()
     merged.dbu = layout.dbu
