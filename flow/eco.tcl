@@ -9,6 +9,22 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 read_spef $results/8_route.spef
 
+# LIMITS
+# The case analysis on the scan enable leaves its nets without a slew in the
+# timer, so limits are read with it lifted for the moment. A level may also
+# hold slew to a tighter limit (eco_max_slew, ps) where sign-off's extraction
+# reads slower edges than the flow's.
+if {[info exists eco_max_slew]} {
+  set_max_transition $eco_max_slew [current_design]
+}
+
+proc read_limits {file} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set_case_analysis 0 $port
+}
+
 # MISSES
 # The routed design is timed on its own extraction. Setup at the slow corner,
 # hold at both and the electrical limits decide whether a round is needed.
@@ -25,7 +41,7 @@ proc misses {} {
     }
   }
   global results
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_limits.rpt
+  read_limits $results/eco_limits.rpt
   set channel [open $results/eco_limits.rpt]
   set limits [string trim [read $channel]]
   close $channel
@@ -33,6 +49,60 @@ proc misses {} {
     lappend found "electrical limits"
   }
   return $found
+}
+
+# ELECTRICAL LIMITS
+# Only the driver of each net that breaks a limit on its extracted wires is
+# sized up, one drive step at a time within its own kind and threshold
+# voltage. A full repair_design here buffers again from global routes: at
+# the top it took one slew miss for 112 and put 747 buffers into 721 nets,
+# which the router could not close.
+proc size_up_drivers {} {
+  global results
+  set sized 0
+  for {set round 0} {$round < 8} {incr round} {
+    read_limits $results/eco_limits_round.rpt
+    set channel [open $results/eco_limits_round.rpt]
+    set text [read $channel]
+    close $channel
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    if {[dict size $drivers] == 0} break
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(BUF|INV)x(\d+)[a-z]*(_ASAP7_75t_\w+)$} $master -> kind drive suffix]} {
+        puts "eco: driver $name ($master) is no buffer or inverter and is left as it is"
+        continue
+      }
+      set larger {}
+      foreach cell [get_lib_cells */${kind}x*$suffix] {
+        set cell_name [get_name $cell]
+        if {$cell_name in $::dont_use} continue
+        if {![regexp "^${kind}x(\\d+)\[a-z\]*${suffix}\$" $cell_name -> size] || $size <= $drive} continue
+        lappend larger [list $size $cell_name]
+      }
+      if {[llength $larger] == 0} {
+        puts "eco: driver $name ($master) has no larger size"
+        continue
+      }
+      set next [lindex [lsort -integer -index 0 $larger] 0 1]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$next] 0]
+      puts "eco: $name sized from $master to $next"
+      incr sized
+      incr changed
+    }
+    if {!$changed} break
+  }
+  file delete $results/eco_limits_round.rpt
+  puts "eco: $sized driver sizes changed for electrical limits"
 }
 
 set before [misses]
@@ -56,9 +126,10 @@ if {[llength $before] == 0} {
   }
 
   global_route -start_incremental
-  repair_design
+  size_up_drivers
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  buffer_ports -inputs -buffer_cell $port_buffer
   detailed_placement
   global_connect
 

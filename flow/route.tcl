@@ -70,6 +70,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair can rebuild logic onto the net of an input port and so leave
+# the port without its buffer (req_valid at the top), so inputs are buffered
+# again where they need it.
+buffer_ports -inputs -buffer_cell $port_buffer
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
