@@ -26,7 +26,7 @@ Two further points came up:
   between two tracks. The M7 tracks are now laid from the origin at the grid
   stage, and the reserved tracks are counted from that grid.
 - With the reserved tracks already blocked, the grid generator dropped every
-  V6 via next to them (``PDN-0232``, the partitions' grids held no vias). The
+  V6 via next to them and warned that the partitions' grids held no vias. The
   vias keep their M7 metal inside the 32 nm strap, so the tracks are blocked
   after the grid is built, ahead of global routing, and the route stage then
   checks that no supply shape on M7 comes within spacing of a reserved track:
@@ -42,13 +42,11 @@ Clock tree
 With the clock tree abstract of the partition (insertion delay 179 to 208 ps
 over the slew range), the tree builder without a skew limit clocked the
 partition pins at 100 to 162 ps while the top's registers stood at 414 to
-479 ps, and hold repair took 3,420 buffers:
+479 ps, and hold repair took 3,420 buffers. The tree builder's own summary
+gave latencies from 93.7 to 416.2 ps, a skew of 322.5 ps and at most 45.1 ps
+of slew at a register.
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 93.7 - 416.2 ps, skew 322.5 ps, largest slew at a register 45.1 ps
-
-A limit of 30 ps (``-max_skew 30``) brought the partition pins to 192 to
+A skew limit of 30 ps in the tree builder brought the partition pins to 192 to
 212 ps, against the 210 ps that the insertion delay asks for, and the
 registers to 388 to 425 ps. The remaining hold buffers sit on the input
 ports, whose budgets count from the mean register arrival with a minimum
@@ -62,11 +60,9 @@ With the horizontal channel at 8.64 um, global routing overflowed next to the
 vertical channel (up to 136% near (147.1, 159.6) um). Repair had put the
 buffers of ``fill_texel`` and ``scan_in`` nets of the lower partitions into
 the vertical channel, the only free sites between the partition columns, and
-their wires then ran along the horizontal channel to the pins:
-
-.. code-block:: text
-
-   NET net15393: load_slew15400/Y(BUFx3_ASAP7_75t_R 155,136) u_partition2/fill_texel[399](filter_partition 2,41)
+their wires then ran along the horizontal channel to the pins. The congestion
+report showed, for example, a slew buffer (BUFx3_ASAP7_75t_R) at (155, 136) um
+in the vertical channel driving ``fill_texel[399]`` of ``u_partition2``.
 
 Closing both channels to all but tree buffers sent the repeaters of the
 upper partitions' results far off, and setup fell to -612.6 ps through
