@@ -156,8 +156,8 @@ flat-timing-cases:
 clock-report clock-report-partition clock-report-top clock-report-cases: PNR_THREADS = $(CHECK_THREADS)
 CLOCK_CORNERS = SS FF
 CELL_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-PARTITION_VIEW_LEF = $(PARTITION)/filter_partition.lef
-PARTITION_VIEW_LIB = $(PARTITION)/filter_partition_CORNER.lib
+PARTITION_VIEW_LEF = $(PARTITION)/views/filter_partition.lef
+PARTITION_VIEW_LIB = $(PARTITION)/views/filter_partition_CORNER.lib
 
 # Arguments: level, layout, macro LEFs, macro Liberty of the corner (with
 # CORNER in its name), SDC.
