@@ -26,7 +26,6 @@ module fill_input
 );
 
   logic         accept;
-  logic         input_clk;
   logic         input_valid;
   logic [255:0] input_data;
   logic [1:0]   input_partition;
@@ -38,14 +37,11 @@ module fill_input
   assign accept = fill_valid & fill_ready;
 
   // INPUT REGISTER
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The data register loads at every edge and input_valid marks the edges
+  // that took a transfer. A clock gate here would put the port's valid and
+  // the ready on the gate's enable, which is clocked ahead of its registers
+  // and leaves the port budget too little time.
+  always_ff @(posedge clk) begin
     input_data <= fill_data;
     input_partition <= fill_partition;
     input_row <= fill_row;

@@ -30,21 +30,17 @@ module request_input
 );
 
   logic         accept;
-  logic         input_clk;
   logic         input_valid;
   logic [255:0] input_data;
 
   assign accept = req_valid & req_ready;
 
   // INPUT REGISTER
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
+  // The data register loads at every edge and input_valid marks the edges
+  // that took a transfer. A clock gate here would put the port's valid and
+  // the ready on the gate's enable, which is clocked ahead of its registers
+  // and leaves the port budget too little time.
+  always_ff @(posedge clk) begin
     input_data <= req_data;
   end
 
