@@ -44,3 +44,16 @@ the routed partition of run ``partition_signoff_3``:
 
 The current layout keeps its outline until the goal is set, since it passes
 at 50.2% and a change of outline reruns the whole partition and top.
+
+Changes after the freeze
+------------------------
+
+* ``91345a7``: the request and fill input registers load at every edge
+  instead of behind a clock gate enabled by the port's valid and ready. The
+  reason is a timing report: on the frozen RTL the top's routing stage stopped
+  at global route with -119.5 ps from ``req_valid`` to the enable of that
+  clock gate, which is clocked about 190 ps ahead of its registers and so
+  leaves the 320 ps port budget too little of the period (run
+  ``top_signoff_1``, third netlist). An earlier trial had shown the same
+  on ``fill_valid`` (-72.3 ps). The bench, coverage and mutants pass on
+  the change.
