@@ -16,4 +16,7 @@ gui::fit
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area [lrange $die_area 0 3] -resolution 0.3 $results/final.png
+# About 700 pixels across, and never finer than 0.3 um a pixel.
+lassign $die_area die_x0 die_y0 die_x1 die_y1
+set resolution [expr {max(0.3, ($die_x1 - $die_x0) / 700.0)}]
+save_image -area [lrange $die_area 0 3] -resolution $resolution $results/final.png
