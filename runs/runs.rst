@@ -118,3 +118,48 @@ the report lines of each run.
      - 0
      - 0
      - n/a
+   * - ``partition_signoff_3`` (and repeated on the final RTL)
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 4,960
+   * - ``top_signoff_1``, first grid, first netlist
+     - top
+     - whole sign-off
+     - +71.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,860
+   * - ``top_signoff_1``, 810 M7 straps (scratch)
+     - top
+     - whole sign-off
+     - -11.0
+     - not read
+     - +10.5
+     - not read
+     - 152 DRC markers
+     - 3,173
+   * - ``top_signoff_1``, first grid, third netlist
+     - top
+     - global route (stopped)
+     - -119.5
+     - -198.3
+     - +8.9
+     - not read
+     - n/a
+     - n/a
+   * - ``top_signoff_2``, final RTL
+     - top
+     - whole sign-off, IR and port skew open
+     - +3.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 3,045
