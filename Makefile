@@ -16,7 +16,7 @@ ifeq ($(wildcard $(KIT_LIBERTY_DIR)),)
 $(error the ASAP7 platform is not found under FLOW_HOME ($(FLOW_HOME)))
 endif
 
-.PHONY: all celllist synth-partition synth-top eqcheck-partition cell-report check-cell-scripts FORCE
+.PHONY: all celllist synth-partition synth-top equivalence-partition cell-report check-cell-scripts FORCE
 all: synth-partition synth-top
 
 # STAMPS
@@ -97,9 +97,9 @@ $(TOP_NETLIST): $(TOP)/synth.sha256
 # the scan outputs left out of both sides. The synthesis stages guide it.
 EQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*))))
 
-eqcheck-partition: $(PARTITION_NETLIST)
-	@test -n "$(NETLIST)" || { echo "eqcheck-partition: give NETLIST=path of a partition netlist"; exit 2; }
-	@test -f "$(NETLIST)" || { echo "eqcheck-partition: $(NETLIST) not found"; exit 2; }
+equivalence-partition: $(PARTITION_NETLIST)
+	@test -n "$(NETLIST)" || { echo "equivalence-partition: give NETLIST=path of a partition netlist"; exit 2; }
+	@test -f "$(NETLIST)" || { echo "equivalence-partition: $(NETLIST) not found"; exit 2; }
 	$(call equivalence,$(PARTITION)/eqcheck,filter_partition,$(PARTITION_RTL),$(NETLIST),$(PARTITION)/stages,core_clk,scan_out,scan_en=0,$(PARTITION_MACRO_LIBERTY))
 
 # INSTANCE REPORT
@@ -143,7 +143,7 @@ ci:
 	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only $(CI_PARTITION_CHECKS) --out $(CI)/signoff_partition)
 	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
 	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
-	@$(call ci_step,partition_equivalence,$(MAKE) eqcheck-partition NETLIST=$(PARTITION)/4_global_place.v)
+	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-partition NETLIST=$(PARTITION)/4_global_place.v)
 	@$(call ci_step,top_synthesis,$(MAKE) synth-top)
 	@$(call ci_step,partition_early,signoff run signoff/filter_partition.toml --early $(PARTITION)/placed.def --out $(CI)/early_partition)
 	@$(call ci_step,top_early,signoff run signoff/texture_filter.toml --early $(TOP_NETLIST) --out $(CI)/early_top)
