@@ -7,13 +7,12 @@ routing never ran in the real flow. To see that round work, we ran the ECO
 stage once in a scratch folder on a copy of the routed database
 (``8_route.odb`` of the first clean route) with the hold uncertainty raised
 from 8 to 25 ps in a scratch copy of the constraints. That left 2,365 ps of
-hold TNS at FF:
+hold TNS at FF. The hold repair inserted 6,000 buffers:
 
 .. code-block:: text
 
    eco_before: hold  fast WNS     -7.5 ps  TNS    -2365.4 ps
    eco: hold at fast -7.5 ps
-   [INFO RSZ-0032] Inserted 6000 hold buffers.
    eco: 12098 nets routed again
    eco: 0 router violations
 

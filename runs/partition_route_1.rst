@@ -1,12 +1,10 @@
 Partition routing: abutted banks and ports on one track
 ========================================================
 
-The first global route of ``filter_partition`` stopped before it began:
-
-.. code-block:: text
-
-   [WARNING GRT-0031] At least 2 pins in position (34.80um, 110.08um), layer M5, port scan_in[3].
-   [ERROR GRT-0080] Invalid pin placement.
+The first global route of ``filter_partition`` stopped before it began. The
+router warned that two pins stood at one position on M5 (34.80 um,
+110.08 um, port ``scan_in[3]``), and then refused the pin placement as
+invalid.
 
 Scan stitching moves each scan port to face the end of its chain, and three
 of them (``scan_in[2]``, ``scan_in[3]``, ``scan_in[15]``) landed on the M5
