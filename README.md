@@ -91,6 +91,9 @@ Also open or weak:
   (their timing, bank power, IR drop) is an estimate.
 - The top's setup slack is +3.4 ps, which leaves little room for the fixes
   above.
+- `make signoff` has not yet run in one piece from a clean checkout. Each of
+  its steps has run on the figures above: both layouts, both whole sign-off
+  runs, the project checks and the hand-off views.
 
 
 ## Documents
