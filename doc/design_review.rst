@@ -157,5 +157,5 @@ fixed plan. No limit was eased to close any of them.
      - minor
      - The top's logic reset lasts at least four cycles, however short the
        pulse that the synchronizer catches.
-     - Not yet covered by a run: the resets of ``test=core_reset`` last ten
-       cycles or more.
+     - ``test=core_reset``, with pulses of one and two cycles in mid-traffic
+       after the long reset.

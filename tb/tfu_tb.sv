@@ -425,6 +425,21 @@ module tfu_tb;
   int  fill_wait = 0;                    // consecutive edges with a fill offered and not taken
   int  fill_wait_max = 0;
 
+  // Edges are counted from the first that samples core_rst_n low, however
+  // short the pulse. The logic reset starts one edge after the ports fall and
+  // lasts at least four edges, so the ports must be low up to the sixth edge,
+  // or the seventh when they fell at the third.
+  localparam int RESET_WINDOW = 8;
+  int  reset_edge = 0;                   // edge of the current reset, 0 once it has played out
+  bit  reset_late_fall = 1'b0;           // a port was still up at the third edge
+  int  reset_fall_cycle = 0;             // core cycle of the first edge
+  int  reset_release_cycle = 0;          // core cycle of the first edge after core_rst_n rose
+  int  fill_rise_cycle = 0;              // first edge after a reset that sampled the port high
+  int  request_rise_cycle = 0;
+  int  first_quad_cycle = 0;             // first quad accepted after a reset
+  int  quads_before_fall = 0;            // taken in the first three edges, then dropped
+  int  fills_before_fall = 0;
+
   logic mid_req_ready;
   logic mid_fill_ready;
   logic mid_ret_valid;
@@ -455,7 +470,10 @@ module tfu_tb;
   task automatic count_stalls();
     bit unsure;
     stall_record_t record;
-    if (core_low_edges > 0) begin
+    // The counters are cleared at every edge of the logic reset, which spans
+    // the third to sixth edges at least. Its end is known only from the rise
+    // of fill_ready.
+    if (core_low_edges > 0 || (reset_edge > 0 && reset_edge <= 5)) begin
       request_stalls = 0;
       fill_stalls = 0;
       return_stalls = 0;
@@ -464,8 +482,9 @@ module tfu_tb;
       return_unsure = 0;
     end
     else begin
-      // The counters leave reset a few edges after core_rst_n rises.
-      unsure = core_high_edges <= 4;
+      // The counters leave reset a few edges after core_rst_n rises, and
+      // after a short pulse no later than fill_ready.
+      unsure = core_high_edges <= 4 || fill_ready_awaited;
       if (req_valid && req_ready !== 1'b1) begin
         if (unsure) request_unsure++; else request_stalls++;
       end
@@ -500,24 +519,41 @@ module tfu_tb;
     if (core_rst_n == 1'b0) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (reset_edge == 0) begin
+        reset_fall_cycle = core_cycle;
+        first_quad_cycle = 0;
+        quads_before_fall = 0;
+        fills_before_fall = 0;
+      end
+      reset_edge++;
     end
     else begin
       core_high_edges++;
       if (core_high_edges == 1) begin
         fill_ready_awaited = 1'b1;
         req_ready_awaited = 1'b1;
+        reset_release_cycle = core_cycle;
       end
       core_low_edges = 0;
+      if (reset_edge > 0) begin
+        reset_edge++;
+      end
+      if (reset_edge > RESET_WINDOW) begin
+        reset_edge = 0;
+      end
+    end
+    if (reset_edge == 3) begin
+      reset_late_fall = req_ready === 1'b1 || fill_ready === 1'b1 || ret_valid === 1'b1;
     end
 
     // The ports fall by the third edge of a core reset and stay low.
-    if (core_low_edges >= 4) begin
+    if (core_low_edges >= 4 || (reset_edge >= 4 && reset_edge <= (reset_late_fall ? 7 : 6))) begin
       if (req_ready !== 1'b0 || fill_ready !== 1'b0 || ret_valid !== 1'b0) begin
-        fail($sformatf("core reset: req_ready %b fill_ready %b ret_valid %b at edge %0d of the reset", req_ready, fill_ready, ret_valid, core_low_edges));
+        fail($sformatf("core reset: req_ready %b fill_ready %b ret_valid %b at edge %0d of the reset, core_rst_n low for %0d edges", req_ready, fill_ready, ret_valid, reset_edge, reset_edge - core_high_edges));
       end
       core_live = 1'b1;
     end
-    if (core_low_edges == 4) begin
+    if (reset_edge == 4) begin
       core_reset_flush();
     end
     if (!core_live) begin
@@ -534,17 +570,21 @@ module tfu_tb;
     mid_sampled = 1'b0;
 
     // RISE AFTER RESET
+    // A short pulse ends before the ports fall, so a rise counts only from
+    // the fourth edge on.
     if (fill_ready_awaited) begin
-      if (fill_ready === 1'b1) begin
+      if (fill_ready === 1'b1 && (reset_edge == 0 || reset_edge >= 4)) begin
         fill_ready_awaited = 1'b0;
+        fill_rise_cycle = core_cycle;
       end
       else if (core_high_edges >= 9) begin
         fail("fill_ready did not rise within 8 core cycles of the end of the core reset");
       end
     end
     if (req_ready_awaited) begin
-      if (req_ready === 1'b1) begin
+      if (req_ready === 1'b1 && (reset_edge == 0 || reset_edge >= 4)) begin
         req_ready_awaited = 1'b0;
+        request_rise_cycle = core_cycle;
       end
       else if (real'(now_ps() - core_release_ps) > 1000.0 * (65.0 * core_period + 8.0 * RING_PERIOD) && ring_rst_n) begin
         fail("req_ready did not rise within 64 core and 8 ring cycles of the end of the core reset");
@@ -556,7 +596,7 @@ module tfu_tb;
     fill_fire = fill_valid && fill_ready === 1'b1;
     return_fire = ret_valid === 1'b1 && ret_ready;
 
-    if (return_hold && core_low_edges <= 2) begin
+    if (return_hold && reset_edge < 3) begin
       if (ret_valid !== 1'b1) begin
         fail("ret_valid fell before the quad was taken");
       end
@@ -578,18 +618,23 @@ module tfu_tb;
     if (request_fire) begin
       request_handshakes++;
       last_request_cycle = core_cycle;
-      if (core_low_edges > 0) begin
+      if (reset_edge >= 1 && reset_edge <= 3) begin
         quads_dropped++;
+        quads_before_fall++;
       end
       else begin
         accept_quad(req_data);
+        if (first_quad_cycle == 0) begin
+          first_quad_cycle = core_cycle;
+        end
       end
     end
     if (fill_fire) begin
       fill_handshakes++;
       last_fill_cycle = core_cycle;
-      if (core_low_edges > 0) begin
+      if (reset_edge >= 1 && reset_edge <= 3) begin
         fills_dropped++;
+        fills_before_fall++;
       end
       else begin
         accept_fill();
@@ -1887,6 +1932,133 @@ module tfu_tb;
     $display("core reset: first quad after the reset taken at cycle %0d, %0d cycles after the reset ended", last_request_cycle, last_request_cycle - first_cycle + 1);
   endtask
 
+  // Every pixel reads four rows of one bank, so the pixel queues fill at a
+  // quarter of the request rate, and fills that wait on those banks fill the
+  // fill buffers. A credit left over from before a reset would let one entry
+  // too many in. The rows written are read back afterwards.
+  task automatic credit_burst();
+    int bank [PARTITIONS];
+    int rows [PARTITIONS][6];
+    int first_quad;
+    int row;
+    int pick;
+    logic [255:0] request;
+    logic [9:0] slots [4];
+    logic [9:0] swap;
+    logic format;
+    logic enabled_format;                // disabled pixels read nothing
+    enabled_format = control_current[0] ? FORMAT_RGB9E5 : FORMAT_R11G11B10;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      bank[p] = stimulus.below(BANKS);
+    end
+    first_quad = request_handshakes;
+    for (int quad = 0; quad < 32; quad++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        row = stimulus.below(29);
+        for (int t = 0; t < 4; t++) begin
+          slots[t] = make_slot(bank[p], row + t);
+        end
+        for (int t = 3; t > 0; t--) begin
+          pick = stimulus.below(t + 1);
+          swap = slots[t];
+          slots[t] = slots[pick];
+          slots[pick] = swap;
+        end
+        request[64 * p +: 64] = make_pixel(1'b1, enabled_format, slots[0], slots[1], slots[2], slots[3], stimulus.fraction(), stimulus.fraction());
+      end
+      push_request(request, core_cycle + 2);
+    end
+    for (int fill = 0; fill < 6 * PARTITIONS; fill++) begin
+      format = 1'(stimulus.below(2));
+      rows[fill % PARTITIONS][fill / PARTITIONS] = stimulus.below(32);
+      push_fill(fill % PARTITIONS, rows[fill % PARTITIONS][fill / PARTITIONS], format, stimulus.sector(format, STYLE_WILD), 0, first_quad + 4);
+    end
+    wait_drain(1000);
+
+    // Read back all eight banks of every row written
+    for (int fill = 0; fill < 6; fill++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          request[64 * p +: 64] = make_pixel(1'b1, 1'(stimulus.below(2)), make_slot(4 * half, rows[p][fill]), make_slot(4 * half + 1, rows[p][fill]), make_slot(4 * half + 2, rows[p][fill]), make_slot(4 * half + 3, rows[p][fill]), stimulus.fraction(), stimulus.fraction());
+        end
+        push_request(request);
+      end
+    end
+    wait_drain(1000);
+  endtask
+
+  // Pulls core_rst_n low across the given number of core edges, just after
+  // a falling edge at which both handshakes will complete, and offers quads
+  // and fills back to back from the next edge on, through the first cycle
+  // after the pulse. Those taken before the ports fall are dropped, and the
+  // first one offered while the ports are low must be taken once they rise.
+  task automatic short_core_reset(input int cycles, input logic [31:0] control);
+    logic [255:0] request;
+    longint byte1_ps;
+    logic [31:0] values [4];
+    int first_cycle;
+    int fall_edge;
+
+    // Traffic under a control value other than the reset one, so that a quad
+    // taken before the configuration copy has landed comes back wrong.
+    change_control(control);
+    ret_ready_percent = 85;
+    for (int quad = 0; quad < 600; quad++) begin
+      push_request(stimulus.quad(32, 90));
+      if (stimulus.chance(30)) begin
+        push_fill(stimulus.below(PARTITIONS), stimulus.below(32), 1'(stimulus.below(2)), stimulus.sector(1'(stimulus.below(2)), STYLE_WILD), core_cycle + 2 * quad);
+      end
+    end
+    wait_cycles(100);
+    snapshot_during_traffic();
+
+    // PULSE
+    assert_core_reset_in_traffic();
+    clear_driver_queues();
+    first_cycle = core_cycle + 2;
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        push_fill(p, 0, FORMAT_RGB9E5, stimulus.sector(FORMAT_RGB9E5, STYLE_PLAIN), first_cycle);
+      end
+    end
+    for (int quad = 0; quad < 6; quad++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        request[64 * p +: 64] = make_pixel(1'b1, 1'(stimulus.below(2)), make_slot(0, 0), make_slot(1, 0), make_slot(4, 0), make_slot(5, 0), 8'(stimulus.next32()), 8'(stimulus.next32()));
+      end
+      push_request(request, first_cycle);
+    end
+    repeat (cycles) @(negedge core_clk);
+    #0.05 core_rst_n = 1'b1;
+    wait_drain(1000);
+    if (fill_rise_cycle <= reset_fall_cycle || request_rise_cycle <= reset_fall_cycle || first_quad_cycle != request_rise_cycle) begin
+      fail("core reset: no quad was waiting when req_ready rose after the short pulse");
+    end
+    fall_edge = reset_late_fall ? 3 : 2;
+    $display("core reset: %s pulse, ports fell at edge %0d of it, fill_ready low for %0d cycles and req_ready for %0d, first quad after it taken at cycle %0d, %0d cycles after the pulse ended, %0d quads and %0d fills taken before the ports fell and dropped",
+             cycles == 1 ? "one-cycle" : (cycles == 2 ? "two-cycle" : $sformatf("%0d-cycle", cycles)), fall_edge, fill_rise_cycle - reset_fall_cycle - fall_edge, request_rise_cycle - reset_fall_cycle - fall_edge,
+             first_quad_cycle, first_quad_cycle - reset_release_cycle + 1, quads_before_fall, fills_before_fall);
+
+    // The ring keeps the control value and the snapshot
+    ring_expect_register(REGISTER_CONTROL, control);
+    for (int k = 0; k < 4; k++) begin
+      ring_read(4'(REGISTER_REQUEST_STALLS + k), values[k], byte1_ps);
+    end
+
+    // The store is undefined after the reset: refill before reading.
+    prefill(0, 32, STYLE_WILD, 2);
+    for (int quad = 0; quad < 200; quad++) begin
+      push_request(stimulus.quad(32, 90));
+      if (stimulus.chance(30)) begin
+        push_fill(stimulus.below(PARTITIONS), stimulus.below(32), 1'(stimulus.below(2)), stimulus.sector(1'(stimulus.below(2)), STYLE_WILD), core_cycle + 2 * quad);
+      end
+    end
+    wait_drain(3000);
+    ret_ready_percent = 100;
+    credit_burst();
+    credit_burst();
+    check_counters_quiet();
+  endtask
+
   task automatic test_core_reset();
     longint byte1_ps;
     logic [31:0] values [4];
@@ -1948,6 +2120,10 @@ module tfu_tb;
       push_request(stimulus.quad(32, 90));
     end
     wait_drain();
+
+    // SHORT PULSES
+    short_core_reset(1, 32'h5);
+    short_core_reset(2, 32'h6);
   endtask
 
   // A run of bytes cut by a ring reset; bytes after the release must be dropped.
