@@ -805,6 +805,12 @@ mean area of the other cells is an estimate. The outline is fixed at RTL
 freeze from the first full pass, so that the final partition, standard cells
 with taps plus macros over the core area, sits at 52%.
 
+The first full pass ended with 5,007.5 um2 of standard cells with taps and
+2,889.2 um2 of banks (run ``partition_signoff_3``). At 52% that asks for
+15,186 um2, or 145.8 x 104.2 um at 1.4 : 1. On the site and row grid, and with
+the die on the top's 1.728 x 2.16 um placement steps, the core is 146.88 x
+103.68 um and the die 148.608 x 108.0 um.
+
 * The banks stand in two columns of four, along the west and east edges, with
   their pins facing the centre. The west column is mirrored (MY). Four banks
   are 86.4 um tall, which leaves 13.6 um of the 100 um height for the halos.

@@ -24,13 +24,15 @@ set scan_flop SDFH
 #   A_macros  8 * 16.72 * 21.6 = 2889 um2
 #
 # That asks for 15,440 um2 of core. At a width of 1.4 times the height the
-# core is 147 by 105 um. The die is rounded to 150.336 by 110.16 um, 87 steps
-# of 1.728 um in x and 51 of 2.16 um in y, so that the top places every copy
-# on its own sites, rows and tracks. With margins of 0.864 and 2.16 um the
-# core is 148.608 by 105.84 um (2752 sites by 392 rows, 15,729 um2), which
-# gives 51.1 % at the end.
-set die_area {0 0 150.336 110.16}
-set core_area {0.864 2.16 149.472 108.0}
+# core is 147 by 105 um. The first full pass ended with 5,007.5 um2 of
+# standard cells and taps and 2,889.2 um2 of banks, which at 52 % asks for
+# 15,186 um2, 145.8 by 104.2 um at 1.4 to 1. The die is rounded to 148.608
+# by 108.0 um, 86 steps of 1.728 um in x and 50 of 2.16 um in y, so that the
+# top places every copy on its own sites, rows and tracks. With margins of
+# 0.864 and 2.16 um the core is 146.88 by 103.68 um (2720 sites by 384 rows,
+# 15,229 um2), 51.9 % at the end of that pass.
+set die_area {0 0 148.608 108.0}
+set core_area {0.864 2.16 147.744 105.84}
 set utilization_target 52.0
 
 # MACROS
@@ -71,7 +73,10 @@ set min_clock_layer M4
 set pdn_pin_layer M6
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513}
+# The M6 pitch of 5.4 um divides the 118.8 um between the two partition rows
+# of the top, so the top's M8 straps lie over the same M6 straps in every
+# copy.
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set macro_grid_halo 0.54
 
 # SCAN
