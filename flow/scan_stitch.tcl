@@ -93,6 +93,51 @@ proc clear_end {chain pattern} {
   concat [lreplace $chain $i $i] [list $last]
 }
 
+# A chain's first and last flops time against scan_in and scan_out, so they
+# count as port registers. Behind a clock gate they can sit far from the
+# mean clock arrival, so at the top the nearest ungated flops take the two
+# ends.
+proc gated_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+          return 1
+        }
+        set next [$cell findITerm A]
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return 0
+    }
+    set net [$next getNet]
+  }
+  return 0
+}
+
+proc ungated_ends {chain pattern} {
+  set head [lsearch -exact [lmap inst $chain { gated_clock $inst }] 0]
+  if {$head < 0} {
+    return $chain
+  }
+  set chain [linsert [lreplace $chain $head $head] 0 [lindex $chain $head]]
+  for {set i [expr {[llength $chain] - 1}]} {$i > 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {![gated_clock $inst] && ![string match $pattern [$inst getName]]} break
+  }
+  if {$i > 0} {
+    set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+  }
+  return $chain
+}
+
 set chains {}
 dict for {clock spec} $scan_chains {
   set first [dict get $spec first]
@@ -114,6 +159,9 @@ dict for {clock spec} $scan_chains {
       set chain [walk_east_loop $strip]
     }
     set chain [clear_end $chain $scan_first_stage_pattern]
+    if {[info exists scan_ends_ungated] && $scan_ends_ungated} {
+      set chain [ungated_ends $chain $scan_first_stage_pattern]
+    }
     if {[llength $chain] > $scan_max_length} {
       error "chain $index of $clock holds [llength $chain] flops, more than $scan_max_length"
     }

@@ -125,6 +125,10 @@ set scan_enable_port scan_en
 set scan_max_length 500
 set scan_first_stage_pattern {*stage1*}
 
+# The pixel drive registers that started chains sat on the late branch of
+# their clock gate, 63.5 ps from the mean port register arrival at SS.
+set scan_ends_ungated 1
+
 # PLACEMENT
 # Timing-driven placement buffers the long nets to the partition pins while
 # the cells still move, and the chains it leaves detour through the bands
