@@ -97,8 +97,14 @@ Power
 -----
 
 * M8 and M9 carry a power mesh over the whole block. The block expects the
-  chip's bumps on that mesh, 50 um apart on each rail, and the static IR drop
-  is signed off against those points.
+  chip's bumps on that mesh, 50 um apart on each rail, at the points that
+  ``scripts/bump_sources.py`` prints (VSS from x = 11.728 um, VDD from
+  x = 36.728 um, rows from y = 23 um), each on a pad about 10 um across over
+  the M9 strap of its rail. The static IR drop is signed off against those
+  pads.
+* The M9 straps are 3 um wide and 10 um apart on each net, VSS first at
+  x = 11.728 um. The M7 supply straps are minimum width and sit only on free
+  tracks, so the reserved M7 tracks stay clear of power too.
 * The IR budget of 3% is shared between the levels: 2.0% at the top and
   1.0% inside each partition.
 * For IR analysis each ``fakeram7_128x64`` counts 1.5 mW and each

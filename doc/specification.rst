@@ -906,16 +906,67 @@ results and ``scan_out`` of the partition above (87 wires) run over a lower
 partition. These wires are about 115 um long and stay unbuffered, since
 nothing can be placed over a partition.
 
+The power grid takes some of the usable tracks too (see Power grid and IR
+drop below). Over the 148.6 um of a built partition there are 1,548 usable
+tracks, and the supply straps take about 190 of them, so the signals still
+find about 1,350.
+
 Power grid and IR drop
 ----------------------
 
 * Partition: rails on M1 and M2, straps on M5 and M6, supply pins on the M6
   straps.
 * Top: the same grid in the bands and channels, and an M8 and M9 mesh over
-  the whole die. The grid uses M7 only for the via landings onto the
-  partition straps. The
-  top is fed at M9 points that stand for the chip's bumps, 50 um apart on
-  each rail.
+  the whole die. The top is fed at M9 points that stand for the chip's bumps,
+  50 um apart on each rail. A bump lands on a pad about 10 um across over the
+  M9 strap of its rail, so each bump feeds that strap at five points 2 um
+  apart.
+
+The top's grid is built so that the partitions' current reaches their M6
+straps with little lateral wire on the thin layers:
+
+* M9 straps are 3 um wide and 10 um apart on each net, so that every bump lies
+  on one.
+* M6 straps have a pitch of 5.4 um at both levels. The two partition rows
+  stand 118.8 um apart (a 108 um partition and the 10.8 um channel), which is
+  22 pitches, so the M6 straps of the bands and of all four partitions lie on
+  one grid. Each 2 um M8 strap lies over an M6 strap of its own net.
+* M7 carries only minimum-width straps, because a wider strap could not keep
+  the reserved tracks free. They stand on the first free track after a
+  reserved one, on every sixth such track across the die and on every one
+  within 6 um of a partition's middle. Where an M7 strap crosses an M8 strap,
+  the V7 and V6 cuts stack onto the M6 strap below.
+* The spine over a partition's middle is there because the partition draws
+  its current at the middle of its M6 supply straps in the top's analysis,
+  which is how the drop tool treats a block's pins.
+
+In scratch runs on the routed top of the first full pass, with the grid
+rebuilt and sign-off's drop check alone (237 mW), the steps gave:
+
+.. list-table:: Top drop by grid (scratch, first full pass layout)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M7 straps under each M9 strap only, 1.6 um M8 and M9, one point a bump
+     - 17.3%
+     - 14.2%
+   * - M7 straps on every sixth track, M8 over M6, one point a bump
+     - 2.70%
+     - 2.93%
+   * - The same with M8 half a pitch off the M6 straps
+     - 3.45%
+     - not run
+   * - Every sixth track, pads of five points
+     - 2.16%
+     - not run
+   * - Every third track, 3 um M9, pads
+     - 1.66%
+     - 1.88%
+   * - Every sixth track and the spines, 3 um M9, pads (chosen)
+     - 1.37%
+     - 1.72%
 
 The drops of the two levels add, because the partition's drop is measured
 from its supply pins and the top's drop ends at those pins. We therefore

@@ -92,17 +92,23 @@ set signal_wire_layers {M6 M7}
 
 # POWER GRID
 # M1 and M2 rails with M5 and M6 straps in the bands. M8 and M9 form a mesh
-# over the whole die, with the M9 straps of each net 50 um apart under the
-# chip's bump feed points. M7 carries only thin straps on free tracks under
-# each M9 strap, which join the M8 straps to the M6 straps of the bands and
-# of the partitions, so the grid keeps off the reserved M7 tracks too.
+# over the whole die. The M9 straps stand 10 um apart on each net, so that
+# every bump feed point (50 um apart on each rail) lies on one. The M8
+# straps follow the M6 straps at twice their pitch, so that every M8 strap
+# lies over an M6 strap of its net in the bands and in both partition rows
+# (see the partition's settings for the M6 pitch). M7 carries only straps of
+# minimum width on free tracks (see top_m7_tracks.tcl), one on every sixth
+# track that can take one and every one within 6 um of a partition's middle.
 set pdn_pin_layer M9
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513}
-set m8_strap {-width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0}
-set m9_strap {-width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.753}
+set m8_strap {-width 2.0 -spacing 3.016 -pitch 10.8 -offset 4.137}
+set m9_strap {-width 3.0 -spacing 2.0 -pitch 10.0 -offset 10.0}
 set m7_strap_width 0.032
+set m7_strap_period 6
+set m7_spine_half_width 6.0
+set ram_m5_strap {-width 0.12 -spacing 0.072 -pitch 1.44 -offset 0.6}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set macro_grid_halo 0.54

@@ -40,21 +40,32 @@ proc m7_tracks {} {
   list $free $reserved
 }
 
-# Free tracks, in microns, on which a strap of the given width lies wholly
-# between left and right. Only the first free track after each reserved one
-# is taken, since straps on two neighbouring tracks would put their via cuts
-# closer than the V6 and V7 spacing.
-proc m7_strap_tracks {left right width} {
+# Tracks for the M7 straps, in microns, each with its net. Only the first
+# free track after a reserved one is taken, since straps on two neighbouring
+# tracks would put their via cuts closer than the V6 and V7 spacing. Of those
+# every period-th carries a strap, and within half_width of a spine centre
+# every one does. The nets alternate from strap to strap.
+proc m7_strap_tracks {period spines half_width} {
   set tracks {}
   set index 0
+  set count 0
+  set taken 0
   foreach x [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M7]] getGridX] {
     set phase [expr {$index % $::m7_reserved_period}]
     incr index
     if {$phase != ($::m7_reserved_phase + 1) % $::m7_reserved_period} continue
     set x [microns $x]
-    if {$x - $width / 2 >= $left && $x + $width / 2 <= $right} {
-      lappend tracks $x
+    set in_spine 0
+    foreach centre $spines {
+      if {abs($x - $centre) <= $half_width} {
+        set in_spine 1
+      }
     }
+    if {$in_spine || $count % $period == 0} {
+      lappend tracks $x [expr {$taken % 2 ? "VDD" : "VSS"}]
+      incr taken
+    }
+    incr count
   }
   return $tracks
 }
