@@ -54,6 +54,62 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
+# STRAP ENDS
+# The M7 straps are built to the die edge and then cut back to the core edge.
+# Left to end at their last via, some ended under an M8 strap and broke the
+# V7 end-of-line enclosure. The die edge must carry no M7 supply pin either.
+proc finish_grid {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set core [$block getCoreArea]
+  set cut 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      set long {}
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+          lappend long $box
+        }
+      }
+      foreach box $long {
+        set x_low [$box xMin]
+        set x_high [$box xMax]
+        set y_low [expr {max([$box yMin], [$core yMin])}]
+        set y_high [expr {min([$box yMax], [$core yMax])}]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x_low $y_low $x_high $y_high STRIPE
+        incr cut
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        set kept {}
+        set dropped 0
+        foreach box [$pin getBoxes] {
+          if {[$box getTechLayer] eq $layer} {
+            incr dropped
+          } else {
+            lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        if {!$dropped} continue
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        if {[llength $kept]} {
+          set pin [odb::dbBPin_create $bterm]
+          foreach shape $kept {
+            odb::dbBox_create $pin {*}$shape
+          }
+          $pin setPlacementStatus $status
+        }
+      }
+    }
+  }
+  puts "grid: $cut M7 straps cut back to the core edge"
+}
+
 # SRAM GRID
 # The return SRAMs have their supply pins on M4. The band's M5 straps cross
 # an SRAM only twice per net, so the SRAM grid adds its own between them.

@@ -12,6 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # GRID
 source $flow_dir/grid_$level.tcl
 pdngen
+if {[llength [info procs finish_grid]]} {
+  finish_grid
+}
 check_supplies
 
 write_db $results/2_pdn.odb
