@@ -4,18 +4,18 @@ filter_partition,bench_fill_samples_per_cycle,4
 filter_partition,bench_one_partition_samples_per_cycle,3.274
 filter_partition,bench_peak_samples_per_cycle,4
 filter_partition,bench_quiet_latency_cycles,16
-filter_partition,cell_area_um2,4960.25
-filter_partition,core_area_um2,15728.7
-filter_partition,die_area_um2,16561
+filter_partition,cell_area_um2,4969.27
+filter_partition,core_area_um2,15228.5
+filter_partition,die_area_um2,16049.7
 filter_partition,excepted_endpoints,0
 filter_partition,exceptions,4
-filter_partition,hold_slack_ns,0.008422
+filter_partition,hold_slack_ns,0.012421
 filter_partition,period_ns,0.909
-filter_partition,power_mw,49.8358
-filter_partition,setup_slack_ns,0.030748
+filter_partition,power_mw,49.8147
+filter_partition,setup_slack_ns,0.031569
 filter_partition,synth_cells,28106
 filter_partition,timed_endpoints,22604
-filter_partition,wire_length_um,193248
+filter_partition,wire_length_um,193295
 texture_filter,bench_fill_latency_max_cycles,16
 texture_filter,bench_fill_samples_per_cycle,4
 texture_filter,bench_one_partition_samples_per_cycle,3.274

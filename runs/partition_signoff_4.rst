@@ -1,0 +1,53 @@
+Partition sign-off on the frozen outline
+========================================
+
+The partition now has the outline derived at RTL freeze (see
+``rtl_freeze.rst``): a core of 146.88 x 103.68 um in a die of 148.608 x
+108.0 um, down from 148.608 x 105.84 um in a die of 150.336 x 110.16 um. Its
+M6 straps moved from a 4.32 um to a 5.4 um pitch in the same change. At the
+top the two partition rows stand 118.8 um apart (108 um and the 10.8 um
+channel), which is 22 pitches of 5.4 um but 27.5 of 4.32 um, and the top's
+new grid puts each M8 strap over an M6 strap of its own net in both rows
+(``top_signoff_3``).
+
+``make final-partition`` ran the whole partition flow again, with nothing
+else changed. The router finished with no violations. The whole sign-off
+passed on the first run except for ``record``, whose die and core area had
+moved, and a second whole run with ``--record`` wrote the new figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 104 s
+   PASS  clocks       10 of 10 items passed, 387 s
+   PASS  ir           2 of 2 items passed, 492 s
+   SIGNOFF PASS filter_partition: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``partition_signoff_3``
+     - This run
+   * - Die, core (um)
+     - 150.336 x 110.16, 148.608 x 105.84
+     - 148.608 x 108.0, 146.88 x 103.68
+   * - Placed cells, utilization
+     - 33,846, 50.2%
+     - 33,947, 51.9%
+   * - Setup slack at SS (sign-off)
+     - +30.7 ps
+     - +31.6 ps
+   * - Hold slack, worst corner (sign-off)
+     - +8.4 ps
+     - +12.4 ps (FF)
+   * - Power at TT
+     - 49.8 mW
+     - 49.8 mW
+   * - Static IR drop
+     - 0.37%
+     - 0.39% (2.7 mV), against 1.0%
+
+The 20 supply straps of each net, against 25 before, raise the drop by
+0.02 points. Bank power and timing rest on the typical-only views and are
+estimates, as before.
