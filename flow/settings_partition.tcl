@@ -72,7 +72,11 @@ set min_clock_layer M4
 # POWER GRID
 set pdn_pin_layer M6
 set rail_width 0.018
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
+# The M5 offset keeps every strap at least 0.8 um from the pin edge of a
+# bank. With an offset of 0.3 um a strap pair stood 60 nm inside the east
+# banks, and its vias onto the bank supply pins came 37 nm from the signal
+# wires that end on the bank pins (M4 spacing 40 nm).
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.3}
 # The M6 pitch of 5.4 um divides the 118.8 um between the two partition rows
 # of the top, so the top's M8 straps lie over the same M6 straps in every
 # copy.
