@@ -927,10 +927,13 @@ straps with little lateral wire on the thin layers:
 
 * M9 straps are 3 um wide and 10 um apart on each net, so that every bump lies
   on one.
-* M6 straps have a pitch of 5.4 um at both levels. The two partition rows
-  stand 118.8 um apart (a 108 um partition and the 10.8 um channel), which is
-  22 pitches, so the M6 straps of the bands and of all four partitions lie on
-  one grid. Each 2 um M8 strap lies over an M6 strap of its own net.
+* M6 straps have a pitch of 5.4 um at both levels, with the two nets half a
+  pitch apart. The two partition rows stand 118.8 um apart (a 108 um
+  partition and the 10.8 um channel), which is 22 pitches, so the M6 straps
+  of the bands and of all four partitions lie on one grid. A 1.7 um M8 strap
+  lies over every M6 strap, of the same net. M8 carries the current sideways
+  from the bump columns, so its width matters most: 1.7 um is the widest
+  that keeps the 1 um spacing of wide straps at this pitch.
 * M7 carries only minimum-width straps, because a wider strap could not keep
   the reserved tracks free. They stand on the first free track after a
   reserved one, on every sixth such track across the die and on every one
@@ -940,8 +943,10 @@ straps with little lateral wire on the thin layers:
   its current at the middle of its M6 supply straps in the top's analysis,
   which is how the drop tool treats a block's pins.
 
-In scratch runs on the routed top of the first full pass, with the grid
-rebuilt and sign-off's drop check alone (237 mW), the steps gave:
+In scratch runs on a routed top, with the grid rebuilt and sign-off's drop
+check alone (237 to 239 mW), the steps gave the figures below. The first six
+rows ran on the layout of the first full pass, the last three on the layout
+of run ``top_signoff_3`` (partition outline applied, M6 pitch 5.4 um).
 
 .. list-table:: Top drop by grid (scratch, first full pass layout)
    :header-rows: 1
@@ -964,9 +969,24 @@ rebuilt and sign-off's drop check alone (237 mW), the steps gave:
    * - Every third track, 3 um M9, pads
      - 1.66%
      - 1.88%
-   * - Every sixth track and the spines, 3 um M9, pads (chosen)
+   * - Every sixth track and the spines, 3 um M9, pads
      - 1.37%
      - 1.72%
+   * - The same on the new outline, 2 um M8 over every second M6 pair
+       (sign-off of ``top_signoff_3``)
+     - 1.84%
+     - 2.18%
+   * - The same with wider spines, 4 um M9 or every fourth track, each alone
+       or together
+     - 1.77 to 1.84%
+     - 2.16 to 2.18%
+   * - 1.7 um M8 over every M6 strap of one net (chosen, VSS aligned here)
+     - 1.54%
+     - 1.43%
+
+The spines and M9 changed little. The drop is set by the M8 path from the
+bump columns to the middle of each partition, up to 25 um sideways, and only
+more M8 metal lowered it.
 
 The drops of the two levels add, because the partition's drop is measured
 from its supply pins and the top's drop ends at those pins. We therefore

@@ -78,9 +78,9 @@ set rail_width 0.018
 # wires that end on the bank pins (M4 spacing 40 nm).
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.3}
 # The M6 pitch of 5.4 um divides the 118.8 um between the two partition rows
-# of the top, so the top's M8 straps lie over the same M6 straps in every
-# copy.
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# of the top, and the two nets stand half a pitch apart. The top can then lay
+# an M8 strap of each net over every M6 strap of that net in every copy.
+set m6_strap {-width 0.288 -spacing 2.412 -pitch 5.4 -offset 0.513}
 set macro_grid_halo 0.54
 
 # SCAN

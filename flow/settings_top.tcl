@@ -94,16 +94,17 @@ set signal_wire_layers {M6 M7}
 # M1 and M2 rails with M5 and M6 straps in the bands. M8 and M9 form a mesh
 # over the whole die. The M9 straps stand 10 um apart on each net, so that
 # every bump feed point (50 um apart on each rail) lies on one. The M8
-# straps follow the M6 straps at twice their pitch, so that every M8 strap
-# lies over an M6 strap of its net in the bands and in both partition rows
-# (see the partition's settings for the M6 pitch). M7 carries only straps of
+# straps follow the M6 straps, one over each M6 strap of its net in the bands
+# and in both partition rows (see the partition's settings for the M6 pitch).
+# M8 carries the current sideways from the bump columns to the partitions,
+# so its straps are as wide as the 1 um spacing between wide straps allows. M7 carries only straps of
 # minimum width on free tracks (see top_m7_tracks.tcl), one on every sixth
 # track that can take one and every one within 6 um of a partition's middle.
 set pdn_pin_layer M9
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.753}
-set m8_strap {-width 2.0 -spacing 3.016 -pitch 10.8 -offset 4.137}
+set m6_strap {-width 0.288 -spacing 2.412 -pitch 5.4 -offset 3.753}
+set m8_strap {-width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.053}
 set m9_strap {-width 3.0 -spacing 2.0 -pitch 10.0 -offset 10.0}
 set m7_strap_width 0.032
 set m7_strap_period 6
