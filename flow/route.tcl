@@ -79,8 +79,22 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 global_connect
-
 estimate_parasitics -global_routing
+
+# The clock nets are routed again at the end of the round, which moved the
+# clock of the top's input registers by up to 12 ps and left hold misses on
+# the input ports. A second round repairs hold on the final global routes.
+set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$hold_worst < 0} {
+  puts "route: hold [format %.1f $hold_worst] ps after the repair round, repairing again"
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
 stage_report global_route
 write_db $results/8_global_route.odb
 
