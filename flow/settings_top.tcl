@@ -198,6 +198,8 @@ set route_hold_gate -5
 set eco_max_slew 230
 
 # FINISH
+set pre_gds_hook [file join [file dirname [info script]] top_finish.tcl]
+
 # Fillers of every threshold voltage, since a row gap beside an LVT or SLVT
 # cell takes a filler of the same implant.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
