@@ -51,3 +51,44 @@ moved, and a second whole run with ``--record`` wrote the new figures.
 The 20 supply straps of each net, against 25 before, raise the drop by
 0.02 points. Bank power and timing rest on the typical-only views and are
 estimates, as before.
+
+Two further changes
+-------------------
+
+Two later changes came from the top's runs, and each was followed by the
+partition flow and a whole sign-off with ``--record``:
+
+- The M5 straps moved 1 um east. On the new outline a strap pair stood
+  60 nm inside the pin edge of the east banks, and the top's DRC found 37 nm
+  between a signal wire on a bank pin and the M4 enclosure of a supply via
+  (``top_signoff_3``). The partition's own DRC reads 36 of its 165 windows
+  and had not drawn that one. One more draw of 36 windows (``--seed 2``)
+  passed on the moved straps.
+- The M6 nets now stand half a pitch apart (VSS, then VDD 2.7 um above it),
+  so that the top can lay an M8 strap over every M6 strap of each net
+  (``top_signoff_4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Outline alone
+     - With both changes
+   * - Placed cells, utilization
+     - 33,947, 51.9%
+     - 34,117, 51.9%
+   * - Setup slack at SS (sign-off)
+     - +31.6 ps
+     - +28.2 ps
+   * - Hold slack, worst corner (sign-off)
+     - +12.4 ps
+     - +11.5 ps (FF)
+   * - Port register skew at SS
+     - not read
+     - 6.8 ps
+   * - Static IR drop
+     - 0.39%
+     - 0.43% (3.0 mV), against 1.0%
+   * - DRC rules outside the stock set
+     - 0
+     - 0

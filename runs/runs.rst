@@ -163,3 +163,30 @@ the report lines of each run.
      - 0
      - 0
      - 3,045
+   * - ``partition_signoff_4``, frozen outline
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 4,969
+   * - ``partition_signoff_4``, M5 moved, M6 nets interleaved
+     - partition
+     - whole sign-off, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 4,971
+   * - ``top_signoff_3``, rebuilt grid, ungated chain ends
+     - top
+     - whole sign-off, IR (VSS 2.18%) and DRC open
+     - +10.1
+     - 0
+     - +9.8
+     - 0
+     - 6 markers (M4 spacing in a partition)
+     - 2,911
