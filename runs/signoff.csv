@@ -21,16 +21,16 @@ texture_filter,bench_fill_samples_per_cycle,4
 texture_filter,bench_one_partition_samples_per_cycle,3.274
 texture_filter,bench_peak_samples_per_cycle,4
 texture_filter,bench_quiet_latency_cycles,16
-texture_filter,cell_area_um2,2911.22
+texture_filter,cell_area_um2,3148.13
 texture_filter,core_area_um2,88362.7
 texture_filter,die_area_um2,90699.3
 texture_filter,excepted_endpoints,556
 texture_filter,exceptions,16
-texture_filter,hold_slack_ns,0.009849
+texture_filter,hold_slack_ns,0.010068
 texture_filter,max_delays_ns,14.909
 texture_filter,period_ns,0.909
-texture_filter,power_mw,239.419
-texture_filter,setup_slack_ns,0.010118
+texture_filter,power_mw,240.305
+texture_filter,setup_slack_ns,0.019965
 texture_filter,synth_cells,7960
 texture_filter,timed_endpoints,16234
-texture_filter,wire_length_um,427184
+texture_filter,wire_length_um,437657
