@@ -103,8 +103,8 @@ Power
   the M9 strap of its rail. The static IR drop is signed off against those
   pads.
 * The M9 straps are 3 um wide and 10 um apart on each net, VSS first at
-  x = 11.728 um. The M7 supply straps are minimum width and sit only on free
-  tracks, so the reserved M7 tracks stay clear of power too.
+  x = 11.728 um. The M7 supply straps are minimum width and never stand on a
+  reserved M7 track (see Routing over the block).
 * The IR budget of 3% is shared between the levels: 2.0% at the top and
   1.0% inside each partition.
 * For IR analysis each ``fakeram7_128x64`` counts 1.5 mW and each
@@ -113,10 +113,21 @@ Power
 Routing over the block
 ----------------------
 
-The block routes M1 to M7. Every third M7 track is kept free for chip routes
-over the block, with the first track of the block's M7 grid counted as a
-free one. M8 and M9 hold only the power mesh. Partitions route M1 to M6 and
-block those layers.
+The block routes M1 to M7. Every third M7 track is reserved for chip routes
+over the block. In block coordinates the block's M7 tracks stand at
+x = 0.064 + 0.064k um and the reserved ones at x = 0.064 + 0.192k um. Nothing
+of the block, supply straps included, comes within 0.048 um of a reserved
+track's centre. The block's M7 supply straps stand on the track just east of
+each of some reserved tracks (x = 0.128 + 0.192k um).
+
+Note that the kit's own M7 tracks start at 0.016 um, so the block's grid is
+0.016 um off a chip that keeps the kit's tracks. Such a chip must place the
+block at x = 0.016 + 0.064n um, or lay its M7 tracks at multiples of 0.064 um.
+
+The LEF abstract blocks M1 to M6, M8 and M9 over the whole block, and M7 in
+strips over the block's own tracks, so that the reserved tracks are open to
+the chip's router. M8 and M9 hold only the power mesh. Partitions route M1
+to M6 and block those layers.
 
 Scan
 ----

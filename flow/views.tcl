@@ -62,9 +62,72 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/views_$corner.spef
 read_spef $results/views_$corner.spef
 
+# RESERVED M7 TRACKS
+# The abstract blocks every layer that the block uses over the whole die,
+# which would close the reserved M7 tracks to the chip's router too. Its M7
+# obstruction is cut into strips that cover the block's own tracks and leave
+# each reserved track open with its spacing on either side.
+proc open_reserved_m7_tracks {lef} {
+  set flow_dir [file dirname [info script]]
+  source [file join $flow_dir common.tcl]
+  source [file join $flow_dir top_m7_tracks.tcl]
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M7]
+  set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  set die [$block getDieArea]
+  set edges [list [$die xMin]]
+  foreach x [lsort -integer [lindex [m7_tracks] 1]] {
+    lappend edges [expr {$x - $keep}] [expr {$x + $keep}]
+  }
+  lappend edges [$die xMax]
+  set strips {}
+  foreach {low high} $edges {
+    if {$high > $low} {
+      lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" [microns $low] [microns [$die yMin]] [microns $high] [microns [$die yMax]]]
+    }
+  }
+
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set in_obs 0
+  set in_m7 0
+  set replaced 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set in_m7 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
+      set in_m7 [expr {$name eq "M7"}]
+      lappend out $line
+      if {$in_m7} {
+        lappend out {*}$strips
+        incr replaced
+      }
+      continue
+    }
+    if {$in_m7 && [regexp {^\s*RECT\M} $line]} continue
+    lappend out $line
+  }
+  if {$replaced != 1} {
+    error "the abstract $lef has $replaced M7 obstructions, expected one"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts "views: M7 obstruction of $lef cut into [llength $strips] strips around the reserved tracks"
+}
+
 # VIEWS
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  if {[info exists m7_reserved_period]} {
+    open_reserved_m7_tracks $views/$design.lef
+  }
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_clock_latency > $views/${design}_${corner}_clock.rpt

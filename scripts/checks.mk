@@ -204,8 +204,10 @@ clock-report-cases:
 M7_PHASE = 0
 m7_tracks = $(PYTHON) scripts/m7_track_check.py --tech-lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef --phase $(M7_PHASE)
 
-check-m7-tracks:
-	$(m7_tracks) --def $(call check_layout,texture_filter)
+# The hand-off abstract is read too, since its obstructions are what the
+# chip's router sees over the block.
+check-m7-tracks: views-top
+	$(m7_tracks) --def $(call check_layout,texture_filter) --abstract $(TOP_VIEWS)/texture_filter.lef
 
 check-m7-tracks-cases:
 	@mkdir -p $(CHECKS)
@@ -214,4 +216,8 @@ check-m7-tracks-cases:
 	  cat $(CHECKS)/m7_tracks_fail.txt; \
 	  test $$status -eq 1 && grep -q "net data_d has M7 metal" $(CHECKS)/m7_tracks_fail.txt \
 	    && grep -q "net data_e has M7 metal" $(CHECKS)/m7_tracks_fail.txt
-	@echo "m7_track_check passed the clean case and refused the other"
+	status=0; $(m7_tracks) --def tests/cases/m7_tracks_pass.def --abstract tests/cases/m7_tracks_abstract_fail.lef \
+	  > $(CHECKS)/m7_tracks_abstract_fail.txt 2>&1 || status=$$?; \
+	  tail -2 $(CHECKS)/m7_tracks_abstract_fail.txt; \
+	  test $$status -eq 1 && grep -q "abstract obstruction has M7 metal" $(CHECKS)/m7_tracks_abstract_fail.txt
+	@echo "m7_track_check passed the clean case and refused the other two"

@@ -173,11 +173,44 @@ def wire_shapes(words, width, vias, rules):
     return shapes, index
 
 
+# ABSTRACT
+# Pin and obstruction rects of the block's LEF abstract on the layer, in
+# microns from the block's origin, and the block's size.
+def abstract_shapes(path):
+    text = re.sub(r"#[^\n]*", "", Path(path).read_text())
+    macro = re.search(r"^MACRO (\S+)(.*?)^END \1\b", text, re.S | re.M)
+    if not macro:
+        raise Unreadable(f"{path} holds no macro")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2), re.M)
+    if not size:
+        raise Unreadable(f"{path}: the macro has no size")
+    shapes = []
+    owner = None
+    layer = None
+    for line in macro.group(2).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            owner = f"pin {words[1]}"
+        elif words[0] == "OBS":
+            owner = "obstruction"
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "POLYGON" and layer == LAYER:
+            raise Unreadable(f"{path}: {owner} has a polygon on {LAYER}, which is not read")
+        elif words[0] == "RECT" and layer == LAYER:
+            values = [float(value) for value in words[1:5] if value != "MASK"]
+            shapes.append((f"abstract {owner}", tuple(values)))
+    return (float(size.group(1)), float(size.group(2))), shapes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--phase", type=int, default=0, choices=range(PERIOD))
+    parser.add_argument("--abstract", help="the block's LEF abstract, whose pins and obstructions must keep off the reserved tracks too")
     args = parser.parse_args()
 
     try:
@@ -249,6 +282,23 @@ def main():
                 shapes.append((f"pin {words[1]}", oriented(rect, place.group(3), *origin)))
         if routed_nets == 0:
             raise Unreadable(f"{args.layout} holds no routed net")
+        if args.abstract:
+            if not Path(args.abstract).is_file():
+                raise Unreadable(f"{args.abstract} not found")
+            die = re.search(r"^\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+            if not die:
+                raise Unreadable(f"{args.layout} has no rectangular die area")
+            die = [int(value) for value in die.groups()]
+            (size_x, size_y), abstract = abstract_shapes(args.abstract)
+            if (round(size_x * unit), round(size_y * unit)) != (die[2] - die[0], die[3] - die[1]):
+                raise Unreadable(f"{args.abstract} is {size_x} x {size_y} um, the layout's die is "
+                                 f"{(die[2] - die[0]) / unit} x {(die[3] - die[1]) / unit} um")
+            if not abstract:
+                raise Unreadable(f"{args.abstract} has no {LAYER} shape, not even an obstruction")
+            for owner, rect in abstract:
+                x1, y1, x2, y2 = (round(value * unit) for value in rect)
+                shapes.append((owner, (x1 + die[0], y1 + die[1], x2 + die[0], y2 + die[1])))
+            print(f"{CHECK}: {len(abstract)} {LAYER} shapes of the abstract {args.abstract} read")
     except (OSError, Unreadable, ValueError, IndexError) as error:
         print(f"{CHECK}: FAIL: {error}")
         sys.exit(1)
