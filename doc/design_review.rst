@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before design work, and each row below is a
 concrete case that was worked through the plan and shown to fail. Rows 1 to 7
 come from the first review and rows 8 to 11 from the second review of the
-fixed plan. No limit was eased to close any of them.
+fixed plan. Rows 12 and 13 were found later, and rows 14 to 17 come from a
+review of the top's rebuilt power grid, a change to the plan made after the
+first full pass. No limit was eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +161,40 @@ fixed plan. No limit was eased to close any of them.
        pulse that the synchronizer catches.
      - ``test=core_reset``, with pulses of one and two cycles in mid-traffic
        after the long reset.
+   * - 14
+     - The top's LEF abstract was written with every used layer blocked over
+       the whole die, M7 included, so the chip's router would find none of
+       the 1,620 reserved M7 tracks.
+     - serious
+     - The abstract's M7 obstruction is cut into strips over the block's own
+       tracks, leaving each reserved track and its spacing open.
+     - The reserved M7 track check reads the abstract too, and refuses
+       ``tests/cases/m7_tracks_abstract_fail.lef``.
+   * - 15
+     - The integration note gave no coordinate for the reserved tracks. The
+       block lays its M7 tracks at multiples of 0.064 um while the kit's
+       start at 0.016 um, so a chip on the kit's tracks and a block placed
+       at a multiple of 1.728 um would put a chip wire 0.016 um from a
+       supply strap.
+     - serious
+     - The note states the reserved tracks (x = 0.064 + 0.192k um), the
+       strap tracks and the placement rule (x = 0.016 + 0.064n um) or a
+       chip track grid at multiples of 0.064 um.
+     - None by run. The chip's placement is outside the block.
+   * - 16
+     - The M6 and M8 offsets that put every M8 strap over an M6 strap of its
+       net in both partition rows are fixed numbers. One more row in the
+       south band (2.16 um) would move every partition strap off its M8
+       strap with nothing failing, which in scratch runs cost 0.75 points
+       of drop.
+     - minor
+     - Not fixed in this pass. The sign-off drop check would show the loss,
+       and the offsets are derived in the specification.
+     - Sign-off's drop check on every top run.
+   * - 17
+     - The integration note called the reserved M7 tracks free in one
+       section and used free for the block's own tracks in another.
+     - minor
+     - Reserved is used for the chip's tracks throughout.
+     - None needed.
+

@@ -868,6 +868,11 @@ Top
      - 300 x 272
      - Sum of the above.
 
+The built top is 311.04 x 291.6 um: partitions of 148.608 x 108.0 um, a
+vertical channel of 10.368 um, a horizontal channel of 10.8 um, a north band
+of 21.6 um, a south band of 38.88 um, and margins of 1.728 um at the sides
+and 2.16 um at the top and bottom.
+
 * The core clock trunk runs down the vertical channel, with branches to each
   partition's clock pin and to the bands. The top's registers are balanced
   against the partition clock pins plus their insertion delay from the
