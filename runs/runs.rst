@@ -190,3 +190,40 @@ the report lines of each run.
      - 0
      - 6 markers (M4 spacing in a partition)
      - 2,911
+   * - ``top_signoff_4``, M8 over every M6 strap, second hold round
+     - top
+     - whole sign-off, DRC open (V7 enclosure at the north strap ends)
+     - +20.0
+     - 0
+     - +10.1
+     - 0
+     - 54 markers (V7 enclosure)
+     - 3,148
+   * - ``top_signoff_4``, M7 straps past the last M8 strap (dropped)
+     - top
+     - global route (stopped)
+     - -30.5
+     - -281.1
+     - +7.5
+     - 155% crowding at the west channel mouth, no overflow
+     - n/a
+     - 2,982
+   * - ``top_signoff_5``, V7 arrays at the strap ends removed
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +20.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,148
+   * - ``project_checks_2``
+     - both
+     - project checks on the signed-off layouts, all pass
+     - +26.7 (flat)
+     - 0
+     - +10.1 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+
