@@ -18,45 +18,37 @@ ring node.
 
 ## Targets and results
 
-Figures are from commit a8c8c6b: the partition's whole sign-off run
-(`partition_signoff_3`, repeated on the final RTL), the top's whole
-sign-off run (`top_signoff_2`) and the bench's workload run. The records are
-in `runs/`.
+Figures are from the layouts and runs of commit 067f77a: the partition's
+whole sign-off run (`partition_signoff_4`), the top's whole sign-off run
+(`top_signoff_5`), the project checks (`project_checks_2`) and the bench's
+workload run. The records are in `runs/`.
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +30.7 ps | +3.4 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (FF) | +9.4 ps |
+| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +28.2 ps | +20.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.5 ps (FF) | +10.1 ps |
 | Ring clock, scan shift | 4.0 ns, 10 ns | n/a, met in shift | met (sign-off slack covers both clocks in func and shift) |
+| Port register skew | 45.45 ps (5% of the period) | 6.8 ps | 28.3 ps |
 | Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | |
 | Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | |
 | Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills in the workload | |
 | Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp at 27 fraction bits (`scripts/accuracy_bound.py`) | |
 | Cells outside the approved list | 0 | 0 | 0 |
-| SLVT share of instances | <= 28% | 4.99% | 18.3% |
-| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.37% (estimate) | 17.3% VDD, 14.2% VSS: **open** |
-| Partition utilization and shape | 52%, about 1.4:1 | 50.2%, 1.40:1 (148.6 x 105.8 um core) | |
+| SLVT share of instances | <= 28% | 5.9% | 16.9% |
+| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 1.25% VDD, 1.43% VSS (estimate) |
+| Partition utilization and shape | 52%, about 1.4:1 | 51.9%, 1.42:1 (146.88 x 103.68 um core) | |
 | Channels between partitions | <= 12 um | | 10.4 um vertical, 10.8 um horizontal |
 | Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M7, reserved tracks free (own check) |
 | Scan | chains of at most 500 flops | 16 chains of 334 to 335 | 11 core chains of 230 to 231, 1 ring chain of 210 |
-| Size | about 116,000 placed cells, 36 SRAMs | 33,846 placed, 8 SRAMs | 23,656 placed, 4 SRAMs; 159,040 placed in all |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF FAIL (IR drop, port register skew) |
+| Size | about 116,000 placed cells, 36 SRAMs | 34,117 placed, 8 SRAMs | 24,663 placed, 4 SRAMs; 161,131 placed in all |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS |
 
 
 ## Status
 
-**The design is not signed off.** `filter_partition` gives SIGNOFF PASS.
-`texture_filter` passes 27 checks of sign-off, DRC, LVS, slack in both modes
-at every corner, crossings, equivalence, the bench on its netlists and the
-levels check among them, and fails two, which stand in `signoff/pending`:
-
-- Static IR drop at the top is 17.3% on VDD and 14.2% on VSS against 2.0%.
-  The M8 and M9 mesh reaches the partitions' M6 straps only through thin M7
-  straps between the reserved M7 tracks. A denser M7 grid met the drop in a
-  scratch run but broke DRC, port skew and setup, so it is not in the flow.
-- Port register skew at the top is 63.5 ps against 45.45 ps on three of 792
-  port registers: pixel drive registers that start scan chains and sit on
-  the late branch of their clock gate.
+Both levels give SIGNOFF PASS in their whole sign-off runs, and
+`signoff/pending` is empty, and the project's own checks pass on both
+layouts (`runs/project_checks_2.rst`).
 
 Closed:
 
@@ -64,9 +56,14 @@ Closed:
   model; the whole RTL at full size (TEXEL_LANES = 4), frozen as recorded in
   `runs/rtl_freeze.rst`, with one later change for a timing report.
 - The self-checking testbench: twelve runs, about 4 s in Verilator, 99.5% of
-  lines and 97.4% of branches, mutants within the bars at both levels.
+  lines and 97.4% of branches, mutants within the bars at both levels. The
+  core reset run includes pulses of one and two cycles in mid-traffic.
 - Both levels from RTL to GDS by `make`, the top's GDS merged with the
-  partition's, the approved cell list with no instance outside it.
+  partition's, the approved cell list with no instance outside it, and the
+  partition outline fixed at RTL freeze (51.9% final utilization).
+- The top's power grid: M8 over every M6 strap, minimum-width M7 straps on
+  free tracks with a spine over each partition, bumps fed as pads
+  (specification, Power grid and IR drop).
 - The project's own checks: scan shift through all 76 chains, the
   four-state reset check, flat timing across the levels, the clock report
   and the reserved M7 track check, each shown failing on a bad input in
@@ -78,22 +75,35 @@ Also open or weak:
   enable held high, and a snapshot acknowledge held low whose snapshot still
   lands inside the window the specification allows. The reasoning is in
   `runs/partition_signoff_3.rst` and `runs/rtl_freeze.rst`.
-- No bench run holds `core_rst_n` low for fewer than ten cycles, so the
-  four-cycle minimum of the logic reset is reasoned, not simulated.
-- The design places about 159,000 cells against the requirements' 116,000:
-  synthesis gives 120,600, and the layout adds hold, port and tree buffers
-  (the top's input ports alone take some 1,700 hold buffers at a minimum
-  input delay of 0).
+- The design places about 161,000 cells against the requirements' 116,000:
+  synthesis gives 120,200, and the layout adds hold, port and tree buffers.
+  The top's input ports take most of its hold buffers at a minimum input
+  delay of 0, and a second hold round on the final global routes added about
+  1,600 more (`runs/top_signoff_4.rst`).
+- DRC reads a sample of windows in each run (36 of 165 in the partition,
+  192 of 960 at the top). Two faults were found only when a run drew their
+  window (`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`). One more draw
+  was run at each level on the final layouts (see `runs/top_signoff_5.rst`),
+  but most windows have still not been read.
+- The top's drop rests on an assumed bump map (pads about 10 um across, 50 um
+  apart on each rail, `scripts/bump_sources.py`) and on the specification's
+  macro power. The drop tool draws each partition's current at the middle of
+  its M6 straps, which the M7 spines over the partitions serve.
 - Latency stays at 16 cycles in the bench's traffic, but footprints that
   hold the same bank columns for 64 quads force a fill cycle for every fill
   and reach 26 cycles in the cycle model (specification, Known limits).
 - The SRAMs have typical-corner views only; every figure that rests on them
   (their timing, bank power, IR drop) is an estimate.
-- The top's setup slack is +3.4 ps, which leaves little room for the fixes
-  above.
+- The short core reset pulse leaves `fill_ready` rising exactly at the
+  specification's limit of 8 cycles, with no margin; a fall of the ports at
+  the second edge of a reset was never seen in simulation, so that branch of
+  the bench's reset rule is unexercised.
 - `make signoff` has not yet run in one piece from a clean checkout. Each of
   its steps has run on the figures above: both layouts, both whole sign-off
   runs, the project checks and the hand-off views.
+- The flat timing check reads the parasitics that sign-off extracted and
+  does not hold them to the netlist it reads, so it gives wrong figures if
+  run before sign-off on a new layout (`runs/project_checks_2.rst`).
 
 
 ## Documents
