@@ -47,9 +47,12 @@ parasitics that those sign-off runs extracted. Every check passed.
 The first attempt at this run, before the top's whole sign-off had been run
 on its new layout, read the parasitics of the earlier top layout and
 reported a hold miss of -23.0 ps. The flat timing check reads the
-parasitics from sign-off's folder and does not hold them to the netlist, so
-it must run after both sign-off runs, as ``make signoff`` orders it. That
-gap in the check is listed as open.
+parasitics from sign-off's folder, so it must run after both sign-off runs,
+as ``make signoff`` orders it. It now also fails when the parasitics leave
+more than 1% of the drivers without wires, or any driver with only part of
+them. On these layouts 634 of 172,472 nets have none (ports and constants)
+and none has part, and a SPEF of another design
+(``tests/cases/flat_timing_foreign.spef``) is refused.
 
 The skew over all of the top's registers has no limit. Its 161.0 ps at SS
 comes from the gated branches of the bands, and the port registers among

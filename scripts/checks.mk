@@ -149,6 +149,15 @@ flat-timing-cases:
 	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/fast_clock.log; \
 	  test $$status -eq 1 && grep -q "setup WNS -" $(CHECKS)/flat_timing_cases/fast_clock.log
 	@echo "flat_timing refused the 300 ps clock"
+	status=0; TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
+	  TIMING_NETLISTS=$(call check_netlist,filter_partition) TIMING_SDC=constraints/filter_partition.func.sdc \
+	  TIMING_TYPICAL_ONLY=fakeram7_128x64 TIMING_PLACED=0 \
+	  TIMING_SPEF=tests/cases/flat_timing_foreign.spef TIMING_SPEF_INSTANCES= \
+	  TIMING_REPORT=$(CHECKS)/flat_timing_cases/foreign_spef.rpt \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_cases/foreign_spef.log 2>&1 || status=$$?; \
+	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/foreign_spef.log; \
+	  test $$status -eq 1 && grep -q "do not belong to these netlists" $(CHECKS)/flat_timing_cases/foreign_spef.log
+	@echo "flat_timing refused parasitics of another layout"
 
 # CLOCK REPORT
 # Utilization, skew and insertion delay of each level at SS and FF, in the

@@ -68,11 +68,29 @@ proc read_parasitics {} {
   }
 }
 
+# Parasitics of another layout leave many drivers without wires, or with
+# only some of their wires, and the timing would read as met.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "the parasitic annotation report was not read: $text"
+  }
+  set nets [llength [get_nets -hierarchical *]]
+  puts "$::check: $unannotated of $nets nets without parasitics, $partial in part"
+  if {$partial > 0 || $unannotated > 0.01 * $nets} {
+    fail "the parasitics do not belong to these netlists: $unannotated drivers without and $partial with part of their wires"
+  }
+}
+
 if {$placed} {
   puts "$check: placed netlists, no parasitics, ideal clocks"
 } else {
   set ::clock_tree_built 1
   read_parasitics
+  check_annotation
 }
 
 # CONSTRAINTS

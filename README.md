@@ -101,9 +101,6 @@ Also open or weak:
 - `make signoff` has not yet run in one piece from a clean checkout. Each of
   its steps has run on the figures above: both layouts, both whole sign-off
   runs, the project checks and the hand-off views.
-- The flat timing check reads the parasitics that sign-off extracted and
-  does not hold them to the netlist it reads, so it gives wrong figures if
-  run before sign-off on a new layout (`runs/project_checks_2.rst`).
 
 
 ## Documents
