@@ -83,8 +83,8 @@ Also open or weak:
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
   192 of 960 at the top). Two faults were found only when a run drew their
   window (`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`). One more draw
-  was run at each level on the final layouts (see `runs/top_signoff_5.rst`),
-  but most windows have still not been read.
+  passed at each level on the final layouts (`runs/top_signoff_5.rst`), but
+  most windows have still not been read.
 - The top's drop rests on an assumed bump map (pads about 10 um across, 50 um
   apart on each rail, `scripts/bump_sources.py`) and on the specification's
   macro power. The drop tool draws each partition's current at the middle of
