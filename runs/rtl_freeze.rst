@@ -42,8 +42,8 @@ the routed partition of run ``partition_signoff_3``:
    * - Core of the current layout
      - 148.608 x 105.84 um, 50.2% (die 150.336 x 110.16 um)
 
-The current layout keeps its outline until the goal is set, since it passes
-at 50.2% and a change of outline reruns the whole partition and top.
+The layout now has that outline (run ``partition_signoff_4``): 146.88 x
+103.68 um of core in a die of 148.608 x 108.0 um, 51.9% at the end.
 
 Changes after the freeze
 ------------------------
