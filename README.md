@@ -46,9 +46,9 @@ workload run. The records are in `runs/`.
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole sign-off runs, and
-`signoff/pending` is empty, and the project's own checks pass on both
-layouts (`runs/project_checks_2.rst`).
+Both levels give SIGNOFF PASS in their whole sign-off runs with an empty
+`signoff/pending`. The project's own checks pass on both layouts
+(`runs/project_checks_2.rst`).
 
 Closed:
 
