@@ -226,4 +226,13 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``make_signoff_1``, clean checkout of d43dc64
+     - both
+     - RTL to GDS, both whole sign-off runs, project checks, hand-off: all pass
+     - +28.2 (partition), +20.0 (top)
+     - 0
+     - +11.5, +10.1
+     - 0
+     - 0
+     - 4,971 (partition), 3,148 (top)
 

@@ -18,10 +18,11 @@ ring node.
 
 ## Targets and results
 
-Figures are from the layouts and runs of commit 067f77a: the partition's
-whole sign-off run (`partition_signoff_4`), the top's whole sign-off run
-(`top_signoff_5`), the project checks (`project_checks_2`) and the bench's
-workload run. The records are in `runs/`.
+Figures are from the partition's whole sign-off run (`partition_signoff_4`),
+the top's whole sign-off run (`top_signoff_5`), the project checks
+(`project_checks_2`) and the bench's workload run. `make signoff` rebuilt
+both levels from a clean checkout of commit d43dc64 and gave the same
+figures (`make_signoff_1`). The records are in `runs/`.
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
@@ -46,9 +47,10 @@ workload run. The records are in `runs/`.
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole sign-off runs with an empty
-`signoff/pending`. The project's own checks pass on both layouts
-(`runs/project_checks_2.rst`).
+**The design is signed off.** Both levels give SIGNOFF PASS in their whole
+sign-off runs with an empty `signoff/pending`, the project's own checks pass
+on both layouts (`runs/project_checks_2.rst`), and `make signoff` passed in
+one piece from a clean checkout (`runs/make_signoff_1.rst`).
 
 Closed:
 
@@ -98,9 +100,6 @@ Also open or weak:
   specification's limit of 8 cycles, with no margin; a fall of the ports at
   the second edge of a reset was never seen in simulation, so that branch of
   the bench's reset rule is unexercised.
-- `make signoff` has not yet run in one piece from a clean checkout. Each of
-  its steps has run on the figures above: both layouts, both whole sign-off
-  runs, the project checks and the hand-off views.
 
 
 ## Documents
