@@ -39,7 +39,7 @@ the routed partition of run ``partition_signoff_3``:
      - 145.8 x 104.2 um (15,186 um2)
    * - Nearest core on the site and row grid
      - 146.88 x 103.68 um, 51.9% at 1.42:1 (die 148.608 x 108.0 um)
-   * - Core of the current layout
+   * - Core of the layout of the first full pass
      - 148.608 x 105.84 um, 50.2% (die 150.336 x 110.16 um)
 
 The layout now has that outline (run ``partition_signoff_4``): 146.88 x
