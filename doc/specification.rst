@@ -912,7 +912,7 @@ partition. These wires are about 115 um long and stay unbuffered, since
 nothing can be placed over a partition.
 
 The power grid takes some of the usable tracks too (see Power grid and IR
-drop below). Over the 148.6 um of a built partition there are 1,548 usable
+drop below). Over the 148.6 um of a built partition there are 1,549 usable
 tracks, and the supply straps take 180 of them (62 in the spine), so the
 signals still find 1,369, of which the 506 wires take 37%.
 
