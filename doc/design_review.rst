@@ -188,9 +188,11 @@ first full pass. No limit was eased to close any of them.
        strap with nothing failing, which in scratch runs cost 0.75 points
        of drop.
      - minor
-     - Not fixed in this pass. The sign-off drop check would show the loss,
-       and the offsets are derived in the specification.
-     - Sign-off's drop check on every top run.
+     - The offsets stay derived in the specification, and a check of our
+       own now holds every partition M6 supply strap under an M8 strap of
+       its net.
+     - ``scripts/strap_alignment_check.py`` on the final top, which refuses
+       ``tests/cases/strap_alignment_fail.def``.
    * - 17
      - The integration note called the reserved M7 tracks free in one
        section and used free for the block's own tracks in another.

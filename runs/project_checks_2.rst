@@ -54,6 +54,16 @@ them. On these layouts 634 of 172,472 nets have none (ports and constants)
 and none has part, and a SPEF of another design
 (``tests/cases/flat_timing_foreign.spef``) is refused.
 
+Two checks were added after this table, from the review of the grid
+(design review, rows 14 and 16), and were run on the same layouts:
+
+.. code-block:: text
+
+   m7_track_check: 1621 M7 shapes of the abstract build/texture_filter/views/texture_filter.lef read
+   m7_track_check: PASS
+   strap_alignment_check: 39 M6 supply pin straps in each of 4 filter_partition, 107 M8 straps
+   strap_alignment_check: PASS
+
 The skew over all of the top's registers has no limit. Its 161.0 ps at SS
 comes from the gated branches of the bands, and the port registers among
 them stay within 28.3 ps of their mean (``top_signoff_5``). The reserved

@@ -1,6 +1,7 @@
 .PHONY: project-checks project-check-cases check-scan check-scan-partition check-scan-top check-scan-cases \
   check-reset check-reset-partition check-reset-top check-reset-cases flat-timing flat-timing-cases \
-  clock-report clock-report-partition clock-report-top clock-report-cases check-m7-tracks check-m7-tracks-cases
+  clock-report clock-report-partition clock-report-top clock-report-cases check-m7-tracks check-m7-tracks-cases \
+  check-strap-alignment check-strap-alignment-cases
 
 # INPUTS
 # Until the levels are routed the checks read the placed stage, and flat
@@ -17,8 +18,9 @@ check_spef = $(PARASITICS_DIR)/$(1)/parasitics/$(2).spef
 PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
-project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks
-project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases
+project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment
+project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
+  check-strap-alignment-cases
 
 # GATE-LEVEL SIMULATION
 # Netlists run from X in four states, with the kit's cell models and the
@@ -230,3 +232,21 @@ check-m7-tracks-cases:
 	  tail -2 $(CHECKS)/m7_tracks_abstract_fail.txt; \
 	  test $$status -eq 1 && grep -q "abstract obstruction has M7 metal" $(CHECKS)/m7_tracks_abstract_fail.txt
 	@echo "m7_track_check passed the clean case and refused the other two"
+
+# STRAP ALIGNMENT
+# Every M6 supply pin strap of each partition copy runs under an M8 strap of
+# its net at the top, as the top's grid settings intend.
+strap_alignment = $(PYTHON) scripts/strap_alignment_check.py --pin-layer M6 --strap-layer M8
+
+check-strap-alignment:
+	$(strap_alignment) --def $(call check_layout,texture_filter) --lef $(PARTITION_VIEW_LEF) --macro filter_partition
+
+check-strap-alignment-cases:
+	@mkdir -p $(CHECKS)
+	status=0; $(strap_alignment) --def tests/cases/strap_alignment_fail.def --lef tests/cases/strap_alignment_block.lef \
+	  --macro strap_case_block > $(CHECKS)/strap_alignment_fail.txt 2>&1 || status=$$?; \
+	  cat $(CHECKS)/strap_alignment_fail.txt; \
+	  test $$status -eq 1 && grep -q "u_block VSS pin strap" $(CHECKS)/strap_alignment_fail.txt \
+	    && ! grep -q "u_block VDD pin strap" $(CHECKS)/strap_alignment_fail.txt
+	@echo "strap_alignment_check refused the VSS strap that no M8 strap covers"
+

@@ -67,9 +67,10 @@ Closed:
   free tracks with a spine over each partition, bumps fed as pads
   (specification, Power grid and IR drop).
 - The project's own checks: scan shift through all 76 chains, the
-  four-state reset check, flat timing across the levels, the clock report
-  and the reserved M7 track check, each shown failing on a bad input in
-  `tests/cases/`.
+  four-state reset check, flat timing across the levels (which also refuses
+  parasitics of another layout), the clock report, the reserved M7 track
+  check on the layout and the hand-off abstract, and the M6 to M8 strap
+  alignment check, each shown failing on a bad input in `tests/cases/`.
 
 Also open or weak:
 
