@@ -42,7 +42,7 @@ parasitics that those sign-off runs extracted. Every check passed.
      - 77.4%
    * - Reserved M7 tracks
      - n/a
-     - pass (layout), pass (abstract, run after this table)
+     - pass (layout and abstract)
 
 The first attempt at this run, before the top's whole sign-off had been run
 on its new layout, read the parasitics of the earlier top layout and
