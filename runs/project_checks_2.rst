@@ -66,6 +66,4 @@ Two checks were added after this table, from the review of the grid
 
 The skew over all of the top's registers has no limit. Its 161.0 ps at SS
 comes from the gated branches of the bands, and the port registers among
-them stay within 28.3 ps of their mean (``top_signoff_5``). The reserved
-track check reads the hand-off abstract since the review of the grid (design
-review, row 14). It was run on that abstract alone, after this table.
+them stay within 28.3 ps of their mean (``top_signoff_5``).
