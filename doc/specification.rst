@@ -1122,7 +1122,11 @@ Known limits
   17 with fills to random partitions and 18 with all fills on one.
 * With all fills on one partition and footprints on fixed columns, the fill
   port carries only 0.19 fills per cycle and the rate falls to 3.24.
-* The partition and top sizes, the flop counts, the timing shares at the
-  partition ports and the IR figures are estimates until the first full
-  pass, and the figures that rest on the macros' typical views stay
-  estimates.
+* The figures that rest on the macros' typical views and assumed power stay
+  estimates: SRAM timing, bank and return SRAM power and the IR drop. The
+  top's drop also rests on the assumed bump map (Power grid and IR drop).
+* The built design places about 161,000 cells, against the 116,000 of the
+  plan. Synthesis gives about 120,000, and the layout adds scan, tree, port
+  and hold buffers. Most of the top's growth is hold buffering of its input
+  ports, whose minimum input delay of 0 counts from the mean clock arrival
+  while the input registers are clocked up to 50 ps later at FF.
