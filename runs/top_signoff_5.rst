@@ -43,7 +43,8 @@ removed in the finish stage. ``signoff run signoff/texture_filter.toml
 
 The drop figures rest on the macros' assumed power and on the bump pads of
 ``scripts/bump_sources.py``, and are estimates. The DRC deck read 192 of the
-die's 960 windows. One more draw of 192 (``--only drc --seed 2``) also
-passed, and so did one more draw of 36 windows on the partition's final
-layout (``--seed 3``). Most windows of both levels have still not been read.
+die's 960 windows. Two more draws of 192 (``--only drc --seed 2`` and
+``--seed 3``) also passed, and so did four more draws of 36 windows on the
+partition's final layout (``--seed 3`` to ``--seed 6``). The draws can
+overlap, so some windows of both levels have still not been read.
 Bank and return SRAM timing rests on typical-only views.

@@ -85,9 +85,10 @@ Also open or weak:
   1,600 more (`runs/top_signoff_4.rst`).
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
   192 of 960 at the top). Two faults were found only when a run drew their
-  window (`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`). One more draw
-  passed at each level on the final layouts (`runs/top_signoff_5.rst`), but
-  most windows have still not been read.
+  window (`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`). Further
+  draws on the final layouts passed, four of 36 in the partition and two of
+  192 at the top (`runs/top_signoff_5.rst`), but the draws can overlap and
+  some windows have still not been read.
 - The top's drop rests on an assumed bump map (pads about 10 um across, 50 um
   apart on each rail, `scripts/bump_sources.py`) and on the specification's
   macro power. The drop tool draws each partition's current at the middle of
