@@ -84,8 +84,8 @@ Also open or weak:
   delay of 0, and a second hold round on the final global routes added about
   1,600 more (`runs/top_signoff_4.rst`).
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
-  192 of 960 at the top). Two faults were found only when a run drew their
-  window (`runs/top_signoff_3.rst`, `runs/top_signoff_4.rst`). Further
+  192 of 960 at the top). A fault inside the partition was found only when
+  the top's run drew its window (`runs/top_signoff_3.rst`). Further
   draws on the final layouts passed, four of 36 in the partition and two of
   192 at the top (`runs/top_signoff_5.rst`), but the draws can overlap and
   some windows have still not been read.
