@@ -23,3 +23,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: about 1.4:1 at 52% final utilization, a die of
+# 148.608 x 108.0 um on the site and row grid
+[[goal]]
+figure = "die_area_um2"
+min = 15900.0
+max = 16050.0
