@@ -100,7 +100,7 @@ EQ_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$
 equivalence-partition: $(PARTITION_NETLIST)
 	@test -n "$(NETLIST)" || { echo "equivalence-partition: give NETLIST=path of a partition netlist"; exit 2; }
 	@test -f "$(NETLIST)" || { echo "equivalence-partition: $(NETLIST) not found"; exit 2; }
-	$(call equivalence,$(PARTITION)/eqcheck,filter_partition,$(PARTITION_RTL),$(NETLIST),$(PARTITION)/stages,core_clk,scan_out,scan_en=0,$(PARTITION_MACRO_LIBERTY))
+	$(call equivalence,$(PARTITION)/equivalence,filter_partition,$(PARTITION_RTL),$(NETLIST),$(PARTITION)/stages,core_clk,scan_out,scan_en=0,$(PARTITION_MACRO_LIBERTY))
 
 # INSTANCE REPORT
 MACROS = fakeram7_128x64 fakeregfile_64x64 filter_partition
