@@ -29,6 +29,17 @@ proc channel_boxes {} {
   list [list [$p0 xMax] [$p2 yMin] [$p1 xMin] [$p0 yMax]] [list [$p0 xMin] [$p2 yMax] [$p1 xMax] [$p0 yMin]]
 }
 
+# The north and south bands of the top, each as {llx lly urx ury} in
+# database units.
+proc band_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set north [[[$block findInst u_partition0] getBBox] yMax]
+  set south [[[$block findInst u_partition2] getBBox] yMin]
+  dict create north [list [$core xMin] $north [$core xMax] [$core yMax]] \
+    south [list [$core xMin] [$core yMin] [$core xMax] $south]
+}
+
 # Moves every cell but repeaters and taps out of the channels to the nearer
 # band above or below, at the same x, for detailed placement to legalize.
 # Improvement and repair may pull logic, tie cells above all, next to the

@@ -20,6 +20,54 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $channel
 
+# BANDS
+# Registers named for a band that placement left outside it are moved to the
+# band's nearer edge at the same x, each with the gates that only its output
+# drives, for detailed placement to legalize. Placement had put 36 pixel
+# drive registers of the lower partitions with their output inverters in the
+# south band, 110 um from their partition pins, and the tree of their clock
+# gate then spanned the die. The placer holds no region that other cells may
+# share (GPL-9040), so the move follows placement.
+if {[info exists band_registers]} {
+  set block [ord::get_db_block]
+  set bands [band_boxes]
+  foreach {band patterns} $band_registers {
+    lassign [dict get $bands $band] llx lly urx ury
+    set moved 0
+    foreach pattern $patterns {
+      foreach cell [get_cells -quiet $pattern] {
+        if {![get_property $cell is_sequential]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        set box [$inst getBBox]
+        if {[$box yMin] >= $lly && [$box yMax] <= $ury} continue
+        set y [expr {[$box yMin] < $lly ? $lly : $ury - [$box dy]}]
+        set group [list $inst]
+        foreach output [$inst getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach load [[$output getNet] getITerms] {
+            set follower [$load getInst]
+            if {$follower eq $inst || [[$follower getMaster] isBlock] || [[$follower getMaster] isSequential]} continue
+            set only 1
+            foreach input [$follower getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] ne [$output getNet]} {
+                set only 0
+              }
+            }
+            if {$only} {
+              lappend group $follower
+            }
+          }
+        }
+        foreach member $group {
+          $member setLocation [[$member getBBox] xMin] $y
+        }
+        incr moved
+      }
+    }
+    puts "bands: $moved registers moved into the $band band"
+  }
+}
+
 # Supplies of the buffers that timing-driven placement added.
 global_connect
 check_supplies 0

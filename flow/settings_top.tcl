@@ -143,6 +143,13 @@ set scan_ends_ungated 1
 # Those buffers are taken out once the cells stand, the nets are buffered
 # again on the final placement, and setup is repaired there.
 set place_density 0.55
+
+# Registers of the request and fill inputs stay in the north band, those of
+# the return buffer in the south band (see global_place.tcl).
+set band_registers {
+  north {u_request_input.* u_fill_input.*}
+  south {u_return_buffer.*}
+}
 set rebuffer_placed_nets 1
 
 # PORT BUFFERS
