@@ -133,6 +133,148 @@ foreach entry $macro_clock_pins {
 global_connect
 detailed_placement
 
+# SCAN ORDER BY LEAF
+# A scan input that takes a flop of another leaf buffer sees the derates of
+# both clock branches below their common point, about 10 ps at FF, and the
+# hold margin then asked for a buffer on a third of all scan inputs. With
+# the tree built, each chain keeps its flops and both ends and is stitched
+# again leaf by leaf: the leaves follow in the order that their first flop
+# had along the chain, and flops of one leaf keep their order. A scan input
+# then meets another leaf once per leaf. The new order goes to
+# scan_chains_tree.txt, beside the stitched order that it replaces.
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+  set channel [open $results/scan_chains.txt]
+  set listing [read $channel]
+  close $channel
+  set chains {}
+  foreach line [split $listing "\n"] {
+    if {[regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> index clock length]} {
+      dict set chains $index [list $clock $length]
+      set members($index) {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan flop $name of chain $index is not in the design"
+      }
+      lappend members($index) $inst
+    }
+  }
+
+  set expected 0
+  dict for {clock spec} $scan_chains {
+    incr expected [dict get $spec count]
+  }
+  if {[dict size $chains] != $expected} {
+    error "$results/scan_chains.txt lists [dict size $chains] chains, not $expected"
+  }
+
+  set loose {}
+  set crossings_before 0
+  set crossings_after 0
+  set channel [open $results/scan_chains_tree.txt w]
+  dict for {index entry} $chains {
+    lassign $entry clock length
+    set chain $members($index)
+    if {[llength $chain] != $length} {
+      error "chain $index lists [llength $chain] flops, not $length"
+    }
+    set leaves {}
+    set previous ""
+    foreach inst $chain {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend leaves $leaf $inst
+      if {$previous ne "" && $leaf ne $previous} {
+        incr crossings_before
+      }
+      set previous $leaf
+    }
+
+    # Both ends stay: the first flop's leaf leads, the last flop's leaf
+    # closes the chain, and the last flop comes last.
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set order [list $first_leaf]
+    foreach leaf [dict keys $leaves] {
+      if {$leaf ne $first_leaf && $leaf ne $last_leaf} {
+        lappend order $leaf
+      }
+    }
+    if {$last_leaf ne $first_leaf} {
+      lappend order $last_leaf
+    }
+    set reordered {}
+    foreach leaf $order {
+      foreach inst [dict get $leaves $leaf] {
+        if {$inst ne $last} {
+          lappend reordered $inst
+        }
+      }
+    }
+    lappend reordered $last
+    if {[lindex $reordered 0] ne $first || [lindex $reordered end] ne $last || [llength $reordered] != $length} {
+      error "chain $index lost its ends or flops in the new order"
+    }
+    set previous ""
+    foreach inst $reordered {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr crossings_after
+      }
+      set previous $leaf
+    }
+
+    # Each scan input takes the QN net of the flop before it. Nets that fed
+    # a scan input through buffers may be left without loads.
+    for {set k 1} {$k < $length} {incr k} {
+      set si [[lindex $reordered $k] findITerm SI]
+      set old [$si getNet]
+      set new [[[lindex $reordered [expr {$k - 1}]] findITerm QN] getNet]
+      if {$old ne $new} {
+        $si disconnect
+        $si connect $new
+        lappend loose $old
+      }
+    }
+    puts $channel "chain $index clock $clock length $length"
+    foreach inst $reordered {
+      puts $channel "  [$inst getName]"
+    }
+  }
+  close $channel
+
+  # Buffers whose output no longer drives anything are removed, back along
+  # their inputs.
+  set removed 0
+  while {[llength $loose]} {
+    set loose [lassign $loose net]
+    if {[llength [$net getBTerms]]} continue
+    set has_load 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set has_load 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$has_load || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend loose $input
+    }
+  }
+  puts "scan order: leaf changes along the chains $crossings_before before, $crossings_after after; $removed buffers without loads removed"
+  global_connect
+  detailed_placement
+} else {
+  file copy -force $results/scan_chains.txt $results/scan_chains_tree.txt
+}
+
 # PORT BUDGETS
 # With the tree built the port delays count from the registers' mean clock
 # arrival, so the constraints are read again.

@@ -105,8 +105,9 @@ backend_inputs = $(BACKEND_COMMON) $(sort $(call layout_settings,$(1)) flow/sett
   $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
   $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/finish.sha256 $(PARTITION)/views/views.sha256
 
+# The tree stage stitches the chains again from the stitched order.
 $(BUILD)/%/7_cts.sha256: $(BUILD)/%/6_detail_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(call backend_inputs,$*),cts)
+	$(call stamp,$< $(BUILD)/$*/scan_chains.txt flow/cts.tcl $(call backend_inputs,$*),cts)
 
 $(BUILD)/%/7_cts.odb: $(BUILD)/%/7_cts.sha256
 	$(call layout_stage,cts)

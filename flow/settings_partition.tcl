@@ -94,6 +94,10 @@ set scan_enable_port scan_en
 set scan_max_length 500
 set scan_first_stage_pattern {*stage1*}
 
+# Once the tree stands, each chain is stitched again leaf by leaf (see
+# cts.tcl), so that few scan inputs take a flop of another leaf.
+set scan_order_by_leaf 1
+
 # PLACEMENT
 set place_density 0.62
 set rebuffer_placed_nets 0

@@ -136,6 +136,10 @@ set scan_first_stage_pattern {*stage1*}
 # their clock gate, 63.5 ps from the mean port register arrival at SS.
 set scan_ends_ungated 1
 
+# Once the tree stands, each chain is stitched again leaf by leaf (see
+# cts.tcl), so that few scan inputs take a flop of another leaf.
+set scan_order_by_leaf 1
+
 # PLACEMENT
 # Timing-driven placement buffers the long nets to the partition pins while
 # the cells still move, and the chains it leaves detour through the bands

@@ -1,25 +1,28 @@
 .PHONY: project-checks project-check-cases check-scan check-scan-partition check-scan-top check-scan-cases \
   check-reset check-reset-partition check-reset-top check-reset-cases flat-timing flat-timing-cases \
   clock-report clock-report-partition clock-report-top clock-report-cases check-m7-tracks check-m7-tracks-cases \
-  check-strap-alignment check-strap-alignment-cases
+  check-strap-alignment check-strap-alignment-cases cell-budget cell-budget-cases boundary-report boundary-report-cases
 
 # INPUTS
 # Until the levels are routed the checks read the placed stage, and flat
 # timing runs without parasitics. Set CHECK_STAGE = final once final.v and
-# final.def exist.
+# final.def exist. The clock tree stage stitches the chains again, so the
+# final stage reads the chain order that it wrote.
 CHECKS = $(BUILD)/checks
 CHECK_THREADS = 4
 CHECK_STAGE = placed
 check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
 check_layout = $(BUILD)/$(1)/$(CHECK_STAGE).def
-check_chains = $(BUILD)/$(1)/scan_chains.txt
+check_chains = $(BUILD)/$(1)/scan_chains$(if $(filter placed,$(CHECK_STAGE)),,_tree).txt
 PARASITICS_DIR = $(BUILD)/signoff
 check_spef = $(PARASITICS_DIR)/$(1)/parasitics/$(2).spef
 PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
-project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment
+project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
+  boundary-report
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
+  cell-budget-cases boundary-report-cases \
   check-strap-alignment-cases
 
 # GATE-LEVEL SIMULATION
@@ -250,3 +253,52 @@ check-strap-alignment-cases:
 	    && ! grep -q "u_block VDD pin strap" $(CHECKS)/strap_alignment_fail.txt
 	@echo "strap_alignment_check refused the VSS strap that no M8 strap covers"
 
+
+# CELL BUDGET
+# The placed cells of each level by what put them there, and the hold
+# buffers by the start and end of their chains.
+cell_budget = $(PYTHON) scripts/cell_budget.py --macro fakeram7_128x64 --macro fakeregfile_64x64 --macro filter_partition \
+  --lef $(PARTITION_MACRO_LEF) --lef $(TOP_MACRO_LEF) --lef $(PARTITION_VIEW_LEF)
+
+cell-budget:
+	@mkdir -p $(CHECKS)/cell_budget
+	$(cell_budget) $(call check_netlist,filter_partition) --top filter_partition --synth $(PARTITION_NETLIST) \
+	  | tee $(CHECKS)/cell_budget/filter_partition.txt
+	$(cell_budget) $(call check_netlist,texture_filter) --top texture_filter --synth $(TOP_NETLIST) \
+	  | tee $(CHECKS)/cell_budget/texture_filter.txt
+
+# A netlist with a cell that no stage names must stop the count.
+cell-budget-cases:
+	@mkdir -p $(CHECKS)
+	status=0; $(PYTHON) scripts/cell_budget.py tests/cases/cell_budget_unknown.v --top cell_budget_case > $(CHECKS)/cell_budget_unknown.txt 2>&1 \
+	  || status=$$?; cat $(CHECKS)/cell_budget_unknown.txt; \
+	  test $$status -eq 1 && grep -q "1 cells of no known role, first \['patch7 (BUFx2_ASAP7_75t_R)'\]" $(CHECKS)/cell_budget_unknown.txt
+	@echo "cell_budget refused the cell of no known role"
+
+# BOUNDARY
+# At FF, the time at which the top's registers that drive each partition pin
+# group switch, and the capture clock of the top's registers behind each
+# output group, both from the mean clock arrival at the partition's
+# registers. The partition's minimum port delays are derived from it.
+boundary_report = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=FF BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
+  BOUNDARY_LIBERTY='$(call timing_liberty,FF) $(PARTITION)/views/filter_partition_ff.lib' \
+  BOUNDARY_DEF=$(call check_layout,texture_filter) BOUNDARY_SDC=$(TOP_SDC)
+
+boundary-report: PNR_THREADS = $(CHECK_THREADS)
+boundary-report:
+	@mkdir -p $(CHECKS)/boundary
+	$(boundary_report) BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
+	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary/FF.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary/FF.log 2>&1 || { tail -5 $(CHECKS)/boundary/FF.log; exit 1; }
+	grep "^boundary_report" $(CHECKS)/boundary/FF.log
+
+# A partition clock report without its mean insertion delay must stop it.
+boundary-report-cases: PNR_THREADS = $(CHECK_THREADS)
+boundary-report-cases:
+	@mkdir -p $(CHECKS)/boundary_cases
+	status=0; $(boundary_report) BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
+	  BOUNDARY_PARTITION_CLOCKS=tests/cases/boundary_no_mean.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/FF.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/FF.log 2>&1 || status=$$?; \
+	  grep "^boundary_report" $(CHECKS)/boundary_cases/FF.log; \
+	  test $$status -eq 1 && grep -q "no mean insertion delay of core_clk" $(CHECKS)/boundary_cases/FF.log
+	@echo "boundary_report refused the clock report without a mean"
