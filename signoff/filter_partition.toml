@@ -24,9 +24,23 @@ name = "shift"
 sdc = ["constraints/filter_partition.shift.sdc"]
 
 # Port budgets of the partition: half the period each side, which leaves the
-# top half a cycle for its wires over the other row of partitions.
+# top half a cycle for its wires over the other row of partitions. The least
+# input delays of the pixel, configuration and fill pins come from the top's
+# registers that drive them, in both modes.
 [[timing.port]]
-name = ["core_rst_n", "pix_*", "fill_*", "cfg_*", "stat_*", "res_*"]
+name = ["pix_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.015, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.010, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["core_rst_n", "stat_*", "res_*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
@@ -36,6 +50,18 @@ name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["pix_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["*"]
