@@ -17,9 +17,27 @@ if {![file readable $::env(BOUNDARY_PARTITION_CLOCKS)]} {
 set channel [open $::env(BOUNDARY_PARTITION_CLOCKS)]
 set text [read $channel]
 close $channel
-if {![regexp {core_clk: \d+ registers, insertion delay [0-9.]+ to [0-9.]+ ps \(mean ([0-9.]+)\)} $text -> partition_mean]} {
-  fail "no mean insertion delay of core_clk in $::env(BOUNDARY_PARTITION_CLOCKS)"
+set pattern [format {filter_partition %s: core_clk: \d+ registers, insertion delay [0-9.]+ to [0-9.]+ ps \(mean ([0-9.]+)\)} $corner]
+if {![regexp $pattern $text -> partition_mean]} {
+  fail "no mean insertion delay of core_clk at $corner in $::env(BOUNDARY_PARTITION_CLOCKS)"
 }
+
+# PARTITION MINIMUMS
+# The least input delay that the partition's constraints give each port.
+if {![file readable $::env(BOUNDARY_PARTITION_SDC)]} {
+  fail "$::env(BOUNDARY_PARTITION_SDC) not found"
+}
+set channel [open $::env(BOUNDARY_PARTITION_SDC)]
+set minimums {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*set_input_delay\s.*-min\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> value patterns]} {
+    foreach pattern $patterns {
+      dict set minimums $pattern $value
+    }
+  }
+}
+close $channel
+set margin $::env(BOUNDARY_MARGIN_PS)
 
 foreach file [concat $::env(BOUNDARY_LEFS) $::env(BOUNDARY_LIBERTY) [list $::env(BOUNDARY_DEF) $::env(BOUNDARY_SDC) \
     $::env(BOUNDARY_SPEF)]] {
@@ -123,7 +141,18 @@ if {[llength $partitions] != 4} {
 }
 
 set lines {}
+set faults {}
 foreach {group patterns} $input_groups {
+  set minimum ""
+  foreach pattern $patterns {
+    if {![dict exists $minimums $pattern]} {
+      fail "the partition's constraints give $pattern no minimum input delay"
+    }
+    set value [dict get $minimums $pattern]
+    if {$minimum eq "" || $value > $minimum} {
+      set minimum $value
+    }
+  }
   set least_launch ""
   set least_pin ""
   set pins 0
@@ -148,6 +177,7 @@ foreach {group patterns} $input_groups {
         }
         if {$least_pin eq "" || $at_pin < $least_pin} {
           set least_pin $at_pin
+          set least_pin_name [get_full_name $pin]
         }
       }
     }
@@ -155,8 +185,12 @@ foreach {group patterns} $input_groups {
   if {$unregistered} {
     fail "$unregistered of $pins $group input pins have no register behind buffers and inverters"
   }
-  lappend lines [format "input %-14s %4d pins: register output at least %6.1f ps (%s), pin at least %6.1f ps" \
-    $group $pins $least_launch $launch_pin $least_pin]
+  lappend lines [format "input %-14s %4d pins: register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
+    $group $pins $least_launch $launch_pin $least_pin $least_pin_name $minimum]
+  if {$least_pin - $minimum < $margin} {
+    lappend faults [format "%s pins switch %.1f ps after the mean, less than their minimum input delay of %s ps and %s ps of margin" \
+      $group $least_pin $minimum $margin]
+  }
 }
 
 # OUTPUTS
@@ -167,6 +201,7 @@ foreach {group patterns} $output_groups {
   set latest_capture ""
   set least_wire ""
   set pins 0
+  set constant 0
   foreach partition $partitions {
     set name [get_full_name $partition]
     set mean [expr {[min_arrival [get_pins $name/core_clk]] + $partition_mean}]
@@ -174,7 +209,10 @@ foreach {group patterns} $output_groups {
       foreach pin [get_pins $name/$pattern] {
         set registers [loading_registers $pin]
         set arrival [min_arrival $pin]
-        if {$arrival eq ""} continue
+        if {$arrival eq ""} {
+          incr constant
+          continue
+        }
         incr pins
         foreach register $registers {
           set capture [expr {[clock_arrival [clock_pin_of $register]] - $mean}]
@@ -196,8 +234,8 @@ foreach {group patterns} $output_groups {
   if {$latest_capture eq ""} {
     fail "no output pin of group $group reaches a register of the top"
   }
-  lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps" \
-    $group $pins $latest_capture $least_wire]
+  lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps, %d constant pins left out" \
+    $group $pins $latest_capture $least_wire $constant]
 }
 
 set channel [open $::env(BOUNDARY_REPORT) w]
@@ -208,3 +246,10 @@ foreach line $lines {
   puts "$check: $line"
 }
 close $channel
+foreach fault $faults {
+  puts "$check: FAIL: $fault"
+}
+if {[llength $faults]} {
+  exit 1
+}
+puts "$check: PASS"

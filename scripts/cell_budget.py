@@ -29,7 +29,8 @@ ROWS = [
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 BUFFER = re.compile(r"^(BUF|HB)")
-SYNTHESIS_NAME = re.compile(r"^_\d+_$|[.$\[]")
+TIE = re.compile(r"^TIE(HI|LO)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -75,7 +76,9 @@ def read_module(path, top):
     return ports, cells
 
 
-def role_of(name, master, macros):
+# A cell keeps its synthesis role only under a name that the synthesized
+# netlist holds. Tie cells that repair adds for a load are named after it.
+def role_of(name, master, macros, synthesized):
     if master in macros:
         return "macro"
     if PHYSICAL_ONLY.match(master):
@@ -84,8 +87,10 @@ def role_of(name, master, macros):
         for prefix in prefixes:
             if name.startswith(prefix) and (role in ("taps", "clock tree") or re.fullmatch(r"\d+", name[len(prefix):])):
                 return role
-    if SYNTHESIS_NAME.search(name):
+    if name in synthesized:
         return "register" if REGISTER.match(master) else "logic"
+    if TIE.match(master):
+        return "repair"
     return None
 
 
@@ -111,17 +116,19 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--lef", action="append", default=[], help="LEF of the macros, for their output pins")
-    parser.add_argument("--synth", help="synthesized netlist, for the cell count that synthesis gave")
+    parser.add_argument("--synth", required=True, help="synthesized netlist of the same level")
     parser.add_argument("--run", default="", help="run that made the netlist, printed with the table")
     args = parser.parse_args()
     macros = set(args.macro)
     macro_outputs = read_macro_outputs(args.lef, macros)
 
     ports, cells = read_module(args.netlist, args.top)
+    _, synth_cells = read_module(args.synth, args.top)
+    synthesized = set(synth_cells)
     roles = {}
     unknown = []
     for name, (master, _) in cells.items():
-        role = role_of(name, master, macros)
+        role = role_of(name, master, macros, synthesized)
         if role is None:
             unknown.append(f"{name} ({master})")
         roles[name] = role
@@ -145,8 +152,8 @@ def main():
     placed = sum(counts[row] for row in ROWS)
 
     # HOLD BUFFERS BY ENDPOINT
-    # Each hold buffer is followed forward through buffers to the pin that
-    # its chain ends at, and back through buffers to what starts the chain.
+    # Each hold buffer is followed forward to the pin that its chain ends at,
+    # and back through buffers and inverters to what starts the chain.
     loads = collections.defaultdict(list)
     drivers = {}
     for name, (master, pins) in cells.items():
@@ -194,7 +201,7 @@ def main():
         driver, pin = drivers.get(pins.get("A", ""), (None, None))
         if driver is None:
             return ("none", "")
-        if driver != "port" and BUFFER.match(cells[driver][0]) and seen < 64:
+        if driver != "port" and (BUFFER.match(cells[driver][0]) or INVERTER.match(cells[driver][0])) and seen < 64:
             return source(driver, seen + 1)
         return (driver, pin)
 
@@ -235,10 +242,8 @@ def main():
 
     title = f"{args.top}" + (f", {args.run}" if args.run else "")
     print(f"cell_budget: {title}")
-    if args.synth:
-        _, synth_cells = read_module(args.synth, args.top)
-        synth_count = sum(1 for master, _ in synth_cells.values() if master not in macros)
-        print(f"cell_budget: synthesis {synth_count} cells")
+    synth_count = sum(1 for master, _ in synth_cells.values() if master not in macros)
+    print(f"cell_budget: synthesis {synth_count} cells")
     for row in ROWS:
         print(f"cell_budget: {row:28s} {counts[row]:7d}")
     print(f"cell_budget: {'placed, taps included':28s} {placed:7d}")

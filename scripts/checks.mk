@@ -267,25 +267,32 @@ cell-budget:
 	$(cell_budget) $(call check_netlist,texture_filter) --top texture_filter --synth $(TOP_NETLIST) \
 	  | tee $(CHECKS)/cell_budget/texture_filter.txt
 
-# A netlist with a cell that no stage names must stop the count.
+# A netlist with a cell that no stage names and synthesis does not hold
+# must stop the count.
 cell-budget-cases:
 	@mkdir -p $(CHECKS)
-	status=0; $(PYTHON) scripts/cell_budget.py tests/cases/cell_budget_unknown.v --top cell_budget_case > $(CHECKS)/cell_budget_unknown.txt 2>&1 \
+	status=0; $(PYTHON) scripts/cell_budget.py tests/cases/cell_budget_unknown.v --top cell_budget_case \
+	  --synth tests/cases/cell_budget_synth.v > $(CHECKS)/cell_budget_unknown.txt 2>&1 \
 	  || status=$$?; cat $(CHECKS)/cell_budget_unknown.txt; \
 	  test $$status -eq 1 && grep -q "1 cells of no known role, first \['patch7 (BUFx2_ASAP7_75t_R)'\]" $(CHECKS)/cell_budget_unknown.txt
 	@echo "cell_budget refused the cell of no known role"
 
 # BOUNDARY
 # At FF, the time at which the top's registers that drive each partition pin
-# group switch, and the capture clock of the top's registers behind each
-# output group, both from the mean clock arrival at the partition's
-# registers. The partition's minimum port delays are derived from it.
+# group switch and the pins follow, and the capture clock of the top's
+# registers behind each output group, all from the mean clock arrival at the
+# partition's registers. The partition's minimum input delays are derived
+# from it, and the check fails when a group's pins switch less than the
+# margin after the minimum that the partition's constraints give them. It
+# reads the partition's clock report of the same layouts.
+BOUNDARY_MARGIN_PS = 10
 boundary_report = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=FF BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
+  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) \
   BOUNDARY_LIBERTY='$(call timing_liberty,FF) $(PARTITION)/views/filter_partition_ff.lib' \
   BOUNDARY_DEF=$(call check_layout,texture_filter) BOUNDARY_SDC=$(TOP_SDC)
 
 boundary-report: PNR_THREADS = $(CHECK_THREADS)
-boundary-report:
+boundary-report: clock-report-partition
 	@mkdir -p $(CHECKS)/boundary
 	$(boundary_report) BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
 	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary/FF.rpt \
