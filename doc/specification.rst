@@ -35,7 +35,8 @@ Levels and names
      - 25,000
      - 8 ``fakeram7_128x64``
 
-The whole block holds about 116,000 placed cells and 36 SRAM macros.
+The plan counted about 116,000 placed cells and 36 SRAM macros. The built
+block places 149,018 cells without taps (Cell budget).
 
 * The partitions are ``u_partition0`` to ``u_partition3``. One hard macro is
   placed four times, every instance in R0. Partition ``p`` filters pixel ``p``
@@ -187,6 +188,71 @@ The partition side needs only a short wire and a flop setup, so the top gets
 the larger share. The same split holds for outputs. The flat timing run across
 the hierarchy checks these paths with real wires, and the share is an estimate
 until then.
+
+The minimum delays are set by hold at FF. The top drives every partition
+input from a register of its own, through buffers and inverters only, on
+the same clock tree, and the capture of every output is a register of the
+top. ``scripts/boundary_report.tcl`` (``make boundary-report``) measures on
+the top's routed layout at FF, against the mean clock arrival at each
+partition's registers, when the driving register's output switches, when
+the partition pin follows, and how late the top's capture clock comes.
+
+.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_3``)
+   :header-rows: 1
+
+   * - Pin group
+     - Pins, all four copies
+     - Driving register's output (ps)
+     - Pin (ps)
+     - Minimum input delay (ps)
+   * - Pixel (``pix_valid``, ``pix_data``)
+     - 260
+     - 9.1
+     - 40.0
+     - 15
+   * - Fill (``fill_valid``, ``fill_row``, ``fill_texel``)
+     - 1,664
+     - 7.8
+     - 31.6
+     - 10
+   * - Configuration (``cfg_*``)
+     - 12
+     - 15.4
+     - 70.0
+     - 15
+   * - Reset (``core_rst_n``)
+     - 4
+     - 16.6
+     - 38.8
+     - 0
+
+The pin figure counts the driving register, its clock-to-output and the
+shortest wire to the pin, and the minimum is taken from it. Each minimum
+stays at least 20 ps below it, since the top's tree and repeaters are built
+again with every partition layout, and the boundary report fails when a
+group's pins switch less than 10 ps after their minimum. The register
+figure, which counts no wire, is lower at ``u_partition2``, whose clock pin
+comes about 10 ps after the others while the drive registers of all four
+share one branch. An ``SDFH`` flop's clock-to-output at FF is at least 26 ps,
+so those registers are clocked about 18 ps before that partition's mean,
+and its minimums rest on the wire from the north band. The reset keeps 0,
+since its four registers sit at the top level. The same minimums hold in
+``shift``, where the same registers drive the pins on the same tree.
+
+The outputs keep a minimum output delay of 0. The top's capture clock comes
+at most 23.9 ps after the partition's mean at FF, and the shortest way from
+a result pin to its staging register is 0.1 ps, so a result must hold for
+about that time plus the flop's hold. The partition's result registers
+switch at least their clock-to-output after the mean. A stricter minimum
+would buffer all four copies of the partition, while the top buffers once
+the pins that miss.
+
+Hold across the boundary is decided by flat timing over both levels at SS
+and FF in both modes (project checks), not by the partition alone. The
+partition keeps its 15 ps hold margin inside. With a minimum of 0 on every
+input, the fill pin registers took 1,105 hold buffers in each copy, counted
+by ``scripts/cell_budget.py`` on the final netlist of ``partition_signoff_4``.
+With these minimums they take 731.
 
 Pipeline and latency
 --------------------
@@ -880,6 +946,47 @@ and 2.16 um at the top and bottom.
 * The ring node sits at the east end of the south band, next to the ring
   pins.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder balances the top's registers against each partition clock
+pin plus the partition's insertion delay from its timing view, within a skew
+bound of 30 ps. The return SRAMs leave the clock while the tree is built and
+hang one level above the nearest register leaf afterwards, and the partition
+clock pins get the shortest branches, since the partition's own tree adds
+about 176 ps at SS.
+
+The tree can only balance what placement keeps together. Placement had put
+36 pixel drive registers of the lower partitions into the south band, next
+to the far edge of their own partitions, so the branch of the drive
+registers' clock gate spanned the die and came 110 ps after the rest at SS.
+The registers of the request and fill inputs now stay in the north band and
+those of the return buffer in the south band: after global placement any
+that lie outside their band move to its nearer edge, each with the gates
+that only its output drives.
+
+.. list-table:: Core clock at the top's registers, SS unless noted, sign-off parasitics (``project_checks_2``, ``project_checks_3``)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Insertion delay, top's registers
+     - 382.4 to 543.4 ps
+     - 306.0 to 340.8 ps (mean 321.9)
+   * - Spread
+     - 161.0 ps
+     - 34.8 ps
+   * - Insertion delay and spread at FF
+     - 251.9 to 373.2 ps, 121.3 ps
+     - 189.3 to 214.4 ps, 25.1 ps
+   * - Partition clock pins
+     - 221.8 to 244.4 ps
+     - 156.7 to 176.4 ps
+   * - Partition registers, mean (pin plus the partition's own mean)
+     - 398 to 421 ps
+     - 332 to 352 ps
+
 M7 budget
 ~~~~~~~~~
 
@@ -1008,7 +1115,14 @@ Scan and clock gating
 
 The design is full scan. The scan ports are in the RTL, and ``scan_out`` is
 tied low there. Flops are swapped to ``SDFH`` scan flops after the floorplan
-and stitched by location after global placement.
+and stitched by location after global placement. Once the clock tree is
+built, each chain is stitched again with the same flops and the same two
+ends, leaf buffer by leaf buffer. A scan input fed from a flop on another
+leaf sees the 5% derates on both clock branches below their common point,
+about 10 ps at FF, and with the partition's 15 ps hold margin a third of all
+scan inputs took a hold buffer. Leaf changes along the chains fell from 3,107
+to 620 in the partition and from 951 to 276 in the top, and the scan inputs'
+hold buffers from 1,806 to 151 in each partition (Cell budget).
 
 .. list-table:: Scan chains (flop counts are estimates)
    :header-rows: 1
@@ -1058,6 +1172,88 @@ cells are RVT or LVT. SLVT goes only where repair needs it, and the flow holds
 it to 25% of the instances against the 28% limit. An instance report per level
 shows zero cells outside the list, clock tree and hold buffers included, and
 the SLVT share.
+
+Cell budget
+-----------
+
+The plan counted about 116,000 placed cells, from about 25,000 in each
+partition and 16,000 in the top. The final netlists hold more, and
+``scripts/cell_budget.py`` (``make cell-budget``) counts them by the stage
+that placed them. Cells that a layout stage adds carry its prefix (``hold``,
+``clkbuf``, ``rebuffer``, ``load_slew`` and so on), and every other cell
+keeps its synthesis name. Fillers and decaps are not counted. The figures
+are from the final netlists of ``partition_signoff_5`` and ``top_signoff_6``.
+
+.. list-table:: Placed cells by stage (``make cell-budget``, ``project_checks_3``)
+   :header-rows: 1
+
+   * - Row
+     - Partition, one copy
+     - Top
+     - Whole block
+   * - Logic from synthesis
+     - 22,583
+     - 5,036
+     - 95,368
+   * - Scan flops and clock gates
+     - 5,396
+     - 2,757
+     - 24,341
+   * - Clock tree
+     - 282
+     - 172
+     - 1,300
+   * - Hold buffers
+     - 1,739
+     - 3,319
+     - 10,275
+   * - Repair and port buffers
+     - 1,931
+     - 1,838
+     - 9,562
+   * - Repeaters (slew, load and length repair)
+     - 19
+     - 8,096
+     - 8,172
+   * - Taps
+     - 1,585
+     - 4,339
+     - 10,679
+   * - Placed, without taps
+     - 31,950
+     - 21,218
+     - 149,018
+   * - Placed, with taps
+     - 33,535
+     - 25,557
+     - 159,697
+
+Synthesis gives 28,106 cells for the partition and 7,960 for the top,
+120,384 in all, so the logic and flop rows are what synthesis gave, less the
+cells that repair rebuilt. The plan's 25,000 for a partition held 6,200 flops
+and 18,800 other cells. The build has fewer flops (5,348 and 48 clock gates)
+and more logic (22,583 cells). At the top
+the repeaters are the long nets over the partitions, the fill broadcast to
+1,664 pins and the four result slices among them, and the taps are mostly
+the end caps of the short rows between the macros. Neither level pads or
+cuts function to meet the plan's figure.
+
+The hold buffers that remain have these causes (final netlists):
+
+* The top's input ports take 1,569. Their minimum input delay of 0 counts
+  from the register nearest the mean clock arrival, and at FF that
+  register's early arrival and a port register's late one lie up to about
+  30 ps apart through the 5% derates, before the 8 ps uncertainty.
+* The SRAM inputs take 768 in each partition and 832 at the top, for the
+  macros' 50 ps hold with their 10% derate.
+* The fill pin registers of each partition take 731 at the fill pins'
+  10 ps minimum input delay.
+* The top's output ports take 458. The south band is clocked about 14 ps
+  before the mean at SS, and the flow times the ports from a register that
+  it picks before the wires are estimated, which came about 8 ps after the
+  mean, so it pads the outputs for more than sign-off asks (Known limits).
+* The pixel drive registers take 331, and the scan inputs 196 in each
+  partition and 110 at the top.
 
 Verification
 ------------
@@ -1125,8 +1321,16 @@ Known limits
 * The figures that rest on the macros' typical views and assumed power stay
   estimates: SRAM timing, bank and return SRAM power and the IR drop. The
   top's drop also rests on the assumed bump map (Power grid and IR drop).
-* The built design places about 161,000 cells, against the 116,000 of the
-  plan. Synthesis gives about 120,000, and the layout adds scan, tree, port
-  and hold buffers. Most of the top's growth is hold buffering of its input
-  ports, whose minimum input delay of 0 counts from the mean clock arrival
-  while the input registers are clocked up to 50 ps later at FF.
+* The built design places 149,018 cells without taps, against the 116,000
+  of the plan (Cell budget). Synthesis gives 120,384, and the layout adds
+  hold buffers, repair and port buffers, the top's repeaters and the tree.
+* The flow times the ports from the register that the constraints pick when
+  they are read, and it reads them before the stage's wires are estimated.
+  On the top's global routes that register came about 8 ps after the mean
+  at SS and at FF, while sign-off picks its register on extracted wires. The
+  flow therefore pads the top's outputs for more hold than sign-off asks and
+  its inputs for less, and sign-off's hold of +8.7 ps at FF covers the
+  inputs. Reading them on the wires gave a different register at global
+  route whose clock moved with the last reroute of the clock nets, and the
+  scan inputs into the partitions then missed setup by 26.7 ps at the
+  route gate, so that change was not kept (``tree_and_hold_1``).

@@ -236,3 +236,48 @@ the report lines of each run.
      - 0
      - 4,971 (partition), 3,148 (top)
 
+   * - ``partition_signoff_5``, fill and pixel minimum input delays, chains stitched by leaf, outline goal
+     - partition
+     - whole sign-off, SIGNOFF PASS (record renewed)
+     - +30.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 4,814
+   * - ``top_signoff_6``, band registers kept in their bands, chains stitched by leaf
+     - top
+     - whole sign-off, SIGNOFF PASS (record renewed)
+     - +66.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,857
+   * - ``tree_and_hold_1``, constraints read on each stage's wires (dropped)
+     - top
+     - global route (stopped)
+     - -26.7
+     - -37.9
+     - +8.4
+     - not read
+     - n/a
+     - 2,807
+   * - ``tree_and_hold_1``, no channel blockage when nothing left the channels (dropped)
+     - top
+     - global route (stopped)
+     - -41.0
+     - -59.7
+     - +8.9
+     - 2,262, 145% at the west channel mouth
+     - n/a
+     - 2,844
+   * - ``project_checks_3``
+     - both
+     - project checks on the signed-off layouts, all pass
+     - +30.5 (flat)
+     - 0
+     - +8.8 (flat, FF)
+     - n/a
+     - n/a
+     - n/a

@@ -1,7 +1,8 @@
 .PHONY: project-checks project-check-cases check-scan check-scan-partition check-scan-top check-scan-cases \
   check-reset check-reset-partition check-reset-top check-reset-cases flat-timing flat-timing-cases \
   clock-report clock-report-partition clock-report-top clock-report-cases check-m7-tracks check-m7-tracks-cases \
-  check-strap-alignment check-strap-alignment-cases cell-budget cell-budget-cases boundary-report boundary-report-cases
+  check-strap-alignment check-strap-alignment-cases cell-budget cell-budget-cases boundary-report boundary-report-cases \
+  boundary-report-margin-case
 
 # INPUTS
 # Until the levels are routed the checks read the placed stage, and flat
@@ -20,7 +21,7 @@ PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
-  boundary-report
+  boundary-report boundary-report-margin-case
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases \
   check-strap-alignment-cases
@@ -309,3 +310,17 @@ boundary-report-cases:
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/FF.log; \
 	  test $$status -eq 1 && grep -q "no mean insertion delay of core_clk" $(CHECKS)/boundary_cases/FF.log
 	@echo "boundary_report refused the clock report without a mean"
+
+# Fill pins given a minimum input delay of 60 ps must fail on the same
+# layouts. This case needs the routed top, so it runs with the checks rather
+# than with the other cases.
+boundary-report-margin-case: PNR_THREADS = $(CHECK_THREADS)
+boundary-report-margin-case: clock-report-partition
+	@mkdir -p $(CHECKS)/boundary_cases
+	status=0; $(boundary_report) BOUNDARY_PARTITION_SDC=tests/cases/boundary_high_minimums.sdc \
+	  BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
+	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/margin.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/margin.log 2>&1 || status=$$?; \
+	  grep "^boundary_report" $(CHECKS)/boundary_cases/margin.log; \
+	  test $$status -eq 1 && grep -q "FAIL: fill pins switch .* less than their minimum input delay of 60 ps" $(CHECKS)/boundary_cases/margin.log
+	@echo "boundary_report refused fill minimums of 60 ps"

@@ -18,39 +18,39 @@ ring node.
 
 ## Targets and results
 
-Figures are from the partition's whole sign-off run (`partition_signoff_4`),
-the top's whole sign-off run (`top_signoff_5`), the project checks
-(`project_checks_2`) and the bench's workload run. `make signoff` rebuilt
-both levels from a clean checkout of commit d43dc64 and gave the same
-figures (`make_signoff_1`). The records are in `runs/`.
+Figures are from the partition's whole sign-off run (`partition_signoff_5`),
+the top's whole sign-off run (`top_signoff_6`), the project checks
+(`project_checks_3`) and the bench's workload run, all on the layouts that
+`make` builds from commit 9b3194b, the last to change a layout input. The records are in `runs/`
+(`runs/tree_and_hold_1.rst` for this round).
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +28.2 ps | +20.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.5 ps (FF) | +10.1 ps |
+| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +30.5 ps | +66.3 ps; +30.5 ps flat across both levels |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps (FF) | +8.7 ps (FF); +8.8 ps flat across both levels |
 | Ring clock, scan shift | 4.0 ns, 10 ns | n/a, met in shift | met (sign-off slack covers both clocks in func and shift) |
-| Port register skew | 45.45 ps (5% of the period) | 6.8 ps | 28.3 ps |
+| Port register skew | 45.45 ps (5% of the period) | 7.1 ps | 18.9 ps |
 | Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | |
 | Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | |
 | Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills in the workload | |
 | Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp at 27 fraction bits (`scripts/accuracy_bound.py`) | |
 | Cells outside the approved list | 0 | 0 | 0 |
-| SLVT share of instances | <= 28% | 5.9% | 16.9% |
+| SLVT share of instances | <= 28% | 4.2% | 22.3% |
 | Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 1.25% VDD, 1.43% VSS (estimate) |
-| Partition utilization and shape | 52%, about 1.4:1 | 51.9%, 1.42:1 (146.88 x 103.68 um core) | |
+| Partition utilization and shape | 52%, about 1.4:1, die 15,900 to 16,050 um2 | 50.9%, 1.42:1 (146.88 x 103.68 um core), die 16,049.7 um2 | |
 | Channels between partitions | <= 12 um | | 10.4 um vertical, 10.8 um horizontal |
 | Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M7, reserved tracks free (own check) |
 | Scan | chains of at most 500 flops | 16 chains of 334 to 335 | 11 core chains of 230 to 231, 1 ring chain of 210 |
-| Size | about 116,000 placed cells, 36 SRAMs | 34,117 placed, 8 SRAMs | 24,663 placed, 4 SRAMs; 161,131 placed in all |
+| Size | about 116,000 placed cells, 36 SRAMs | 31,950 placed without taps, 8 SRAMs | 21,218 placed without taps, 4 SRAMs; 149,018 in all (specification, Cell budget) |
 | Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS |
 
 
 ## Status
 
 **The design is signed off.** Both levels give SIGNOFF PASS in their whole
-sign-off runs with an empty `signoff/pending`, the project's own checks pass
-on both layouts (`runs/project_checks_2.rst`), and `make signoff` passed in
-one piece from a clean checkout (`runs/make_signoff_1.rst`).
+sign-off runs with an empty `signoff/pending` and the partition outline among
+the limits, and the project's own checks pass on both layouts
+(`runs/tree_and_hold_1.rst`).
 
 Closed:
 
@@ -66,11 +66,19 @@ Closed:
 - The top's power grid: M8 over every M6 strap, minimum-width M7 straps on
   free tracks with a spine over each partition, bumps fed as pads
   (specification, Power grid and IR drop).
+- The top's clock tree: its registers lie within 34.8 ps of each other at
+  SS (161.0 ps before), since the band registers are held in their bands.
+  Hold buffers fell from 3,883 to 1,739 in each partition and from 7,526 to
+  3,319 at the top, with the scan chains stitched again leaf by leaf after
+  the tree and minimum input delays on the partition pins derived from the
+  top's drive registers (specification, Partition ports).
 - The project's own checks: scan shift through all 76 chains, the
   four-state reset check, flat timing across the levels (which also refuses
   parasitics of another layout), the clock report, the reserved M7 track
-  check on the layout and the hand-off abstract, and the M6 to M8 strap
-  alignment check, each shown failing on a bad input in `tests/cases/`.
+  check on the layout and the hand-off abstract, the M6 to M8 strap
+  alignment check, the boundary report that holds the partition's minimum
+  input delays to the top's layout, and the cell budget, each shown failing
+  on a bad input in `tests/cases/`.
 
 Also open or weak:
 
@@ -78,11 +86,18 @@ Also open or weak:
   enable held high, and a snapshot acknowledge held low whose snapshot still
   lands inside the window the specification allows. The reasoning is in
   `runs/partition_signoff_3.rst` and `runs/rtl_freeze.rst`.
-- The design places about 161,000 cells against the requirements' 116,000:
-  synthesis gives 120,200, and the layout adds hold, port and tree buffers.
-  The top's input ports take most of its hold buffers at a minimum input
-  delay of 0, and a second hold round on the final global routes added about
-  1,600 more (`runs/top_signoff_4.rst`).
+- The design places 149,018 cells without taps against the requirements'
+  116,000: synthesis gives 120,384, and the layout adds 10,275 hold buffers,
+  9,562 repair and port buffers, 8,172 repeaters and the tree
+  (specification, Cell budget). The top's input ports keep 1,569 hold
+  buffers at their minimum input delay of 0.
+- The flow times the ports from a register that it picks before the stage's
+  wires are estimated, about 8 ps after the mean clock arrival on the top's
+  global routes, so it pads the top's 458 output ports for more hold than
+  sign-off asks. Picking it on the wires broke setup at the route gate, and
+  was not kept (`runs/tree_and_hold_1.rst`).
+- Repair at global route buffers 16,274 of the top's nets and then takes
+  20,869 buffers out again; the churn is recorded, not cured.
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
   192 of 960 at the top). A fault inside the partition was found only when
   the top's run drew its window (`runs/top_signoff_3.rst`). Further
@@ -96,6 +111,11 @@ Also open or weak:
 - Latency stays at 16 cycles in the bench's traffic, but footprints that
   hold the same bank columns for 64 quads force a fill cycle for every fill
   and reach 26 cycles in the cycle model (specification, Known limits).
+  With all fills on one partition and footprints on fixed bank columns, the
+  same model gives 3.24 samples per cycle, below the 3.7 that the
+  requirements ask with fills (`scripts/throughput_model.py`, seed 1,
+  100,000 cycles; specification, Throughput). The bench's own fill rate run
+  sends fills to random partitions.
 - The SRAMs have typical-corner views only; every figure that rests on them
   (their timing, bank power, IR drop) is an estimate.
 - The short core reset pulse leaves `fill_ready` rising exactly at the
