@@ -88,6 +88,11 @@ Clocks and resets
   synchronized inside the block for assertion as well as release, so ready
   and valid outputs change only just after an edge of their own clock. The
   effect of each reset alone is given in the interface note.
+* The core clock reaches the block's own registers 306 to 341 ps after
+  ``core_clk`` at SS and 189 to 214 ps after it at FF, and the partitions'
+  registers about 10 ps later at SS (``project_checks_3``). The port budgets
+  count from that mean arrival, and the block's timing views carry it, so
+  the cluster can balance its own registers against it.
 * A core reset makes the texel store undefined. The address unit must
   invalidate every tag when it asserts ``core_rst_n``.
 * In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode``

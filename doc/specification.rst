@@ -232,7 +232,7 @@ stays at least 20 ps below it, since the top's tree and repeaters are built
 again with every partition layout, and the boundary report fails when a
 group's pins switch less than 10 ps after their minimum. The register
 figure, which counts no wire, is lower at ``u_partition2``, whose clock pin
-comes about 10 ps after the others while the drive registers of all four
+comes 10 to 20 ps after the others while the drive registers of all four
 share one branch. An ``SDFH`` flop's clock-to-output at FF is at least 26 ps,
 so those registers are clocked about 18 ps before that partition's mean,
 and its minimums rest on the wire from the north band. The reset keeps 0,
@@ -1232,10 +1232,10 @@ Synthesis gives 28,106 cells for the partition and 7,960 for the top,
 120,384 in all, so the logic and flop rows are what synthesis gave, less the
 cells that repair rebuilt. The plan's 25,000 for a partition held 6,200 flops
 and 18,800 other cells. The build has fewer flops (5,348 and 48 clock gates)
-and more logic (22,583 cells). At the top
-the repeaters are the long nets over the partitions, the fill broadcast to
-1,664 pins and the four result slices among them, and the taps are mostly
-the end caps of the short rows between the macros. Neither level pads or
+and more logic (22,583 cells). At the top the repeaters are the long nets
+over the partitions, the fill broadcast to 1,664 pins and the four result
+slices among them, and the taps are mostly the end caps of the short rows in
+the vertical channel and between the return SRAMs. Neither level pads or
 cuts function to meet the plan's figure.
 
 The hold buffers that remain have these causes (final netlists):
