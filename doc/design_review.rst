@@ -6,7 +6,9 @@ concrete case that was worked through the plan and shown to fail. Rows 1 to 7
 come from the first review and rows 8 to 11 from the second review of the
 fixed plan. Rows 12 and 13 were found later, and rows 14 to 17 come from a
 review of the top's rebuilt power grid, a change to the plan made after the
-first full pass. No limit was eased to close any of them.
+first full pass. Rows 18 to 22 come from a review of the partition's minimum
+input delays, the scan chains stitched again after the tree and the top's
+band registers. No limit was eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -199,4 +201,51 @@ first full pass. No limit was eased to close any of them.
      - minor
      - Reserved is used for the chip's tracks throughout.
      - None needed.
-
+   * - 18
+     - The first derivation of the partition's minimum input delays rested on
+       the driving register's output with no wire counted. On the routed top
+       the drive registers of ``u_partition2`` switch 9.1 ps (pixel) and
+       7.8 ps (fill) after that partition's mean at FF, below the 15 and
+       10 ps minimums, and only the wire from the north band covered them.
+     - serious
+     - The minimums are derived from the pin arrival, which counts the
+       shortest wire, and the boundary report fails when a pin group
+       switches less than 10 ps after its minimum. Flat timing decides hold
+       across the boundary.
+     - ``make boundary-report`` in the project checks, shown failing on
+       ``tests/cases/boundary_high_minimums.sdc``; flat timing at FF in
+       both modes (``project_checks_3``).
+   * - 19
+     - The cell budget counted a cell as synthesis logic whenever its name
+       held a dot or bracket, so repair's tie cells, named after their loads,
+       added 302 cells to the top's logic row, above what synthesis gave.
+     - minor
+     - A cell counts as synthesis logic only under a name that the
+       synthesized netlist holds, tie cells count with repair, and any other
+       cell of no known stage stops the count.
+     - ``tests/cases/cell_budget_unknown.v`` against
+       ``tests/cases/cell_budget_synth.v``.
+   * - 20
+     - Hold chains were traced back through buffers only, so the 458 output
+       port buffers behind a register's inverted output were filed as
+       starting at logic.
+     - minor
+     - The trace passes inverters too.
+     - ``make cell-budget`` (``project_checks_3``).
+   * - 21
+     - The boundary report read any mean from the partition's clock report,
+       an SS figure at FF included, could read a stale report, and dropped
+       48 constant result pins without saying so.
+     - minor
+     - It reads the mean of its own corner, runs after the partition's clock
+       report, and prints the constant pins that it leaves out.
+     - ``tests/cases/boundary_no_mean.rpt``, a report without the FF mean.
+   * - 22
+     - The specification put the partition's cell overrun on the fill path's
+       flops, but the plan's 6,200 flops already held them, and the build has
+       fewer. It also left the scan inputs and drive registers out of the
+       remaining hold buffers.
+     - minor
+     - The Cell budget section puts the overrun in the logic and lists every
+       remaining class of hold buffers.
+     - None needed.
