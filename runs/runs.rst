@@ -281,3 +281,12 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``make_signoff_2``, clean checkout of 134dc3e
+     - both
+     - RTL to GDS, both whole sign-off runs, project checks, hand-off: all pass
+     - +30.5 (partition), +66.3 (top)
+     - 0
+     - +11.6, +8.7
+     - 0
+     - 0
+     - 4,814 (partition), 2,857 (top)

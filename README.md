@@ -49,8 +49,10 @@ the top's whole sign-off run (`top_signoff_6`), the project checks
 
 **The design is signed off.** Both levels give SIGNOFF PASS in their whole
 sign-off runs with an empty `signoff/pending` and the partition outline among
-the limits, and the project's own checks pass on both layouts
-(`runs/tree_and_hold_1.rst`).
+the limits, the project's own checks pass on both layouts
+(`runs/tree_and_hold_1.rst`), and `make signoff` passed in one piece from a
+clean checkout of commit 134dc3e with the same layouts and figures
+(`runs/make_signoff_2.rst`).
 
 Closed:
 
