@@ -197,47 +197,53 @@ the top's routed layout at FF, against the mean clock arrival at each
 partition's registers, when the driving register's output switches, when
 the partition pin follows, and how late the top's capture clock comes.
 
-.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_3``)
+.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_3``, clock column from ``make boundary-report`` on the same layouts)
    :header-rows: 1
 
    * - Pin group
      - Pins, all four copies
+     - Driving register's clock (ps)
      - Driving register's output (ps)
      - Pin (ps)
      - Minimum input delay (ps)
    * - Pixel (``pix_valid``, ``pix_data``)
      - 260
+     - -18.6
      - 9.1
      - 40.0
      - 15
    * - Fill (``fill_valid``, ``fill_row``, ``fill_texel``)
      - 1,664
+     - -21.1
      - 7.8
      - 31.6
      - 10
    * - Configuration (``cfg_*``)
      - 12
+     - -23.6
      - 15.4
      - 70.0
      - 15
    * - Reset (``core_rst_n``)
      - 4
+     - -15.7
      - 16.6
      - 38.8
      - 0
 
-The pin figure counts the driving register, its clock-to-output and the
-shortest wire to the pin, and the minimum is taken from it. Each minimum
-stays at least 20 ps below it, since the top's tree and repeaters are built
-again with every partition layout, and the boundary report fails when a
-group's pins switch less than 10 ps after their minimum. The register
-figure, which counts no wire, is lower at ``u_partition2``, whose clock pin
-comes 10 to 20 ps after the others while the drive registers of all four
-share one branch. An ``SDFH`` flop's clock-to-output at FF is at least 26 ps,
-so those registers are clocked about 18 ps before that partition's mean,
-and its minimums rest on the wire from the north band. The reset keeps 0,
-since its four registers sit at the top level. The same minimums hold in
-``shift``, where the same registers drive the pins on the same tree.
+The clock figure is the driving register's clock against the partition's
+mean, and the pin figure adds its clock-to-output and the shortest wire to
+the pin. The minimum is taken from the pin figure. Each minimum stays at
+least 20 ps below it, since the top's tree and repeaters are built again
+with every partition layout, and the boundary report fails when a group's
+pins switch less than 10 ps after their minimum. The register figures,
+which count no wire, are lowest at ``u_partition2``, whose clock pin comes
+10 to 20 ps after the others while the drive registers of all four share
+one branch. Its drive registers are clocked up to about 20 ps before its
+mean, and its minimums rest on the wire from the north band. The reset
+keeps 0, since its four registers sit at the top level. The same minimums
+hold in ``shift``, where the same registers drive the pins on the same
+tree.
 
 The outputs keep a minimum output delay of 0. The top's capture clock comes
 at most 23.9 ps after the partition's mean at FF, and the shortest way from

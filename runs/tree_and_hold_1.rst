@@ -210,13 +210,14 @@ Partition minimum input delays
 The pixel and configuration pins take 15 ps and the fill pins 10 ps in both
 modes, derived in the specification (Partition ports) from
 ``scripts/boundary_report.tcl`` on the top's layout at FF. The report on
-this layout:
+this layout (the register clock figure was added to the report afterwards
+and read on the same layouts):
 
 .. code-block:: text
 
    boundary_report FF: partition mean register insertion 101.1 ps
-   input pixel    260 pins: register output at least 9.1 ps (u_partition2/pix_data[17]), pin at least 40.0 ps
-   input fill    1664 pins: register output at least 7.8 ps (u_partition2/fill_texel[317]), pin at least 31.6 ps
+   input pixel    260 pins: register clock at least -18.6 ps, register output at least 9.1 ps (u_partition2/pix_data[17]), pin at least 40.0 ps
+   input fill    1664 pins: register clock at least -21.1 ps, register output at least 7.8 ps (u_partition2/fill_texel[317]), pin at least 31.6 ps
    output result  236 pins: capture clock at most 23.9 ps, pin to register at least 0.1 ps, 48 constant pins left out
    boundary_report FF: PASS
 

@@ -154,6 +154,7 @@ foreach {group patterns} $input_groups {
     }
   }
   set least_launch ""
+  set least_clock ""
   set least_pin ""
   set pins 0
   set unregistered 0
@@ -170,6 +171,10 @@ foreach {group patterns} $input_groups {
           continue
         }
         set launch [expr {[min_arrival $register] - $mean}]
+        set clock [expr {[get_property [clock_pin_of $register] arrival_min_rise] - $mean}]
+        if {$least_clock eq "" || $clock < $least_clock} {
+          set least_clock $clock
+        }
         set at_pin [expr {$arrival - $mean}]
         if {$least_launch eq "" || $launch < $least_launch} {
           set least_launch $launch
@@ -185,8 +190,8 @@ foreach {group patterns} $input_groups {
   if {$unregistered} {
     fail "$unregistered of $pins $group input pins have no register behind buffers and inverters"
   }
-  lappend lines [format "input %-14s %4d pins: register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
-    $group $pins $least_launch $launch_pin $least_pin $least_pin_name $minimum]
+  lappend lines [format "input %-14s %4d pins: register clock at least %6.1f ps, register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
+    $group $pins $least_clock $least_launch $launch_pin $least_pin $least_pin_name $minimum]
   if {$least_pin - $minimum < $margin} {
     lappend faults [format "%s pins switch %.1f ps after the mean, less than their minimum input delay of %s ps and %s ps of margin" \
       $group $least_pin $minimum $margin]
