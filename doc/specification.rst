@@ -1106,7 +1106,8 @@ The spines and M9 changed little. The drop is set by the M8 path from the
 bump columns to the middle of each partition, up to 25 um sideways, and only
 more M8 metal lowered it. Sign-off of the built top, with the VDD straps
 aligned too, read 1.25% on VDD and 1.43% on VSS at 240.3 mW (run
-``top_signoff_5``).
+``top_signoff_5``), and the same at 239.1 mW after the tree and hold round
+(run ``top_signoff_6``).
 
 The drops of the two levels add, because the partition's drop is measured
 from its supply pins and the top's drop ends at those pins. We therefore

@@ -64,7 +64,8 @@ Closed:
   core reset run includes pulses of one and two cycles in mid-traffic.
 - Both levels from RTL to GDS by `make`, the top's GDS merged with the
   partition's, the approved cell list with no instance outside it, and the
-  partition outline fixed at RTL freeze (51.9% final utilization).
+  partition outline fixed at RTL freeze and held by the limits (die
+  16,049.7 um2, 50.9% final utilization).
 - The top's power grid: M8 over every M6 strap, minimum-width M7 straps on
   free tracks with a spine over each partition, bumps fed as pads
   (specification, Power grid and IR drop).
