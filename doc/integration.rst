@@ -90,7 +90,7 @@ Clocks and resets
   effect of each reset alone is given in the interface note.
 * The core clock reaches the block's own registers 306 to 341 ps after
   ``core_clk`` at SS and 189 to 214 ps after it at FF, and the partitions'
-  registers about 10 ps later at SS (``project_checks_3``). The port budgets
+  registers 332 to 352 ps after it at SS (``project_checks_3``). The port budgets
   count from that mean arrival, and the block's timing views carry it, so
   the cluster can balance its own registers against it.
 * A core reset makes the texel store undefined. The address unit must
