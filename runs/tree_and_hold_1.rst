@@ -240,6 +240,14 @@ Tried and dropped
 Not checked
 -----------
 
-DRC read 36 of the partition's 165 windows and 192 of the top's 960 in these
-runs. Bank and return SRAM timing rests on typical-only views, and the drop
-on the assumed bump map, so both stay estimates.
+DRC reads a draw of windows in each run: 36 of the partition's 165 and 192 of
+the top's 960. On these layouts ``signoff run ... --only drc --seed N`` also
+passed for seeds 2 to 10 of the partition and 2 to 5 of the top. The runs
+keep each window's clip (``drc/window*.gds``), and the place of its shapes
+gives the window. Counted so, the draws read about 109 of the partition's
+windows and 457 of the top's, and each later draw added fewer new ones
+(partition 36, 20, 11, 11, 8, 9, 1, 6, 5, 2; top 191, 97, 69, 53, 47). The
+count is good to a window or so, since two clips of the top's first draw
+fell on one place. The rest have not been read. Bank and return SRAM timing
+rests on typical-only views, and the drop on the assumed bump map, so both
+stay estimates.

@@ -103,10 +103,11 @@ Also open or weak:
   20,869 buffers out again; the churn is recorded, not cured.
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
   192 of 960 at the top). A fault inside the partition was found only when
-  the top's run drew its window (`runs/top_signoff_3.rst`). Further
-  draws on the final layouts passed, four of 36 in the partition and two of
-  192 at the top (`runs/top_signoff_5.rst`), but the draws can overlap and
-  some windows have still not been read.
+  the top's run drew its window (`runs/top_signoff_3.rst`). On the final
+  layouts nine further draws of the partition and four of the top passed
+  (`--only drc --seed 2` to 10 and 2 to 5). The draws overlap, and the
+  window clips that the runs keep show about 109 of the partition's 165
+  windows and 457 of the top's 960 read in all (`runs/tree_and_hold_1.rst`).
 - The top's drop rests on an assumed bump map (pads about 10 um across, 50 um
   apart on each rail, `scripts/bump_sources.py`) and on the specification's
   macro power. The drop tool draws each partition's current at the middle of
