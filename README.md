@@ -21,8 +21,8 @@ ring node.
 Figures are from the partition's whole sign-off run (`partition_signoff_5`),
 the top's whole sign-off run (`top_signoff_6`), the project checks
 (`project_checks_3`) and the bench's workload run, all on the layouts that
-`make` builds from commit 9b3194b, the last to change a layout input. The records are in `runs/`
-(`runs/tree_and_hold_1.rst` for this round).
+`make` builds from commit 9b3194b, the last to change a layout input. The
+records are in `runs/` (`runs/tree_and_hold_1.rst` for this round).
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
