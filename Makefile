@@ -185,7 +185,9 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt
 	cp $(PARTITION)/views_ss.spef $(HANDOFF)/filter_partition_ss.spef
 	cp $(PARTITION)/views_ff.spef $(HANDOFF)/filter_partition_ff.spef
 	cp constraints/texture_filter.func.sdc constraints/texture_filter.shift.sdc $(HANDOFF)/
+	cp constraints/filter_partition.func.sdc constraints/filter_partition.shift.sdc $(HANDOFF)/
 	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt
+	cp scripts/cell_list.py scripts/cell_report.py $(HANDOFF)/
 	{ $(PYTHON) scripts/cell_report.py $(TOP)/final.v --top texture_filter --cells $(CELLLIST) \
 	    --macro fakeregfile_64x64 --macro filter_partition; \
 	  $(PYTHON) scripts/cell_report.py $(PARTITION)/final.v --top filter_partition --cells $(CELLLIST) \
