@@ -13,37 +13,47 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``. Nothing in the table is committed, because each view is
-made from the committed RTL and scripts.
+``build/handoff/``, from the signed-off layouts. Nothing in the table is
+committed, because each view is made from the committed RTL and scripts.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
-     - Made by
-   * - GDS
-     - ``texture_filter.gds`` (partition GDS merged in), ``filter_partition.gds``
-     - the layout flow, merged by KLayout
-   * - LEF
-     - ``texture_filter.lef``, ``filter_partition.lef``
-     - abstracts of the routed databases
-   * - Liberty
-     - ``texture_filter_{ss,tt,ff}.lib``, ``filter_partition_{ss,tt,ff}.lib``
-     - timing views, one corner a session, from the SDC without the driving
-       cell
-   * - Netlist
-     - ``texture_filter.v``, ``filter_partition.v``
-     - the final netlists, with scan stitched
-   * - SPEF
-     - ``texture_filter_{ss,ff}.spef``, ``filter_partition_{ss,ff}.spef``
-     - extraction of the routed databases
-   * - SDC
-     - ``texture_filter.func.sdc``, ``texture_filter.shift.sdc``
-     - copied from ``constraints/``
-   * - Cell list
-     - ``approved_cells.txt``, ``instance_report.txt``
-     - ``scripts/cell_list.py`` and ``scripts/cell_report.py``
+   * - File
+     - What it is for
+   * - ``texture_filter.gds``
+     - The block's layout for the chip's GDS merge, with the partition's
+       GDS merged in. The SRAMs are empty cells.
+   * - ``filter_partition.gds``
+     - The partition's own layout, as merged into the block.
+   * - ``texture_filter.lef``
+     - The abstract for the chip's floorplan and router, with the M7
+       obstruction cut to leave the reserved tracks open.
+   * - ``filter_partition.lef``
+     - The partition's abstract, for reading the partition netlist.
+   * - ``texture_filter_{ss,tt,ff}.lib``
+     - Timing views of the block at SS, TT and FF, each written in a
+       session of its own corner from the SDC without its driving cell.
+   * - ``filter_partition_{ss,tt,ff}.lib``
+     - The same for the partition, as the block's own top reads them.
+   * - ``texture_filter.v``, ``filter_partition.v``
+     - The final netlists, with the scan chains stitched.
+   * - ``texture_filter_{ss,ff}.spef``, ``filter_partition_{ss,ff}.spef``
+     - Parasitics of the routed layouts, for flat timing of the chip.
+   * - ``texture_filter.{func,shift}.sdc``
+     - The block's constraints in both modes, with the port budgets.
+   * - ``filter_partition.{func,shift}.sdc``
+     - The partition's constraints in both modes, with its port budgets.
+   * - ``approved_cells.txt``
+     - The approved cell list, derived from the installed libraries.
+   * - ``instance_report.txt``
+     - The instance report of both final netlists: cells outside the list
+       (none) and the SLVT share.
+   * - ``cell_list.py``, ``cell_report.py``
+     - The scripts that make the two files above. ``cell_list.py
+       --liberty-dir LIBERTY_DIR --lef CELL_LEF... --out DIR`` writes the
+       list, and ``cell_report.py NETLIST --cells DIR --macro NAME...``
+       checks a netlist against it.
 
 The SRAM macros (``fakeram7_128x64`` in the partitions, ``fakeregfile_64x64``
 at the top) have typical-corner views only. Their Liberty carries a 10%
@@ -53,11 +63,31 @@ estimate until foundry views replace them.
 Pins and edges
 --------------
 
-* ``req_*`` and ``core_clk`` are on the north edge, where the address unit
-  abuts.
-* ``fill_*`` are on the upper west edge, toward the L2 return.
-* ``ret_*`` are on the south edge, toward the shader core.
-* ``ring_*``, ``ring_clk``, both resets and ``scan_*`` are on the east edge.
+The block is 311.04 x 291.6 um. Pins lie on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - ``core_clk``, ``req_valid``, ``req_ready``, ``req_data[255:0]`` (259)
+   * - West, upper part beside the north band
+     - M4 and M6
+     - ``fill_*`` (268: 153 on M4, 115 on M6)
+   * - South
+     - M5
+     - ``ret_valid``, ``ret_ready``, ``ret_data[255:0]`` (258)
+   * - East
+     - M4 and M6
+     - ``ring_*``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+       ``scan_mode``, ``scan_in[75:0]``, ``scan_out[75:0]`` (175: 114 on M4,
+       61 on M6)
+
+The address unit abuts the north edge, the L2 return arrives from the west
+and the shader core takes the returns from the south.
 
 Every data port is registered next to its pin inside the block. The budgets
 are counted from the mean clock arrival at those registers:
@@ -81,65 +111,178 @@ are counted from the mean clock arrival at those registers:
 Clocks and resets
 -----------------
 
-* ``core_clk`` and ``ring_clk`` are asynchronous. Every crossing inside the
-  block is a two-stage synchronizer or data held under a synchronized
-  handshake, so the cluster needs no relation between them.
-* ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each is
-  synchronized inside the block for assertion as well as release, so ready
-  and valid outputs change only just after an edge of their own clock. The
-  effect of each reset alone is given in the interface note.
-* The core clock reaches the block's own registers 306 to 341 ps after
-  ``core_clk`` at SS and 189 to 214 ps after it at FF, and the partitions'
-  registers 332 to 352 ps after it at SS (``project_checks_3``). The port budgets
-  count from that mean arrival, and the block's timing views carry it, so
-  the cluster can balance its own registers against it.
-* A core reset makes the texel store undefined. The address unit must
-  invalidate every tag when it asserts ``core_rst_n``.
-* In shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode``
-  high. ``scan_mode`` bypasses the reset synchronizers.
+``core_clk`` and ``ring_clk`` are asynchronous. Every crossing inside the
+block is a two-stage synchronizer or data held under a synchronized
+handshake, so the cluster needs no relation between them. In shift mode both
+clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high, and
+``scan_mode`` bypasses the reset synchronizers.
+
+The port budgets count from the mean clock arrival at the block's own
+registers. The cluster balances its registers that talk to the block against
+that mean, which the block's timing views also carry.
+
+.. list-table:: Clock arrival at the block's registers after the clock port (``top_signoff_6``, ranges from ``project_checks_3``)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, top's registers, mean
+     - 321.8 ps (306.0 to 340.8)
+     - 245.5 ps
+     - 202.9 ps (189.3 to 214.4)
+   * - ``core_clk``, partitions' registers
+     - 332 to 352 ps
+     - not read
+     - not read
+   * - ``ring_clk``, mean
+     - 160.2 ps (158.4 to 161.4)
+     - 120.8 ps
+     - 98.8 ps (96.5 to 100.1)
+
+Each reset is asynchronous and active low, and is synchronized inside the
+block for assertion as well as release, so ready and valid outputs change
+only just after an edge of their own clock. The interface note gives the
+effect of each reset alone.
+
+.. list-table:: Reset of each domain
+   :header-rows: 1
+
+   * - Reset
+     - Ports after assertion
+     - What is lost
+     - After release
+   * - ``core_rst_n``
+     - ``req_ready``, ``fill_ready`` and ``ret_valid`` fall at the second or
+       third ``core_clk`` edge and stay low.
+     - Every quad and fill in flight, the stall counters and the texel
+       store. The address unit must invalidate every tag when it asserts
+       ``core_rst_n``.
+     - ``fill_ready`` rises within 8 core cycles, ``req_ready`` within 64
+       core cycles plus 8 ring cycles, once the configuration has landed.
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` falls at the second or third ``ring_clk`` edge.
+     - The ring registers return to their reset values, which the core
+       applies. Filtering goes on.
+     - The node takes no command until it has seen a cycle with
+       ``ring_in_valid`` low.
 
 Power
 -----
 
-* M8 and M9 carry a power mesh over the whole block. The block expects the
-  chip's bumps on that mesh, 50 um apart on each rail, at the points that
-  ``scripts/bump_sources.py`` prints (VSS from x = 11.728 um, VDD from
-  x = 36.728 um, rows from y = 23 um), each on a pad about 10 um across over
-  the M9 strap of its rail. The static IR drop is signed off against those
-  pads.
-* The M9 straps are 3 um wide and 10 um apart on each net, VSS first at
-  x = 11.728 um. The M7 supply straps are minimum width and never stand on a
-  reserved M7 track (see Routing over the block).
-* The IR budget of 3% is shared between the levels: 2.0% at the top and
-  1.0% inside each partition.
-* For IR analysis each ``fakeram7_128x64`` counts 1.5 mW and each
-  ``fakeregfile_64x64`` 1.0 mW.
+M8 and M9 carry a power mesh over the whole block, and the block expects
+the chip's bumps on it. The static IR drop is signed off against the bump
+pads below, and rests on that assumed bump map and on the macro power that
+the specification gives, so its figures are estimates.
+
+.. list-table:: Supply straps and bumps
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bumps
+     - 50 um apart on each rail, each a pad about 10 um across on the M9
+       strap of its rail, at the points that ``scripts/bump_sources.py``
+       prints: VSS columns from x = 11.728 um, VDD columns from
+       x = 36.728 um, rows from y = 23 um
+   * - M9 straps
+     - 3 um wide, 10 um apart on each net, VSS first at x = 11.728 um
+   * - M8 straps
+     - 1.7 um wide, one over every M6 supply strap of the partitions and
+       bands, 5.4 um pitch
+   * - M7 straps
+     - minimum width on the block's own tracks, never on a reserved track
+   * - Macro power assumed
+     - 1.5 mW each ``fakeram7_128x64``, 1.0 mW each ``fakeregfile_64x64``
+
+.. list-table:: Static IR drop by level (``partition_signoff_5``, ``top_signoff_6``)
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3% budget
+     - Drop
+   * - Top, bumps to the partition pins
+     - 2.0%
+     - 1.25% on VDD, 1.43% on VSS
+   * - Partition, its pins to its cells
+     - 1.0%
+     - 0.43%
+
+Power at TT on the bench's workload (4.2 us at the signed-off period, final
+netlists with their parasitics) is 239.1 mW for the block, of which each
+partition takes 49.8 mW (``top_signoff_6``, ``partition_signoff_5``). The
+SRAMs' share is the assumed macro power.
 
 Routing over the block
 ----------------------
 
-The block routes M1 to M7. Every third M7 track is reserved for chip routes
-over the block. In block coordinates the block's M7 tracks stand at
-x = 0.064 + 0.064k um and the reserved ones at x = 0.064 + 0.192k um. Nothing
-of the block, supply straps included, comes within 0.048 um of a reserved
-track's centre. The block's M7 supply straps stand on the track just east of
-each of some reserved tracks (x = 0.128 + 0.192k um).
+The block routes M1 to M7, and every third M7 track is reserved for chip
+routes over the block. Nothing of the block, supply straps included, comes
+within 0.048 um of a reserved track's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (block coordinates)
+   * - The block's M7 tracks
+     - x = 0.064 + 0.064k um
+   * - Reserved M7 tracks
+     - x = 0.064 + 0.192k um (1,620 tracks)
+   * - The block's M7 supply straps
+     - on the track just east of some reserved tracks, x = 0.128 + 0.192k um
+   * - Placement of the block
+     - x = 0.016 + 0.064n um on a chip that keeps the kit's M7 tracks, or
+       any multiple of 0.064 um on a chip whose M7 tracks start at 0
+   * - Layers blocked by the abstract
+     - M1 to M6, M8 and M9 over the whole block, M7 in strips over the
+       block's own tracks
+   * - M8 and M9
+     - the power mesh only
 
 Note that the kit's own M7 tracks start at 0.016 um, so the block's grid is
-0.016 um off a chip that keeps the kit's tracks. Such a chip must place the
-block at x = 0.016 + 0.064n um, or lay its M7 tracks at multiples of 0.064 um.
-
-The LEF abstract blocks M1 to M6, M8 and M9 over the whole block, and M7 in
-strips over the block's own tracks, so that the reserved tracks are open to
-the chip's router. M8 and M9 hold only the power mesh. Partitions route M1
-to M6 and block those layers.
+0.016 um off a chip that keeps the kit's tracks, which the placement rule
+above corrects. Partitions route M1 to M6 and block those layers.
 
 Scan
 ----
 
-There are 76 chains, none longer than 500 flops: 16 in each partition
-(``scan_in[16p+15:16p]`` to ``scan_out[16p+15:16p]`` for partition ``p``),
-11 core chains of the top (bits 64 to 74) and one ring chain (bit 75). No
-chain mixes the two clocks. The cells are SDFH flops, which have only an
-inverted output, so a pattern leaves a chain inverted when its length is
-odd.
+There are 76 chains, none longer than 500 flops, and no chain mixes the two
+clocks. The cells are SDFH flops, which have only an inverted output, so a
+pattern leaves a chain inverted when its length is odd. The chain order is
+that of the final layout (``scan_chains_tree.txt`` of each level's build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Where
+     - Clock
+     - Flops per chain
+   * - ``scan_in[16p+15:16p]`` to ``scan_out[16p+15:16p]``
+     - partition ``u_partition<p>``, ``p`` = 0 to 3
+     - ``core_clk``
+     - 334 (chains 3, 7, 11 and 15 of each partition: 335)
+   * - ``scan_in[74:64]`` to ``scan_out[74:64]``
+     - top
+     - ``core_clk``
+     - 230 (chains 65, 67, 68, 70, 71, 73 and 74: 231)
+   * - ``scan_in[75]`` to ``scan_out[75]``
+     - top
+     - ``ring_clk``
+     - 210
+
+Known limits
+------------
+
+The specification lists these with their figures (Known limits).
+
+* The SRAM views are typical only, so SRAM timing, the SRAMs' power and the
+  IR drop are estimates, and the drop also rests on the assumed bump map.
+* The block places 149,018 cells without taps, against 116,000 planned.
+* With all fills on one partition and footprints on fixed bank columns, the
+  rate falls to 3.24 samples per cycle, and footprints that hold their bank
+  columns raise the latency to 26 cycles.
+* DRC was read in draws of windows, about 109 of the partition's 165 and 457
+  of the block's 960 in all, every draw clean.
