@@ -55,6 +55,15 @@ committed, because each view is made from the committed RTL and scripts.
        list, and ``cell_report.py NETLIST --cells DIR --macro NAME...``
        checks a netlist against it.
 
+The Liberty views carry no derates of their own, so the cluster must derate
+the block's cell as it derates every other cell (5% early and late). With
+that, a comparison with flat timing at SS and FF (``view_check_1``) agreed
+within 5 ps on most sampled ports, but ``req_valid`` reads up to 22.8 ps
+more setup slack on the view, and ``ring_in_valid``, ``ring_in_data[7]``,
+``ret_ready`` and ``req_ready`` up to 13.4 ps more hold slack. The cluster's
+margins on those ports must cover the differences until their cause is
+found.
+
 The SRAM macros (``fakeram7_128x64`` in the partitions, ``fakeregfile_64x64``
 at the top) have typical-corner views only. Their Liberty carries a 10%
 derate in every mode, and every timing figure that depends on them is an
@@ -286,3 +295,5 @@ The specification lists these with their figures (Known limits).
   columns raise the latency to 26 cycles.
 * DRC was read in draws of windows, about 109 of the partition's 165 and 457
   of the block's 960 in all, every draw clean.
+* The block's timing views differ from flat timing by more than 5 ps on a
+  few ports, optimistic for hold by up to 13.4 ps (Views).

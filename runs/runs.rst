@@ -290,3 +290,12 @@ the report lines of each run.
      - 0
      - 0
      - 4,814 (partition), 2,857 (top)
+   * - ``view_check_1``
+     - top
+     - the top's Liberty views against flat timing on sampled ports, SS and FF
+     - n/a
+     - n/a
+     - up to 13.4 ps more hold slack on the view (``ring_in_valid``)
+     - n/a
+     - n/a
+     - n/a

@@ -324,3 +324,31 @@ boundary-report-margin-case: clock-report-partition
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/margin.log; \
 	  test $$status -eq 1 && grep -q "FAIL: fill pins switch .* less than their minimum input delay of 60 ps" $(CHECKS)/boundary_cases/margin.log
 	@echo "boundary_report refused fill minimums of 60 ps"
+
+# VIEW CHECK
+# A few ports of each interface timed on the top's Liberty view and on the
+# flat layout, at SS and FF, from the clock at its port. Differences over
+# 5 ps are marked.
+VIEW_CHECK = $(CHECKS)/view_check
+view_check_flat_spef = $(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$(1)))
+
+.PHONY: view-check
+view-check: PNR_THREADS = $(CHECK_THREADS)
+view-check: views-top
+	@mkdir -p $(VIEW_CHECK)
+	@for corner in SS FF; do \
+	  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
+	  view=$(TOP_VIEWS)/texture_filter_$$(echo $$corner | tr A-Z a-z).lib; \
+	  VIEW_SOURCE=view VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECK)/view.$$corner.rpt \
+	    VIEW_LIBERTY="$$liberty $$view" $(STA) scripts/view_check.tcl > $(VIEW_CHECK)/view.$$corner.log 2>&1 \
+	    || { tail -3 $(VIEW_CHECK)/view.$$corner.log; exit 1; }; \
+	  VIEW_SOURCE=flat VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECK)/flat.$$corner.rpt VIEW_LIBERTY="$$liberty" \
+	    VIEW_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
+	    VIEW_SPEF=$(call check_spef,texture_filter,$$corner) \
+	    VIEW_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$$corner))" \
+	    $(STA) scripts/view_check.tcl > $(VIEW_CHECK)/flat.$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/flat.$$corner.log; exit 1; }; \
+	  paste $(VIEW_CHECK)/view.$$corner.rpt $(VIEW_CHECK)/flat.$$corner.rpt | awk -v corner=$$corner \
+	    '{ if ($$1 != $$5 || $$2 != $$6 || $$3 != $$7) { print "view_check: FAIL: the reports do not pair"; exit 1 } \
+	       d = $$4 - $$8; printf "view_check %s: %-8s %-16s %-5s view %8.1f flat %8.1f difference %6.1f%s\n", \
+	       corner, $$1, $$2, $$3, $$4, $$8, d, (d > 5 || d < -5) ? " over 5 ps" : "" }' | tee $(VIEW_CHECK)/$$corner.txt; \
+	done
