@@ -128,9 +128,12 @@ Also open or weak:
 - The SRAMs have typical-corner views only; every figure that rests on them
   (their timing, bank power, IR drop) is an estimate.
 - The short core reset pulse leaves `fill_ready` rising exactly at the
-  specification's limit of 8 cycles, with no margin; a fall of the ports at
-  the second edge of a reset was never seen in simulation, so that branch of
-  the bench's reset rule is unexercised.
+  specification's limit of 8 cycles, with no margin. A fall of the core
+  ports at the second edge of a reset, which the interface note allows and
+  the bench's reset rule accepts, never happens in the RTL: `req_ready`,
+  `fill_ready` and `ret_valid` are registers cleared by the synchronizer's
+  second stage, so they fall at the third edge. That branch of the rule stays
+  unexercised, and the note is looser than the design.
 
 
 ## Documents
