@@ -1162,6 +1162,90 @@ Each pipeline stage is gated by its own valid bit, and the queue and buffer
 entries by their write enables. ``scan_en`` is the test enable of every gate,
 so that every gate is open during shift.
 
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+Outside reset and shift, every gate is open in a cycle exactly when its
+registers must take a new value at the next edge, and closed in every other
+cycle. The table gives the rule for each gate in terms of the register state
+at the start of the cycle. An open gate where the rule says closed changes no
+port, because the registers reload values that nothing reads, so the
+testbench compares every gate's enable at the cell pin with its rule at every
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open when
+   * - ``u_interpolator.g_stage_gate[5]`` and
+       ``u_interpolator.u_channel_*.g_stage_gate[5]``
+     - Edge 5 of the interpolator and of each channel
+     - The texel register holds a pixel (``in_valid``).
+   * - ``u_interpolator.g_stage_gate[n]`` and
+       ``u_interpolator.u_channel_*.g_stage_gate[n]``, n = 6 to 11
+     - Edge ``n`` of the interpolator and of each channel
+     - Stage ``n-1`` holds a pixel (``stage_valid[n-1]``).
+   * - ``u_texel_crossbar.u_clock_gate``
+     - Pixel fields of the texel register
+     - The head pixel left the queue at the last edge (``select_valid``,
+       equal to ``pix_credit``).
+   * - ``u_texel_crossbar.g_slot[s].u_clock_gate``
+     - Texel of slot ``s``
+     - The head pixel was granted its read of slot ``s`` at the last edge
+       (``select_load[s]``).
+   * - ``u_pixel_queue.g_entry[i].u_clock_gate``
+     - Queue entry ``i`` (0 is the head)
+     - The head leaves and entry ``i+1`` is valid, or the pin pixel goes to
+       entry ``i`` as the first free entry after the head leaves. Entry 0
+       also loads a pin pixel that bypasses the empty queue.
+   * - ``u_fill_buffer.g_entry[f].u_clock_gate``
+     - Row and texels of fill entry ``f``
+     - A fill is in the pin register and ``f`` is the lowest free entry.
+   * - ``u_request_input.u_drive_gate``
+     - Pixel drive registers
+     - The request input register holds a quad (``input_valid``).
+   * - ``u_fill_input.u_broadcast_gate``
+     - Fill broadcast register
+     - The fill input register holds a fill (``input_valid``).
+   * - ``u_return_buffer.g_stage[p].u_stage_gate``
+     - Return staging register of partition ``p``
+     - Partition ``p`` drives a result (``res_valid``).
+   * - ``u_return_buffer.u_output_gate``
+     - Output register
+     - The output register is free (``ret_valid`` low or ``ret_ready``
+       high) and the skid entry or a return SRAM read holds a quad.
+   * - ``u_return_buffer.u_skid_gate``
+     - Skid entry
+     - A return SRAM read holds a quad and the output register is not free.
+   * - ``u_ring_unit.u_stall_counters.u_hold_gate``
+     - Counter snapshot
+     - The counters answer a snapshot request (``answer``): one core cycle
+       for each snapshot, between the snapshot command and the status read
+       that sees ``snapshot_ready``, and no cycle from that read to the next
+       command.
+   * - ``u_ring_unit.u_ring_node.u_counter_gate`` (ring clock)
+     - Counter registers of the ring node
+     - A snapshot lands (``snapshot_land``), and in every cycle of the ring
+       logic reset.
+
+A partition has 48 gates and the top 10 of its own. The testbench follows
+each pixel through the interpolator and channel gates of its partition from
+the gates' pins alone, so these rules and those of the request, fill and
+return staging gates also hold in a flattened design. The other rules need
+the state of the module that owns the gate and are checked only where the
+RTL hierarchy stands.
+
+A rule is checked where its gate stands as a cell instance: in the RTL runs,
+in the mutant runs, and in a gate-level run for the level that stays RTL
+there (the top's own gates around the partition's netlist, the partitions'
+gates under the top's netlist). The gate-level simulator of sign-off writes
+each cell of a netlist inline, so no probe binds to a gate inside a netlist
+and its rule is not checked there. Every run prints how many gates it probed
+and checked, and fails if a probed gate of the testbench's own rules, or any
+gate of a partition with one probed gate, was never checked.
+
 Approved cells
 --------------
 

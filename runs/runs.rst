@@ -299,3 +299,12 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``clock_gates_1``
+     - both
+     - clock gate rules in the testbench: bench, gate-level and mutant runs pass, mutants 30 of 30 at both levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -414,4 +414,31 @@ package tfu_tb_pkg;
     endfunction
   endclass
 
+  // CLOCK GATES
+  // Enable and test enable at the clock pin of every kit clock gate, taken at
+  // each edge of its clock, and the rule for the same edge. Keys are gate
+  // paths below dut, which read the same in the hierarchical RTL and in a
+  // flattened netlist, where the gates keep their names.
+  logic gate_enable[string];
+  logic gate_test_enable[string];
+  logic gate_rule[string];
+  int   gate_checks[string];
+
+  function automatic string gate_key(input string path, input string tail);
+    string head = "tfu_tb.dut.";
+    int first = 0;
+    for (int i = 0; i + head.len() <= path.len(); i++) begin
+      if (path.substr(i, i + head.len() - 1) == head) begin
+        first = i + head.len();
+        break;
+      end
+    end
+    path = path.substr(first, path.len() - tail.len() - 1);
+    // The top's netlist names its partition instances u_u_partitionN.
+    if (path.len() > 13 && path.substr(0, 12) == "u_u_partition") begin
+      path = path.substr(2, path.len() - 1);
+    end
+    return path;
+  endfunction
+
 endpackage

@@ -85,10 +85,13 @@ Closed:
 
 Also open or weak:
 
-- Two mutants survive that no test at the ports can show: a clock gate
-  enable held high, and a snapshot acknowledge held low whose snapshot still
-  lands inside the window the specification allows. The reasoning is in
-  `runs/partition_signoff_3.rst` and `runs/rtl_freeze.rst`.
+- The mutant draws leave no survivor (30 of 30 and 20 of 20 at both levels,
+  `runs/clock_gates_1.rst`). The two faults that no port shows, a channel's
+  clock gate enable held high and a snapshot acknowledge that falls back
+  between answers, are caught by the testbench's clock gate rules
+  (specification, Clock gate enables). These rules run where the gates are
+  cell instances: the RTL and mutant runs, and the level kept as RTL in a
+  gate-level run; the gate-level simulator writes a netlist's cells inline.
 - The design places 149,018 cells without taps against the requirements'
   116,000: synthesis gives 120,384, and the layout adds 10,275 hold buffers,
   9,562 repair and port buffers, 8,172 repeaters and the tree
