@@ -151,14 +151,39 @@ ci:
 	@echo "$$(grep -c pass $(CI)/tally) passed, $$(grep -c fail $(CI)/tally) failed"
 	@! grep -q fail $(CI)/tally
 
+# SIGN-OFF PARASITICS
+# Sign-off's own extraction of each level's final layout, in a folder of its
+# own, for the top's timing views and the hand-off. It runs again when the
+# layout or the level's sign-off configuration changes.
+HANDOFF_PARASITICS = $(BUILD)/parasitics
+
+$(HANDOFF_PARASITICS)/%/inputs.sha256: $(BUILD)/%/final.def FORCE
+	$(call stamp,$< $(BUILD)/$*/final.gds signoff/$*.toml,parasitics)
+
+$(HANDOFF_PARASITICS)/%/parasitics/SS.spef: $(HANDOFF_PARASITICS)/%/inputs.sha256
+	signoff run signoff/$*.toml --only parasitics --out $(HANDOFF_PARASITICS)/$*/parasitics.run > $(HANDOFF_PARASITICS)/$*/run.log 2>&1 \
+	  || { tail -20 $(HANDOFF_PARASITICS)/$*/run.log; exit 1; }
+	rm -rf $(HANDOFF_PARASITICS)/$*/parasitics && mv $(HANDOFF_PARASITICS)/$*/parasitics.run/parasitics $(HANDOFF_PARASITICS)/$*/parasitics
+	for corner in SS TT FF; do test -s $(HANDOFF_PARASITICS)/$*/parasitics/$$corner.spef \
+	  || { echo "parasitics: no $$corner.spef for $*"; exit 1; }; done
+
+$(HANDOFF_PARASITICS)/%/parasitics/TT.spef $(HANDOFF_PARASITICS)/%/parasitics/FF.spef: $(HANDOFF_PARASITICS)/%/parasitics/SS.spef ;
+.PRECIOUS: $(HANDOFF_PARASITICS)/%/inputs.sha256 $(HANDOFF_PARASITICS)/%/parasitics/SS.spef
+
 # TOP VIEWS
 # The top's LEF and one Liberty view a corner for the cluster top, each in a
-# session of its own, as for the partition.
+# session of its own, as for the partition, on sign-off's parasitics of the
+# top. The flow's own extraction differs from sign-off's on long port nets
+# (up to 17.5 ps of slack on req_valid at SS), and the views follow the
+# parasitics they are timed on.
 TOP_VIEWS = $(TOP)/views
+upper = $(shell echo $(1) | tr a-z A-Z)
 
-$(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb flow/views.tcl flow/settings_top.tcl constraints/texture_filter.func.sdc
+$(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb $(HANDOFF_PARASITICS)/texture_filter/parasitics/SS.spef \
+  flow/views.tcl flow/settings_top.tcl constraints/texture_filter.func.sdc
 	@mkdir -p $(TOP)/logs
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) \
+	VIEW_SPEF=$(HANDOFF_PARASITICS)/texture_filter/parasitics/$(call upper,$*).spef \
 	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
 	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 	$(PNR) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1 || { tail -40 $(TOP)/logs/views_$*.log; exit 1; }
@@ -172,7 +197,8 @@ views-top: $(TOP_VIEWS)/texture_filter.lef $(foreach corner,ss tt ff,$(TOP_VIEWS
 HANDOFF = $(BUILD)/handoff
 
 .PHONY: handoff views-top signoff
-handoff: final-partition final-top views-top $(CELLLIST)/approved.txt
+handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
+  $(HANDOFF_PARASITICS)/filter_partition/parasitics/SS.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/texture_filter.gds
 	cp $(PARTITION)/final.gds $(HANDOFF)/filter_partition.gds
@@ -180,10 +206,10 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt
 	cp $(PARTITION)/final.v $(HANDOFF)/filter_partition.v
 	cp $(TOP_VIEWS)/texture_filter.lef $(TOP_VIEWS)/texture_filter_*.lib $(HANDOFF)/
 	cp $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_*.lib $(HANDOFF)/
-	cp $(TOP)/views_ss.spef $(HANDOFF)/texture_filter_ss.spef
-	cp $(TOP)/views_ff.spef $(HANDOFF)/texture_filter_ff.spef
-	cp $(PARTITION)/views_ss.spef $(HANDOFF)/filter_partition_ss.spef
-	cp $(PARTITION)/views_ff.spef $(HANDOFF)/filter_partition_ff.spef
+	cp $(HANDOFF_PARASITICS)/texture_filter/parasitics/SS.spef $(HANDOFF)/texture_filter_ss.spef
+	cp $(HANDOFF_PARASITICS)/texture_filter/parasitics/FF.spef $(HANDOFF)/texture_filter_ff.spef
+	cp $(HANDOFF_PARASITICS)/filter_partition/parasitics/SS.spef $(HANDOFF)/filter_partition_ss.spef
+	cp $(HANDOFF_PARASITICS)/filter_partition/parasitics/FF.spef $(HANDOFF)/filter_partition_ff.spef
 	cp constraints/texture_filter.func.sdc constraints/texture_filter.shift.sdc $(HANDOFF)/
 	cp constraints/filter_partition.func.sdc constraints/filter_partition.shift.sdc $(HANDOFF)/
 	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt

@@ -39,7 +39,8 @@ committed, because each view is made from the committed RTL and scripts.
    * - ``texture_filter.v``, ``filter_partition.v``
      - The final netlists, with the scan chains stitched.
    * - ``texture_filter_{ss,ff}.spef``, ``filter_partition_{ss,ff}.spef``
-     - Parasitics of the routed layouts, for flat timing of the chip.
+     - Sign-off's parasitics of the routed layouts, for flat timing of the
+       chip.
    * - ``texture_filter.{func,shift}.sdc``
      - The block's constraints in both modes, with the port budgets.
    * - ``filter_partition.{func,shift}.sdc``
@@ -55,14 +56,19 @@ committed, because each view is made from the committed RTL and scripts.
        list, and ``cell_report.py NETLIST --cells DIR --macro NAME...``
        checks a netlist against it.
 
-The Liberty views carry no derates of their own, so the cluster must derate
-the block's cell as it derates every other cell (5% early and late). With
-that, a comparison with flat timing at SS and FF (``view_check_1``) agreed
-within 5 ps on most sampled ports, but ``req_valid`` reads up to 22.8 ps
-more setup slack on the view, and ``ring_in_valid``, ``ring_in_data[7]``,
-``ret_ready`` and ``req_ready`` up to 13.4 ps more hold slack. The cluster's
-margins on those ports must cover the differences until their cause is
-found.
+The top's Liberty views are timed on sign-off's extraction of the final
+layout, the same parasitics that signed the block off, and carry no derates
+of their own, so the cluster must derate the block's cell as it derates every
+other cell (5% early and late). With that, a comparison with flat timing at
+SS and FF on 42 sampled slacks of the request, fill, return and ring ports
+(``view_check_2``) agrees within 1.3 ps on the optimistic side everywhere;
+the views read up to 7.0 ps less slack than flat on two ring inputs
+(``ring_in_data[0]`` hold, ``ring_in_valid`` setup). Views timed on the
+flow's own extraction had been up to 22.8 ps optimistic (``view_check_1``).
+
+The partition's views are timed on the flow's own extraction, since the
+block's layout reads them; they serve for reading the partition netlist, not
+for sign-off timing. The SPEF files of both levels are sign-off's.
 
 The SRAM macros (``fakeram7_128x64`` in the partitions, ``fakeregfile_64x64``
 at the top) have typical-corner views only. Their Liberty carries a 10%
@@ -295,5 +301,6 @@ The specification lists these with their figures (Known limits).
   columns raise the latency to 26 cycles.
 * DRC was read in draws of windows, about 109 of the partition's 165 and 457
   of the block's 960 in all, every draw clean.
-* The block's timing views differ from flat timing by more than 5 ps on a
-  few ports, optimistic for hold by up to 13.4 ps (Views).
+* The block's timing views are up to 1.3 ps optimistic against flat timing
+  on the sampled ports (``ring_in_valid`` hold), and up to 7.0 ps
+  pessimistic on two ring inputs (Views).

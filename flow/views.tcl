@@ -57,10 +57,20 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # PARASITICS
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/views_$corner.spef
-read_spef $results/views_$corner.spef
+# VIEW_SPEF names sign-off's extraction of this layout where the view is
+# timed on it (the top). Without it the flow extracts its own (the
+# partition, whose views the top's layout reads).
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  if {![file readable $::env(VIEW_SPEF)]} {
+    error "views: parasitics $::env(VIEW_SPEF) not found"
+  }
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/views_$corner.spef
+  read_spef $results/views_$corner.spef
+}
 
 # RESERVED M7 TRACKS
 # The abstract blocks every layer that the block uses over the whole die,

@@ -308,3 +308,12 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``view_check_2``
+     - top
+     - the top's Liberty views timed on sign-off's parasitics, against flat timing, SS and FF
+     - n/a
+     - n/a
+     - views at most 1.3 ps optimistic (``ring_in_valid`` hold)
+     - n/a
+     - n/a
+     - n/a

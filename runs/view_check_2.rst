@@ -1,0 +1,87 @@
+The top's timing views on sign-off's parasitics
+===============================================
+
+``view_check_1`` found the top's Liberty views optimistic against flat timing
+on a few ports: up to 22.8 ps of setup on ``req_valid`` and up to 13.4 ps of
+hold on ``ring_in_valid``. This run finds the cause and removes it.
+
+Cause
+-----
+
+The views were timed on the flow's own extraction of the top
+(``views_ss.spef``), and flat timing reads sign-off's (``parasitics/SS.spef``
+of ``top_signoff_6``). The two extractions set different via resistances.
+Flat timing at SS on the flow's parasitics, with the same script and
+constraints (``scripts/view_check.tcl``, both final netlists), agrees with the
+view within 1 ps on every sampled port except three ring inputs:
+
+.. list-table:: Slack at SS, ps
+   :header-rows: 1
+
+   * - Port
+     - View (flow's parasitics)
+     - Flat, flow's parasitics
+     - Flat, sign-off's parasitics
+   * - ``req_valid`` setup
+     - 749.6
+     - 749.6
+     - 732.1
+   * - ``req_valid`` hold
+     - -82.6
+     - -82.7
+     - -64.9
+   * - ``ring_in_valid`` hold
+     - 315.8
+     - 313.5
+     - 302.4
+   * - ``ring_in_data[7]`` hold
+     - 248.3
+     - 248.6
+     - 238.6
+
+So the view was a faithful model of the wrong parasitics. ``write_timing_model``
+takes its input arcs from the worst register of each port, without derates
+or uncertainty, and these match the flat figures on the same parasitics.
+
+Fix
+---
+
+``make views-top`` now runs sign-off's extraction of the final top layout
+(``signoff run signoff/texture_filter.toml --only parasitics`` into
+``build/parasitics/texture_filter``, again only when the layout or the
+configuration changes) and each corner's view session reads that SPEF in
+place of the flow's extraction (``VIEW_SPEF`` in ``flow/views.tcl``). The
+hand-off SPEF of both levels are sign-off's too. The partition's views keep
+the flow's extraction, because the top's layout reads them; they are handed
+off for reading the partition netlist only.
+
+Result
+------
+
+``make view-check CHECK_STAGE=final`` on the new views, flat timing on the
+sign-off parasitics of ``top_signoff_6`` and ``partition_signoff_5``:
+
+.. list-table:: Slack on the view minus slack flat, ps, largest of each sign
+   :header-rows: 1
+
+   * - Corner
+     - Most optimistic (view more slack)
+     - Most pessimistic (view less slack)
+     - Ports within 1.5 ps
+   * - SS
+     - +1.1, ``ring_in_valid`` hold
+     - -7.0, ``ring_in_data[0]`` hold; -6.3, ``ring_in_valid`` setup
+     - 38 of 42 slacks
+   * - FF
+     - +1.3, ``ring_in_valid`` hold
+     - -4.3, ``ring_in_data[0]`` hold; -3.5, ``ring_in_valid`` setup
+     - 38 of 42 slacks
+
+Every difference of more than 1.3 ps is on the safe side: the view shows less
+slack than the layout has. The residue is on the ring inputs, the longest
+port nets of the block; its cause was not analysed further. The cluster's
+hold margin on the ring inputs needs to cover 1.3 ps of optimism, and the
+other ports 0.7 ps.
+
+The views carry no derates; the cluster must derate the block's cell as it
+derates its own (5%), as in ``view_check_1``.

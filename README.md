@@ -103,10 +103,10 @@ Also open or weak:
   sign-off asks. Picking it on the wires broke setup at the route gate, and
   was not kept (`runs/tree_and_hold_1.rst`).
 - The top's timing views, held to flat timing on sampled ports of each
-  interface at SS and FF, read up to 22.8 ps more setup slack on
-  `req_valid` and up to 13.4 ps more hold slack on `ring_in_valid` and three
-  other ports than the layout has; the cause is not found
-  (`runs/view_check_1.rst`).
+  interface at SS and FF, are up to 1.3 ps optimistic (`ring_in_valid`
+  hold) and up to 7.0 ps pessimistic on two ring inputs, now that they are
+  timed on sign-off's parasitics; on the flow's own extraction they had been
+  up to 22.8 ps optimistic (`runs/view_check_1.rst`, `runs/view_check_2.rst`).
 - Repair at global route buffers 16,274 of the top's nets and then takes
   20,869 buffers out again; the churn is recorded, not cured.
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
