@@ -85,3 +85,19 @@ other ports 0.7 ps.
 
 The views carry no derates; the cluster must derate the block's cell as it
 derates its own (5%), as in ``view_check_1``.
+
+The check
+---------
+
+``make view-check`` now fails where a view shows more than 5 ps of slack
+that the flat layout does not have (``VIEW_MARGIN``), and it is one of the
+project checks. ``make view-check-flow-view-case`` writes the SS view again
+on the flow's own extraction and expects the check to refuse it; it did:
+
+.. code-block:: text
+
+   view_check SS: request  req_valid        setup view    749.6 flat    732.1 difference   17.5 FAIL: view optimistic by more than 5 ps
+   view_check SS: request  req_ready        hold  view    597.6 flat    588.4 difference    9.2 FAIL: view optimistic by more than 5 ps
+   view_check SS: ring     ring_in_valid    hold  view    315.8 flat    302.4 difference   13.4 FAIL: view optimistic by more than 5 ps
+   view_check SS: ring     ring_in_data[7]  hold  view    248.3 flat    238.6 difference    9.7 FAIL: view optimistic by more than 5 ps
+   view_check refused the view timed on the flow's own extraction

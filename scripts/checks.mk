@@ -21,7 +21,7 @@ PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
-  boundary-report boundary-report-margin-case
+  boundary-report boundary-report-margin-case view-check view-check-flow-view-case
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases \
   check-strap-alignment-cases
@@ -327,28 +327,51 @@ boundary-report-margin-case: clock-report-partition
 
 # VIEW CHECK
 # A few ports of each interface timed on the top's Liberty view and on the
-# flat layout, at SS and FF, from the clock at its port. Differences over
-# 5 ps are marked.
+# flat layout, at SS and FF, from the clock at its port. The check fails
+# where a view shows more than VIEW_MARGIN ps of slack that the flat layout
+# does not have; differences the other way are printed only.
 VIEW_CHECK = $(CHECKS)/view_check
-view_check_flat_spef = $(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$(1)))
+VIEW_MARGIN = 5
 
-.PHONY: view-check
+# $(1) corner in capitals, $(2) the view, $(3) output folder
+define view_compare
+mkdir -p $(3); \
+if [ $(1) = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
+VIEW_SOURCE=view VIEW_CORNER=$(1) VIEW_REPORT=$(3)/view.$(1).rpt \
+  VIEW_LIBERTY="$$liberty $(2)" $(STA) scripts/view_check.tcl > $(3)/view.$(1).log 2>&1 \
+  || { tail -3 $(3)/view.$(1).log; exit 1; }; \
+VIEW_SOURCE=flat VIEW_CORNER=$(1) VIEW_REPORT=$(3)/flat.$(1).rpt VIEW_LIBERTY="$$liberty" \
+  VIEW_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
+  VIEW_SPEF=$(call check_spef,texture_filter,$(1)) \
+  VIEW_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$(1)))" \
+  $(STA) scripts/view_check.tcl > $(3)/flat.$(1).log 2>&1 || { tail -3 $(3)/flat.$(1).log; exit 1; }; \
+paste $(3)/view.$(1).rpt $(3)/flat.$(1).rpt | awk -v corner=$(1) -v margin=$(VIEW_MARGIN) \
+  'NF != 8 || $$1 != $$5 || $$2 != $$6 || $$3 != $$7 { print "view_check: FAIL: the reports do not pair at line " NR; bad = 1; next } \
+   { d = $$4 - $$8; n++; over = d > margin; bad = bad || over; \
+     printf "view_check %s: %-8s %-16s %-5s view %8.1f flat %8.1f difference %6.1f%s\n", \
+     corner, $$1, $$2, $$3, $$4, $$8, d, over ? " FAIL: view optimistic by more than " margin " ps" : "" } \
+   END { if (n == 0) { print "view_check: FAIL: no slacks compared"; bad = 1 } exit bad }' > $(3)/$(1).txt; \
+status=$$?; cat $(3)/$(1).txt; exit $$status
+endef
+
+.PHONY: view-check view-check-flow-view-case
 view-check: PNR_THREADS = $(CHECK_THREADS)
 view-check: views-top
-	@mkdir -p $(VIEW_CHECK)
 	@for corner in SS FF; do \
-	  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
-	  view=$(TOP_VIEWS)/texture_filter_$$(echo $$corner | tr A-Z a-z).lib; \
-	  VIEW_SOURCE=view VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECK)/view.$$corner.rpt \
-	    VIEW_LIBERTY="$$liberty $$view" $(STA) scripts/view_check.tcl > $(VIEW_CHECK)/view.$$corner.log 2>&1 \
-	    || { tail -3 $(VIEW_CHECK)/view.$$corner.log; exit 1; }; \
-	  VIEW_SOURCE=flat VIEW_CORNER=$$corner VIEW_REPORT=$(VIEW_CHECK)/flat.$$corner.rpt VIEW_LIBERTY="$$liberty" \
-	    VIEW_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
-	    VIEW_SPEF=$(call check_spef,texture_filter,$$corner) \
-	    VIEW_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$$corner))" \
-	    $(STA) scripts/view_check.tcl > $(VIEW_CHECK)/flat.$$corner.log 2>&1 || { tail -3 $(VIEW_CHECK)/flat.$$corner.log; exit 1; }; \
-	  paste $(VIEW_CHECK)/view.$$corner.rpt $(VIEW_CHECK)/flat.$$corner.rpt | awk -v corner=$$corner \
-	    '{ if ($$1 != $$5 || $$2 != $$6 || $$3 != $$7) { print "view_check: FAIL: the reports do not pair"; exit 1 } \
-	       d = $$4 - $$8; printf "view_check %s: %-8s %-16s %-5s view %8.1f flat %8.1f difference %6.1f%s\n", \
-	       corner, $$1, $$2, $$3, $$4, $$8, d, (d > 5 || d < -5) ? " over 5 ps" : "" }' | tee $(VIEW_CHECK)/$$corner.txt; \
+	  ( $(call view_compare,$$corner,$(TOP_VIEWS)/texture_filter_$$(echo $$corner | tr A-Z a-z).lib,$(VIEW_CHECK)) ) || exit 1; \
 	done
+
+# Bad input: a view of the top timed on the flow's own extraction, which was
+# up to 22.8 ps optimistic at SS on req_valid, must fail the check.
+VIEW_CASE = $(CHECKS)/view_cases
+view-check-flow-view-case: PNR_THREADS = $(CHECK_THREADS)
+view-check-flow-view-case: $(TOP)/final.odb
+	@mkdir -p $(VIEW_CASE)
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=ss VIEW_DIR=$(VIEW_CASE) VIEW_SPEF= \
+	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
+	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
+	$(PNR) flow/views.tcl > $(VIEW_CASE)/views_ss.log 2>&1 || { tail -20 $(VIEW_CASE)/views_ss.log; exit 1; }
+	@status=0; ( $(call view_compare,SS,$(VIEW_CASE)/texture_filter_ss.lib,$(VIEW_CASE)) ) > $(VIEW_CASE)/check.log 2>&1 || status=$$?; \
+	  test $$status -eq 1 && grep -q "req_valid .* FAIL: view optimistic" $(VIEW_CASE)/check.log \
+	  || { echo "view_check did not refuse the view on the flow's extraction (status $$status)"; tail -5 $(VIEW_CASE)/check.log; exit 1; }
+	@echo "view_check refused the view timed on the flow's own extraction"

@@ -80,8 +80,9 @@ Closed:
   parasitics of another layout), the clock report, the reserved M7 track
   check on the layout and the hand-off abstract, the M6 to M8 strap
   alignment check, the boundary report that holds the partition's minimum
-  input delays to the top's layout, and the cell budget, each shown failing
-  on a bad input in `tests/cases/`.
+  input delays to the top's layout, the cell budget, and the view check
+  that holds the top's timing views to flat timing within 5 ps, each shown
+  failing on a bad input (in `tests/cases/`, or built by a case target).
 
 Also open or weak:
 
