@@ -222,17 +222,19 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
 
 # SIGN-OFF
 # Both levels from RTL to GDS, then the whole sign-off of each level, the
-# partition first, and the project's own checks. Every step runs, and any
-# failure fails the target.
+# partition first, the project's own checks and the hand-off. Every step
+# runs, and any failure fails the target. SIGNOFF_ARGS reaches both whole
+# runs: make signoff SIGNOFF_ARGS=--release gives the release bars.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_ARGS =
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/tally
 	@$(call signoff_step,layout,$(MAKE) final-partition final-top)
-	@$(call signoff_step,filter_partition,signoff run signoff/filter_partition.toml)
-	@$(call signoff_step,texture_filter,signoff run signoff/texture_filter.toml)
+	@$(call signoff_step,filter_partition,signoff run signoff/filter_partition.toml $(SIGNOFF_ARGS))
+	@$(call signoff_step,texture_filter,signoff run signoff/texture_filter.toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
-	@$(call signoff_step,instance_report,$(MAKE) handoff)
+	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"
 	@! grep -q fail $(SIGNOFF_LOGS)/tally
 

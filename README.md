@@ -165,7 +165,7 @@ the project's sign-off. Results go to `build/`.
 | `make ci` | the test command: bench, coverage and mutants through sign-off, the partition's flow through placement with its equivalence proof, early sign-off of both levels, and the project checks on their bad inputs |
 | `make final-partition` | the partition from RTL to GDS and its timing views |
 | `make final-top` | the top from RTL to the merged GDS |
-| `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level, the project's own checks and the hand-off; `SIGNOFF_ARGS=--release` gives both whole runs the release bars |
 | `make handoff` | the hand-off views in `build/handoff/` |
 
 CI runs `bash .ci/run`, which installs what the flow needs beside the EDA
