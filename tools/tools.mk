@@ -53,3 +53,12 @@ endef
 # Gate-level runs: four states, the kit's cell models without their timing
 # blocks. The scan shift and four-state reset checks use it.
 SIM_GATE = poppy sim -nospecify --threads 4
+
+# White-box testbench build for the clock gate check: the simulator in its
+# Verilator mode, with the options that the sign-off bench is built with.
+# Arguments: build folder, source files (packages first).
+define sim_build_bench
+$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+  --Mdir $(1) --top-module tfu_tb -o bench $(2) > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
+endef
