@@ -142,6 +142,7 @@ ci:
 	@$(call ci_step,bench,signoff run signoff/texture_filter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_top)
 	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only $(CI_PARTITION_CHECKS) --out $(CI)/signoff_partition)
 	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
+	@$(call ci_step,clock_gates,$(MAKE) clock-gate-check)
 	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
 	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-partition NETLIST=$(PARTITION)/4_global_place.v)
 	@$(call ci_step,top_synthesis,$(MAKE) synth-top)

@@ -1230,21 +1230,21 @@ edge.
      - A snapshot lands (``snapshot_land``), and in every cycle of the ring
        logic reset.
 
-A partition has 48 gates and the top 10 of its own. The testbench follows
-each pixel through the interpolator and channel gates of its partition from
-the gates' pins alone, so these rules and those of the request, fill and
-return staging gates also hold in a flattened design. The other rules need
-the state of the module that owns the gate and are checked only where the
-RTL hierarchy stands.
+A partition has 48 gates and the top 10 of its own. The testbench holds
+every gate to its rule at every core edge outside reset and shift, reading
+each enable at the clock gate cell's pins. It follows each pixel through the
+crossbar, interpolator and channel gates of its partition, checks the
+request, fill and return staging gates against its own handshakes, counts
+the snapshot hold gate's open cycles against the ring traffic, and takes the
+queue, fill buffer, crossbar slot, return output, skid and ring counter
+gates' rules from checkers in the modules that own them.
 
-A rule is checked where its gate stands as a cell instance: in the RTL runs,
-in the mutant runs, and in a gate-level run for the level that stays RTL
-there (the top's own gates around the partition's netlist, the partitions'
-gates under the top's netlist). The gate-level simulator of sign-off writes
-each cell of a netlist inline, so no probe binds to a gate inside a netlist
-and its rule is not checked there. Every run prints how many gates it probed
-and checked, and fails if a probed gate of the testbench's own rules, or any
-gate of a partition with one probed gate, was never checked.
+The probes and checkers reach inside the design, which the sign-off bench
+may not do, so they lie in a file of their own (``tb/clock_gate_probes.sv``)
+that only ``make clock-gate-check`` builds in, running every run of the
+bench's list on the RTL. The sign-off bench builds without it, checks no
+gate and says so in each run, and the sign-off mutant runs therefore cannot
+catch a fault that only a clock gate shows.
 
 Approved cells
 --------------

@@ -1,7 +1,7 @@
 Clock gate rules in the testbench
 =================================
 
-Before this change the mutant draws left one survivor at each level:
+The mutant draws leave one survivor at each level:
 
 .. code-block:: text
 
@@ -21,8 +21,11 @@ between the command and ``snapshot_ready``, as the interface allows, so no
 port shows it either. Both faults cost power in a clock gate that opens when
 it should not.
 
+The rule and the check
+----------------------
+
 The specification now states when each of the 58 gates (48 in a partition, 10
-in the top) is open, under Scan and clock gating, Clock gate enables, and the
+in the top) is open (Scan and clock gating, Clock gate enables), and the
 testbench checks every gate against that rule at every core edge outside
 reset and shift:
 
@@ -30,116 +33,112 @@ reset and shift:
   that ``rtl/common/clock_gate.sv`` places) records the enable at its pin.
 * The testbench follows each pixel through the crossbar, interpolator and
   channel gates of its partition and the return staging gates, and checks
-  the request and fill gates against its own handshakes. These rules read
-  only gate pins, so they also run on the flattened design of the mutant
-  runs.
+  the request and fill gates against its own handshakes.
 * The queue, fill buffer, crossbar slot, return output, skid, hold and ring
-  counter gates are checked by small checkers bound into their modules, which
-  exist only in the RTL hierarchy.
+  counter gates are checked by small checkers bound into their modules.
 * The snapshot hold gate is also counted from its pin against the ring
   traffic: one open cycle for each snapshot between the command and the
   status read that sees ``snapshot_ready``, and none from that read to the
   next command. Windows with a reset inside, or with a command that came
   while a copy was under way, are not judged.
 
-Every run prints how many gates it probed and checked and how many snapshot
-windows it judged. It fails when a probed gate of the testbench's own rules,
-or any gate of a partition that has one gate probed, was never checked.
+Each run prints how many gates it probed and checked and how many snapshot
+windows it judged, and fails when a gate of the testbench's rules or a probed
+gate was never checked, or no window was judged.
 
-Where the rules run
--------------------
+Why it is a check of its own
+----------------------------
 
-The sign-off gate-level runs write every cell of a netlist inline, so no probe
-binds to a gate inside a netlist, and the first version of the checks failed
-there: a rule that followed an unprobed gate read it as 0 and the return
-staging gate was flagged (``enable 1 where its rule gives 0``, all 24 runs of
-the partition). A rule is now set only where the gate it follows was probed,
-and the bound checkers start only after their reset has been seen low, since
-the gate-level runs start from random and all-ones states. The top's netlist
-names its partition instances ``u_u_partitionN``; the probe key drops the
-doubled prefix, so the partitions' RTL gates under the top's netlist are
-checked by the testbench's rules.
-
-.. list-table:: What the runs printed (``signoff run ... --only bench,gatesim,mutants``)
-   :header-rows: 1
-
-   * - Run
-     - Gates probed
-     - Gates checked
-     - Snapshot windows judged
-   * - RTL bench, both levels (12 of the runs that reach the end)
-     - 202
-     - 202
-     - 1 to 9 a run
-   * - Gate level, partition netlists (synthesis and final) under the top's RTL
-     - 10 (the top's own)
-     - 6 (the return staging gates follow partition gates that are inline)
-     - 1 to 9 a run
-   * - Gate level, top netlists (synthesis and final) over the partitions' RTL
-     - 192 (the partitions' gates)
-     - 192
-     - 0 (the hold gate is inline)
-
-Bad inputs
-----------
-
-Two copies of the repository outside it, each with one change, were run with
-``signoff run signoff/texture_filter.toml --only bench``:
+The first version bound the probes and checkers from the sign-off bench. Its
+bench, gate-level and mutant runs passed, and the mutant draws then caught
+both faults (30 of 30 at both levels). The whole partition run with the
+release bars then failed the design check:
 
 .. code-block:: text
 
-   interpolator.sv, stage 11 gate enable tied high (.enable (n == 11 ? 1'b1 : stage_load[n])):
-   FAIL  bench  ... BENCH FAIL clock gate u_partition0.u_interpolator.g_stage_gate[11].u_gate:
-                    enable 1 where its rule gives 0 (test core_reset, seed 1, core cycle 77, ...)
+   FAIL  design  13 of 14 items passed
+         fail bench/inside: 7 places where the bench reaches inside the design:
+              tb/tfu_tb.sv:2677 bind ICGx2_ASAP7_75t_R, tb/tfu_tb.sv:2678 bind pixel_queue, ...
 
-   return_buffer.sv, skid gate enable tied high (.enable (1'b1)):
-   FAIL  bench  ... BENCH FAIL clock gate u_return_buffer.u_skid_gate:
-                    enable 1 where its rule gives 0 (test core_reset, seed 1, core cycle 77, ...)
+The sign-off bench may not reach inside the design. The probes, the checkers
+and their ``bind`` lines moved to ``tb/clock_gate_probes.sv``, which the
+sign-off bench does not list, and ``make clock-gate-check`` builds the
+testbench with it (in the simulator's Verilator mode, with the sign-off
+bench's options and the project's own clock gate model) and runs every run
+of the bench's list on the RTL. The sign-off bench keeps the rule code, binds
+no probe, and prints that it checked no gate. The sign-off mutant runs use
+the sign-off bench, so both mutants survive there again, as the runs below
+show; they are caught by the white-box check, not by sign-off.
 
-The snapshot window check was seen failing on the top's mutant 15 itself:
+A further finding of the first version: the sign-off gate-level runs write
+every cell of a netlist inline, so a probe cannot bind to a gate in a
+netlist at all, and a rule that followed an unprobed gate read it as 0 and
+flagged the return staging gate in all 24 gate-level runs of the partition.
+Rules are now set only where the gate they follow was probed.
+
+Runs
+----
+
+``make clock-gate-check``, all twelve runs of the bench's list:
 
 .. code-block:: text
 
-   BENCH FAIL clock gate u_ring_unit.u_stall_counters.u_hold_gate: open in 23 core cycles for one
-   snapshot, where its rule gives 1 (test accuracy, seed 1, core cycle 1111, ring cycle 253, 1011000 ps)
+   clock_gate_check: pass +test=workload +seed=1: clock gates: 202 probed, 202 checked against their rule, 1 windows of the snapshot hold gate judged
+   clock_gate_check: pass +test=conflict +seed=1: clock gates: 202 probed, 202 checked against their rule, 3 windows of the snapshot hold gate judged
+   clock_gate_check: pass +test=core_reset +seed=1: clock gates: 202 probed, 202 checked against their rule, 9 windows of the snapshot hold gate judged
+   clock_gate_check: pass +test=ring_config +seed=1: clock gates: 202 probed, 202 checked against their rule, 5 windows of the snapshot hold gate judged
+   (and eight more, each 202 of 202)
 
-The other gates' checks were not each shown failing on a bad input of their
-own.
-
-Sign-off runs
--------------
+``make clock-gate-check-cases``, two patches of ``tests/cases/`` on a copy of
+the RTL, one for each survivor:
 
 .. code-block:: text
 
-   filter_partition  --only bench,gatesim,mutants
+   clock_gate_check refused clock_gate_stage11_open: BENCH FAIL clock gate
+     u_partition0.u_interpolator.g_stage_gate[11].u_gate: enable 1 where its rule gives 0
+     (test workload, seed 1, core cycle 77, ring cycle 17, 70070 ps)
+   clock_gate_check refused snapshot_ack_falls_back: BENCH FAIL clock gate
+     u_ring_unit.u_stall_counters.u_hold_gate: open in 23 core cycles for one snapshot, where
+     its rule gives 1 (test workload, seed 1, core cycle 4465, ring cycle 1016, 4063300 ps)
+
+The stage 11 patch stands for the partition's survivor (the same gate held
+open, from another stage), and the acknowledge patch is the top's survivor
+written as RTL. The other gates' checks were not each shown failing on a bad
+input of their own; with the bound version, a skid gate enable tied high
+also failed (``u_return_buffer.u_skid_gate: enable 1 where its rule gives
+0``).
+
+Sign-off runs of the final bench
+--------------------------------
+
+``signoff run signoff/filter_partition.toml --only design,bench,gatesim,mutants``
+and the same for ``texture_filter``:
+
+.. code-block:: text
+
+   filter_partition
+   PASS  design       14 of 14 items passed
    PASS  bench        15 of 15 items passed
-   PASS  mutants      2 of 2 items passed, 160 s
-         all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   PASS  mutants      2 of 2 items passed
+         all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
          control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
-   PASS  gatesim      24 of 24 items passed, 164 s
+         note: survivor 9 (all): rtl/common/clock_gate.sv:9: u_interpolator.stage_valid[10] stuck at 1 at pin ENA of
+               u_interpolator.u_channel_blue.g_stage_gate[11].u_gate.u_icg
+   PASS  gatesim      24 of 24 items passed
 
-   texture_filter  --only bench,mutants, then --only gatesim
-   PASS  bench        16 of 16 items passed, 63 s
-   PASS  mutants      2 of 2 items passed, 187 s
-         all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   texture_filter
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+         all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
          control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
-   PASS  gatesim      24 of 24 items passed, 104 s
+         note: survivor 15 (all): rtl/top/stall_counters.sv:111: u_ring_unit.u_stall_counters.snapshot_ack stuck at 0 ...
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mutants caught before
-     - Mutants caught after
-     - Caught by
-   * - Partition
-     - 29 of 30, 20 of 20
-     - 30 of 30, 20 of 20
-     - mutant 9: the blue channel's stage 11 gate rule (test accuracy)
-   * - Top
-     - 29 of 30, 20 of 20
-     - 30 of 30, 20 of 20
-     - mutant 15: the snapshot hold gate window (test accuracy)
+Each sign-off bench run prints ``clock gates: no probe bound (sign-off bench,
+ports only); the rules run in make clock-gate-check``. The mutant result is
+kept as it came out: 29 of 30 and 20 of 20 at each level, within the bars of
+26 and 14.
 
 Core reset at the second edge
 -----------------------------
@@ -157,10 +156,9 @@ third edge" allows a case that the design does not produce.
 Limits
 ------
 
-* The probe binds to ``ICGx2_ASAP7_75t_R`` by name. The RTL places only that
-  cell; the final netlists' resized gates are never probed, since the
-  gate-level runs write cells inline in any case.
+* The clock gate rules run on the RTL only. Gate-level runs cannot probe a
+  gate, and the sign-off bench and its mutant runs do not hold the probes.
+* The probe binds to ``ICGx2_ASAP7_75t_R`` by name, the only clock gate cell
+  that the RTL places.
 * The ring counter gate's rule also holds in every cycle of the ring logic
   reset; that part is not checked, as no rule runs inside a reset.
-* The top's bench runs take 41 s together, over the 40 s that the sign-off
-  command names as the point where gate-level and mutant runs get slow.

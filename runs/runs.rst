@@ -301,7 +301,7 @@ the report lines of each run.
      - n/a
    * - ``clock_gates_1``
      - both
-     - clock gate rules in the testbench: bench, gate-level and mutant runs pass, mutants 30 of 30 at both levels
+     - clock gate rules: make clock-gate-check passes all twelve runs and refuses both survivors as RTL patches; sign-off mutants stay 29 of 30 at both levels
      - n/a
      - n/a
      - n/a

@@ -21,9 +21,9 @@ PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
-  boundary-report boundary-report-margin-case view-check view-check-flow-view-case
+  boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
-  cell-budget-cases boundary-report-cases \
+  cell-budget-cases boundary-report-cases clock-gate-check-cases \
   check-strap-alignment-cases
 
 # GATE-LEVEL SIMULATION
@@ -375,3 +375,52 @@ view-check-flow-view-case: $(TOP)/final.odb
 	  test $$status -eq 1 && grep -q "req_valid .* FAIL: view optimistic" $(VIEW_CASE)/check.log \
 	  || { echo "view_check did not refuse the view on the flow's extraction (status $$status)"; tail -5 $(VIEW_CASE)/check.log; exit 1; }
 	@echo "view_check refused the view timed on the flow's own extraction"
+
+# CLOCK GATE CHECK
+# The testbench built with tb/clock_gate_probes.sv, which binds a probe into
+# every clock gate and rule checkers into the modules that own them. The
+# sign-off bench may not reach inside the design, so it builds without that
+# file and checks no gate. Every run of the bench's list must pass here with
+# every gate checked against its rule (specification, Clock gate enables).
+CLOCK_GATE_CHECK = $(CHECKS)/clock_gates
+CLOCK_GATE_JSON = designs/texture_filter.json
+clock_gate_json = $(shell $(PYTHON) -c "import json; d = json.load(open('$(CLOCK_GATE_JSON)')); print(' '.join($(1)))")
+CLOCK_GATE_PERIOD = $(call clock_gate_json,[str(d['clocks'][0]['period_ns'])])
+clock_gate_sources = $(addprefix $(1)/,$(call clock_gate_json,d['files'])) tests/cells/ICGx2_ASAP7_75t_R.v \
+  tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv $(call clock_gate_json,d['bench']['files']) tb/clock_gate_probes.sv
+
+# $(1) build folder, $(2) plusargs of one run, $(3) log
+define clock_gate_run
+$(1)/bench $(2) +period_ns=$(CLOCK_GATE_PERIOD) > $(3) 2>&1
+endef
+
+.PHONY: clock-gate-check clock-gate-check-cases
+clock-gate-check:
+	@rm -rf $(CLOCK_GATE_CHECK) && mkdir -p $(CLOCK_GATE_CHECK)
+	$(call sim_build_bench,$(CLOCK_GATE_CHECK)/obj,$(call clock_gate_sources,.))
+	@$(PYTHON) -c "import json; [print(p) for p in json.load(open('$(CLOCK_GATE_JSON)'))['bench']['plusargs']]" > $(CLOCK_GATE_CHECK)/runs.txt
+	@test -s $(CLOCK_GATE_CHECK)/runs.txt || { echo "clock_gate_check: FAIL: no runs listed"; exit 1; }
+	@status=0; n=0; while read -r args; do n=$$((n + 1)); log=$(CLOCK_GATE_CHECK)/run$$n.log; \
+	  $(call clock_gate_run,$(CLOCK_GATE_CHECK)/obj,$$args,$$log); \
+	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && grep -q "^clock gates: [0-9]* probed" $$log; then \
+	    echo "clock_gate_check: pass $$args: $$(grep '^clock gates:' $$log)"; \
+	  else echo "clock_gate_check: FAIL $$args: $$(grep -m1 'BENCH FAIL\|clock gates:' $$log || tail -1 $$log)"; status=1; fi; \
+	done < $(CLOCK_GATE_CHECK)/runs.txt; exit $$status
+
+# Bad inputs: a copy of the RTL with one patch from tests/cases, which no port
+# shows, must fail the first run of the list on a clock gate rule.
+CLOCK_GATE_CASES = clock_gate_stage11_open snapshot_ack_falls_back
+clock-gate-check-cases:
+	@rm -rf $(CHECKS)/clock_gate_cases
+	@for case in $(CLOCK_GATE_CASES); do \
+	  work=$(CHECKS)/clock_gate_cases/$$case; mkdir -p $$work && cp -r rtl $$work/ \
+	    && patch -s -p1 -d $$work < tests/cases/$$case.patch || { echo "clock_gate_check: $$case does not apply"; exit 1; }; \
+	done
+	@for case in $(CLOCK_GATE_CASES); do \
+	  work=$(CHECKS)/clock_gate_cases/$$case; \
+	  $(call sim_build_bench,$$work/obj,$(call clock_gate_sources,$$work)); \
+	  args=$$($(PYTHON) -c "import json; print(json.load(open('$(CLOCK_GATE_JSON)'))['bench']['plusargs'][0])"); \
+	  $(call clock_gate_run,$$work/obj,$$args,$$work/run.log); \
+	  if grep -q "BENCH FAIL clock gate" $$work/run.log; then echo "clock_gate_check refused $$case: $$(grep -m1 'BENCH FAIL' $$work/run.log)"; \
+	  else echo "clock_gate_check did not refuse $$case"; tail -3 $$work/run.log; exit 1; fi; \
+	done

@@ -746,12 +746,14 @@ module tfu_tb;
   end
 
   // CLOCK GATE CHECK
-  // The bench's own rules follow a pixel through the gates of its partition
-  // and need only the gates' enable pins, so they hold in a flattened design
-  // too. Each stage gate must be open exactly when the stage before it held a
-  // valid pixel at the last edge. A rule is set only where the gate whose
-  // enable it follows was probed: the gate-level runs write every cell inline,
-  // so no probe binds to a gate inside a netlist.
+  // The rules of the specification (Clock gate enables) against the enable at
+  // every gate's pin. The pins are read by the probes of
+  // tb/clock_gate_probes.sv, which only the white-box build of make
+  // clock-gate-check compiles in; the sign-off bench sees the design at its
+  // ports alone, binds no probe and checks no gate. The bench's own rules
+  // follow a pixel through the gates of its partition: each stage gate must be
+  // open exactly when the stage before it held a valid pixel at the last edge.
+  // A rule is set only where the gate whose enable it follows was probed.
   localparam int GATE_RESET_SKIP = 16;   // core edges after core_rst_n rises
   string channel_names [3] = '{"u_channel_red", "u_channel_green", "u_channel_blue"};
   bit    request_taken_before = 1'b0;
@@ -798,50 +800,44 @@ module tfu_tb;
     end
   endtask
 
-  // Where any gate of a partition was probed, every gate of the bench's rules
-  // in it must have been compared, or a probe did not bind and the check did
-  // not run. The same holds for every probed gate of the top's own rules.
+  // With the probes bound, every gate of the bench's rules must have been
+  // compared, or a probe did not bind and the check did not run, and every
+  // run must have judged a snapshot window. Without them nothing is checked,
+  // and the run says so.
   task automatic report_gates();
     string keys [$];
-    bit    needed [$];
     int    checked = 0;
-    int    unseen = 0;
-    bit    partition_probed [4];
     for (int p = 0; p < 4; p++) begin
-      string head = $sformatf("u_partition%0d.", p);
-      partition_probed[p] = 1'b0;
-      foreach (gate_enable[key]) begin
-        if (key.len() > head.len() && key.substr(0, head.len() - 1) == head) begin
-          partition_probed[p] = 1'b1;
-        end
-      end
       for (int n = 5; n <= 11; n++) begin
         keys.push_back(stage_gate(p, "", n));
-        needed.push_back(partition_probed[p]);
         for (int c = 0; c < 3; c++) begin
           keys.push_back(stage_gate(p, {channel_names[c], "."}, n));
-          needed.push_back(partition_probed[p]);
         end
       end
       keys.push_back($sformatf("u_return_buffer.g_stage[%0d].u_stage_gate", p));
-      needed.push_back(partition_probed[p] && gate_enable.exists(keys[$]));
     end
     keys.push_back("u_request_input.u_drive_gate");
-    needed.push_back(gate_enable.exists(keys[$]));
     keys.push_back("u_fill_input.u_broadcast_gate");
-    needed.push_back(gate_enable.exists(keys[$]));
     foreach (gate_enable[key]) begin
       checked += gate_checks.exists(key);
     end
+    if (!gate_probes_bound) begin
+      $display("clock gates: no probe bound (sign-off bench, ports only); the rules run in make clock-gate-check");
+      return;
+    end
     foreach (keys[i]) begin
-      if (needed[i] && !gate_checks.exists(keys[i])) begin
+      if (!gate_checks.exists(keys[i])) begin
         fail($sformatf("clock gate %s was never checked", keys[i]));
       end
-      unseen += !needed[i];
     end
-    $display("clock gates: %0d probed, %0d checked against their rule; %0d of the bench's %0d rules not checked, their gates not being cell instances here",
-             gate_enable.size(), checked, unseen, keys.size());
-    $display("clock gates: %0d windows of the snapshot hold gate checked", hold_windows_checked);
+    if (checked != gate_enable.size()) begin
+      fail($sformatf("clock gates: %0d of %0d probed gates never checked", gate_enable.size() - checked, gate_enable.size()));
+    end
+    if (hold_windows_checked == 0) begin
+      fail("clock gate u_ring_unit.u_stall_counters.u_hold_gate: no snapshot window was judged");
+    end
+    $display("clock gates: %0d probed, %0d checked against their rule, %0d windows of the snapshot hold gate judged",
+             gate_enable.size(), checked, hold_windows_checked);
   endtask
 
   // The hold gate of the counter snapshot answers each snapshot request once:
@@ -2501,183 +2497,3 @@ module tfu_tb;
   end
 
 endmodule
-
-// CLOCK GATE PROBES AND RULES
-// The probe sits in every kit clock gate, so that the bench sees the enable at
-// the cell pin in RTL and netlists alike. The rule checkers sit in the RTL
-// modules that own queue, buffer and return gates, and bind to nothing in a
-// flattened netlist, where only the bench's own rules apply.
-module clock_gate_probe (
-  input logic clk,
-  input logic enable,
-  input logic test_enable
-);
-
-  string key;
-
-  initial key = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_icg.u_gate_probe");
-
-  always @(posedge clk) begin
-    tfu_tb_pkg::gate_enable[key] = enable;
-    tfu_tb_pkg::gate_test_enable[key] = test_enable;
-  end
-
-endmodule
-
-module pixel_queue_gate_rules
-  import tfu_pkg::*;
-(
-  input logic                         clk,
-  input logic                         reset_n,
-  input logic                         pin_valid,
-  input logic                         queue_leave,
-  input logic [PIXEL_QUEUE_DEPTH-2:0] entry_valid   // the pin register is the queue's last place
-);
-
-  string scope;
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_gate_rules");
-
-  // Entries hold the queue from the head at 0, so a leaving head moves every
-  // valid entry down one and the pin pixel lands on the first free entry.
-  bit reset_seen = 1'b0;                 // rules start once the reset has acted
-
-  always @(posedge clk) begin
-    int held;
-    int tail;
-    held = $countones(entry_valid);
-    tail = held - int'(queue_leave);
-    if (reset_n === 1'b1) begin
-      for (int i = 0; i < PIXEL_QUEUE_DEPTH - 1; i++) begin
-        tfu_tb_pkg::gate_rule[$sformatf("%s.g_entry[%0d].u_clock_gate", scope, i)] = (queue_leave && i + 1 < held) || (pin_valid && i == tail);
-      end
-    end
-  end
-
-endmodule
-
-module fill_buffer_gate_rules (
-  input logic       clk,
-  input logic       reset_n,
-  input logic       pin_valid,
-  input logic [3:0] entry_valid
-);
-
-  string scope;
-  bit    reset_seen = 1'b0;               // rules start once the reset has acted
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_gate_rules");
-
-  always @(posedge clk) begin
-    logic below_full;
-    reset_seen |= reset_n === 1'b0;
-    if (reset_seen && reset_n === 1'b1) begin
-      below_full = 1'b1;
-      for (int f = 0; f < 4; f++) begin
-        tfu_tb_pkg::gate_rule[$sformatf("%s.g_entry[%0d].u_clock_gate", scope, f)] = pin_valid && !entry_valid[f] && below_full;
-        below_full = below_full && entry_valid[f];
-      end
-    end
-  end
-
-endmodule
-
-module bank_arbiter_gate_rules (
-  input logic       clk,
-  input logic       reset_n,
-  input logic       grant,
-  input logic       head_leave,
-  input logic [3:0] slot_active
-);
-
-  string scope;
-  bit    reset_seen = 1'b0;               // rules start once the reset has acted
-  logic [3:0] granted = '0;              // slots granted at the last edge
-  logic       left = 1'b0;               // the head pixel left at the last edge
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_bank_arbiter.u_gate_rules");
-
-  always @(posedge clk) begin
-    reset_seen |= reset_n === 1'b0;
-    if (reset_seen && reset_n === 1'b1) begin
-      for (int s = 0; s < 4; s++) begin
-        tfu_tb_pkg::gate_rule[$sformatf("%s.u_texel_crossbar.g_slot[%0d].u_clock_gate", scope, s)] = granted[s];
-      end
-      tfu_tb_pkg::gate_rule[{scope, ".u_texel_crossbar.u_clock_gate"}] = left;
-    end
-    granted = (reset_n === 1'b1 && grant) ? slot_active : 4'd0;
-    left = reset_n === 1'b1 && head_leave;
-  end
-
-endmodule
-
-module return_buffer_gate_rules (
-  input logic clk,
-  input logic logic_rst_n,
-  input logic read_pending,
-  input logic skid_valid,
-  input logic output_free
-);
-
-  string scope;
-  bit    reset_seen = 1'b0;               // rules start once the reset has acted
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_gate_rules");
-
-  always @(posedge clk) begin
-    reset_seen |= logic_rst_n === 1'b0;
-    if (reset_seen && logic_rst_n === 1'b1) begin
-      tfu_tb_pkg::gate_rule[{scope, ".u_output_gate"}] = output_free && (skid_valid || read_pending);
-      tfu_tb_pkg::gate_rule[{scope, ".u_skid_gate"}] = read_pending && !output_free;
-    end
-  end
-
-endmodule
-
-module ring_node_gate_rules (
-  input logic clk,
-  input logic logic_rst_n,
-  input logic snapshot_land
-);
-
-  string scope;
-  bit    reset_seen = 1'b0;               // rules start once the reset has acted
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_gate_rules");
-
-  always @(posedge clk) begin
-    reset_seen |= logic_rst_n === 1'b0;
-    if (reset_seen && logic_rst_n === 1'b1) begin
-      tfu_tb_pkg::gate_rule[{scope, ".u_counter_gate"}] = snapshot_land;
-    end
-  end
-
-endmodule
-
-module stall_counters_gate_rules (
-  input logic clk,
-  input logic rst_n,
-  input logic answer
-);
-
-  string scope;
-  bit    reset_seen = 1'b0;               // rules start once the reset has acted
-
-  initial scope = tfu_tb_pkg::gate_key($sformatf("%m"), ".u_gate_rules");
-
-  always @(posedge clk) begin
-    reset_seen |= rst_n === 1'b0;
-    if (reset_seen && rst_n === 1'b1) begin
-      tfu_tb_pkg::gate_rule[{scope, ".u_hold_gate"}] = answer;
-    end
-  end
-
-endmodule
-
-bind ICGx2_ASAP7_75t_R clock_gate_probe u_gate_probe (.clk(CLK), .enable(ENA), .test_enable(SE));
-bind pixel_queue pixel_queue_gate_rules u_gate_rules (.clk(clk), .reset_n(reset_n), .pin_valid(pin_valid), .queue_leave(queue_leave), .entry_valid(entry_valid));
-bind fill_buffer fill_buffer_gate_rules u_gate_rules (.clk(clk), .reset_n(reset_n), .pin_valid(pin_valid), .entry_valid(entry_valid));
-bind bank_arbiter bank_arbiter_gate_rules u_gate_rules (.clk(clk), .reset_n(reset_n), .grant(grant), .head_leave(head_leave), .slot_active(slot_active));
-bind return_buffer return_buffer_gate_rules u_gate_rules (.clk(clk), .logic_rst_n(logic_rst_n), .read_pending(read_pending), .skid_valid(skid_valid), .output_free(output_free));
-bind ring_node ring_node_gate_rules u_gate_rules (.clk(clk), .logic_rst_n(logic_rst_n), .snapshot_land(snapshot_land));
-bind stall_counters stall_counters_gate_rules u_gate_rules (.clk(clk), .rst_n(rst_n), .answer(answer));

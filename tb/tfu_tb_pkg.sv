@@ -416,9 +416,9 @@ package tfu_tb_pkg;
 
   // CLOCK GATES
   // Enable and test enable at the clock pin of every kit clock gate, taken at
-  // each edge of its clock, and the rule for the same edge. Keys are gate
-  // paths below dut, which read the same in the hierarchical RTL and in a
-  // flattened netlist, where the gates keep their names.
+  // each edge of its clock by the white-box probes, and the rule for the same
+  // edge. Keys are gate paths below dut.
+  bit   gate_probes_bound = 1'b0;        // set by the white-box probes of make clock-gate-check
   logic gate_enable[string];
   logic gate_test_enable[string];
   logic gate_rule[string];
@@ -433,12 +433,7 @@ package tfu_tb_pkg;
         break;
       end
     end
-    path = path.substr(first, path.len() - tail.len() - 1);
-    // The top's netlist names its partition instances u_u_partitionN.
-    if (path.len() > 13 && path.substr(0, 12) == "u_u_partition") begin
-      path = path.substr(2, path.len() - 1);
-    end
-    return path;
+    return path.substr(first, path.len() - tail.len() - 1);
   endfunction
 
 endpackage

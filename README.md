@@ -86,13 +86,15 @@ Closed:
 
 Also open or weak:
 
-- The mutant draws leave no survivor (30 of 30 and 20 of 20 at both levels,
-  `runs/clock_gates_1.rst`). The two faults that no port shows, a channel's
-  clock gate enable held high and a snapshot acknowledge that falls back
-  between answers, are caught by the testbench's clock gate rules
-  (specification, Clock gate enables). These rules run where the gates are
-  cell instances: the RTL and mutant runs, and the level kept as RTL in a
-  gate-level run; the gate-level simulator writes a netlist's cells inline.
+- One mutant survives the sign-off draw at each level, each a clock gate
+  that opens when it should not (a channel's stage gate held open, a
+  snapshot acknowledge that falls back between answers), which no port
+  shows. The specification states when every gate is open (Clock gate
+  enables), and `make clock-gate-check` holds every gate to that rule in all
+  twelve bench runs on the RTL and refuses both faults written as RTL
+  patches. The sign-off bench may not reach inside the design, so it, its
+  mutant runs and the gate-level runs check no gate
+  (`runs/clock_gates_1.rst`).
 - The design places 149,018 cells without taps against the requirements'
   116,000: synthesis gives 120,384, and the layout adds 10,275 hold buffers,
   9,562 repair and port buffers, 8,172 repeaters and the tree
@@ -162,7 +164,8 @@ the project's sign-off. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the partition's flow through placement with its equivalence proof, early sign-off of both levels, and the project checks on their bad inputs |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the white-box clock gate check, the partition's flow through placement with its equivalence proof, early sign-off of both levels, and the project checks on their bad inputs |
+| `make clock-gate-check` | the testbench built with the clock gate probes, every run on the RTL |
 | `make final-partition` | the partition from RTL to GDS and its timing views |
 | `make final-top` | the top from RTL to the merged GDS |
 | `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level, the project's own checks and the hand-off; `SIGNOFF_ARGS=--release` gives both whole runs the release bars |
