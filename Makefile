@@ -159,7 +159,7 @@ ci:
 HANDOFF_PARASITICS = $(BUILD)/parasitics
 
 $(HANDOFF_PARASITICS)/%/inputs.sha256: $(BUILD)/%/final.def FORCE
-	$(call stamp,$< $(BUILD)/$*/final.gds signoff/$*.toml,parasitics)
+	$(call stamp,$< $(BUILD)/$*/final.gds signoff/$*.toml signoff/$*.limits.toml,parasitics)
 
 $(HANDOFF_PARASITICS)/%/parasitics/SS.spef: $(HANDOFF_PARASITICS)/%/inputs.sha256
 	signoff run signoff/$*.toml --only parasitics --out $(HANDOFF_PARASITICS)/$*/parasitics.run > $(HANDOFF_PARASITICS)/$*/run.log 2>&1 \

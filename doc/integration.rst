@@ -60,8 +60,9 @@ The top's Liberty views are timed on sign-off's extraction of the final
 layout, the same parasitics that signed the block off, and carry no derates
 of their own, so the cluster must derate the block's cell as it derates every
 other cell (5% early and late). With that, a comparison with flat timing at
-SS and FF on 42 sampled slacks of the request, fill, return and ring ports
-(``view_check_2``) agrees within 1.3 ps on the optimistic side everywhere;
+SS and FF on 42 sampled slacks a corner of the request, fill, return and
+ring ports (``view_check_2``) finds no view slack more than 1.3 ps above the
+flat one;
 the views read up to 7.0 ps less slack than flat on two ring inputs
 (``ring_in_data[0]`` hold, ``ring_in_valid`` setup). Views timed on the
 flow's own extraction had been up to 22.8 ps optimistic (``view_check_1``).

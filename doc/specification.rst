@@ -1231,13 +1231,17 @@ edge.
        logic reset.
 
 A partition has 48 gates and the top 10 of its own. The testbench holds
-every gate to its rule at every core edge outside reset and shift, reading
-each enable at the clock gate cell's pins. It follows each pixel through the
-crossbar, interpolator and channel gates of its partition, checks the
-request, fill and return staging gates against its own handshakes, counts
-the snapshot hold gate's open cycles against the ring traffic, and takes the
-queue, fill buffer, crossbar slot, return output, skid and ring counter
-gates' rules from checkers in the modules that own them.
+every gate to its rule at every core edge outside shift, from the 16th core
+edge after ``core_rst_n`` rises (the logic reset ends 4 to 10 edges after
+it, so the first edges after each reset go unchecked), reading each enable at
+the clock gate cell's pins. Each interpolator stage gate follows the gate
+before it at the last edge, each channel gate follows the interpolator gate
+of its stage, and each return staging gate follows its partition's stage 11
+gate; the request and fill gates are checked against the testbench's own
+handshakes, and the snapshot hold gate's open cycles are counted against the
+ring traffic. The crossbar, queue, fill buffer, crossbar slot, return output,
+skid, hold and ring counter gates take their rules from checkers in the
+modules that own them, which rebuild the rule from the module's signals.
 
 The probes and checkers reach inside the design, which the sign-off bench
 may not do, so they lie in a file of their own (``tb/clock_gate_probes.sv``)

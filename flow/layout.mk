@@ -151,7 +151,7 @@ $(PARTITION_VIEWS)/filter_partition.lef: $(PARTITION_VIEWS)/filter_partition_ss.
 define view_stage
 @mkdir -p $(PARTITION)/logs
 @echo "layout: views $(1) of filter_partition"
-PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(PARTITION) VIEW_CORNER=$(1) VIEW_DIR=$(PARTITION_VIEWS) \
+PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(PARTITION) VIEW_CORNER=$(1) VIEW_DIR=$(PARTITION_VIEWS) VIEW_SPEF= \
 FLOW_SETTINGS=flow/settings_partition.tcl SDC_FILE=constraints/filter_partition.func.sdc \
 DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 /usr/bin/time -f "views_$(1) %e s %M KB" -o $(PARTITION)/logs/views_$(1).time $(PNR) flow/views.tcl \

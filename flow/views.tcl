@@ -49,7 +49,7 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-set view_sdc $results/views_$corner.sdc
+set view_sdc $views/views_$corner.sdc
 set channel [open $view_sdc w]
 puts $channel [join $kept "\n"]
 close $channel
@@ -68,8 +68,8 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 } else {
   source $platform/setRC.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/views_$corner.spef
-  read_spef $results/views_$corner.spef
+  write_spef $views/views_$corner.spef
+  read_spef $views/views_$corner.spef
 }
 
 # RESERVED M7 TRACKS

@@ -49,10 +49,11 @@ gate was never checked, or no window was judged.
 Why it is a check of its own
 ----------------------------
 
-The first version bound the probes and checkers from the sign-off bench. Its
-bench, gate-level and mutant runs passed, and the mutant draws then caught
-both faults (30 of 30 at both levels). The whole partition run with the
-release bars then failed the design check:
+The first version bound the probes and checkers from the sign-off bench.
+Its first gate-level runs failed (below); once mended, its bench, gate-level
+and mutant runs passed, and the mutant draws caught both faults (30 of 30 at
+both levels). The whole partition run with the release bars then failed the
+design check:
 
 .. code-block:: text
 
@@ -70,11 +71,11 @@ no probe, and prints that it checked no gate. The sign-off mutant runs use
 the sign-off bench, so both mutants survive there again, as the runs below
 show; they are caught by the white-box check, not by sign-off.
 
-A further finding of the first version: the sign-off gate-level runs write
-every cell of a netlist inline, so a probe cannot bind to a gate in a
-netlist at all, and a rule that followed an unprobed gate read it as 0 and
-flagged the return staging gate in all 24 gate-level runs of the partition.
-Rules are now set only where the gate they follow was probed.
+The first version's gate-level runs had shown that the sign-off gate-level
+simulator writes every cell of a netlist inline, so a probe cannot bind to a
+gate in a netlist at all: a rule that followed an unprobed gate read it as 0
+and flagged the return staging gate in all 24 gate-level runs of the
+partition. Rules are now set only where the gate they follow was probed.
 
 Runs
 ----
@@ -89,11 +90,15 @@ Runs
    clock_gate_check: pass +test=ring_config +seed=1: clock gates: 202 probed, 202 checked against their rule, 5 windows of the snapshot hold gate judged
    (and eight more, each 202 of 202)
 
-``make clock-gate-check-cases``, two patches of ``tests/cases/`` on a copy of
-the RTL, one for each survivor:
+``make clock-gate-check-cases``, three patches of ``tests/cases/`` on a copy
+of the RTL. Each names in an ``Expect`` line the rule that must fire, and the
+case passes only when the first clock gate failure of the run is that rule:
 
 .. code-block:: text
 
+   clock_gate_check refused clock_gate_blue_stage11_open: BENCH FAIL clock gate
+     u_partition0.u_interpolator.u_channel_blue.g_stage_gate[11].u_gate: enable 1 where its rule gives 0
+     (test workload, seed 1, core cycle 77, ring cycle 17, 70070 ps)
    clock_gate_check refused clock_gate_stage11_open: BENCH FAIL clock gate
      u_partition0.u_interpolator.g_stage_gate[11].u_gate: enable 1 where its rule gives 0
      (test workload, seed 1, core cycle 77, ring cycle 17, 70070 ps)
@@ -101,12 +106,12 @@ the RTL, one for each survivor:
      u_ring_unit.u_stall_counters.u_hold_gate: open in 23 core cycles for one snapshot, where
      its rule gives 1 (test workload, seed 1, core cycle 4465, ring cycle 1016, 4063300 ps)
 
-The stage 11 patch stands for the partition's survivor (the same gate held
-open, from another stage), and the acknowledge patch is the top's survivor
-written as RTL. The other gates' checks were not each shown failing on a bad
-input of their own; with the bound version, a skid gate enable tied high
-also failed (``u_return_buffer.u_skid_gate: enable 1 where its rule gives
-0``).
+The blue channel patch holds the enable of the partition's survivor open, and
+the acknowledge patch is the top's survivor written as RTL; the interpolator
+patch shows the stage chain rule. The other gates' checks were not each
+shown failing on a bad input of their own; with the bound version, a skid
+gate enable tied high also failed (``u_return_buffer.u_skid_gate: enable 1
+where its rule gives 0``).
 
 Sign-off runs of the final bench
 --------------------------------
@@ -158,6 +163,20 @@ Limits
 
 * The clock gate rules run on the RTL only. Gate-level runs cannot probe a
   gate, and the sign-off bench and its mutant runs do not hold the probes.
+* The module checkers rebuild their rules from the same signals that drive
+  the enables (``answer``, ``snapshot_land``, the return buffer's
+  ``output_free``, ``read_pending`` and ``skid_valid``, the queue and fill
+  buffer state), so a fault in those signals moves the rule with the enable.
+  The hold gate's checker compares ``answer`` with itself and cannot fail;
+  its real check is the snapshot window count from the ring traffic.
+* The interpolator and channel gates follow other gates, so the stage chain
+  rests on the crossbar gate's checker in ``bank_arbiter``.
+* No gate is checked in the first 16 core edges after ``core_rst_n`` rises,
+  though the logic reset ends 4 to 10 edges after it.
+* The ring counter gate's rule and enable are written at the ring clock's
+  rising edge and judged at the core clock's falling edge. Where the two
+  edges fall at the same time, the order of the two is the simulator's, which
+  could give a false failure, not a false pass; none was seen.
 * The probe binds to ``ICGx2_ASAP7_75t_R`` by name, the only clock gate cell
   that the RTL places.
 * The ring counter gate's rule also holds in every cycle of the ring logic

@@ -71,17 +71,32 @@ sign-off parasitics of ``top_signoff_6`` and ``partition_signoff_5``:
    * - SS
      - +1.1, ``ring_in_valid`` hold
      - -7.0, ``ring_in_data[0]`` hold; -6.3, ``ring_in_valid`` setup
-     - 38 of 42 slacks
+     - 39 of 42 slacks
    * - FF
      - +1.3, ``ring_in_valid`` hold
      - -4.3, ``ring_in_data[0]`` hold; -3.5, ``ring_in_valid`` setup
-     - 38 of 42 slacks
+     - 39 of 42 slacks
 
 Every difference of more than 1.3 ps is on the safe side: the view shows less
 slack than the layout has. The residue is on the ring inputs, the longest
 port nets of the block; its cause was not analysed further. The cluster's
-hold margin on the ring inputs needs to cover 1.3 ps of optimism, and the
-other ports 0.7 ps.
+hold margin on the ring inputs needs to cover 1.3 ps of optimism, and on
+the other sampled ports 0.8 ps (``ring_out_data[7]`` hold at SS). Some lines
+of the comparison:
+
+.. code-block:: text
+
+   view_check SS: request  req_valid        setup view    732.1 flat    732.1 difference    0.0
+   view_check SS: ring     ring_in_valid    hold  view    303.5 flat    302.4 difference    1.1
+   view_check SS: ring     ring_in_data[0]  hold  view    185.9 flat    192.9 difference   -7.0
+   view_check SS: ring     ring_out_data[7] hold  view    373.5 flat    372.7 difference    0.8
+   view_check FF: ring     ring_in_valid    hold  view    160.9 flat    159.6 difference    1.3
+   view_check FF: ring     ring_out_valid   hold  view    274.4 flat    273.7 difference    0.7
+
+The flat session reads 569 of 160,414 nets without parasitics and none in
+part (the check fails above 1% or on any partial net), at both corners. This
+guard is the one that flat timing uses, seen failing there on the parasitics
+of another layout; it was not run on a bad input in the view check itself.
 
 The views carry no derates; the cluster must derate the block's cell as it
 derates its own (5%), as in ``view_check_1``.

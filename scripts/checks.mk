@@ -357,15 +357,18 @@ endef
 .PHONY: view-check view-check-flow-view-case
 view-check: PNR_THREADS = $(CHECK_THREADS)
 view-check: views-top
+	@test "$(CHECK_STAGE)" = final || { echo "view_check: FAIL: the view check compares final layouts (CHECK_STAGE=final)"; exit 1; }
 	@for corner in SS FF; do \
 	  ( $(call view_compare,$$corner,$(TOP_VIEWS)/texture_filter_$$(echo $$corner | tr A-Z a-z).lib,$(VIEW_CHECK)) ) || exit 1; \
 	done
 
 # Bad input: a view of the top timed on the flow's own extraction, which was
-# up to 22.8 ps optimistic at SS on req_valid, must fail the check.
+# up to 17.5 ps optimistic at SS on req_valid (22.8 ps at FF), must fail the
+# check.
 VIEW_CASE = $(CHECKS)/view_cases
 view-check-flow-view-case: PNR_THREADS = $(CHECK_THREADS)
 view-check-flow-view-case: $(TOP)/final.odb
+	@test "$(CHECK_STAGE)" = final || { echo "view_check: FAIL: the view check compares final layouts (CHECK_STAGE=final)"; exit 1; }
 	@mkdir -p $(VIEW_CASE)
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=ss VIEW_DIR=$(VIEW_CASE) VIEW_SPEF= \
 	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
@@ -389,9 +392,11 @@ CLOCK_GATE_PERIOD = $(call clock_gate_json,[str(d['clocks'][0]['period_ns'])])
 clock_gate_sources = $(addprefix $(1)/,$(call clock_gate_json,d['files'])) tests/cells/ICGx2_ASAP7_75t_R.v \
   tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv $(call clock_gate_json,d['bench']['files']) tb/clock_gate_probes.sv
 
-# $(1) build folder, $(2) plusargs of one run, $(3) log
+# $(1) build folder, $(2) plusargs of one run, $(3) log. A run that does not
+# end within CLOCK_GATE_TIMEOUT seconds, or ends with an error, fails.
+CLOCK_GATE_TIMEOUT = 300
 define clock_gate_run
-$(1)/bench $(2) +period_ns=$(CLOCK_GATE_PERIOD) > $(3) 2>&1
+timeout $(CLOCK_GATE_TIMEOUT) $(1)/bench $(2) +period_ns=$(CLOCK_GATE_PERIOD) > $(3) 2>&1
 endef
 
 .PHONY: clock-gate-check clock-gate-check-cases
@@ -401,15 +406,17 @@ clock-gate-check:
 	@$(PYTHON) -c "import json; [print(p) for p in json.load(open('$(CLOCK_GATE_JSON)'))['bench']['plusargs']]" > $(CLOCK_GATE_CHECK)/runs.txt
 	@test -s $(CLOCK_GATE_CHECK)/runs.txt || { echo "clock_gate_check: FAIL: no runs listed"; exit 1; }
 	@status=0; n=0; while read -r args; do n=$$((n + 1)); log=$(CLOCK_GATE_CHECK)/run$$n.log; \
-	  $(call clock_gate_run,$(CLOCK_GATE_CHECK)/obj,$$args,$$log); \
-	  if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && grep -q "^clock gates: [0-9]* probed" $$log; then \
+	  $(call clock_gate_run,$(CLOCK_GATE_CHECK)/obj,$$args,$$log); code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+	     && grep -q "^clock gates: [0-9]* probed, [0-9]* checked against their rule" $$log; then \
 	    echo "clock_gate_check: pass $$args: $$(grep '^clock gates:' $$log)"; \
-	  else echo "clock_gate_check: FAIL $$args: $$(grep -m1 'BENCH FAIL\|clock gates:' $$log || tail -1 $$log)"; status=1; fi; \
+	  else echo "clock_gate_check: FAIL $$args (exit $$code): $$(grep -m1 'BENCH FAIL\|clock gates:' $$log || tail -1 $$log)"; status=1; fi; \
 	done < $(CLOCK_GATE_CHECK)/runs.txt; exit $$status
 
 # Bad inputs: a copy of the RTL with one patch from tests/cases, which no port
-# shows, must fail the first run of the list on a clock gate rule.
-CLOCK_GATE_CASES = clock_gate_stage11_open snapshot_ack_falls_back
+# shows, must fail the first run of the list on the rule that its Expect line
+# names.
+CLOCK_GATE_CASES = clock_gate_blue_stage11_open clock_gate_stage11_open snapshot_ack_falls_back
 clock-gate-check-cases:
 	@rm -rf $(CHECKS)/clock_gate_cases
 	@for case in $(CLOCK_GATE_CASES); do \
@@ -418,9 +425,13 @@ clock-gate-check-cases:
 	done
 	@for case in $(CLOCK_GATE_CASES); do \
 	  work=$(CHECKS)/clock_gate_cases/$$case; \
+	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$case.patch); \
+	  test -n "$$expect" || { echo "clock_gate_check: $$case has no Expect line"; exit 1; }; \
 	  $(call sim_build_bench,$$work/obj,$(call clock_gate_sources,$$work)); \
 	  args=$$($(PYTHON) -c "import json; print(json.load(open('$(CLOCK_GATE_JSON)'))['bench']['plusargs'][0])"); \
 	  $(call clock_gate_run,$$work/obj,$$args,$$work/run.log); \
-	  if grep -q "BENCH FAIL clock gate" $$work/run.log; then echo "clock_gate_check refused $$case: $$(grep -m1 'BENCH FAIL' $$work/run.log)"; \
-	  else echo "clock_gate_check did not refuse $$case"; tail -3 $$work/run.log; exit 1; fi; \
+	  line=$$(grep -m1 "BENCH FAIL clock gate" $$work/run.log); \
+	  if printf '%s\n' "$$line" | grep -qF "$$expect" && printf '%s\n' "$$line" | grep -q "where its rule gives"; then \
+	    echo "clock_gate_check refused $$case: $$line"; \
+	  else echo "clock_gate_check did not refuse $$case on its rule: $${line:-no clock gate failure}"; tail -3 $$work/run.log; exit 1; fi; \
 	done

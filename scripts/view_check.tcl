@@ -45,6 +45,21 @@ if {$source eq "flat"} {
     require_files [list $spef]
     read_spef -path $instance $spef
   }
+
+  # Parasitics of another layout leave drivers without wires, and the flat
+  # slack would read better than the layout's.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    fail "the parasitic annotation report was not read: $text"
+  }
+  set nets [llength [get_nets -hierarchical *]]
+  puts "$check: $unannotated of $nets nets without parasitics, $partial in part"
+  if {$partial > 0 || $unannotated > 0.01 * $nets} {
+    fail "the parasitics do not belong to these netlists: $unannotated drivers without and $partial with part of their wires"
+  }
 } elseif {$source eq "view"} {
   set cell [get_lib_cells */texture_filter]
   if {[llength $cell] != 1} {

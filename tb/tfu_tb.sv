@@ -772,6 +772,30 @@ module tfu_tb;
     return $sformatf("u_partition%0d.u_interpolator.%sg_stage_gate[%0d].u_gate", p, channel, n);
   endfunction
 
+  // The hold gate of the counter snapshot answers each snapshot request once:
+  // it is open in one core cycle between the snapshot command and the status
+  // read that sees snapshot_ready, and in no cycle from that read to the next
+  // command. A window is judged only where the gate was probed and no reset
+  // fell inside it, and not where a command came while a copy was under way.
+  localparam string HOLD_GATE = "u_ring_unit.u_stall_counters.u_hold_gate";
+  int hold_opens = 0;                    // open cycles since the window began
+  bit hold_window_clean = 1'b0;          // the window began at a command or ready, with no reset since
+  int hold_windows_checked = 0;
+
+  task automatic hold_window_end(input bit at_ready);
+    if (hold_window_clean && gate_enable.exists(HOLD_GATE)) begin
+      if (at_ready && hold_opens != 1) begin
+        fail($sformatf("clock gate %s: open in %0d core cycles for one snapshot, where its rule gives 1", HOLD_GATE, hold_opens));
+      end
+      if (!at_ready && hold_opens != 0) begin
+        fail($sformatf("clock gate %s: open in %0d core cycles between snapshot_ready and the next snapshot command, where its rule gives 0", HOLD_GATE, hold_opens));
+      end
+      hold_windows_checked++;
+    end
+    hold_opens = 0;
+    hold_window_clean = 1'b1;
+  endtask
+
   task automatic bench_gate_rules();
     for (int p = 0; p < 4; p++) begin
       follow_gate(stage_gate(p, "", 5), $sformatf("u_partition%0d.u_texel_crossbar.u_clock_gate", p), 1'b1);
@@ -840,30 +864,6 @@ module tfu_tb;
              gate_enable.size(), checked, hold_windows_checked);
   endtask
 
-  // The hold gate of the counter snapshot answers each snapshot request once:
-  // it is open in one core cycle between the snapshot command and the status
-  // read that sees snapshot_ready, and in no cycle from that read to the next
-  // command. A window is judged only where the gate was probed and no reset
-  // fell inside it, and not where a command came while a copy was under way.
-  localparam string HOLD_GATE = "u_ring_unit.u_stall_counters.u_hold_gate";
-  int hold_opens = 0;                    // open cycles since the window began
-  bit hold_window_clean = 1'b0;          // the window began at a command or ready, with no reset since
-  int hold_windows_checked = 0;
-
-  task automatic hold_window_end(input bit at_ready);
-    if (hold_window_clean && gate_enable.exists(HOLD_GATE)) begin
-      if (at_ready && hold_opens != 1) begin
-        fail($sformatf("clock gate %s: open in %0d core cycles for one snapshot, where its rule gives 1", HOLD_GATE, hold_opens));
-      end
-      if (!at_ready && hold_opens != 0) begin
-        fail($sformatf("clock gate %s: open in %0d core cycles between snapshot_ready and the next snapshot command, where its rule gives 0", HOLD_GATE, hold_opens));
-      end
-      hold_windows_checked++;
-    end
-    hold_opens = 0;
-    hold_window_clean = 1'b1;
-  endtask
-
   always @(negedge core_clk) begin
     if (core_rst_n !== 1'b1 || ring_rst_n !== 1'b1) begin
       hold_window_clean = 1'b0;
@@ -874,12 +874,14 @@ module tfu_tb;
   end
 
   always @(negedge core_clk) begin
-    if (core_rst_n === 1'b1 && core_high_edges >= GATE_RESET_SKIP) begin
-      bench_gate_rules();
-      check_gates();
+    if (gate_probes_bound) begin
+      if (core_rst_n === 1'b1 && core_high_edges >= GATE_RESET_SKIP) begin
+        bench_gate_rules();
+        check_gates();
+      end
+      gate_rule.delete();
+      gate_before = gate_enable;
     end
-    gate_rule.delete();
-    gate_before = gate_enable;
     request_taken_before = request_taken;
     fill_taken_before = fill_taken;
   end

@@ -81,7 +81,8 @@ Closed:
   check on the layout and the hand-off abstract, the M6 to M8 strap
   alignment check, the boundary report that holds the partition's minimum
   input delays to the top's layout, the cell budget, and the view check
-  that holds the top's timing views to flat timing within 5 ps, each shown
+  that fails a top timing view more than 5 ps optimistic against flat
+  timing, each shown
   failing on a bad input (in `tests/cases/`, or built by a case target).
 
 Also open or weak:
@@ -92,7 +93,7 @@ Also open or weak:
   shows. The specification states when every gate is open (Clock gate
   enables), and `make clock-gate-check` holds every gate to that rule in all
   twelve bench runs on the RTL and refuses both faults written as RTL
-  patches. The sign-off bench may not reach inside the design, so it, its
+  patches, each on the rule that should fire. The sign-off bench may not reach inside the design, so it, its
   mutant runs and the gate-level runs check no gate
   (`runs/clock_gates_1.rst`).
 - The design places 149,018 cells without taps against the requirements'
