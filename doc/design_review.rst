@@ -8,7 +8,9 @@ fixed plan. Rows 12 and 13 were found later, and rows 14 to 17 come from a
 review of the top's rebuilt power grid, a change to the plan made after the
 first full pass. Rows 18 to 22 come from a review of the partition's minimum
 input delays, the scan chains stitched again after the tree and the top's
-band registers. No limit was eased to close any of them.
+band registers, and rows 23 to 27 from a review of the clock gate rules, the
+top's timing views on sign-off's parasitics and the view check. No limit was
+eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +251,48 @@ band registers. No limit was eased to close any of them.
      - The Cell budget section puts the overrun in the logic and lists every
        remaining class of hold buffers.
      - None needed.
+   * - 23
+     - The bad input for the partition's surviving mutant held the
+       interpolator's own stage 11 gate open, while the survivor is the blue
+       channel's stage 11 gate. The rule that catches the survivor, a channel
+       gate following the interpolator gate of its stage, had never been seen
+       failing.
+     - serious
+     - A third case holds the blue channel's stage 11 enable open, and every
+       case names the rule that must fire.
+     - ``tests/cases/clock_gate_blue_stage11_open.patch``
+       (``make clock-gate-check-cases``).
+   * - 24
+     - The module checkers rebuild their rules from the same signals that
+       drive the enables, and the hold gate's checker compares ``answer``
+       with itself, so a fault in those signals moves rule and enable
+       together.
+     - minor
+     - Listed as a limit. The hold gate's real check is the snapshot window
+       count from the ring traffic, which caught the top's survivor.
+     - ``tests/cases/snapshot_ack_falls_back.patch``.
+   * - 25
+     - The clock gate check ran the bench without a time limit and ignored
+       its exit status, and the cases accepted any clock gate failure line,
+       including the check's own "never checked" lines.
+     - minor
+     - Runs have a time limit and their status counts, and a case passes
+       only on its named rule.
+     - ``make clock-gate-check-cases``.
+   * - 26
+     - The view check's flat side took whatever parasitics the last whole run
+       left, with no test that they belong to the netlists, and could run on
+       placed layouts.
+     - minor
+     - It refuses a stage other than final and parasitics that leave more
+       than 1% of the nets, or any net in part, without wires.
+     - ``make view-check``; the same guard fails flat timing on
+       ``tests/cases/flat_timing_foreign.spef``.
+   * - 27
+     - No gate is checked in the first 16 core edges after ``core_rst_n``
+       rises, while the logic reset ends 4 to 10 edges after it, so the
+       traffic right after each reset goes unchecked.
+     - minor
+     - Stated in the specification (Clock gate enables) and listed as a
+       limit; not changed.
+     - None.
