@@ -13,7 +13,9 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, from the signed-off layouts. Nothing in the table is
+``build/handoff/``, from the signed-off layouts; it did so as the last step of
+the release build (``release_1``), whose layouts are byte-identical to those
+of the runs that the figures below name. Nothing in the table is
 committed, because each view is made from the committed RTL and scripts.
 
 .. list-table::

@@ -317,3 +317,12 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``release_1``, clean clone of 2c212bc
+     - both
+     - release 1.0: RTL to GDS, both whole sign-off runs with the release bars, project checks, hand-off: all pass
+     - +30.5 (partition), +66.3 (top)
+     - 0
+     - +11.6, +8.7
+     - 0
+     - 0
+     - 4,814 (partition), 2,857 (top)

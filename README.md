@@ -18,11 +18,13 @@ ring node.
 
 ## Targets and results
 
-Figures are from the partition's whole sign-off run (`partition_signoff_5`),
-the top's whole sign-off run (`top_signoff_6`), the project checks
-(`project_checks_3`) and the bench's workload run, all on the layouts that
-`make` builds from commit 9b3194b, the last to change a layout input. The
-records are in `runs/` (`runs/tree_and_hold_1.rst` for this round).
+**Release 1.0 is commit 2c212bc.** Its figures are from one
+`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with
+the locked limits beside it (`runs/release_1.rst`): the whole sign-off of
+each level with the release bars, the project checks, the bench's workload
+run and the hand-off. Its layouts are byte-identical to those of the earlier
+runs `partition_signoff_5` and `top_signoff_6`, whose records give the
+causes and fixes behind these figures (`runs/tree_and_hold_1.rst`).
 
 | Target (specification) | Limit | Partition | Top |
 |---|---|---|---|
@@ -47,12 +49,27 @@ records are in `runs/` (`runs/tree_and_hold_1.rst` for this round).
 
 ## Status
 
-**The design is signed off.** Both levels give SIGNOFF PASS in their whole
-sign-off runs with an empty `signoff/pending` and the partition outline among
-the limits, the project's own checks pass on both layouts
-(`runs/tree_and_hold_1.rst`), and `make signoff` passed in one piece from a
-clean checkout of commit 134dc3e with the same layouts and figures
-(`runs/make_signoff_2.rst`).
+**Release 1.0 is signed off.** Both levels give SIGNOFF PASS with the release
+bars, the lock check passing and an empty `signoff/pending`, the project's
+own checks pass on both layouts, and `make handoff` built every hand-off
+view, all in one `make signoff` from a fresh clone of commit 2c212bc
+(`runs/release_1.rst`, 5 steps passed, 0 failed, 38.7 minutes).
+
+Signed off (SIGNOFF PASS at both levels, release bars): function (bench,
+coverage, mutants within the bars, gate-level runs of both netlists), logic
+(RTL and netlist equivalence, structure, crossings), timing at SS, TT and FF
+in both modes, clocks, electrical rules, layout (placement, routing, DRC on
+the windows drawn, LVS as the kit allows), power, IR drop, the size and the
+partition outline, and the record of the main figures.
+
+Resting on estimates:
+
+- The SRAMs (`fakeram7_128x64`, `fakeregfile_64x64`) have typical-corner
+  views only, with a 10% derate in every mode; their timing, their power
+  (power.macro_mw of the specification) and every figure built on them are
+  estimates.
+- The IR drop rests on an assumed bump map (pads about 10 um across, 50 um
+  apart on each rail, `scripts/bump_sources.py`) and on that macro power.
 
 Closed:
 
@@ -75,6 +92,14 @@ Closed:
   3,319 at the top, with the scan chains stitched again leaf by leaf after
   the tree and minimum input delays on the partition pins derived from the
   top's drive registers (specification, Partition ports).
+- The hand-off: `make handoff` builds the GDS, netlists, LEF, Liberty at SS,
+  TT and FF, sign-off's SPEF at SS and FF and the SDC of both modes for both
+  levels, with the approved cell list, the instance report and the cell
+  scripts, and `doc/integration.rst` gives the cluster top its pins, clock
+  arrival, budgets, reserved tracks, straps and bumps, IR share, power, scan
+  chains, resets and known limits. The top's timing views are timed on
+  sign-off's parasitics and agree with flat timing within 1.3 ps on the
+  optimistic side (`runs/view_check_2.rst`).
 - The project's own checks: scan shift through all 76 chains, the
   four-state reset check, flat timing across the levels (which also refuses
   parasitics of another layout), the clock report, the reserved M7 track
@@ -82,10 +107,10 @@ Closed:
   alignment check, the boundary report that holds the partition's minimum
   input delays to the top's layout, the cell budget, and the view check
   that fails a top timing view more than 5 ps optimistic against flat
-  timing, each shown
-  failing on a bad input (in `tests/cases/`, or built by a case target).
+  timing, and the white-box clock gate check, each shown failing on a bad
+  input (in `tests/cases/`, or built by a case target).
 
-Also open or weak:
+Open, each with its reason, and weak:
 
 - One mutant survives the sign-off draw at each level, each a clock gate
   that opens when it should not (a channel's stage gate held open, a
@@ -93,9 +118,9 @@ Also open or weak:
   shows. The specification states when every gate is open (Clock gate
   enables), and `make clock-gate-check` holds every gate to that rule in all
   twelve bench runs on the RTL and refuses both faults written as RTL
-  patches, each on the rule that should fire. The sign-off bench may not reach inside the design, so it, its
-  mutant runs and the gate-level runs check no gate
-  (`runs/clock_gates_1.rst`).
+  patches, each on the rule that should fire. The sign-off bench may not
+  reach inside the design, so it, its mutant runs and the gate-level runs
+  check no gate (`runs/clock_gates_1.rst`).
 - The design places 149,018 cells without taps against the requirements'
   116,000: synthesis gives 120,384, and the layout adds 10,275 hold buffers,
   9,562 repair and port buffers, 8,172 repeaters and the tree
@@ -132,8 +157,6 @@ Also open or weak:
   requirements ask with fills (`scripts/throughput_model.py`, seed 1,
   100,000 cycles; specification, Throughput). The bench's own fill rate run
   sends fills to random partitions.
-- The SRAMs have typical-corner views only; every figure that rests on them
-  (their timing, bank power, IR drop) is an estimate.
 - The short core reset pulse leaves `fill_ready` rising exactly at the
   specification's limit of 8 cycles, with no margin. A fall of the core
   ports at the second edge of a reset, which the interface note allows and
