@@ -34,7 +34,7 @@ set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode scan
 # whose outputs switch no earlier than this after the partition's mean clock
 # arrival at FF, with no wire counted. The specification derives them.
 set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -min 10 [get_ports {fill_valid fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -min 44 [get_ports {fill_valid fill_row[*] fill_texel[*]}]
 
 set timed_outputs [all_outputs]
 set_output_delay {*}$outside -max 4000 $timed_outputs

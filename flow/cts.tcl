@@ -15,26 +15,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 detailed_placement
 
-# MACRO CLOCK PINS
-# Macros named in clock_macro_pins leave the clock net until the tree stands,
-# for a level where the tree builder would clock them on a tree of their own
-# well ahead of the registers. Each master lists its clock pins (a two-port
-# SRAM has a write and a read clock). The partition names none.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![dict exists $clock_macro_pins $master_name]} continue
-  foreach pin [dict get $clock_macro_pins $master_name] {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "[$inst getName] has no connected clock pin $pin"
-    }
-    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off their nets"
-
 # TREE
 # A level may add options of the tree builder, such as a skew limit.
 if {![info exists clock_tree_args]} {
@@ -45,93 +25,121 @@ if {[info exists post_cts_hook]} {
   source $post_cts_hook
 }
 
-# Each such macro clock pin gets a buffer of its own beside it, driven from
-# the net above the nearest leaf buffer, so that no leaf of the register tree
-# takes its load. The macro then comes one buffer and a wire after the
-# registers around it, and the reports after repair show by how much. A level
-# may hang the buffer clock_macro_lead tree levels higher, to clock its macros
-# that many buffers ahead.
-proc leaf_buffers {clock_net} {
-  set leaves {}
-  set nets [list $clock_net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
-      set has_register 0
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        lappend nets [$output getNet]
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-            set has_register 1
-          }
+# CLOCK ARRIVAL PLAN
+# Clock pins named in clock_hoisted_pins leave their leaf for a buffer of
+# their own, driven from the net that many tree levels above their leaf and
+# placed beside the pin, outside the macro's halo, so that the pin's load
+# falls on the new buffer and not on the tree's upper nets. The pin is then
+# clocked ahead of the registers beside it (specification, Clock arrival
+# plan). A buffer at the tap instead left a long wire at the pin, which the
+# placement estimate read 60 ps slower at FF than extraction did, and hold
+# repair padded the macro inputs for it. A leaf buffer left without loads
+# is removed.
+if {[info exists clock_hoisted_pins]} {
+  set hoist_master [[ord::get_db] findMaster $clock_hoist_buffer]
+  set hoisted 0
+  foreach {pattern levels} $clock_hoisted_pins {
+    set pins [get_pins $pattern]
+    if {[llength $pins] == 0} {
+      error "clock plan: $pattern matches no clock pin"
+    }
+    foreach pin $pins {
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin name]]
+      set leaf_net [$iterm getNet]
+      set net $leaf_net
+      for {set level 0} {$level < $levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          error "clock plan: [get_full_name $pin] has no buffer $levels levels up its tree"
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+
+      set buffer [odb::dbInst_create $block $hoist_master clkbuf_hoist_$hoisted]
+      set buffer_net [odb::dbNet_create $block clknet_hoist_$hoisted]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $iterm disconnect
+      $iterm connect $buffer_net
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set owner_box [[$iterm getInst] getBBox]
+      set offset [dbu [expr {[lindex $macro_halo 0] + 1.0}]]
+      if {$x - [$owner_box xMin] < [$owner_box xMax] - $x} {
+        set x [expr {[$owner_box xMin] - $offset - [$hoist_master getWidth]}]
+      } else {
+        set x [expr {[$owner_box xMax] + $offset}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr hoisted
+
+      set loads 0
+      foreach other [$leaf_net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
         }
       }
-      if {$has_register} {
-        lappend leaves $inst
+      if {$loads == 0} {
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
       }
+      puts "clock plan: [get_full_name $pin] on a buffer of its own from [$net getName], $levels levels above its leaf"
     }
   }
-  return $leaves
+  global_connect
+  detailed_placement
 }
 
-set db [ord::get_db]
-set buffer_master [$db findMaster $clock_macro_buffer]
-if {![info exists clock_macro_lead]} {
-  set clock_macro_lead 0
-}
-set index 0
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net_name
-  set macro [$iterm getInst]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf [leaf_buffers [$block findNet $net_name]] {
-    set leaf_box [$leaf getBBox]
-    set distance [expr {abs(([$leaf_box xMin] + [$leaf_box xMax]) / 2 - $x) + abs(([$leaf_box yMin] + [$leaf_box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+# Registers named in clock_late_groups come off the tree behind their
+# neighbours: each leaf buffer that clocks one of them drives a chain of that
+# many buffers of its own size, placed beside it, and the group's registers
+# move to the end of the chain (specification, Clock arrival plan).
+if {[info exists clock_late_groups]} {
+  set chain_index 0
+  foreach {pattern stages} $clock_late_groups {
+    set chains {}
+    set moved 0
+    foreach cell [get_cells $pattern] {
+      if {![get_property $cell is_sequential]} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set clock_pin [$inst findITerm CLK]
+      set leaf_net [$clock_pin getNet]
+      set leaf [$leaf_net getFirstOutput]
+      if {$leaf eq "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+        error "clock plan: [$inst getName] has no leaf buffer on its clock"
+      }
+      set leaf [$leaf getInst]
+      if {![dict exists $chains [$leaf getName]]} {
+        set net $leaf_net
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set delay [odb::dbInst_create $block [$leaf getMaster] clkbuf_late_$chain_index]
+          set delay_net [odb::dbNet_create $block clknet_late_$chain_index]
+          $delay_net setSigType CLOCK
+          [$delay findITerm A] connect $net
+          [$delay findITerm Y] connect $delay_net
+          $delay setLocation [[$leaf getBBox] xMin] [[$leaf getBBox] yMin]
+          $delay setPlacementStatus PLACED
+          set net $delay_net
+          incr chain_index
+        }
+        dict set chains [$leaf getName] $net
+      }
+      $clock_pin disconnect
+      $clock_pin connect [dict get $chains [$leaf getName]]
+      incr moved
     }
+    if {$moved == 0} {
+      error "clock plan: $pattern matches no register"
+    }
+    puts "clock plan: $moved registers of $pattern behind [dict size $chains] chains of $stages buffers"
   }
-  if {$best eq ""} {
-    error "no leaf buffer of $net_name for [$macro getName]"
-  }
-  set parent [[$best findITerm A] getNet]
-  for {set level 0} {$level < $clock_macro_lead} {incr level} {
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set parent [[[$driver getInst] findITerm A] getNet]
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-  set net [odb::dbNet_create $block clknet_macro_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set macro_box [$macro getBBox]
-  set offset [dbu [expr {[lindex $macro_halo 0] + 1.0}]]
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - $offset - [$buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $offset}]
-  }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts "clock tree: [$macro getName] on [$parent getName], beside leaf [$best getName] [format %.1f [microns $best_distance]] um away"
-  incr index
+  global_connect
+  detailed_placement
 }
-global_connect
-detailed_placement
 
 # SCAN ORDER BY LEAF
 # A scan input that takes a flop of another leaf buffer sees the derates of
@@ -277,17 +285,21 @@ if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
 
 # PORT BUDGETS
 # With the tree built the port delays count from the registers' mean clock
-# arrival, so the constraints are read again.
+# arrival, so the constraints are read again. They are read on the wires,
+# since the register that stands for the mean is picked as they are read.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
+read_constraints $::env(SDC_FILE)
 report_clock_latency
 report_clock_skew
 
 # REPAIR
+# Hold is repaired from global routes on. On the tree's placement estimate a
+# long clock wire read up to 60 ps slower at FF than extraction did, and hold
+# repair here padded the inputs behind it for a miss that the routed design
+# does not have.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

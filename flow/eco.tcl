@@ -5,9 +5,11 @@ source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 source $flow_dir/reports.tcl
 
+# The constraints are read on the extraction, since the register that
+# stands for the mean clock arrival is picked as they are read.
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 read_spef $results/8_route.spef
+read_constraints $::env(SDC_FILE)
 
 # LIMITS
 # The case analysis on the scan enable leaves its nets without a slew in the
@@ -170,6 +172,7 @@ if {[llength $before] == 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/9_eco.spef
   read_spef $results/9_eco.spef
+  read_constraints $::env(SDC_FILE)
   stage_report eco
   set after [misses]
   if {[llength $after]} {

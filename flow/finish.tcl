@@ -50,4 +50,5 @@ puts [exec {*}$command 2>@1]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+read_constraints $::env(SDC_FILE)
 stage_report final

@@ -30,6 +30,13 @@ if {[info exists input_db]} {
   link_design $design
 }
 
+# REPAIR SETTINGS
+# A level may give the router's repair settings of its own (see the
+# settings), which every stage applies once the design is loaded.
+if {[info exists repair_setup]} {
+  eval $repair_setup
+}
+
 # CELL LIST
 # Repair may use only approved cells. The list also names cells of libraries
 # that are not loaded here, which are left out.

@@ -63,11 +63,23 @@ if {[info exists pre_global_route_hook]} {
 }
 global_route -congestion_report_file $results/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The register that stands for the mean clock arrival is picked again on the
+# global routes, as sign-off picks it on its extraction.
+read_constraints $::env(SDC_FILE)
 stage_report global_route_before_repair
 
 # Repair on global routes, which the router updates for the cells that moved.
+# A level that holds slew to a tighter limit in the ECO stage (eco_max_slew)
+# repairs to it here already, with route_slew_margin percent of it in hand
+# for the routed wires, since the ECO can only size drivers.
 global_route -start_incremental
-repair_design
+set slew_margin 0
+if {[info exists eco_max_slew]} {
+  set_max_transition $eco_max_slew [current_design]
+  set slew_margin $route_slew_margin
+}
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -80,6 +92,7 @@ global_route -end_incremental
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
 
 # The clock nets are routed again at the end of the round, which moved the
 # clock of the top's input registers by up to 12 ps and left hold misses on

@@ -112,12 +112,16 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 
-# Macros named here leave the clock while the tree is built and are then
-# hung on the register tree. The banks stay on it: the tree builder clocks
-# them within 2 ps of the latest register, where the hung banks came 19 to
-# 29 ps late, with the same count of hold buffers.
-set clock_macro_pins {}
-set clock_macro_buffer BUFx6f_ASAP7_75t_L
+# CLOCK ARRIVAL PLAN
+# The banks are clocked ahead of the registers that drive their inputs, so
+# that their 50 ps of hold is met by the clock rather than by buffers on 73
+# inputs a bank, and the bank read gains the same time. Each bank clock
+# takes a buffer of its own from the net three levels above its leaf. The
+# specification derives the lead (Clock arrival plan).
+set clock_hoisted_pins {
+  u_bank*.u_ram/clk 3
+}
+set clock_hoist_buffer BUFx12f_ASAP7_75t_L
 
 # TIMING REPAIR
 # Margins are in ps. Hold keeps 15 ps in hand: sign-off read 2 to 4 ps less

@@ -177,24 +177,29 @@ source [file join [file dirname [info script]] .. tools router_options.tcl]
 set clock_tree_args $router_clock_tree_args(top)
 set post_cts_hook [file join [file dirname [info script]] top_cts.tcl]
 
-# The return SRAMs leave the clock while the tree is built and are then hung
-# on the register tree, since the tree builder would otherwise clock them on
-# a macro tree of their own, well ahead of the staging and output registers.
-set clock_macro_pins {fakeregfile_64x64 {wclk rclk}}
-set clock_macro_buffer BUFx6f_ASAP7_75t_L
+# CLOCK ARRIVAL PLAN
+# The return SRAMs take clock buffers of their own from the net three levels
+# above their leaves, so that they are clocked ahead of the staging
+# registers that write them and their 50 ps of hold is met by the clock. The
+# specification derives the plan (Clock arrival plan).
+set clock_hoisted_pins {
+  u_return_buffer.g_ram*.u_ram.u_ram/*clk 3
+}
+set clock_hoist_buffer BUFx12f_ASAP7_75t_L
 
-# An SRAM input holds for 50 ps, more than the clock-to-output and inverter
-# of the staging registers that write it, and with the SRAM clocked 40 to
-# 50 ps after those registers at FF every write input missed hold by about
-# 30 ps. Each SRAM clock hangs one tree level higher, so the SRAM is clocked
-# close to its staging registers, and its write inputs still have most of
-# the period to spare.
-set clock_macro_lead 1
+# The fill broadcast registers come one buffer stage behind the rest, so
+# that the fill pins of all four partitions switch late enough for the
+# partition's minimum input delay, once for all four copies rather than by
+# hold buffers at each copy's pins.
+set clock_late_groups {
+  u_fill_input.broadcast_* 1
+}
 
 # TIMING REPAIR
 set setup_margin 5
 set hold_margin 5
 set slvt_cap_pct 25.0
+set repair_setup $router_repair_setup(top)
 
 # ROUTING
 set pre_global_route_hook [file join [file dirname [info script]] top_route.tcl]
@@ -204,9 +209,12 @@ set route_hold_gate -5
 # ECO
 # On the long nets over the partitions sign-off read up to 1.32 times the
 # slew of the flow's own extraction at SS (328 ps for 248 ps, 365 ps for
-# 287 ps), so the ECO stage holds slew to 230 ps against the libraries'
-# 320 ps.
+# 287 ps), so repair on global routes and the ECO stage hold slew to 230 ps
+# against the libraries' 320 ps. Repair on global routes keeps a further 10%
+# in hand, since one fill net to a partition pin still came out at 250 ps
+# after routing, beyond what sizing its driver could mend.
 set eco_max_slew 230
+set route_slew_margin 10
 
 # FINISH
 set pre_gds_hook [file join [file dirname [info script]] top_finish.tcl]

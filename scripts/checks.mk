@@ -311,7 +311,7 @@ boundary-report-cases:
 	  test $$status -eq 1 && grep -q "no mean insertion delay of core_clk" $(CHECKS)/boundary_cases/FF.log
 	@echo "boundary_report refused the clock report without a mean"
 
-# Fill pins given a minimum input delay of 60 ps must fail on the same
+# Fill pins given a minimum input delay of 80 ps must fail on the same
 # layouts. This case needs the routed top, so it runs with the checks rather
 # than with the other cases.
 boundary-report-margin-case: PNR_THREADS = $(CHECK_THREADS)
@@ -322,8 +322,8 @@ boundary-report-margin-case: clock-report-partition
 	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/margin.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/margin.log 2>&1 || status=$$?; \
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/margin.log; \
-	  test $$status -eq 1 && grep -q "FAIL: fill pins switch .* less than their minimum input delay of 60 ps" $(CHECKS)/boundary_cases/margin.log
-	@echo "boundary_report refused fill minimums of 60 ps"
+	  test $$status -eq 1 && grep -q "FAIL: fill pins switch .* less than their minimum input delay of 80 ps" $(CHECKS)/boundary_cases/margin.log
+	@echo "boundary_report refused fill minimums of 80 ps"
 
 # VIEW CHECK
 # A few ports of each interface timed on the top's Liberty view and on the

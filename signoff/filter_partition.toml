@@ -26,7 +26,8 @@ sdc = ["constraints/filter_partition.shift.sdc"]
 # Port budgets of the partition: half the period each side, which leaves the
 # top half a cycle for its wires over the other row of partitions. The least
 # input delays of the pixel, configuration and fill pins come from the top's
-# registers that drive them, in both modes.
+# registers that drive them, in both modes, and the top clocks its fill
+# broadcast registers late for the fill pins' minimum.
 [[timing.port]]
 name = ["pix_*", "cfg_*"]
 modes = ["func"]
@@ -36,7 +37,7 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["fill_*"]
 modes = ["func"]
-input_ns = [0.010, 0.5]
+input_ns = [0.044, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
@@ -60,7 +61,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["fill_*"]
 modes = ["shift"]
-input_ns = [0.010, 4.0]
+input_ns = [0.044, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
