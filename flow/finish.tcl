@@ -1,5 +1,5 @@
 set flow_dir [file dirname [info script]]
-set input_db $::env(RESULTS_DIR)/9_eco.odb
+set input_db $::env(RESULTS_DIR)/10_power.odb
 source $flow_dir/load.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl

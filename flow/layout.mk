@@ -103,7 +103,8 @@ backend_inputs = $(BACKEND_COMMON) $(sort $(call layout_settings,$(1)) flow/sett
 
 .PRECIOUS: $(BUILD)/%/7_cts.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/final.odb \
   $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
-  $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/finish.sha256 $(PARTITION)/views/views.sha256
+  $(BUILD)/%/10_power.odb $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/10_power.sha256 \
+  $(BUILD)/%/finish.sha256 $(PARTITION)/views/views.sha256
 
 # The tree stage stitches the chains again from the stitched order.
 $(BUILD)/%/7_cts.sha256: $(BUILD)/%/6_detail_place.odb FORCE
@@ -124,8 +125,16 @@ $(BUILD)/%/9_eco.sha256: $(BUILD)/%/8_route.odb FORCE
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.sha256
 	$(call layout_stage,eco)
 
+# Threshold voltage steps on the routed design where slack allows. The
+# cells keep their outlines and pins, so the wires stand as routed.
+$(BUILD)/%/10_power.sha256: $(BUILD)/%/9_eco.odb FORCE
+	$(call stamp,$< flow/power_recovery.tcl $(call backend_inputs,$*),power_recovery)
+
+$(BUILD)/%/10_power.odb: $(BUILD)/%/10_power.sha256
+	$(call layout_stage,power_recovery)
+
 # Fill, the final database, DEF and netlist, and the GDS merged by KLayout.
-$(BUILD)/%/finish.sha256: $(BUILD)/%/9_eco.odb FORCE
+$(BUILD)/%/finish.sha256: $(BUILD)/%/10_power.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/merge_gds.py $(call backend_inputs,$*),finish)
 
 # The stage writes the database first and the other views after it.

@@ -138,6 +138,17 @@ set slvt_cap_pct 25.0
 set route_setup_gate -20
 set route_hold_gate -5
 
+# POWER RECOVERY
+# Cells step up in threshold voltage where setup at the slow corner stays at
+# or above this floor (ps), or where it already was if lower. Sign-off read
+# the partition's setup about 6 ps better than the flow's extraction. The
+# cells on port paths keep their threshold voltage, so that the timing views
+# that the top is built from still hold.
+set power_setup_floor 20
+set power_keep_port_paths 1
+set power_slack_guard 2
+set power_batch_size 200
+
 # FINISH
 # Fillers come in every threshold voltage, since each gap takes the implant
 # of the cells beside it. The banks have no layout, so they stay empty cells

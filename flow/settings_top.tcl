@@ -216,6 +216,16 @@ set route_hold_gate -5
 set eco_max_slew 230
 set route_slew_margin 10
 
+# POWER RECOVERY
+# Cells step up in threshold voltage where setup at the slow corner stays at
+# or above this floor (ps), or where it already was if lower. Sign-off read
+# the top's setup about 9 ps worse than the flow's extraction, and flat
+# timing across the partition edge costs a few ps more.
+set power_setup_floor 30
+set power_keep_port_paths 0
+set power_slack_guard 2
+set power_batch_size 200
+
 # FINISH
 set pre_gds_hook [file join [file dirname [info script]] top_finish.tcl]
 
