@@ -43,17 +43,24 @@ set limits_before [read_limits $results/power_limits_before.rpt]
 
 # FLOORS
 # Setup at the slow scene may fall to the level's floor (power_setup_floor,
-# ps), or stay where it is if it is already below that. The worst hold slack
-# at either scene and the count of slew and capacitance violators may not get
-# worse.
+# ps) and no further, and no endpoint may fall below the floor that was above
+# it: where the worst slack is already under the floor, a path at 35 ps would
+# otherwise be free to fall to it. The worst hold slack at either scene and
+# the count of slew and capacitance violators may not get worse.
+proc endpoints_below {floor} {
+  llength [find_timing_paths -path_delay max -scene slow -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+}
+
 set setup_floor [expr {min([worst_slack slow max], $power_setup_floor)}]
+set below_floor [endpoints_below $power_setup_floor]
 set hold_floor_slow [worst_slack slow min]
 set hold_floor_fast [worst_slack fast min]
 set violations_before [limit_violations]
-puts "power: setup floor [format %.1f $setup_floor] ps, hold floors [format %.1f $hold_floor_slow] ps (slow) and [format %.1f $hold_floor_fast] ps (fast)"
+puts "power: setup floor [format %.1f $setup_floor] ps, $below_floor endpoints under $power_setup_floor ps, hold floors [format %.1f $hold_floor_slow] ps (slow) and [format %.1f $hold_floor_fast] ps (fast)"
 
 proc timing_holds {} {
   expr {[worst_slack slow max] >= $::setup_floor
+    && [endpoints_below $::power_setup_floor] <= $::below_floor
     && [worst_slack slow min] >= $::hold_floor_slow
     && [worst_slack fast min] >= $::hold_floor_fast
     && [limit_violations] <= $::violations_before}
@@ -200,7 +207,7 @@ proc candidates {} {
         set slack $pin_slack
       }
     }
-    if {$slack > $::setup_floor + $::power_slack_guard} {
+    if {$slack > $::power_setup_floor + $::power_slack_guard} {
       lappend found [list $slack $inst $target]
     }
   }
@@ -352,7 +359,7 @@ proc put_back_registers {} {
 read_spef $results/9_eco.spef
 read_constraints $::env(SDC_FILE)
 for {set round 0} {$round < 10 && ![timing_holds]} {incr round} {
-  set restored [put_back_paths slow max $setup_floor]
+  set restored [put_back_paths slow max $power_setup_floor]
   incr restored [put_back_paths slow min $hold_floor_slow]
   incr restored [put_back_paths fast min $hold_floor_fast]
   if {$restored == 0} {
