@@ -32,11 +32,12 @@ set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_ro
 set_input_delay {*}$outside -max 500 $timed_inputs
 set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
 
-# Minimum input delays follow from the top's registers that drive these pins,
-# whose outputs switch no earlier than this after the partition's mean clock
-# arrival at FF, with no wire counted. The specification derives them.
-set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -min 44 [get_ports {fill_valid fill_row[*] fill_texel[*]}]
+# Minimum input delays follow from the top's registers that drive these pins
+# and the top's wires to them: the pins switch no earlier than this after the
+# partition's mean clock arrival at FF, with a margin. The specification
+# derives them.
+set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
+set_input_delay {*}$outside -min 40 [get_ports {fill_row[*] fill_texel[*]}]
 
 set timed_outputs [get_ports {pix_credit fill_credit stat_conflict res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -max 500 $timed_outputs

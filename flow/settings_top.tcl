@@ -187,12 +187,19 @@ set clock_hoisted_pins {
 }
 set clock_hoist_buffer BUFx12f_ASAP7_75t_L
 
-# The fill broadcast registers come one buffer stage behind the rest, so
-# that the fill pins of all four partitions switch late enough for the
-# partition's minimum input delay, once for all four copies rather than by
-# hold buffers at each copy's pins.
+# The fill broadcast data registers come two buffer stages behind the rest,
+# so that the fill data pins of all four partitions switch late enough for
+# the partition's minimum input delay, once for all four copies rather than
+# by hold buffers at each copy's pins. With one stage the pins switched only
+# 38.5 ps after the partition's mean at FF. The four valid registers stay on
+# the tree, since a stage took them to 39 ps of the 45.45 ps port register
+# skew limit. The output registers come one stage late, so that the outputs'
+# minimum delay of 0 holds without buffers whichever register the tree puts
+# nearest the mean.
 set clock_late_groups {
-  u_fill_input.broadcast_* 1
+  u_fill_input.broadcast_texel* 2
+  u_fill_input.broadcast_row*   2
+  u_return_buffer.ret_*         1
 }
 
 # TIMING REPAIR
@@ -219,9 +226,9 @@ set route_slew_margin 10
 # POWER RECOVERY
 # Cells step up in threshold voltage where setup at the slow corner stays at
 # or above this floor (ps), or where it already was if lower. Sign-off read
-# the top's setup about 9 ps worse than the flow's extraction, and flat
-# timing across the partition edge costs a few ps more.
-set power_setup_floor 30
+# the top's setup 15 ps worse than the flow's extraction after a recovery to
+# 30 ps, and flat timing across the partition edge costs a few ps more.
+set power_setup_floor 40
 set power_keep_port_paths 0
 set power_slack_guard 2
 set power_batch_size 200

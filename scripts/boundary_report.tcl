@@ -126,7 +126,8 @@ proc clock_pin_of {pin} {
 # could give, the second what the top's wires and buffers give.
 set input_groups {
   pixel {pix_valid pix_data[*]}
-  fill {fill_valid fill_row[*] fill_texel[*]}
+  fill {fill_row[*] fill_texel[*]}
+  fill_valid {fill_valid}
   configuration {cfg_format_enable[*] cfg_nan_policy}
   reset {core_rst_n}
 }

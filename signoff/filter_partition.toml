@@ -26,18 +26,18 @@ sdc = ["constraints/filter_partition.shift.sdc"]
 # Port budgets of the partition: half the period each side, which leaves the
 # top half a cycle for its wires over the other row of partitions. The least
 # input delays of the pixel, configuration and fill pins come from the top's
-# registers that drive them, in both modes, and the top clocks its fill
-# broadcast registers late for the fill pins' minimum.
+# registers that drive them, in both modes. The top clocks its fill data
+# registers a stage late for the fill data pins' minimum.
 [[timing.port]]
-name = ["pix_*", "cfg_*"]
+name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
 modes = ["func"]
 input_ns = [0.015, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["fill_*"]
+name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.044, 0.5]
+input_ns = [0.040, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
@@ -53,15 +53,15 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["pix_*", "cfg_*"]
+name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
 modes = ["shift"]
 input_ns = [0.015, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = ["fill_*"]
+name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.044, 4.0]
+input_ns = [0.040, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
