@@ -138,6 +138,7 @@ foreach clock [all_clocks] {
   }
   set latencies {}
   set macro_latencies {}
+  set macro_masters {}
   set untreed 0
   foreach sink [sinks_of $sources] {
     lassign $sink kind pin depth
@@ -149,6 +150,7 @@ foreach clock [all_clocks] {
       }
     } else {
       lappend macro_latencies $arrival
+      dict lappend macro_masters [get_property [get_cells -of_objects $pin] ref_name] $arrival
     }
   }
   if {[llength $latencies] == 0} {
@@ -167,6 +169,11 @@ foreach clock [all_clocks] {
     lassign [statistics $macro_latencies] earliest mean latest
     lappend lines [format "%s: %d macro clock pins and other sinks, arrival %.1f to %.1f ps (mean %.1f)" \
       $name [llength $macro_latencies] $earliest $latest $mean]
+    dict for {master arrivals} $macro_masters {
+      lassign [statistics $arrivals] earliest mean latest
+      lappend lines [format "%s: %d clock pins of %s, arrival %.1f to %.1f ps (mean %.1f)" \
+        $name [llength $arrivals] $master $earliest $latest $mean]
+    }
   }
 }
 
