@@ -8,9 +8,10 @@ fixed plan. Rows 12 and 13 were found later, and rows 14 to 17 come from a
 review of the top's rebuilt power grid, a change to the plan made after the
 first full pass. Rows 18 to 22 come from a review of the partition's minimum
 input delays, the scan chains stitched again after the tree and the top's
-band registers, and rows 23 to 27 from a review of the clock gate rules, the
-top's timing views on sign-off's parasitics and the view check. No limit was
-eased to close any of them.
+band registers, rows 23 to 27 from a review of the clock gate rules, the
+top's timing views on sign-off's parasitics and the view check, and rows 28
+to 37 from a review of the clock arrival plan and the changed partition
+port minimums of release 1.1. No limit was eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +297,88 @@ eased to close any of them.
      - Stated in the specification (Clock gate enables) and listed as a
        limit; not changed.
      - None.
+   * - 28
+     - The fill data pins' minimum of 44 ps rested on a boundary report of an
+       earlier top layout (pins at 54.3 ps after the partition's mean). On the
+       final pair the report read 38.5 ps, below the minimum and its 10 ps
+       margin.
+     - serious
+     - The fill data registers now come two stages late, and the minimum is
+       40 ps; the pins switch at least 56.7 ps after the mean. The boundary
+       report runs on every final pair as a project check.
+     - ``make boundary-report`` in the project checks and the release
+       build.
+   * - 29
+     - Nothing in the flow holds the fill data minimum: the late stage is a
+       fixed count of buffers, the top's tree is rebuilt for every partition
+       layout within a 30 ps skew bound, and the pins' figure moved from 31.6
+       to 54.3 and 38.5 ps between builds.
+     - minor
+     - Not changed. A top build that breaks the minimum fails the boundary
+       report, which the release build runs. Listed as a limit.
+     - ``make boundary-report``.
+   * - 30
+     - Setup figures in the clock arrival plan cited the final runs but were
+       read on an earlier top layout (fill pins +39.9 against +50.6 ps,
+       ``input_valid`` +23.2 against +33.3 ps).
+     - minor
+     - Every setup figure of the section is now taken from the cited
+       sign-off runs' timing tables, every clock figure from the clock
+       report.
+     - ``top_signoff_9``, ``partition_signoff_14``, ``project_checks_5``.
+   * - 31
+     - The bank address lost far more setup (140 to 32 ps at SS) than the
+       bank's 44 ps lead explains. The rest went to power recovery, which
+       spends slack down to its 20 ps floor. The bank's setup and hold come
+       from a typical view that the SDC does not derate as a check.
+     - minor
+     - Stated in the specification (Clock arrival plan); the 10% derate on
+       the macros' cell delays stays the only allowance.
+     - ``partition_signoff_14`` (address +34.1 ps).
+   * - 32
+     - The bank hold derivation compared late arrivals on both sides, while
+       hold takes the early launch against the late capture, which asks
+       about 5 to 9 ps more lead.
+     - minor
+     - The derivation now counts the early launch. The built lead still
+       meets it.
+     - ``partition_signoff_14`` (bank input hold +19.0 ps at FF).
+   * - 33
+     - Only one of the four ``broadcast_valid`` registers is a port register
+       (a scan chain end), and a late fill data register could become a
+       chain end in a later build and come near the port register skew
+       limit.
+     - minor
+     - The specification states it; the port register skew check of
+       sign-off catches such a build.
+     - ``top_signoff_9`` (29.4 ps of 45.45 ps).
+   * - 34
+     - The top does not keep to the partition's 0.50 ns input budget: timed
+       by the partition's views, it delivers the fill data pins about 670 ps
+       after the partition's mean at SS, since the partition's internal
+       slack lets it.
+     - minor
+     - Not changed; the top is rebuilt and flat timing reruns with every
+       partition layout. Listed as a limit.
+     - Flat timing in the project checks.
+   * - 35
+     - The top's power recovery floor of 40 ps took effect only above the
+       25 ps that the top already had, and the worst sign-off path then
+       crossed the partition boundary (``pix_credit`` to ``credit_count``,
+       +12.5 ps in ``top_signoff_8``).
+     - minor
+     - Not changed. On the final layouts sign-off reads +22.2 ps and flat
+       timing +22.2 ps at SS.
+     - Flat timing, ``project_checks_5``.
+   * - 36
+     - The partition constraints said that the minimums count no wire, while
+       the specification takes them from the pin figure.
+     - minor
+     - Comment corrected.
+     - None.
+   * - 37
+     - Stale figures: the outputs' capture clock and the scan input hold
+       buffer count were those of release 1.0.
+     - minor
+     - Updated from the final runs.
+     - ``project_checks_5``.

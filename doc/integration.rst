@@ -14,7 +14,7 @@ Views
 
 ``make handoff`` builds every view from a clean checkout into
 ``build/handoff/``, from the signed-off layouts; it did so as the last step of
-the release build (``release_1``), whose layouts are byte-identical to those
+the release build (``release_2``), whose layouts are byte-identical to those
 of the runs that the figures below name. Nothing in the table is
 committed, because each view is made from the committed RTL and scripts.
 
@@ -63,9 +63,9 @@ layout, the same parasitics that signed the block off, and carry no derates
 of their own, so the cluster must derate the block's cell as it derates every
 other cell (5% early and late). With that, a comparison with flat timing at
 SS and FF on 42 sampled slacks a corner of the request, fill, return and
-ring ports (``view_check_2``) finds no view slack more than 1.3 ps above the
-flat one;
-the views read up to 7.0 ps less slack than flat on two ring inputs
+ring ports (the view check of ``project_checks_5``) finds no view slack more
+than 2.2 ps above the flat one (``ring_out_valid`` hold at SS); the views
+read up to 9.1 ps less slack than flat on two ring inputs
 (``ring_in_data[0]`` hold, ``ring_in_valid`` setup). Views timed on the
 flow's own extraction had been up to 22.8 ps optimistic (``view_check_1``).
 
@@ -139,7 +139,7 @@ The port budgets count from the mean clock arrival at the block's own
 registers. The cluster balances its registers that talk to the block against
 that mean, which the block's timing views also carry.
 
-.. list-table:: Clock arrival at the block's registers after the clock port (``top_signoff_6``, ranges from ``project_checks_3``)
+.. list-table:: Clock arrival at the block's registers after the clock port (``top_signoff_9``, ranges from the clock report of ``project_checks_5``)
    :header-rows: 1
 
    * - Clock
@@ -147,17 +147,22 @@ that mean, which the block's timing views also carry.
      - TT
      - FF
    * - ``core_clk``, top's registers, mean
-     - 321.8 ps (306.0 to 340.8)
-     - 245.5 ps
-     - 202.9 ps (189.3 to 214.4)
-   * - ``core_clk``, partitions' registers
-     - 332 to 352 ps
+     - 384.6 ps (351.8 to 427.4)
+     - 291.2 ps
+     - 238.1 ps (217.4 to 266.8)
+   * - ``core_clk``, partitions' registers (partition pin plus the partition's mean)
+     - 392 to 409 ps
      - not read
-     - not read
+     - 243 to 256 ps
    * - ``ring_clk``, mean
-     - 160.2 ps (158.4 to 161.4)
-     - 120.8 ps
-     - 98.8 ps (96.5 to 100.1)
+     - 153.0 ps (151.8 to 154.9)
+     - 114.5 ps
+     - 93.0 ps (91.4 to 95.0)
+
+The top's registers spread over 75.6 ps at SS, since the fill data
+registers come two buffer stages and the output registers one stage after
+the rest, on purpose (*Texture filter pipe specification*, Clock arrival
+plan). The port budgets count from the mean of all of them.
 
 Each reset is asynchronous and active low, and is synchronized inside the
 block for assertion as well as release, so ready and valid outputs change
@@ -214,7 +219,7 @@ the specification gives, so its figures are estimates.
    * - Macro power assumed
      - 1.5 mW each ``fakeram7_128x64``, 1.0 mW each ``fakeregfile_64x64``
 
-.. list-table:: Static IR drop by level (``partition_signoff_5``, ``top_signoff_6``)
+.. list-table:: Static IR drop by level (``partition_signoff_14``, ``top_signoff_9``)
    :header-rows: 1
 
    * - Level
@@ -222,15 +227,33 @@ the specification gives, so its figures are estimates.
      - Drop
    * - Top, bumps to the partition pins
      - 2.0%
-     - 1.25% on VDD, 1.43% on VSS
+     - 1.24% on VDD, 1.43% on VSS
    * - Partition, its pins to its cells
      - 1.0%
      - 0.43%
 
 Power at TT on the bench's workload (4.2 us at the signed-off period, final
-netlists with their parasitics) is 239.1 mW for the block, of which each
-partition takes 49.8 mW (``top_signoff_6``, ``partition_signoff_5``). The
+netlists with their parasitics) is 236.2 mW for the block, of which each
+partition takes 49.6 mW (``top_signoff_9``, ``partition_signoff_14``). The
 SRAMs' share is the assumed macro power.
+
+.. list-table:: Power at TT by group, whole block (sign-off's power report)
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - Clock network
+     - 11.29 mW
+   * - Registers
+     - 24.89 mW
+   * - Logic
+     - 24.21 mW
+   * - SRAMs
+     - 175.83 mW
+   * - Total
+     - 236.23 mW
+   * - of it, leakage
+     - 4.69 mW, 4.64 mW of it in the 36 SRAMs
 
 Routing over the block
 ----------------------
@@ -298,12 +321,12 @@ The specification lists these with their figures (Known limits).
 
 * The SRAM views are typical only, so SRAM timing, the SRAMs' power and the
   IR drop are estimates, and the drop also rests on the assumed bump map.
-* The block places 149,018 cells without taps, against 116,000 planned.
+* The block places 140,482 cells without taps, against 116,000 planned.
 * With all fills on one partition and footprints on fixed bank columns, the
   rate falls to 3.24 samples per cycle, and footprints that hold their bank
   columns raise the latency to 26 cycles.
-* DRC was read in draws of windows, about 109 of the partition's 165 and 457
-  of the block's 960 in all, every draw clean.
-* The block's timing views are up to 1.3 ps optimistic against flat timing
-  on the sampled ports (``ring_in_valid`` hold), and up to 7.0 ps
+* DRC was read in draws of windows, 36 of the partition's 165 and 192 of the
+  block's 960 in the sign-off runs of these layouts, every draw clean.
+* The block's timing views are up to 2.2 ps optimistic against flat timing
+  on the sampled ports (``ring_out_valid`` hold), and up to 9.1 ps
   pessimistic on two ring inputs (Views).

@@ -197,7 +197,7 @@ the top's routed layout at FF, against the mean clock arrival at each
 partition's registers, when the driving register's output switches, when
 the partition pin follows, and how late the top's capture clock comes.
 
-.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_3``, clock column from ``make boundary-report`` on the same layouts)
+.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_5``)
    :header-rows: 1
 
    * - Pin group
@@ -208,45 +208,49 @@ the partition pin follows, and how late the top's capture clock comes.
      - Minimum input delay (ps)
    * - Pixel (``pix_valid``, ``pix_data``)
      - 260
-     - -18.6
-     - 9.1
-     - 40.0
+     - -11.0
+     - 21.5
+     - 50.1
      - 15
-   * - Fill (``fill_valid``, ``fill_row``, ``fill_texel``)
-     - 1,664
-     - -21.1
-     - 7.8
-     - 31.6
-     - 10
+   * - Fill data (``fill_row``, ``fill_texel``)
+     - 1,660
+     - -6.3
+     - 30.0
+     - 56.7
+     - 44
+   * - Fill valid (``fill_valid``)
+     - 4
+     - -12.2
+     - 30.0
+     - 39.6
+     - 15
    * - Configuration (``cfg_*``)
      - 12
-     - -23.6
-     - 15.4
-     - 70.0
+     - -39.7
+     - -2.8
+     - 65.9
      - 15
    * - Reset (``core_rst_n``)
      - 4
-     - -15.7
-     - 16.6
-     - 38.8
+     - -39.7
+     - 0.7
+     - 29.0
      - 0
 
 The clock figure is the driving register's clock against the partition's
 mean, and the pin figure adds its clock-to-output and the shortest wire to
-the pin. The minimum is taken from the pin figure. Each minimum stays at
-least 20 ps below it, since the top's tree and repeaters are built again
-with every partition layout, and the boundary report fails when a group's
-pins switch less than 10 ps after their minimum. The register figures,
-which count no wire, are lowest at ``u_partition2``, whose clock pin comes
-10 to 20 ps after the others while the drive registers of all four share
-one branch. Its drive registers are clocked up to about 20 ps before its
-mean, and its minimums rest on the wire from the north band. The reset
-keeps 0, since its four registers sit at the top level. The same minimums
-hold in ``shift``, where the same registers drive the pins on the same
-tree.
+the pin. The minimum is taken from the pin figure, and the boundary report
+fails when a group's pins switch less than 10 ps after their minimum. The
+fill data registers of the top come one buffer stage behind the rest of its
+tree (Clock arrival plan), which is what lifts their pins, and the minimum
+of the fill data pins keeps 16.7 ps below the least pin figure. The other
+minimums keep more, since the top's tree is built again with every partition
+layout. The reset keeps 0, since its four registers sit at the top level.
+The same minimums hold in ``shift``, where the same registers drive the pins
+on the same tree.
 
 The outputs keep a minimum output delay of 0. The top's capture clock comes
-at most 23.9 ps after the partition's mean at FF, and the shortest way from
+at most 6.0 ps after the partition's mean at FF, and the shortest way from
 a result pin to its staging register is 0.1 ps, so a result must hold for
 about that time plus the flop's hold. The partition's result registers
 switch at least their clock-to-output after the mean. A stricter minimum
@@ -255,10 +259,10 @@ the pins that miss.
 
 Hold across the boundary is decided by flat timing over both levels at SS
 and FF in both modes (project checks), not by the partition alone. The
-partition keeps its 15 ps hold margin inside. With a minimum of 0 on every
-input, the fill pin registers took 1,105 hold buffers in each copy, counted
-by ``scripts/cell_budget.py`` on the final netlist of ``partition_signoff_4``.
-With these minimums they take 731.
+partition keeps its 15 ps hold margin inside. The fill pin registers took
+1,105 hold buffers in each copy with a minimum of 0 (``partition_signoff_4``),
+731 with 10 ps (release 1.0) and take 43 with 44 ps, counted by
+``scripts/cell_budget.py`` on the final netlists.
 
 Pipeline and latency
 --------------------
@@ -957,10 +961,10 @@ Top clock tree
 
 The tree builder balances the top's registers against each partition clock
 pin plus the partition's insertion delay from its timing view, within a skew
-bound of 30 ps. The return SRAMs leave the clock while the tree is built and
-hang one level above the nearest register leaf afterwards, and the partition
-clock pins get the shortest branches, since the partition's own tree adds
-about 176 ps at SS.
+bound of 30 ps. The partition clock pins get the shortest branches, since
+the partition's own tree adds about 180 ps at SS. The return SRAMs and the
+fill broadcast registers are then moved off that balance on purpose (Clock
+arrival plan).
 
 The tree can only balance what placement keeps together. Placement had put
 36 pixel drive registers of the lower partitions into the south band, next
@@ -992,6 +996,124 @@ that only its output drives.
    * - Partition registers, mean (pin plus the partition's own mean)
      - 398 to 421 ps
      - 332 to 352 ps
+
+Clock arrival plan
+~~~~~~~~~~~~~~~~~~
+
+The tree builder clocks every sink of a level within its skew bound. Four
+groups of sinks are clocked away from that balance on purpose, so that a
+hold requirement is met by the clock rather than by buffers. Figures are at
+FF unless noted, on sign-off's extraction of the final layouts
+(``partition_signoff_14``, ``top_signoff_9``), and clock figures from the
+clock report of ``project_checks_5``, which takes each arrival midway
+between its early and late value.
+
+*Texel banks.* A bank input must hold for 50 ps after the bank's clock (its
+typical view), plus the 8 ps hold uncertainty and the partition's 15 ps
+hold margin, less about 4 ps of common clock path: 69 ps. The shortest write
+data path starts at a fill buffer entry, whose clock gate puts it about
+20 ps ahead of the mean, and takes 76 ps (clock-to-output 41 ps, the
+selecting AND-OR 20 ps, an inverter 15 ps). Taken at late arrivals on both
+sides, the bank must be clocked no later than 7 ps after such an entry, or
+about 13 ps ahead of the mean. Hold compares the entry's early arrival and
+the path's early delay with the bank's late arrival, and the 5% derates on
+the entry's clock and on the path ask about 8 ps more, so the bank must come
+about 20 ps ahead of the mean. The tree builder put the banks a few ps after
+the mean, and every input took a hold buffer or two (768 in each copy). Each bank clock now
+takes a ``BUFx12f`` of its own, driven from the net three tree levels above
+its leaf and placed beside the bank's pins.
+
+.. list-table:: Bank clock and the bank's paths, partition (``partition_signoff_14``; clock figures from the clock report of ``project_checks_5``)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Bank clock, SS, against the registers' mean
+     - 141.9 ps against 180.9 ps, 39.0 ps ahead
+   * - Bank clock, FF, against the registers' mean
+     - 84.7 ps against 103.9 ps, 19.2 ps ahead
+   * - Setup at SS, bank address
+     - +34.1 ps
+   * - Setup at SS, bank write data
+     - +45.0 ps
+   * - Setup at SS, bank write and chip enables
+     - +86.0 ps, +82.7 ps
+   * - Setup at SS, texel registers at the end of the bank read and crossbar cycle
+     - +144.6 ps (its worst path starts at the arbiter)
+   * - Hold at FF, bank inputs
+     - +19.0 ps
+   * - Hold buffers on bank inputs, each copy
+     - 2 (768 in release 1.0)
+
+The address pays for the lead, since the arbiter's grant logic comes before
+it, and the bank read and crossbar cycle gains the same time. The address
+also lost slack beyond the lead to the power recovery stage, which spends
+slack on every path down to its floor of 20 ps (Approved cells). The bank's
+setup and hold come from a typical view, which the constraints derate on its
+delays but not on its checks.
+
+*Return SRAMs.* The same holds for the return SRAMs against the staging
+registers that write them. Each SRAM clock pin takes its own buffer from the
+net three levels above its leaf, and the SRAMs come at 338.2 ps at SS
+against the top's registers' mean of 384.7 ps (207.9 against 238.2
+ps at FF). Setup at SS on their write inputs is +465.3 ps, and on the output
+registers that their read feeds +237.9 ps. Their inputs took 832 hold
+buffers in release 1.0 and take 115.
+
+*Fill data registers.* The fill broadcast feeds 1,660 data pins of the
+partitions from 415 registers of the top, so the hold margin of those pins
+is cheapest to add once, at the top, before the broadcast fans out to four
+copies. Each leaf buffer of the top's fill data registers
+(``broadcast_texel``, ``broadcast_row``) drives a chain of two more buffers
+of its own size, and the registers hang at its end. The fill data pins then
+switch at least 56.7 ps after the partition's mean at FF (Partition
+ports), against 31.6 ps in release 1.0, and their minimum input delay is
+40 ps. With one stage they switched 38.5 ps after the mean, under a minimum
+of 44 ps and the boundary report's margin. Setup at SS from those registers
+to the farthest fill data pin is +47.4 ps, and the unpack paths into them
+take 295 hold buffers. The three places compare as follows.
+
+.. list-table:: Where the fill data pins' hold is held
+   :header-rows: 1
+
+   * - Place
+     - Cells
+     - Measured in
+   * - Each partition, per pin (release 1.0)
+     - 731 hold buffers a copy, 2,924 in the block
+     - ``partition_signoff_5``
+   * - The top, by hold buffers after each register
+     - at least one cell on each of 415 nets
+     - not built
+   * - The top, by the registers' clock (now)
+     - 38 clock buffers and 295 hold buffers at the top, 108 hold buffers in each copy
+     - ``top_signoff_9``, ``partition_signoff_14``
+
+The four ``broadcast_valid`` registers stay on the tree: one of them ends a
+scan chain, which makes it a port register, and with a stage it came to
+39.1 ps of the 45.45 ps port register skew limit. Their pins keep the pixel
+pins' minimum of 15 ps. The output registers come one stage late too, since
+the late fill data registers move the mean clock arrival and the register
+that stands for it later, which cost the outputs hold.
+
+*Input port registers.* The input ports keep their hold buffers (2,266).
+The port data arrives at the early arrival of the register that stands for
+the mean, and a port register captures at its own late arrival, about 20 ps
+later at FF through the derates alone, so an input at its minimum delay of
+0 needs that much delay unless its register comes well ahead of the mean.
+Three such plans were built and none was kept (``runs/clock_plan_1.rst``).
+The request input registers drive the pixel drive registers directly, so
+the time that the input registers gain is lost on the drive registers, and
+through them on the partitions' pixel pins. At best the ports took 1,015
+hold buffers and the drive registers 876, with the pixel pins switching
+18.6 ps after the partition's mean, below their minimum and its margin. With
+the hold buffers on the inputs, setup at SS is +66.3 ps on the request
+port's ``input_valid`` and +93.3 ps on the fill data.
+
+*Output port registers.* The flow now picks the register that stands for the
+mean on the stage's wires, as sign-off picks it on its extraction, so it
+pads the outputs for what sign-off asks: 402 hold buffers, against 458 in
+release 1.0, whose pick padded them for more.
 
 M7 budget
 ~~~~~~~~~
@@ -1129,27 +1251,32 @@ leaf sees the 5% derates on both clock branches below their common point,
 about 10 ps at FF, and with the partition's 15 ps hold margin a third of all
 scan inputs took a hold buffer. Leaf changes along the chains fell from 3,107
 to 620 in the partition and from 951 to 276 in the top, and the scan inputs'
-hold buffers from 1,806 to 151 in each partition (Cell budget).
+hold buffers from 1,806 to 151 in each partition in release 1.0 (201 in
+release 1.1, Cell budget).
 
-.. list-table:: Scan chains (flop counts are estimates)
+.. list-table:: Scan chains, planned and built (built: the chain files of the final layouts of ``partition_signoff_14`` and ``top_signoff_9``)
    :header-rows: 1
 
    * - Level
-     - Flops
+     - Flops planned
+     - Flops built
      - Chains
-     - Flops per chain
+     - Flops per chain, built
    * - Partition
      - 6,200
+     - 5,348
      - 16
-     - about 390
+     - 334 to 335
    * - Top, core clock
      - 2,800
+     - 2,537
      - 11
-     - about 255
+     - 230 to 231
    * - Top, ring clock
      - 250
+     - 210
      - 1
-     - about 250
+     - 210
 
 No chain may exceed 500 flops, so a partition can hold up to 8,000 flops and
 the top's core side up to 5,500. The partition estimate is dominated by the
@@ -1268,6 +1395,16 @@ it to 25% of the instances against the 28% limit. An instance report per level
 shows zero cells outside the list, clock tree and hold buffers included, and
 the SLVT share.
 
+After the ECO, a power recovery stage steps cells up in threshold voltage
+(SLVT to LVT, LVT to RVT) wherever setup at SS stays at or above a floor,
+20 ps in the partition and 40 ps at the top, and no endpoint falls below it
+that was above it. Hold and the electrical limits may not get worse, and the
+clock network, the cells on the partition's port paths and the macros
+keep their cells. The three flavors of a cell share outline and pins, so the
+routing stands. The partition's floor sits lower, since sign-off read its
+setup 6 ps better than the flow's extraction, while at the top sign-off read
+one path 29 ps worse (``runs/clock_plan_1.rst``).
+
 Cell budget
 -----------
 
@@ -1276,10 +1413,11 @@ partition and 16,000 in the top. The final netlists hold more, and
 ``scripts/cell_budget.py`` (``make cell-budget``) counts them by the stage
 that placed them. Cells that a layout stage adds carry its prefix (``hold``,
 ``clkbuf``, ``rebuffer``, ``load_slew`` and so on), and every other cell
-keeps its synthesis name. Fillers and decaps are not counted. The figures
-are from the final netlists of ``partition_signoff_5`` and ``top_signoff_6``.
+keeps its synthesis name. Fillers and decaps are not counted. Release 1.0
+is the final netlists of ``partition_signoff_5`` and ``top_signoff_6``,
+release 1.1 those of ``partition_signoff_14`` and ``top_signoff_9``.
 
-.. list-table:: Placed cells by stage (``make cell-budget``, ``project_checks_3``)
+.. list-table:: Placed cells by stage (``make cell-budget``), release 1.0 / release 1.1
    :header-rows: 1
 
    * - Row
@@ -1287,68 +1425,80 @@ are from the final netlists of ``partition_signoff_5`` and ``top_signoff_6``.
      - Top
      - Whole block
    * - Logic from synthesis
-     - 22,583
-     - 5,036
-     - 95,368
+     - 22,583 / 22,574
+     - 5,036 / 4,924
+     - 95,368 / 95,220
    * - Scan flops and clock gates
-     - 5,396
-     - 2,757
-     - 24,341
+     - 5,396 / 5,396
+     - 2,757 / 2,757
+     - 24,341 / 24,341
    * - Clock tree
-     - 282
-     - 172
-     - 1,300
+     - 282 / 282
+     - 172 / 297
+     - 1,300 / 1,425
    * - Hold buffers
-     - 1,739
-     - 3,319
-     - 10,275
+     - 1,739 / 396
+     - 3,319 / 3,837
+     - 10,275 / 5,421
    * - Repair and port buffers
-     - 1,931
-     - 1,838
-     - 9,562
+     - 1,931 / 1,948
+     - 1,838 / 3,918
+     - 9,562 / 11,710
    * - Repeaters (slew, load and length repair)
-     - 19
-     - 8,096
-     - 8,172
+     - 19 / 15
+     - 8,096 / 2,305
+     - 8,172 / 2,365
    * - Taps
-     - 1,585
-     - 4,339
-     - 10,679
+     - 1,585 / 1,585
+     - 4,339 / 4,339
+     - 10,679 / 10,679
    * - Placed, without taps
-     - 31,950
-     - 21,218
-     - 149,018
+     - 31,950 / 30,611
+     - 21,218 / 18,038
+     - 149,018 / 140,482
    * - Placed, with taps
-     - 33,535
-     - 25,557
-     - 159,697
+     - 33,535 / 32,196
+     - 25,557 / 22,377
+     - 159,697 / 151,161
 
 Synthesis gives 28,106 cells for the partition and 7,960 for the top,
 120,384 in all, so the logic and flop rows are what synthesis gave, less the
 cells that repair rebuilt. The plan's 25,000 for a partition held 6,200 flops
 and 18,800 other cells. The build has fewer flops (5,348 and 48 clock gates)
-and more logic (22,583 cells). At the top the repeaters are the long nets
-over the partitions, the fill broadcast to 1,664 pins and the four result
-slices among them, and the taps are mostly the end caps of the short rows in
-the vertical channel and between the return SRAMs. Neither level pads or
-cuts function to meet the plan's figure.
+and more logic (about 22,600 cells). At the top the repeaters are the long
+nets over the partitions, the fill broadcast to 1,664 pins and the four
+result slices among them, and the taps are mostly the end caps of the short
+rows in the vertical channel and between the return SRAMs. Neither level
+pads or cuts function to meet the plan's figure.
+
+Release 1.1 took the cells out at their causes (``runs/clock_plan_1.rst``):
+
+* The router's crosstalk cures, which no limit asks for, buffered almost
+  every net of the top at global route, and setup repair took most of the
+  buffers out again. With them off the top keeps 2,305 repeaters, not 8,096.
+  Its repair and port buffers rose from 1,838 to 3,918, a cause not traced
+  further.
+* The banks and the return SRAMs are clocked ahead of the registers that
+  write them (Clock arrival plan): 768 hold buffers a partition and 832 at
+  the top are gone.
+* The fill data pins take their hold from the top's fill data registers,
+  clocked two stages late: 731 hold buffers a partition fall to 108, and
+  the unpack paths into those registers take 295 at the top.
+* The flow picks the register that stands for the mean on the wires, as
+  sign-off does, so the inputs and outputs are padded for what sign-off
+  asks. The outputs, with their registers a stage late, take 402.
 
 The hold buffers that remain have these causes (final netlists):
 
-* The top's input ports take 1,569. Their minimum input delay of 0 counts
+* The top's input ports take 2,266. Their minimum input delay of 0 counts
   from the register nearest the mean clock arrival, and at FF that
-  register's early arrival and a port register's late one lie up to about
-  30 ps apart through the 5% derates, before the 8 ps uncertainty.
-* The SRAM inputs take 768 in each partition and 832 at the top, for the
-  macros' 50 ps hold with their 10% derate.
-* The fill pin registers of each partition take 731 at the fill pins'
-  10 ps minimum input delay.
-* The top's output ports take 458. The south band is clocked about 14 ps
-  before the mean at SS, and the flow times the ports from a register that
-  it picks before the wires are estimated, which came about 8 ps after the
-  mean, so it pads the outputs for more than sign-off asks (Known limits).
-* The pixel drive registers take 331, and the scan inputs 196 in each
-  partition and 110 at the top.
+  register's early arrival and a port register's late one lie about 20 ps
+  apart through the 5% derates, before the 8 ps uncertainty. Three plans to
+  clock the input registers ahead were built and none was kept (Clock
+  arrival plan).
+* The pixel drive registers take 537, the return SRAM inputs 115 and the
+  fill data pins 108 in each partition.
+* The scan inputs take 201 in each partition and 92 at the top.
 
 Verification
 ------------
@@ -1416,16 +1566,17 @@ Known limits
 * The figures that rest on the macros' typical views and assumed power stay
   estimates: SRAM timing, bank and return SRAM power and the IR drop. The
   top's drop also rests on the assumed bump map (Power grid and IR drop).
-* The built design places 149,018 cells without taps, against the 116,000
+* The built design places 140,482 cells without taps, against the 116,000
   of the plan (Cell budget). Synthesis gives 120,384, and the layout adds
   hold buffers, repair and port buffers, the top's repeaters and the tree.
-* The flow times the ports from the register that the constraints pick when
-  they are read, and it reads them before the stage's wires are estimated.
-  On the top's global routes that register came about 8 ps after the mean
-  at SS and at FF, while sign-off picks its register on extracted wires. The
-  flow therefore pads the top's outputs for more hold than sign-off asks and
-  its inputs for less, and sign-off's hold of +8.7 ps at FF covers the
-  inputs. Reading them on the wires gave a different register at global
-  route whose clock moved with the last reroute of the clock nets, and the
-  scan inputs into the partitions then missed setup by 26.7 ps at the
-  route gate, so that change was not kept (``tree_and_hold_1``).
+* The top's input ports take 2,266 hold buffers at their minimum input delay
+  of 0, and no plan of their registers' clock that was tried took them out
+  without moving them to the pixel drive registers (Clock arrival plan).
+* The hold buffer counts move by some hundreds from one top layout to the
+  next, since every partition layout rebuilds the top's tree. The block's
+  5,421 miss the 5,000, and its 140,482 cells the 140,000, that release 1.1
+  aimed at.
+* Nothing in the flow holds the fill data pins' minimum input delay: the
+  late stages are a fixed count, and the top's tree is rebuilt with every
+  partition layout. The boundary report, which the release build runs,
+  fails a top that breaks it.

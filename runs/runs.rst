@@ -326,3 +326,75 @@ the report lines of each run.
      - 0
      - 0
      - 4,814 (partition), 2,857 (top)
+   * - ``clock_plan_1``, layout runs ``p2`` to ``p19``, ``t1`` to ``t12``
+     - both
+     - clock arrival plan, crosstalk cures off at the top, port reference on the wires, power recovery; hold buffers by class in ``runs/clock_plan_1.rst``
+     - flow's own, per run
+     - 0
+     - flow's own, per run
+     - 0
+     - 0 (router)
+     - per run
+   * - ``top_signoff_7``
+     - top
+     - whole sign-off: 28 passed, the partition's report was a failed one (sdc), setup +14.9 ps, port skew 39.1 ps on the late ``broadcast_valid`` registers
+     - +14.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 2,231 (top)
+   * - ``top_slack_1``
+     - top
+     - sign-off stopped after the slack check: setup -4.2 ps at SS after the first power recovery
+     - -4.2
+     - -6.8
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - ``partition_signoff_13``
+     - partition
+     - layout ``p19``, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +24.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,689
+   * - ``top_signoff_8``
+     - top
+     - layout ``t12``, whole sign-off with ``--record``: SIGNOFF PASS, 29 passed; the project checks on it (``project_checks_4``) failed the boundary report, fill pins at 38.5 ps
+     - +12.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 2,231 (top)
+   * - ``partition_signoff_14``
+     - partition
+     - release 1.1 layout (fill data minimum 40 ps), whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +23.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,696
+   * - ``top_signoff_9``
+     - top
+     - release 1.1 layout (fill data registers two stages late), whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +22.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 2,260 (top)
+   * - ``project_checks_5``
+     - both
+     - ``make -k project-checks CHECK_STAGE=final`` on the release 1.1 layouts
+     - +22.2 (flat)
+     - 0
+     - +5.1 (flat)
+     - n/a
+     - n/a
+     - n/a

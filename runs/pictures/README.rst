@@ -6,7 +6,7 @@ routed DEF (``make final-partition`` and ``make final-top`` write them as
 ``build/<level>/final.png``) and copied here by hand.
 
 * ``filter_partition.png``: the routed partition of run
-  ``partition_signoff_5``, with the banks in two columns along the west and
+  ``partition_signoff_14``, with the banks in two columns along the west and
   east edges and the interpolator between them.
-* ``texture_filter.png``: the routed top of run ``top_signoff_6`` with its
+* ``texture_filter.png``: the routed top of run ``top_signoff_9`` with its
   four partitions.

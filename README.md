@@ -18,42 +18,76 @@ ring node.
 
 ## Targets and results
 
-**Release 1.0 is commit 2c212bc.** Its figures are from one
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with
-the locked limits beside it (`runs/release_1.rst`): the whole sign-off of
-each level with the release bars, the project checks, the bench's workload
-run and the hand-off. Its layouts are byte-identical to those of the earlier
-runs `partition_signoff_5` and `top_signoff_6`, whose records give the
-causes and fixes behind these figures (`runs/tree_and_hold_1.rst`).
+This is release 1.1 of the block. It keeps the RTL, the testbench, the
+interfaces, the outline and every target of release 1.0, and takes cells,
+hold buffers and leakage out of the layout at their causes
+(`runs/clock_plan_1.rst`). Its figures are from the whole sign-off runs
+`partition_signoff_14` and `top_signoff_9`, recorded with `--record` in
+`runs/signoff.csv`, and the project checks `project_checks_5` on the same
+layouts. Release 1.0 is commit 2c212bc (`runs/release_1.rst`); its figures
+stand in the first column of each level.
 
-| Target (specification) | Limit | Partition | Top |
+| Target (specification) | Limit | Partition 1.0 | Partition 1.1 | Top 1.0 | Top 1.1 |
+|---|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +30.5 ps | +23.2 ps | +66.3 ps; +30.5 ps flat | +22.2 ps; +22.2 ps flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps (FF) | +13.9 ps (FF) | +8.7 ps (FF); +8.8 ps flat | +4.2 ps (FF); +5.1 ps flat |
+| Ring clock, scan shift | 4.0 ns, 10 ns | met in shift | met in shift | met | met |
+| Port register skew | 45.45 ps (5% of the period) | 7.1 ps | 9.7 ps | 18.9 ps | 29.4 ps |
+| Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | 4.000 | | |
+| Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | 4.000 | | |
+| Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills | 16; 16 with fills | | |
+| Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp (`scripts/accuracy_bound.py`) | the same RTL and bench | | |
+| Cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
+| SLVT share of instances | <= 28% | 4.20% | 1.45% | 22.25% | 0.16% |
+| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 0.43% (estimate) | 1.25% VDD, 1.43% VSS (estimate) | 1.24% VDD, 1.43% VSS (estimate) |
+| Partition utilization and shape | 52%, about 1.4:1, die 15,900 to 16,050 um2 | 50.9%, die 16,049.7 um2 | 50.1%, die 16,049.7 um2 | | |
+| Channels between partitions | <= 12 um | | | 10.4 um and 10.8 um | the same |
+| Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M6 | M1 to M7, reserved tracks free | the same (own check) |
+| Scan | chains of at most 500 flops | 16 chains of 334 to 335 | the same | 11 core chains of 230 to 231, 1 ring chain of 210 | the same |
+| Size | about 116,000 placed cells, 36 SRAMs | 31,950 without taps | 30,611 without taps | 21,218 without taps; 149,018 in all | 18,038 without taps; 140,482 in all |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+The release's own targets, counted by `scripts/cell_budget.py` on the final
+netlists and by sign-off's power figure at TT on the bench's workload
+(specification, Cell budget and Power grid and IR drop):
+
+| Figure | Release 1.0 | Aim | Release 1.1 |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +30.5 ps | +66.3 ps; +30.5 ps flat across both levels |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps (FF) | +8.7 ps (FF); +8.8 ps flat across both levels |
-| Ring clock, scan shift | 4.0 ns, 10 ns | n/a, met in shift | met (sign-off slack covers both clocks in func and shift) |
-| Port register skew | 45.45 ps (5% of the period) | 7.1 ps | 18.9 ps |
-| Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | |
-| Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | |
-| Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills in the workload | |
-| Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp at 27 fraction bits (`scripts/accuracy_bound.py`) | |
-| Cells outside the approved list | 0 | 0 | 0 |
-| SLVT share of instances | <= 28% | 4.2% | 22.3% |
-| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 1.25% VDD, 1.43% VSS (estimate) |
-| Partition utilization and shape | 52%, about 1.4:1, die 15,900 to 16,050 um2 | 50.9%, 1.42:1 (146.88 x 103.68 um core), die 16,049.7 um2 | |
-| Channels between partitions | <= 12 um | | 10.4 um vertical, 10.8 um horizontal |
-| Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M7, reserved tracks free (own check) |
-| Scan | chains of at most 500 flops | 16 chains of 334 to 335 | 11 core chains of 230 to 231, 1 ring chain of 210 |
-| Size | about 116,000 placed cells, 36 SRAMs | 31,950 placed without taps, 8 SRAMs | 21,218 placed without taps, 4 SRAMs; 149,018 in all (specification, Cell budget) |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS |
+| Hold buffers, whole block | 10,275 | at most 5,000 | 5,421 (4 x 396 + 3,837), missed |
+| Placed cells without taps, whole block | 149,018 | at most 140,000 | 140,482, missed |
+| Power at TT, whole block | 239.1 mW | no higher | 236.2 mW |
+| of it: clock network | 10.86 mW | | 11.29 mW |
+| of it: registers | 25.27 mW | | 24.89 mW |
+| of it: logic | 27.16 mW | | 24.21 mW |
+| of it: SRAMs | 175.83 mW | | 175.83 mW |
+| Leakage at TT, whole block | 4.84 mW (4 x 1.05 + 0.63) | lower | 4.69 mW (4 x 1.04 + 0.52) |
+| SLVT share, top / partition | 22.25% / 4.20% | no higher | 0.16% / 1.45% |
 
+The two count targets are missed by 8% and 0.3%. An earlier build met both
+(4,957 hold buffers, 139,586 cells), but its fill data pins switched only
+38.5 ps after the partition's mean at FF, under their 44 ps minimum and the
+boundary report's margin; clocking the fill data registers a second stage
+late mended that, but cost hold buffers on the unpack paths into them (295)
+and, with the mean clock arrival moved later by those registers, on the
+outputs (402) even with the output registers a stage late. What limits both
+counts is
+the top's input ports at their minimum delay of 0 (2,266 hold buffers), and
+the top's tree, which is rebuilt with every partition layout and moves the
+top's hold buffers by some hundreds between builds (specification, Clock
+arrival plan and Known limits). The SRAMs take 75% of the power, and their model charges every
+clock edge, so the layout moves the total by 1.3%. Of the leakage, the 36
+SRAMs hold 4.64 mW (0.129 mW each in sign-off's power report), which no
+layout change touches, and the standard cells' share fell from 0.20 to
+0.05 mW.
 
 ## Status
 
-**Release 1.0 is signed off.** Both levels give SIGNOFF PASS with the release
-bars, the lock check passing and an empty `signoff/pending`, the project's
-own checks pass on both layouts, and `make handoff` built every hand-off
-view, all in one `make signoff` from a fresh clone of commit 2c212bc
-(`runs/release_1.rst`, 5 steps passed, 0 failed, 38.7 minutes).
+**Release 1.1 is signed off at both levels.** The whole sign-off gives
+SIGNOFF PASS for the partition (`partition_signoff_14`) and the top
+(`top_signoff_9`) with the lock check passing, the testbench included, and
+an empty `signoff/pending`, and the project's own checks pass on both
+layouts (`project_checks_5`). The release build from a fresh clone, with the
+release bars, is recorded in `runs/release_2.rst`.
 
 Signed off (SIGNOFF PASS at both levels, release bars): function (bench,
 coverage, mutants within the bars, gate-level runs of both netlists), logic
@@ -82,24 +116,32 @@ Closed:
 - Both levels from RTL to GDS by `make`, the top's GDS merged with the
   partition's, the approved cell list with no instance outside it, and the
   partition outline fixed at RTL freeze and held by the limits (die
-  16,049.7 um2, 50.9% final utilization).
+  16,049.7 um2, 50.1% final utilization).
 - The top's power grid: M8 over every M6 strap, minimum-width M7 straps on
   free tracks with a spine over each partition, bumps fed as pads
   (specification, Power grid and IR drop).
-- The top's clock tree: its registers lie within 34.8 ps of each other at
-  SS (161.0 ps before), since the band registers are held in their bands.
-  Hold buffers fell from 3,883 to 1,739 in each partition and from 7,526 to
-  3,319 at the top, with the scan chains stitched again leaf by leaf after
-  the tree and minimum input delays on the partition pins derived from the
-  top's drive registers (specification, Partition ports).
+- The top's clock tree: the band registers are held in their bands, and
+  the scan chains are stitched again leaf by leaf after the tree.
+- The clock arrival plan (specification, Clock arrival plan): the banks and
+  the return SRAMs are clocked ahead of the registers that write them, on
+  buffers of their own, and the top's fill data registers come one stage
+  late, so that the partition's fill data pins hold at a minimum of 40 ps.
+  With the router's crosstalk cures off at the top, the flow picking the
+  port reference register on the wires and hold repaired from global route
+  on, the block's hold buffers fell from 10,275 to 5,421 and its cells from
+  149,018 to 140,482 (`runs/clock_plan_1.rst`).
+- Power recovery: a stage after the ECO steps cells up in threshold voltage
+  where setup allows. The SLVT share fell to 1.45% and 0.16%, the standard
+  cells' leakage from 0.20 to 0.05 mW, and the block's power at TT from
+  239.1 to 236.2 mW.
 - The hand-off: `make handoff` builds the GDS, netlists, LEF, Liberty at SS,
   TT and FF, sign-off's SPEF at SS and FF and the SDC of both modes for both
   levels, with the approved cell list, the instance report and the cell
   scripts, and `doc/integration.rst` gives the cluster top its pins, clock
   arrival, budgets, reserved tracks, straps and bumps, IR share, power, scan
   chains, resets and known limits. The top's timing views are timed on
-  sign-off's parasitics and agree with flat timing within 1.3 ps on the
-  optimistic side (`runs/view_check_2.rst`).
+  sign-off's parasitics and agree with flat timing within 2.2 ps on the
+  optimistic side (`project_checks_5`).
 - The project's own checks: scan shift through all 76 chains, the
   four-state reset check, flat timing across the levels (which also refuses
   parasitics of another layout), the clock report, the reserved M7 track
@@ -121,30 +163,43 @@ Open, each with its reason, and weak:
   patches, each on the rule that should fire. The sign-off bench may not
   reach inside the design, so it, its mutant runs and the gate-level runs
   check no gate (`runs/clock_gates_1.rst`).
-- The design places 149,018 cells without taps against the requirements'
-  116,000: synthesis gives 120,384, and the layout adds 10,275 hold buffers,
-  9,562 repair and port buffers, 8,172 repeaters and the tree
-  (specification, Cell budget). The top's input ports keep 1,569 hold
-  buffers at their minimum input delay of 0.
-- The flow times the ports from a register that it picks before the stage's
-  wires are estimated, about 8 ps after the mean clock arrival on the top's
-  global routes, so it pads the top's 458 output ports for more hold than
-  sign-off asks. Picking it on the wires broke setup at the route gate, and
-  was not kept (`runs/tree_and_hold_1.rst`).
+- The design places 140,482 cells without taps against the requirements'
+  116,000: synthesis gives 120,384, and the layout adds 5,421 hold buffers,
+  11,710 repair and port buffers, 2,365 repeaters and the tree
+  (specification, Cell budget). The release's aims of at most 5,000 hold
+  buffers and 140,000 cells are missed (targets table above).
+- The top's input ports keep 2,266 hold buffers at their minimum input delay
+  of 0. Three plans of their registers' clock were built, and each moved the
+  hold buffers to the pixel drive registers or broke the pixel pins'
+  minimum, so none was kept (specification, Clock arrival plan). Release 1.0
+  picked its port reference register before the wires and padded the
+  inputs less than sign-off asks (1,569) and the outputs more (458); the
+  flow now pads both as sign-off asks.
+- The top's setup slack fell from +66.3 to +22.2 ps and its hold slack at FF
+  from +8.7 to +4.2 ps (`fill_data[237]` into its input register). The
+  power recovery keeps the top's paths at 40 ps or more on the flow's
+  extraction, which sign-off once read 29 ps lower on one path
+  (`runs/clock_plan_1.rst`). Its port register skew is 29.4 ps of the
+  45.45 ps allowed, and its clock network takes 2.06 mW, 0.42 mW more than
+  in release 1.0, for the late stages and the SRAMs' own buffers.
+- Sign-off's RTL check settles 385 of the partition's 16,710 compare points
+  (product bits of the blue channel) by 20,000 random cycles rather than a
+  proof, in this release as in release 1.0; its equivalence check and the
+  CI's proof of the placed netlist are full.
+- Channel repeaters: legalization with the channels blocked still moves
+  cells up to 123 um (HPWL up 18%) ahead of the tree. Repair at global route
+  rebuilds those nets. Not worked in this release.
 - The top's timing views, held to flat timing on sampled ports of each
-  interface at SS and FF, are up to 1.3 ps optimistic (`ring_in_valid`
-  hold) and up to 7.0 ps pessimistic on two ring inputs, now that they are
-  timed on sign-off's parasitics; on the flow's own extraction they had been
-  up to 22.8 ps optimistic (`runs/view_check_1.rst`, `runs/view_check_2.rst`).
-- Repair at global route buffers 16,274 of the top's nets and then takes
-  20,869 buffers out again; the churn is recorded, not cured.
+  interface at SS and FF, are up to 2.2 ps optimistic (`ring_out_valid`
+  hold) and up to 9.1 ps pessimistic on two ring inputs (`project_checks_5`);
+  on the flow's own extraction they had been up to 22.8 ps optimistic
+  (`runs/view_check_1.rst`).
 - DRC reads a sample of windows in each run (36 of 165 in the partition,
   192 of 960 at the top). A fault inside the partition was found only when
-  the top's run drew its window (`runs/top_signoff_3.rst`). On the final
-  layouts nine further draws of the partition and four of the top passed
-  (`--only drc --seed 2` to 10 and 2 to 5). The draws overlap, and the
-  window clips that the runs keep show about 109 of the partition's 165
-  windows and 457 of the top's 960 read in all (`runs/tree_and_hold_1.rst`).
+  the top's run drew its window (`runs/top_signoff_3.rst`). On the layouts
+  of release 1.0 nine further draws of the partition and four of the top
+  passed (`runs/tree_and_hold_1.rst`); on those of release 1.1 only the
+  sign-off runs' own draws were read.
 - The top's drop rests on an assumed bump map (pads about 10 um across, 50 um
   apart on each rail, `scripts/bump_sources.py`) and on the specification's
   macro power. The drop tool draws each partition's current at the middle of
@@ -197,3 +252,7 @@ the project's sign-off. Results go to `build/`.
 
 CI runs `bash .ci/run`, which installs what the flow needs beside the EDA
 tools and calls `make ci`.
+
+Release 1.0 is rebuilt from its own commit: `git checkout 2c212bc` in a
+fresh clone, then `make signoff SIGNOFF_ARGS=--release` with the locked
+limits beside it, as `runs/release_1.rst` records.
