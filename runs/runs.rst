@@ -398,3 +398,12 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``release_2``, clean clone of 8e51da2
+     - both
+     - release 1.1: RTL to GDS, both whole sign-off runs with the release bars, project checks, hand-off: all pass
+     - +23.2 (partition), +22.2 (top)
+     - 0
+     - +13.9, +4.2
+     - 0
+     - 0
+     - 4,696 (partition), 2,260 (top)

@@ -18,14 +18,17 @@ ring node.
 
 ## Targets and results
 
-This is release 1.1 of the block. It keeps the RTL, the testbench, the
+**Release 1.1 is commit 8e51da2.** It keeps the RTL, the testbench, the
 interfaces, the outline and every target of release 1.0, and takes cells,
 hold buffers and leakage out of the layout at their causes
 (`runs/clock_plan_1.rst`). Its figures are from the whole sign-off runs
 `partition_signoff_14` and `top_signoff_9`, recorded with `--record` in
 `runs/signoff.csv`, and the project checks `project_checks_5` on the same
-layouts. Release 1.0 is commit 2c212bc (`runs/release_1.rst`); its figures
-stand in the first column of each level.
+layouts. One `make signoff SIGNOFF_ARGS=--release` from a fresh clone of
+8e51da2, with the locked limits and testbench beside it, rebuilt
+byte-identical layouts and passed every step (`runs/release_2.rst`). Release
+1.0 is commit 2c212bc (`runs/release_1.rst`); its figures stand in the first
+column of each level.
 
 | Target (specification) | Limit | Partition 1.0 | Partition 1.1 | Top 1.0 | Top 1.1 |
 |---|---|---|---|---|---|
@@ -86,8 +89,9 @@ layout change touches, and the standard cells' share fell from 0.20 to
 SIGNOFF PASS for the partition (`partition_signoff_14`) and the top
 (`top_signoff_9`) with the lock check passing, the testbench included, and
 an empty `signoff/pending`, and the project's own checks pass on both
-layouts (`project_checks_5`). The release build from a fresh clone, with the
-release bars, is recorded in `runs/release_2.rst`.
+layouts (`project_checks_5`). The release build from a fresh clone of
+8e51da2, with the release bars, passed all five steps in 46.9 minutes, both
+reports carrying `"release": true` (`runs/release_2.rst`).
 
 Signed off (SIGNOFF PASS at both levels, release bars): function (bench,
 coverage, mutants within the bars, gate-level runs of both netlists), logic
