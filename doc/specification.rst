@@ -1089,9 +1089,10 @@ take 295 hold buffers. The three places compare as follows.
      - 38 clock buffers and 295 hold buffers at the top, 108 hold buffers in each copy
      - ``top_signoff_9``, ``partition_signoff_14``
 
-The four ``broadcast_valid`` registers stay on the tree: one of them ends a
-scan chain, which makes it a port register, and with a stage it came to
-39.1 ps of the 45.45 ps port register skew limit. Their pins keep the pixel
+The four ``broadcast_valid`` registers stay on the tree: a register that
+ends a scan chain is a port register, as one of them was in
+``top_signoff_7``, and with a stage it came to 39.1 ps of the 45.45 ps port
+register skew limit. Their pins keep the pixel
 pins' minimum of 15 ps. The output registers come one stage late too, since
 the late fill data registers move the mean clock arrival and the register
 that stands for it later, which cost the outputs hold.
