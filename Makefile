@@ -29,6 +29,18 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# SPEED GRADE
+# GRADE names a speed grade other than the main 1.1 GHz one. A grade's levels
+# build into folders of their own and read their own constraints, settings
+# and sign-off configurations, all named after the level with the grade
+# appended (make signoff GRADE=1200mhz).
+GRADE =
+grade_suffix = $(if $(GRADE),_$(GRADE))
+PARTITION_NAME = filter_partition$(grade_suffix)
+TOP_NAME = texture_filter$(grade_suffix)
+CORE_PERIOD_PS = $(shell $(PYTHON) -c "print(round($(CORE_PERIOD_NS) * 1000))")
+CORE_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('designs/$(TOP_NAME).json'))['clocks'][0]['period_ns'])")
+
 # RTL
 COMMON_RTL = rtl/common/tfu_pkg.sv $(filter-out rtl/common/tfu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 PARTITION_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/partition/*.sv))
@@ -55,8 +67,8 @@ SYNTH_CELL_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SE
 SYNTH_CELL_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
 
 # PARTITION SYNTHESIS
-PARTITION = $(BUILD)/filter_partition
-PARTITION_SDC = constraints/filter_partition.func.sdc
+PARTITION = $(BUILD)/$(PARTITION_NAME)
+PARTITION_SDC = constraints/$(PARTITION_NAME).func.sdc
 PARTITION_MACRO_LIBERTY = $(KIT_LIBERTY_DIR)/fakeram7_128x64.lib
 PARTITION_MACRO_LEF = $(KIT_LEF_DIR)/fakeram7_128x64.lef
 PARTITION_NETLIST = $(PARTITION)/synth.v
@@ -75,8 +87,8 @@ $(PARTITION_NETLIST): $(PARTITION)/synth.sha256
 # TOP SYNTHESIS
 # The partition is a hard macro here. Until its timing view exists it is a
 # black box, which synthesis times by default margins at its pins.
-TOP = $(BUILD)/texture_filter
-TOP_SDC = constraints/texture_filter.func.sdc
+TOP = $(BUILD)/$(TOP_NAME)
+TOP_SDC = constraints/$(TOP_NAME).func.sdc
 TOP_MACRO_LIBERTY = $(KIT_LIBERTY_DIR)/fakeregfile_64x64.lib
 TOP_MACRO_LEF = $(KIT_LEF_DIR)/fakeregfile_64x64.lef
 TOP_NETLIST = $(TOP)/synth.v
@@ -130,6 +142,7 @@ include scripts/checks.mk
 CI = $(BUILD)/ci
 CI_SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 CI_PARTITION_CHECKS = lock,design
+GRADE_CONFIGS = filter_partition_1200mhz texture_filter_1200mhz
 
 define ci_step
 if $(2) > $(CI)/$(1).log 2>&1; then echo "PASS $(1)"; echo pass >> $(CI)/tally; \
@@ -141,6 +154,7 @@ ci:
 	@rm -rf $(CI) && mkdir -p $(CI) && touch $(CI)/tally
 	@$(call ci_step,bench,signoff run signoff/texture_filter.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_top)
 	@$(call ci_step,partition_design,signoff run signoff/filter_partition.toml --only $(CI_PARTITION_CHECKS) --out $(CI)/signoff_partition)
+	@$(call ci_step,grade_lock,$(foreach level,$(GRADE_CONFIGS),signoff run signoff/$(level).toml --only lock --out $(CI)/lock_$(level) &&) true)
 	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
 	@$(call ci_step,clock_gates,$(MAKE) clock-gate-check)
 	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
@@ -180,12 +194,12 @@ $(HANDOFF_PARASITICS)/%/parasitics/TT.spef $(HANDOFF_PARASITICS)/%/parasitics/FF
 TOP_VIEWS = $(TOP)/views
 upper = $(shell echo $(1) | tr a-z A-Z)
 
-$(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb $(HANDOFF_PARASITICS)/texture_filter/parasitics/SS.spef \
-  flow/views.tcl flow/settings_top.tcl constraints/texture_filter.func.sdc
+$(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/SS.spef \
+  flow/views.tcl $(call layout_settings,$(TOP_NAME)) flow/settings_top.tcl $(TOP_SDC)
 	@mkdir -p $(TOP)/logs
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) \
-	VIEW_SPEF=$(HANDOFF_PARASITICS)/texture_filter/parasitics/$(call upper,$*).spef \
-	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
+	VIEW_SPEF=$(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/$(call upper,$*).spef \
+	FLOW_SETTINGS=$(call layout_settings,$(TOP_NAME)) SDC_FILE=$(TOP_SDC) \
 	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 	$(PNR) flow/views.tcl > $(TOP)/logs/views_$*.log 2>&1 || { tail -40 $(TOP)/logs/views_$*.log; exit 1; }
 
@@ -195,11 +209,11 @@ views-top: $(TOP_VIEWS)/texture_filter.lef $(foreach corner,ss tt ff,$(TOP_VIEWS
 
 # HAND-OFF
 # The views that go to the cluster top, gathered in one folder.
-HANDOFF = $(BUILD)/handoff
+HANDOFF = $(BUILD)/handoff$(grade_suffix)
 
 .PHONY: handoff views-top signoff
 handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
-  $(HANDOFF_PARASITICS)/filter_partition/parasitics/SS.spef
+  $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/texture_filter.gds
 	cp $(PARTITION)/final.gds $(HANDOFF)/filter_partition.gds
@@ -207,12 +221,12 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
 	cp $(PARTITION)/final.v $(HANDOFF)/filter_partition.v
 	cp $(TOP_VIEWS)/texture_filter.lef $(TOP_VIEWS)/texture_filter_*.lib $(HANDOFF)/
 	cp $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_*.lib $(HANDOFF)/
-	cp $(HANDOFF_PARASITICS)/texture_filter/parasitics/SS.spef $(HANDOFF)/texture_filter_ss.spef
-	cp $(HANDOFF_PARASITICS)/texture_filter/parasitics/FF.spef $(HANDOFF)/texture_filter_ff.spef
-	cp $(HANDOFF_PARASITICS)/filter_partition/parasitics/SS.spef $(HANDOFF)/filter_partition_ss.spef
-	cp $(HANDOFF_PARASITICS)/filter_partition/parasitics/FF.spef $(HANDOFF)/filter_partition_ff.spef
-	cp constraints/texture_filter.func.sdc constraints/texture_filter.shift.sdc $(HANDOFF)/
-	cp constraints/filter_partition.func.sdc constraints/filter_partition.shift.sdc $(HANDOFF)/
+	cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/SS.spef $(HANDOFF)/texture_filter_ss.spef
+	cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/FF.spef $(HANDOFF)/texture_filter_ff.spef
+	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef $(HANDOFF)/filter_partition_ss.spef
+	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/FF.spef $(HANDOFF)/filter_partition_ff.spef
+	cp $(TOP_SDC) constraints/texture_filter.shift.sdc $(HANDOFF)/
+	cp $(PARTITION_SDC) constraints/filter_partition.shift.sdc $(HANDOFF)/
 	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt
 	cp scripts/cell_list.py scripts/cell_report.py $(HANDOFF)/
 	{ $(PYTHON) scripts/cell_report.py $(TOP)/final.v --top texture_filter --cells $(CELLLIST) \
@@ -226,14 +240,14 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
 # partition first, the project's own checks and the hand-off. Every step
 # runs, and any failure fails the target. SIGNOFF_ARGS reaches both whole
 # runs: make signoff SIGNOFF_ARGS=--release gives the release bars.
-SIGNOFF_LOGS = $(BUILD)/signoff_logs
+SIGNOFF_LOGS = $(BUILD)/signoff_logs$(grade_suffix)
 SIGNOFF_ARGS =
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && touch $(SIGNOFF_LOGS)/tally
 	@$(call signoff_step,layout,$(MAKE) final-partition final-top)
-	@$(call signoff_step,filter_partition,signoff run signoff/filter_partition.toml $(SIGNOFF_ARGS))
-	@$(call signoff_step,texture_filter,signoff run signoff/texture_filter.toml $(SIGNOFF_ARGS))
+	@$(call signoff_step,$(PARTITION_NAME),signoff run signoff/$(PARTITION_NAME).toml $(SIGNOFF_ARGS))
+	@$(call signoff_step,$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
 	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"

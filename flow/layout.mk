@@ -9,8 +9,11 @@
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 LAYOUT_COMMON = flow/load.tcl flow/common.tcl
 
-layout_settings = flow/settings_$(if $(filter filter_partition,$(1)),partition,top).tcl
-layout_level = $(if $(filter filter_partition,$(1)),partition,top)
+# A level folder is the level's name with the grade, if any, appended, and a
+# grade's settings file is the level's with the same ending.
+layout_level = $(if $(filter filter_partition%,$(1)),partition,top)
+layout_grade = $(patsubst filter_partition%,%,$(patsubst texture_filter%,%,$(1)))
+layout_settings = flow/settings_$(call layout_level,$(1))$(call layout_grade,$(1)).tcl
 
 # Runs one stage script for the level of the target's folder, with its log,
 # run time and peak memory in the folder's logs/.
@@ -150,7 +153,7 @@ PARTITION_VIEWS = $(PARTITION)/views
 VIEW_CORNERS = ss tt ff
 
 $(PARTITION_VIEWS)/views.sha256: $(PARTITION)/final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(call backend_inputs,filter_partition),views)
+	$(call stamp,$< flow/views.tcl $(call backend_inputs,$(PARTITION_NAME)),views)
 
 $(PARTITION_VIEWS)/filter_partition_%.lib: $(PARTITION_VIEWS)/views.sha256
 	$(call view_stage,$*)
@@ -159,9 +162,9 @@ $(PARTITION_VIEWS)/filter_partition.lef: $(PARTITION_VIEWS)/filter_partition_ss.
 
 define view_stage
 @mkdir -p $(PARTITION)/logs
-@echo "layout: views $(1) of filter_partition"
+@echo "layout: views $(1) of $(PARTITION_NAME)"
 PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(PARTITION) VIEW_CORNER=$(1) VIEW_DIR=$(PARTITION_VIEWS) VIEW_SPEF= \
-FLOW_SETTINGS=flow/settings_partition.tcl SDC_FILE=constraints/filter_partition.func.sdc \
+FLOW_SETTINGS=$(call layout_settings,$(PARTITION_NAME)) SDC_FILE=$(PARTITION_SDC) \
 DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 /usr/bin/time -f "views_$(1) %e s %M KB" -o $(PARTITION)/logs/views_$(1).time $(PNR) flow/views.tcl \
   > $(PARTITION)/logs/views_$(1).log 2>&1 || { tail -40 $(PARTITION)/logs/views_$(1).log; exit 1; }

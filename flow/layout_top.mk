@@ -6,7 +6,7 @@
 
 PARTITION_TOP_VIEWS = $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_ss.lib \
   $(PARTITION_VIEWS)/filter_partition_ff.lib
-BACKEND_EXTRA_texture_filter = tools/router_options.tcl flow/top_cts.tcl flow/top_route.tcl flow/top_m7_tracks.tcl flow/top_finish.tcl \
+BACKEND_EXTRA_$(TOP_NAME) = tools/router_options.tcl flow/top_cts.tcl flow/top_route.tcl flow/top_m7_tracks.tcl flow/top_finish.tcl \
   $(PARTITION_TOP_VIEWS) $(PARTITION)/final.gds
 
 $(TOP)/1_floorplan.odb: $(PARTITION_TOP_VIEWS)

@@ -9,7 +9,7 @@
 # timing runs without parasitics. Set CHECK_STAGE = final once final.v and
 # final.def exist. The clock tree stage stitches the chains again, so the
 # final stage reads the chain order that it wrote.
-CHECKS = $(BUILD)/checks
+CHECKS = $(BUILD)/checks$(grade_suffix)
 CHECK_THREADS = 4
 CHECK_STAGE = placed
 check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
@@ -21,7 +21,8 @@ PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
-  boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check
+  boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
+  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case)
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
   check-strap-alignment-cases
@@ -44,20 +45,20 @@ SHIFT_PERIOD_NS = 10
 scan_shift = $(PYTHON) -B scripts/scan_shift_check.py --period-ns $(SHIFT_PERIOD_NS) $(gate_sim) \
   --hold scan_en=1 --hold scan_mode=1 --hold core_rst_n=1
 PARTITION_CHAIN_PORTS = u_partition0:0 u_partition1:16 u_partition2:32 u_partition3:48
-partition_chains = $(foreach copy,$(PARTITION_CHAIN_PORTS),--chains $(call check_chains,filter_partition):$(copy))
+partition_chains = $(foreach copy,$(PARTITION_CHAIN_PORTS),--chains $(call check_chains,$(PARTITION_NAME)):$(copy))
 
 check-scan: check-scan-partition check-scan-top
 
 check-scan-partition:
 	$(call require_gate_sim,scan_shift_check)
-	$(scan_shift) --top filter_partition --netlist $(call check_netlist,filter_partition) \
-	  --chains $(call check_chains,filter_partition) --work $(CHECKS)/scan_partition
+	$(scan_shift) --top filter_partition --netlist $(call check_netlist,$(PARTITION_NAME)) \
+	  --chains $(call check_chains,$(PARTITION_NAME)) --work $(CHECKS)/scan_partition
 
 check-scan-top:
 	$(call require_gate_sim,scan_shift_check)
-	$(scan_shift) --top texture_filter --netlist $(call check_netlist,texture_filter) \
-	  --netlist $(call check_netlist,filter_partition) --hold ring_rst_n=1 \
-	  --chains $(call check_chains,texture_filter) $(partition_chains) --work $(CHECKS)/scan_top
+	$(scan_shift) --top texture_filter --netlist $(call check_netlist,$(TOP_NAME)) \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) --hold ring_rst_n=1 \
+	  --chains $(call check_chains,$(TOP_NAME)) $(partition_chains) --work $(CHECKS)/scan_top
 
 # A chain list with two neighbours swapped, and a netlist with one link tied
 # low, must both fail at the flop where the chain breaks.
@@ -65,14 +66,14 @@ SCAN_CASES = $(CHECKS)/scan_cases
 
 check-scan-cases:
 	$(call require_gate_sim,scan_shift_check)
-	$(PYTHON) tests/cases/scan_chain_break.py --chains $(call check_chains,filter_partition) \
-	  --netlist $(call check_netlist,filter_partition) --out $(SCAN_CASES)
-	status=0; $(scan_shift) --top filter_partition --netlist $(call check_netlist,filter_partition) \
+	$(PYTHON) tests/cases/scan_chain_break.py --chains $(call check_chains,$(PARTITION_NAME)) \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) --out $(SCAN_CASES)
+	status=0; $(scan_shift) --top filter_partition --netlist $(call check_netlist,$(PARTITION_NAME)) \
 	  --chains $(SCAN_CASES)/chains_swapped.txt --work $(SCAN_CASES)/swapped > $(SCAN_CASES)/swapped.txt 2>&1 || status=$$?; \
 	  grep "^scan_shift_check" $(SCAN_CASES)/swapped.txt; \
 	  test $$status -eq 1 && grep -q "chain 3: shift .*: first wrong flop at position 100" $(SCAN_CASES)/swapped.txt
 	status=0; $(scan_shift) --top filter_partition --netlist $(SCAN_CASES)/netlist_cut.v \
-	  --chains $(call check_chains,filter_partition) --work $(SCAN_CASES)/cut > $(SCAN_CASES)/cut.txt 2>&1 || status=$$?; \
+	  --chains $(call check_chains,$(PARTITION_NAME)) --work $(SCAN_CASES)/cut > $(SCAN_CASES)/cut.txt 2>&1 || status=$$?; \
 	  grep "^scan_shift_check" $(SCAN_CASES)/cut.txt; \
 	  test $$status -eq 1 && grep -q "chain 3: 335 flops listed, scan_out known after" $(SCAN_CASES)/cut.txt
 	@echo "scan_shift_check refused both broken chains"
@@ -84,20 +85,20 @@ reset_state = $(PYTHON) -B scripts/reset_state_check.py $(gate_sim)
 PARTITION_CONTROL = pix_credit fill_credit res_valid stat_conflict
 TOP_CORE_CONTROL = req_ready fill_ready ret_valid
 TOP_RING_CONTROL = ring_out_valid
-reset_partition = --top filter_partition --clock core_clk=0.909 --reset core_rst_n=core_clk \
+reset_partition = --top filter_partition --clock core_clk=$(CORE_PERIOD_NS) --reset core_rst_n=core_clk \
   $(foreach port,$(PARTITION_CONTROL),--output $(port)=core_clk)
 
 check-reset: check-reset-partition check-reset-top
 
 check-reset-partition:
 	$(call require_gate_sim,reset_state_check)
-	$(reset_state) $(reset_partition) --netlist $(call check_netlist,filter_partition) --work $(CHECKS)/reset_partition
+	$(reset_state) $(reset_partition) --netlist $(call check_netlist,$(PARTITION_NAME)) --work $(CHECKS)/reset_partition
 
 check-reset-top:
 	$(call require_gate_sim,reset_state_check)
-	$(reset_state) --top texture_filter --netlist $(call check_netlist,texture_filter) \
-	  --netlist $(call check_netlist,filter_partition) \
-	  --clock core_clk=0.909 --clock ring_clk=4.0 --reset core_rst_n=core_clk --reset ring_rst_n=ring_clk \
+	$(reset_state) --top texture_filter --netlist $(call check_netlist,$(TOP_NAME)) \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) \
+	  --clock core_clk=$(CORE_PERIOD_NS) --clock ring_clk=4.0 --reset core_rst_n=core_clk --reset ring_rst_n=ring_clk \
 	  $(foreach port,$(TOP_CORE_CONTROL),--output $(port)=core_clk) \
 	  $(foreach port,$(TOP_RING_CONTROL),--output $(port)=ring_clk) --work $(CHECKS)/reset_top
 
@@ -107,7 +108,7 @@ RESET_CASES = $(CHECKS)/reset_cases
 
 check-reset-cases:
 	$(call require_gate_sim,reset_state_check)
-	$(PYTHON) -B tests/cases/reset_cut.py --netlist $(call check_netlist,filter_partition) --top filter_partition \
+	$(PYTHON) -B tests/cases/reset_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
 	  --flop 'u_pixel_queue.entry_valid[0]$$_DFF_P_' --reset-flop 'reset_n$$_DFF_P_' --out $(RESET_CASES)/netlist_cut.v
 	status=0; $(reset_state) $(reset_partition) --netlist $(RESET_CASES)/netlist_cut.v \
 	  --work $(RESET_CASES)/cut > $(RESET_CASES)/cut.txt 2>&1 || status=$$?; \
@@ -130,11 +131,11 @@ flat-timing:
 	@failed=0; for session in $(TIMING_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
 	  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_TOP=texture_filter TIMING_LIBERTY="$$liberty" \
-	  TIMING_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
-	  TIMING_SDC=constraints/texture_filter.$$mode.sdc TIMING_PLACED=$(timing_placed) \
+	  TIMING_NETLISTS='$(call check_netlist,$(TOP_NAME)) $(call check_netlist,$(PARTITION_NAME))' \
+	  TIMING_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo constraints/texture_filter.shift.sdc; fi) TIMING_PLACED=$(timing_placed) \
 	  TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_MACROS)' \
-	  TIMING_SPEF=$(call check_spef,texture_filter,$$corner) \
-	  TIMING_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$$corner))" \
+	  TIMING_SPEF=$(call check_spef,$(TOP_NAME),$$corner) \
+	  TIMING_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,$(PARTITION_NAME),$$corner))" \
 	  TIMING_REPORT=$(CHECKS)/flat_timing/$$mode.$$corner.rpt \
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 || failed=$$((failed + 1)); \
 	  grep "^flat_timing" $(CHECKS)/flat_timing/$$mode.$$corner.log \
@@ -148,7 +149,7 @@ flat-timing:
 flat-timing-cases:
 	@mkdir -p $(CHECKS)/flat_timing_cases
 	status=0; TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
-	  TIMING_NETLISTS=$(call check_netlist,filter_partition) TIMING_SDC=tests/cases/flat_timing_fast_clock.sdc \
+	  TIMING_NETLISTS=$(call check_netlist,$(PARTITION_NAME)) TIMING_SDC=tests/cases/flat_timing_fast_clock.sdc \
 	  TIMING_TYPICAL_ONLY=fakeram7_128x64 \
 	  TIMING_PLACED=1 TIMING_REPORT=$(CHECKS)/flat_timing_cases/fast_clock.rpt \
 	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_cases/fast_clock.log 2>&1 || status=$$?; \
@@ -156,7 +157,7 @@ flat-timing-cases:
 	  test $$status -eq 1 && grep -q "setup WNS -" $(CHECKS)/flat_timing_cases/fast_clock.log
 	@echo "flat_timing refused the 300 ps clock"
 	status=0; TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
-	  TIMING_NETLISTS=$(call check_netlist,filter_partition) TIMING_SDC=constraints/filter_partition.func.sdc \
+	  TIMING_NETLISTS=$(call check_netlist,$(PARTITION_NAME)) TIMING_SDC=constraints/filter_partition.func.sdc \
 	  TIMING_TYPICAL_ONLY=fakeram7_128x64 TIMING_PLACED=0 \
 	  TIMING_SPEF=tests/cases/flat_timing_foreign.spef TIMING_SPEF_INSTANCES= \
 	  TIMING_REPORT=$(CHECKS)/flat_timing_cases/foreign_spef.rpt \
@@ -194,10 +195,10 @@ endef
 clock-report: clock-report-partition clock-report-top
 
 clock-report-partition:
-	$(call clock_report,filter_partition,$(call check_layout,filter_partition),$(PARTITION_MACRO_LEF),,$(PARTITION_SDC))
+	$(call clock_report,$(PARTITION_NAME),$(call check_layout,$(PARTITION_NAME)),$(PARTITION_MACRO_LEF),,$(PARTITION_SDC))
 
 clock-report-top:
-	$(call clock_report,texture_filter,$(call check_layout,texture_filter),$(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF),$(PARTITION_VIEW_LIB),$(TOP_SDC))
+	$(call clock_report,$(TOP_NAME),$(call check_layout,$(TOP_NAME)),$(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF),$(PARTITION_VIEW_LIB),$(TOP_SDC))
 
 # Three registers of which one hangs on the clock port, in a core filled to
 # 84%, must fail on both counts.
@@ -222,7 +223,7 @@ m7_tracks = $(PYTHON) scripts/m7_track_check.py --tech-lef $(KIT_LEF_DIR)/asap7_
 # The hand-off abstract is read too, since its obstructions are what the
 # chip's router sees over the block.
 check-m7-tracks: views-top
-	$(m7_tracks) --def $(call check_layout,texture_filter) --abstract $(TOP_VIEWS)/texture_filter.lef
+	$(m7_tracks) --def $(call check_layout,$(TOP_NAME)) --abstract $(TOP_VIEWS)/texture_filter.lef
 
 check-m7-tracks-cases:
 	@mkdir -p $(CHECKS)
@@ -243,7 +244,7 @@ check-m7-tracks-cases:
 strap_alignment = $(PYTHON) scripts/strap_alignment_check.py --pin-layer M6 --strap-layer M8
 
 check-strap-alignment:
-	$(strap_alignment) --def $(call check_layout,texture_filter) --lef $(PARTITION_VIEW_LEF) --macro filter_partition
+	$(strap_alignment) --def $(call check_layout,$(TOP_NAME)) --lef $(PARTITION_VIEW_LEF) --macro filter_partition
 
 check-strap-alignment-cases:
 	@mkdir -p $(CHECKS)
@@ -263,9 +264,9 @@ cell_budget = $(PYTHON) scripts/cell_budget.py --macro fakeram7_128x64 --macro f
 
 cell-budget:
 	@mkdir -p $(CHECKS)/cell_budget
-	$(cell_budget) $(call check_netlist,filter_partition) --top filter_partition --synth $(PARTITION_NETLIST) \
+	$(cell_budget) $(call check_netlist,$(PARTITION_NAME)) --top filter_partition --synth $(PARTITION_NETLIST) \
 	  | tee $(CHECKS)/cell_budget/filter_partition.txt
-	$(cell_budget) $(call check_netlist,texture_filter) --top texture_filter --synth $(TOP_NETLIST) \
+	$(cell_budget) $(call check_netlist,$(TOP_NAME)) --top texture_filter --synth $(TOP_NETLIST) \
 	  | tee $(CHECKS)/cell_budget/texture_filter.txt
 
 # A netlist with a cell that no stage names and synthesis does not hold
@@ -290,21 +291,52 @@ BOUNDARY_MARGIN_PS = 10
 boundary_report = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=FF BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
   BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) \
   BOUNDARY_LIBERTY='$(call timing_liberty,FF) $(PARTITION)/views/filter_partition_ff.lib' \
-  BOUNDARY_DEF=$(call check_layout,texture_filter) BOUNDARY_SDC=$(TOP_SDC)
+  BOUNDARY_DEF=$(call check_layout,$(TOP_NAME)) BOUNDARY_SDC=$(TOP_SDC)
+
+# At SS, the latest arrival at each input pin group and the output delay
+# that the top's required times ask of each output group, against the
+# partition's maximum delays with the same margin. It needs a partition SDC
+# that gives each group's maximum on a line that names its ports, as the
+# speed grades' constraints do, so it runs for a grade only.
+boundary_report_ss = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=SS BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
+  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) \
+  BOUNDARY_LIBERTY='$(call timing_liberty,SS) $(PARTITION)/views/filter_partition_ss.lib' \
+  BOUNDARY_DEF=$(call check_layout,$(TOP_NAME)) BOUNDARY_SDC=$(TOP_SDC) BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),SS) \
+  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).SS.rpt
 
 boundary-report: PNR_THREADS = $(CHECK_THREADS)
 boundary-report: clock-report-partition
 	@mkdir -p $(CHECKS)/boundary
-	$(boundary_report) BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
-	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary/FF.rpt \
+	$(boundary_report) BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),FF) \
+	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary/FF.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary/FF.log 2>&1 || { tail -5 $(CHECKS)/boundary/FF.log; exit 1; }
 	grep "^boundary_report" $(CHECKS)/boundary/FF.log
+
+.PHONY: boundary-report-maximums boundary-report-maximums-case
+boundary-report-maximums: PNR_THREADS = $(CHECK_THREADS)
+boundary-report-maximums: clock-report-partition
+	@mkdir -p $(CHECKS)/boundary
+	$(boundary_report_ss) BOUNDARY_REPORT=$(CHECKS)/boundary/SS.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary/SS.log 2>&1 || { tail -5 $(CHECKS)/boundary/SS.log; exit 1; }
+	grep "^boundary_report" $(CHECKS)/boundary/SS.log
+
+# Fill pins given a maximum input delay of 300 ps must fail on the same
+# layouts.
+boundary-report-maximums-case: PNR_THREADS = $(CHECK_THREADS)
+boundary-report-maximums-case: clock-report-partition
+	@mkdir -p $(CHECKS)/boundary_cases
+	status=0; $(boundary_report_ss) BOUNDARY_PARTITION_SDC=tests/cases/boundary_low_maximums.sdc \
+	  BOUNDARY_REPORT=$(CHECKS)/boundary_cases/maximums.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/maximums.log 2>&1 || status=$$?; \
+	  grep "^boundary_report" $(CHECKS)/boundary_cases/maximums.log; \
+	  test $$status -eq 1 && grep -q "FAIL: fill pins arrive .* more than their maximum input delay of 300 ps" $(CHECKS)/boundary_cases/maximums.log
+	@echo "boundary_report refused fill maximums of 300 ps"
 
 # A partition clock report without its mean insertion delay must stop it.
 boundary-report-cases: PNR_THREADS = $(CHECK_THREADS)
 boundary-report-cases:
 	@mkdir -p $(CHECKS)/boundary_cases
-	status=0; $(boundary_report) BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
+	status=0; $(boundary_report) BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),FF) \
 	  BOUNDARY_PARTITION_CLOCKS=tests/cases/boundary_no_mean.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/FF.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/FF.log 2>&1 || status=$$?; \
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/FF.log; \
@@ -318,8 +350,8 @@ boundary-report-margin-case: PNR_THREADS = $(CHECK_THREADS)
 boundary-report-margin-case: clock-report-partition
 	@mkdir -p $(CHECKS)/boundary_cases
 	status=0; $(boundary_report) BOUNDARY_PARTITION_SDC=tests/cases/boundary_high_minimums.sdc \
-	  BOUNDARY_SPEF=$(call check_spef,texture_filter,FF) \
-	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/filter_partition.FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/margin.rpt \
+	  BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),FF) \
+	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/margin.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/margin.log 2>&1 || status=$$?; \
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/margin.log; \
 	  test $$status -eq 1 && grep -q "FAIL: fill pins switch .* less than their minimum input delay of 80 ps" $(CHECKS)/boundary_cases/margin.log
@@ -337,13 +369,13 @@ VIEW_MARGIN = 5
 define view_compare
 mkdir -p $(3); \
 if [ $(1) = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
-VIEW_SOURCE=view VIEW_CORNER=$(1) VIEW_REPORT=$(3)/view.$(1).rpt \
+VIEW_SOURCE=view VIEW_PERIOD_PS=$(CORE_PERIOD_PS) VIEW_CORNER=$(1) VIEW_REPORT=$(3)/view.$(1).rpt \
   VIEW_LIBERTY="$$liberty $(2)" $(STA) scripts/view_check.tcl > $(3)/view.$(1).log 2>&1 \
   || { tail -3 $(3)/view.$(1).log; exit 1; }; \
-VIEW_SOURCE=flat VIEW_CORNER=$(1) VIEW_REPORT=$(3)/flat.$(1).rpt VIEW_LIBERTY="$$liberty" \
-  VIEW_NETLISTS='$(call check_netlist,texture_filter) $(call check_netlist,filter_partition)' \
-  VIEW_SPEF=$(call check_spef,texture_filter,$(1)) \
-  VIEW_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,filter_partition,$(1)))" \
+VIEW_SOURCE=flat VIEW_PERIOD_PS=$(CORE_PERIOD_PS) VIEW_CORNER=$(1) VIEW_REPORT=$(3)/flat.$(1).rpt VIEW_LIBERTY="$$liberty" \
+  VIEW_NETLISTS='$(call check_netlist,$(TOP_NAME)) $(call check_netlist,$(PARTITION_NAME))' \
+  VIEW_SPEF=$(call check_spef,$(TOP_NAME),$(1)) \
+  VIEW_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,$(PARTITION_NAME),$(1)))" \
   $(STA) scripts/view_check.tcl > $(3)/flat.$(1).log 2>&1 || { tail -3 $(3)/flat.$(1).log; exit 1; }; \
 paste $(3)/view.$(1).rpt $(3)/flat.$(1).rpt | awk -v corner=$(1) -v margin=$(VIEW_MARGIN) \
   'NF != 8 || $$1 != $$5 || $$2 != $$6 || $$3 != $$7 { print "view_check: FAIL: the reports do not pair at line " NR; bad = 1; next } \
@@ -371,7 +403,7 @@ view-check-flow-view-case: $(TOP)/final.odb
 	@test "$(CHECK_STAGE)" = final || { echo "view_check: FAIL: the view check compares final layouts (CHECK_STAGE=final)"; exit 1; }
 	@mkdir -p $(VIEW_CASE)
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(TOP) VIEW_CORNER=ss VIEW_DIR=$(VIEW_CASE) VIEW_SPEF= \
-	FLOW_SETTINGS=flow/settings_top.tcl SDC_FILE=constraints/texture_filter.func.sdc \
+	FLOW_SETTINGS=$(call layout_settings,$(TOP_NAME)) SDC_FILE=$(TOP_SDC) \
 	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 	$(PNR) flow/views.tcl > $(VIEW_CASE)/views_ss.log 2>&1 || { tail -20 $(VIEW_CASE)/views_ss.log; exit 1; }
 	@status=0; ( $(call view_compare,SS,$(VIEW_CASE)/texture_filter_ss.lib,$(VIEW_CASE)) ) > $(VIEW_CASE)/check.log 2>&1 || status=$$?; \
@@ -386,7 +418,7 @@ view-check-flow-view-case: $(TOP)/final.odb
 # file and checks no gate. Every run of the bench's list must pass here with
 # every gate checked against its rule (specification, Clock gate enables).
 CLOCK_GATE_CHECK = $(CHECKS)/clock_gates
-CLOCK_GATE_JSON = designs/texture_filter.json
+CLOCK_GATE_JSON = designs/$(TOP_NAME).json
 clock_gate_json = $(shell $(PYTHON) -c "import json; d = json.load(open('$(CLOCK_GATE_JSON)')); print(' '.join($(1)))")
 CLOCK_GATE_PERIOD = $(call clock_gate_json,[str(d['clocks'][0]['period_ns'])])
 clock_gate_sources = $(addprefix $(1)/,$(call clock_gate_json,d['files'])) tests/cells/ICGx2_ASAP7_75t_R.v \

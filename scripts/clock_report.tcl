@@ -23,7 +23,9 @@ proc require_files {files} {
 # end of the flow, counting standard cells with taps and macros over the
 # core. It gives no limit for skew or insertion delay at either level, so
 # those are reported only.
+# A speed grade's level carries the grade after its name (filter_partition_1200mhz).
 set utilization_limits {filter_partition 52.0}
+set level_name [regsub {_[0-9]+mhz$} $level {}]
 
 # LAYOUT
 require_files [concat $::env(CLOCK_LEFS) $::env(CLOCK_LIBERTY) [list $::env(CLOCK_DEF) $::env(CLOCK_SDC)]]
@@ -59,8 +61,8 @@ set core [$block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set faults {}
 set lines {}
-if {[dict exists $utilization_limits $level]} {
-  set limit [dict get $utilization_limits $level]
+if {[dict exists $utilization_limits $level_name]} {
+  set limit [dict get $utilization_limits $level_name]
   lappend lines [format "utilization %.1f %% (limit %.1f %%)" $utilization $limit]
   if {$utilization > $limit} {
     lappend faults [format "utilization %.1f %% is over %.1f %%" $utilization $limit]

@@ -103,7 +103,7 @@ if {$source eq "flat"} {
 # mean, since the view has no registers. Both sessions take the block's
 # derates, which the view's arcs do not hold, as a cluster top would apply
 # them to every cell it times.
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $::env(VIEW_PERIOD_PS) [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_groups -asynchronous -group core_clk -group ring_clk
 set_clock_uncertainty -setup 27 [all_clocks]
