@@ -1,0 +1,54 @@
+# CORE CLOCK
+create_clock -name core_clk -period 833 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The texel banks have only a typical view, so they carry 10% in place of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_128x64]
+
+# PORT ENVIRONMENT
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# TEST MODE
+# Functional mode holds the scan enable and the test mode off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT BUDGETS
+# Half the core period at every port leaves the top half a cycle for its
+# wires over the other row of partitions.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_row[*] fill_texel[*] cfg_format_enable[*] cfg_nan_policy}]
+set_input_delay {*}$outside -max 500 $timed_inputs
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
+
+# Minimum input delays follow from the top's registers that drive these pins
+# and the top's wires to them: the pins switch no earlier than this after the
+# partition's mean clock arrival at FF, with a margin. The specification
+# derives them.
+set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
+set_input_delay {*}$outside -min 40 [get_ports {fill_row[*] fill_texel[*]}]
+
+set timed_outputs [get_ports {pix_credit fill_credit stat_conflict res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -max 500 $timed_outputs
+set_output_delay {*}$outside -min 0 $timed_outputs
+
+# SCAN PORTS
+# In this mode scan_en holds every scan flop on its functional input, so the
+# scan ports carry nothing and hold still. A delay of zero keeps each chain end
+# a constrained endpoint with its hold check. Shift mode times the chains with
+# their own budget.
+set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,94 @@
+include = "signoff/filter_partition_1200mhz.limits.toml"
+design = "designs/filter_partition_1200mhz.json"
+
+[files]
+synth = "build/filter_partition_1200mhz/synth.v"
+def = "build/filter_partition_1200mhz/final.def"
+gds = "build/filter_partition_1200mhz/final.gds"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# The return SRAMs belong to the top, whose RTL the partition's bench runs.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/filter_partition_1200mhz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/filter_partition.shift.sdc"]
+
+# Port budgets of the partition: half the period each side, which leaves the
+# top half a cycle for its wires over the other row of partitions. The least
+# input delays of the pixel, configuration and fill pins come from the top's
+# registers that drive them, in both modes. The top clocks its fill data
+# registers a stage late for the fill data pins' minimum.
+[[timing.port]]
+name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+modes = ["func"]
+input_ns = [0.015, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fill_row*", "fill_texel*"]
+modes = ["func"]
+input_ns = [0.040, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["core_rst_n", "stat_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# In func the scan ports hold still, since scan_en keeps every scan flop on
+# its functional input. Shift mode times them with the shift budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["fill_row*", "fill_texel*"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[62]", "res_data[63]"]
+reason = "alpha is 1.0 (16'h3C00) or zero, so these bits of it are zero in every result; the top stages only bit 58"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "a port of the partition's scan interface; the partition holds no reset bypass of its own, since the top drives its reset from a scan flop"
