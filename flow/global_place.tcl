@@ -72,6 +72,66 @@ if {[info exists band_registers]} {
 global_connect
 check_supplies 0
 
+# PORT REGISTERS
+# A register that takes an input port of the listed patterns through buffers
+# alone, and stands farther from its pin's edge than the reach (um), is moved
+# to the reach at the same height, for detailed placement to legalize. The
+# unpack lanes had drawn the fill input registers up to 110 um east of their
+# pins, so that the port wire ate the 326 ps that the fill budget leaves at
+# 0.833 ns.
+proc port_register {port} {
+  set net [get_nets -of_objects $port]
+  for {set step 0} {$step < 8} {incr step} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $loads]
+    if {[get_property $cell is_sequential]} {
+      return $cell
+    }
+    if {![get_property $cell is_buffer]} {
+      return ""
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+  return ""
+}
+
+if {[info exists port_registers]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  foreach {patterns reach} $port_registers {
+    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set moved 0
+    foreach port [get_ports -quiet $patterns] {
+      if {[get_property $port direction] ne "input"} continue
+      set cell [port_register $port]
+      if {$cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      set box [$inst getBBox]
+      set pin [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+      if {[$pin xMin] <= [$die xMin]} {
+        set x [expr {min($x, [$core xMin] + $reach)}]
+      } elseif {[$pin xMax] >= [$die xMax]} {
+        set x [expr {max($x, [$core xMax] - $reach - [$box dx])}]
+      } elseif {[$pin yMax] >= [$die yMax]} {
+        set y [expr {max($y, [$core yMax] - $reach - [$box dy])}]
+      } else {
+        set y [expr {min($y, [$core yMin] + $reach)}]
+      }
+      if {$x != [$box xMin] || $y != [$box yMin]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    puts "port registers: $moved registers of $patterns moved within [expr {$reach / double([$block getDbUnitsPerMicron])}] um of their edge"
+  }
+}
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
