@@ -1,0 +1,105 @@
+# INPUTS
+# For each pin group of every partition: the launch at the driving register's
+# output and the arrival at the partition pin, both from the mean clock
+# arrival at that partition's registers. The first is the least that any wire
+# could give, the second what the top's wires and buffers give.
+foreach {group patterns} $input_groups {
+  set minimum ""
+  foreach pattern $patterns {
+    if {![dict exists $minimums $pattern]} {
+      fail "the partition's constraints give $pattern no minimum input delay"
+    }
+    set value [dict get $minimums $pattern]
+    if {$minimum eq "" || $value > $minimum} {
+      set minimum $value
+    }
+  }
+  set least_launch ""
+  set least_clock ""
+  set least_pin ""
+  set pins 0
+  set unregistered 0
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    set mean [expr {[min_arrival [get_pins $name/core_clk]] + $partition_mean}]
+    foreach pattern $patterns {
+      foreach pin [get_pins $name/$pattern] {
+        incr pins
+        set arrival [min_arrival $pin]
+        set register [driving_register $pin]
+        if {$register eq "" || $arrival eq ""} {
+          incr unregistered
+          continue
+        }
+        set launch [expr {[min_arrival $register] - $mean}]
+        set clock [expr {[get_property [clock_pin_of $register] arrival_min_rise] - $mean}]
+        if {$least_clock eq "" || $clock < $least_clock} {
+          set least_clock $clock
+        }
+        set at_pin [expr {$arrival - $mean}]
+        if {$least_launch eq "" || $launch < $least_launch} {
+          set least_launch $launch
+          set launch_pin [get_full_name $pin]
+        }
+        if {$least_pin eq "" || $at_pin < $least_pin} {
+          set least_pin $at_pin
+          set least_pin_name [get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {$unregistered} {
+    fail "$unregistered of $pins $group input pins have no register behind buffers and inverters"
+  }
+  lappend lines [format "input %-14s %4d pins: register clock at least %6.1f ps, register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
+    $group $pins $least_clock $least_launch $launch_pin $least_pin $least_pin_name $minimum]
+  if {$least_pin - $minimum < $margin} {
+    lappend faults [format "%s pins switch %.1f ps after the mean, less than their minimum input delay of %s ps and %s ps of margin" \
+      $group $least_pin $minimum $margin]
+  }
+}
+
+# OUTPUTS
+# For each output group: the capture clock at the registers that the pins
+# reach, from the mean clock arrival at the partition's registers, and the
+# least time from the pin to those registers.
+foreach {group patterns} $output_groups {
+  set latest_capture ""
+  set least_wire ""
+  set pins 0
+  set constant 0
+  foreach partition $partitions {
+    set name [get_full_name $partition]
+    set mean [expr {[min_arrival [get_pins $name/core_clk]] + $partition_mean}]
+    foreach pattern $patterns {
+      foreach pin [get_pins $name/$pattern] {
+        set registers [loading_registers $pin]
+        set arrival [min_arrival $pin]
+        if {$arrival eq ""} {
+          incr constant
+          continue
+        }
+        incr pins
+        foreach register $registers {
+          set capture [expr {[clock_arrival [clock_pin_of $register]] - $mean}]
+          set path [find_timing_paths -through $pin -to $register -path_delay min -group_path_count 1]
+          if {[llength $path] != 1} {
+            fail "no path from [get_full_name $pin] to [get_full_name $register]"
+          }
+          set wire [expr {[get_property $path arrival] - $arrival}]
+          if {$latest_capture eq "" || $capture > $latest_capture} {
+            set latest_capture $capture
+          }
+          if {$least_wire eq "" || $wire < $least_wire} {
+            set least_wire $wire
+          }
+        }
+      }
+    }
+  }
+  if {$latest_capture eq ""} {
+    fail "no output pin of group $group reaches a register of the top"
+  }
+  lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps, %d constant pins left out" \
+    $group $pins $latest_capture $least_wire $constant]
+}
