@@ -22,7 +22,7 @@ define layout_stage
 @echo "layout: $(1) of $(notdir $(@D))"
 PLATFORM_DIR=$(LAYOUT_PLATFORM) RESULTS_DIR=$(@D) NETLIST=$(@D)/synth.v \
 FLOW_SETTINGS=$(call layout_settings,$(notdir $(@D))) SDC_FILE=constraints/$(notdir $(@D)).func.sdc \
-DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
+DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) POWER_INPUT=$(call power_input,$(notdir $(@D))) \
 /usr/bin/time -f "$(1) %e s %M KB" -o $(@D)/logs/$(1).time $(PNR) flow/$(1).tcl > $(@D)/logs/$(1).log 2>&1 \
   || { tail -40 $(@D)/logs/$(1).log; exit 1; }
 @cat $(@D)/logs/$(1).time
@@ -106,7 +106,7 @@ backend_inputs = $(BACKEND_COMMON) $(sort $(call layout_settings,$(1)) flow/sett
 
 .PRECIOUS: $(BUILD)/%/7_cts.odb $(BUILD)/%/8_route.odb $(BUILD)/%/9_eco.odb $(BUILD)/%/final.odb \
   $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds \
-  $(BUILD)/%/10_power.odb $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/10_power.sha256 \
+  $(BUILD)/%/10_power.odb $(BUILD)/%/9_threshold.odb $(BUILD)/%/9_threshold.sha256 $(BUILD)/%/7_cts.sha256 $(BUILD)/%/8_route.sha256 $(BUILD)/%/9_eco.sha256 $(BUILD)/%/10_power.sha256 \
   $(BUILD)/%/finish.sha256 $(PARTITION)/views/views.sha256
 
 # The tree stage stitches the chains again from the stitched order.
@@ -128,10 +128,22 @@ $(BUILD)/%/9_eco.sha256: $(BUILD)/%/8_route.odb FORCE
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.sha256
 	$(call layout_stage,eco)
 
+# A level that plans its SLVT cells by path class (threshold_plan in its
+# settings) steps the cells of the classes that need it down in threshold
+# voltage after the ECO, and power recovery starts from there.
+THRESHOLD_PLAN_LEVELS = filter_partition_1200mhz texture_filter_1200mhz
+power_input = $(if $(filter $(1),$(THRESHOLD_PLAN_LEVELS)),9_threshold,9_eco)
+
+$(BUILD)/%/9_threshold.sha256: $(BUILD)/%/9_eco.odb FORCE
+	$(call stamp,$< flow/threshold_plan.tcl flow/vt_swap.tcl $(call backend_inputs,$*),threshold_plan)
+
+$(BUILD)/%/9_threshold.odb: $(BUILD)/%/9_threshold.sha256
+	$(call layout_stage,threshold_plan)
+
 # Threshold voltage steps on the routed design where slack allows. The
 # cells keep their outlines and pins, so the wires stand as routed.
-$(BUILD)/%/10_power.sha256: $(BUILD)/%/9_eco.odb FORCE
-	$(call stamp,$< flow/power_recovery.tcl $(call backend_inputs,$*),power_recovery)
+$(BUILD)/%/10_power.sha256: $(BUILD)/%/$$(call power_input,$$*).odb FORCE
+	$(call stamp,$< flow/power_recovery.tcl flow/vt_swap.tcl $(call backend_inputs,$*),power_recovery)
 
 $(BUILD)/%/10_power.odb: $(BUILD)/%/10_power.sha256
 	$(call layout_stage,power_recovery)

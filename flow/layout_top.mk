@@ -11,7 +11,7 @@ BACKEND_EXTRA_$(TOP_NAME) = tools/router_options.tcl flow/top_cts.tcl flow/top_r
 
 $(TOP)/1_floorplan.odb: $(PARTITION_TOP_VIEWS)
 $(TOP)/2_pdn.odb: flow/top_m7_tracks.tcl
-$(TOP)/7_cts.sha256 $(TOP)/8_route.sha256 $(TOP)/9_eco.sha256 $(TOP)/10_power.sha256 $(TOP)/finish.sha256: $(PARTITION_TOP_VIEWS) $(PARTITION)/final.gds
+$(TOP)/7_cts.sha256 $(TOP)/8_route.sha256 $(TOP)/9_eco.sha256 $(TOP)/9_threshold.sha256 $(TOP)/10_power.sha256 $(TOP)/finish.sha256: $(PARTITION_TOP_VIEWS) $(PARTITION)/final.gds
 
 # TARGETS
 cts-top: $(TOP)/7_cts.odb
