@@ -19,6 +19,7 @@ foreach {group patterns} $input_groups {
   set least_pin ""
   set pins 0
   set unregistered 0
+  set from_ports 0
   foreach partition $partitions {
     set name [get_full_name $partition]
     set mean [expr {[min_arrival [get_pins $name/core_clk]] + $partition_mean}]
@@ -27,20 +28,23 @@ foreach {group patterns} $input_groups {
         incr pins
         set arrival [min_arrival $pin]
         set register [driving_register $pin]
-        if {$register eq "" || $arrival eq ""} {
+        if {$register eq "" && [llength [driving_port $pin]] == 1 && $arrival ne ""} {
+          incr from_ports
+        } elseif {$register eq "" || $arrival eq ""} {
           incr unregistered
           continue
-        }
-        set launch [expr {[min_arrival $register] - $mean}]
-        set clock [expr {[get_property [clock_pin_of $register] arrival_min_rise] - $mean}]
-        if {$least_clock eq "" || $clock < $least_clock} {
-          set least_clock $clock
+        } else {
+          set launch [expr {[min_arrival $register] - $mean}]
+          set clock [expr {[get_property [clock_pin_of $register] arrival_min_rise] - $mean}]
+          if {$least_clock eq "" || $clock < $least_clock} {
+            set least_clock $clock
+          }
+          if {$least_launch eq "" || $launch < $least_launch} {
+            set least_launch $launch
+            set launch_pin [get_full_name $pin]
+          }
         }
         set at_pin [expr {$arrival - $mean}]
-        if {$least_launch eq "" || $launch < $least_launch} {
-          set least_launch $launch
-          set launch_pin [get_full_name $pin]
-        }
         if {$least_pin eq "" || $at_pin < $least_pin} {
           set least_pin $at_pin
           set least_pin_name [get_full_name $pin]
@@ -51,8 +55,15 @@ foreach {group patterns} $input_groups {
   if {$unregistered} {
     fail "$unregistered of $pins $group input pins have no register behind buffers and inverters"
   }
-  lappend lines [format "input %-14s %4d pins: register clock at least %6.1f ps, register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
-    $group $pins $least_clock $least_launch $launch_pin $least_pin $least_pin_name $minimum]
+  if {$from_ports == $pins} {
+    lappend lines [format "input %-14s %4d pins: driven by ports of the top, pin at least %6.1f ps (%s), minimum input delay %s ps" \
+      $group $pins $least_pin $least_pin_name $minimum]
+  } elseif {$from_ports == 0} {
+    lappend lines [format "input %-14s %4d pins: register clock at least %6.1f ps, register output at least %6.1f ps (%s), pin at least %6.1f ps (%s), minimum input delay %s ps" \
+      $group $pins $least_clock $least_launch $launch_pin $least_pin $least_pin_name $minimum]
+  } else {
+    fail "$from_ports of $pins $group input pins are driven by ports, the others by registers"
+  }
   if {$least_pin - $minimum < $margin} {
     lappend faults [format "%s pins switch %.1f ps after the mean, less than their minimum input delay of %s ps and %s ps of margin" \
       $group $least_pin $minimum $margin]

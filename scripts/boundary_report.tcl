@@ -57,6 +57,9 @@ foreach library $::env(BOUNDARY_LIBERTY) {
   read_liberty $library
 }
 read_def $::env(BOUNDARY_DEF)
+# The tree stands, so port delays count from the register that stands for
+# the mean clock arrival, as sign-off reads them.
+set ::clock_tree_built 1
 read_sdc $::env(BOUNDARY_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(BOUNDARY_SPEF)
@@ -118,6 +121,27 @@ proc loading_registers {pin} {
   return $found
 }
 
+# The input port of the top that reaches a pin through buffers and inverters
+# alone, or an empty string.
+proc driving_port {pin} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      return [get_ports -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
 proc clock_pin_of {pin} {
   get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"
 }
@@ -129,11 +153,18 @@ set input_groups {
   fill_valid {fill_valid}
   configuration {cfg_format_enable[*] cfg_nan_policy}
   reset {core_rst_n}
+  scan {scan_in[*]}
 }
 set output_groups {
   result {res_valid res_quad[*] res_data[*]}
   credits {pix_credit fill_credit}
   status {stat_conflict}
+}
+
+# Outputs that reach ports of the top rather than its registers, for the
+# maximums alone.
+set port_output_groups {
+  scan {scan_out[*]}
 }
 set partitions [get_cells -filter "ref_name == filter_partition"]
 if {[llength $partitions] != 4} {

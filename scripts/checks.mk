@@ -22,10 +22,10 @@ PARTITION_COPIES = 0 1 2 3
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
-  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case)
+  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case check-scan-ports)
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
-  check-strap-alignment-cases
+  check-strap-alignment-cases check-scan-ports-cases
 
 # GATE-LEVEL SIMULATION
 # Netlists run from X in four states, with the kit's cell models and the
@@ -77,6 +77,47 @@ check-scan-cases:
 	  grep "^scan_shift_check" $(SCAN_CASES)/cut.txt; \
 	  test $$status -eq 1 && grep -q "chain 3: 335 flops listed, scan_out known after" $(SCAN_CASES)/cut.txt
 	@echo "scan_shift_check refused both broken chains"
+
+# SCAN PORTS
+# Every load that a scan_in port reaches through buffers and inverters is an
+# SI pin or a scan_in pin of a partition, and every SE pin follows scan_en
+# with an even number of inversions. The false setup paths from the core
+# scan_in ports in the 1.2 GHz grade's func constraints rest on this.
+scan_ports = $(PYTHON) -B scripts/scan_port_check.py --block filter_partition
+
+.PHONY: check-scan-ports check-scan-ports-cases
+check-scan-ports:
+	$(scan_ports) --netlist $(call check_netlist,$(TOP_NAME)) --top texture_filter \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition
+
+# Copies of the partition in which the buffer on scan_in[3] also drives a D
+# pin, one SE pin is tied low and another hangs on an inverted scan_en must
+# each fail on that pin.
+SCAN_PORT_CASES = $(CHECKS)/scan_port_cases
+SCAN_PORT_DATA_FLOP = u_interpolator.u_channel_blue.exponent_e5[13]$$_DFF_P_
+SCAN_PORT_TIED_FLOP = u_fill_buffer.blocking[74]$$_DFFE_PP_
+SCAN_PORT_INVERTED_FLOP = u_bank_arbiter.select_quad[4]$$_DFF_P_
+
+check-scan-ports-cases:
+	$(PYTHON) -B tests/cases/scan_port_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
+	  --port 'scan_in[3]' --data-flop '$(SCAN_PORT_DATA_FLOP)' --tied-flop '$(SCAN_PORT_TIED_FLOP)' \
+	  --inverted-flop '$(SCAN_PORT_INVERTED_FLOP)' --out $(SCAN_PORT_CASES)
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/scan_in_to_data.v --top filter_partition \
+	  > $(SCAN_PORT_CASES)/scan_in_to_data.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_in_to_data.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_in_to_data.txt \
+	    | grep -qxF 'scan_port_check: FAIL: filter_partition: scan_in[3] reaches D of scan flop $(SCAN_PORT_DATA_FLOP)'
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/enable_tied.v --top filter_partition \
+	  > $(SCAN_PORT_CASES)/enable_tied.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/enable_tied.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/enable_tied.txt \
+	    | grep -qxF 'scan_port_check: FAIL: filter_partition: SE of scan flop $(SCAN_PORT_TIED_FLOP) is tied low'
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/enable_inverted.v --top filter_partition \
+	  > $(SCAN_PORT_CASES)/enable_inverted.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/enable_inverted.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/enable_inverted.txt \
+	    | grep -qxF 'scan_port_check: FAIL: filter_partition: SE of scan flop $(SCAN_PORT_INVERTED_FLOP) follows scan_en inverted (1 inverter)'
+	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin and the inverted one"
 
 # RESET STATE
 # Each level's resets are asserted from the start, with every other input
