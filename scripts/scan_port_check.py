@@ -22,6 +22,7 @@ KIT_INPUTS = {"A", "A1", "A2", "A3", "B", "B1", "B2", "B3", "C", "C1", "C2", "C3
               "RESETN", "SE", "SETN", "SI"}
 BUFFER_PINS = {"A", "Y"}
 SCAN_FLOP_PINS = {"CLK", "D", "SE", "SI", "QN"}
+SCAN_FLOP_OUTPUTS = {"Q", "QN"}
 CONSTANT = re.compile(r"(\d+)'[sS]?([bBhHoOdD])([0-9a-fA-FxXzZ_?]+)")
 FAILURES_PRINTED = 20
 
@@ -311,7 +312,8 @@ def read_level(path, top):
 # CONNECTIVITY
 # Drivers are input ports, kit cell outputs, partition outputs and assigns.
 # A macro pin has no known direction here, so it is taken as a load, which
-# fails any scan_in path that meets it.
+# fails any scan_in path that meets it. A scan_out path that ends on a net
+# with no driver names the macro pin on that net, if there is one.
 class Graph:
     def __init__(self, level, blocks):
         self.level = level
@@ -440,6 +442,16 @@ def scan_inputs(level, pattern):
     return keys
 
 
+def scan_outputs(level, pattern):
+    keys = [key for key in level.ports if pattern.match(key) or pattern.match(level.port_base[key])]
+    if not keys:
+        raise Unusable(f"{level.name}: no port matches the scan_out pattern")
+    inputs = [key for key in keys if level.ports[key] != "output"]
+    if inputs:
+        raise Unusable(f"{level.name}: scan_out pattern matches {level.ports[inputs[0]]} port {inputs[0]}")
+    return keys
+
+
 def scan_enable(level, name):
     if level.ports.get(name) != "input" or level.nets.get(name) != "scalar":
         raise Unusable(f"{level.name}: no scalar input port {name}")
@@ -480,6 +492,52 @@ def follow_scan_inputs(graph, ports, block_inputs, failures):
         if not reached:
             idle.append(port)
     return counts, block_pins, idle
+
+
+# SCAN OUTPUTS
+# Each scan_out port is traced back through buffers and inverters. It must
+# end on the output of a scan flop, or on a partition pin that is one of the
+# partition's own scan outputs.
+def follow_scan_outputs(graph, ports, block_outputs, failures):
+    level = graph.level
+    cells = {"buffers": set(), "inverters": set()}
+    flops = set()
+    block_pins = set()
+    for port in ports:
+        net = port
+        seen = set()
+        found = None
+        while found is None:
+            drivers = graph.drivers.get(net, [])
+            end = drivers[0] if drivers else None
+            if net in seen:
+                found = f"a loop of buffers at net {net}"
+            elif end is None:
+                macros = [load for load in graph.loads.get(net, []) if load.kind == "macro"]
+                found = describe(macros[0], level) if macros else f"net {net}, which has no driver"
+            elif end.kind == "assign" and isinstance(end.pin, Constant):
+                found = f"the constant {end.pin}"
+            elif end.kind == "assign":
+                seen.add(net)
+                net = end.pin
+            elif end.kind == "kit" and (BUFFER.match(end.cell) or INVERTER.match(end.cell)):
+                seen.add(net)
+                cells["inverters" if INVERTER.match(end.cell) else "buffers"].add(end.instance)
+                net = level.instances[end.instance][1]["A"][0]
+                if isinstance(net, Constant):
+                    found = f"the constant {net}"
+            elif end.kind == "kit" and SCAN_FLOP.match(end.cell) and end.pin in SCAN_FLOP_OUTPUTS:
+                flops.add(end.instance)
+                break
+            elif end.kind == "block" and end.pin in block_outputs.get(end.cell, ()):
+                block_pins.add((end.instance, end.pin))
+                break
+            else:
+                found = describe(end, level)
+        if found is not None:
+            failures.append(f"{level.name}: {port} leads back to {found}")
+    counts = {kind: len(names) for kind, names in cells.items()}
+    return counts, flops, block_pins
 
 
 # SCAN ENABLE
@@ -541,6 +599,7 @@ def main():
     parser.add_argument("--top", action="append", default=[], help="module of the level, once per --netlist")
     parser.add_argument("--block", help="hardened module whose instances are followed into its own netlist")
     parser.add_argument("--scan-in", default="scan_in", help="port name or pattern, * and ? as wildcards")
+    parser.add_argument("--scan-out", default="scan_out", help="port name or pattern, * and ? as wildcards")
     parser.add_argument("--scan-en", default="scan_en")
     args = parser.parse_args()
 
@@ -564,8 +623,10 @@ def main():
                 raise Unusable(f"{level.name} holds {nested[0]}, which is not the --block")
         pattern = glob(args.scan_in)
         inputs = {level.name: scan_inputs(level, pattern) for level in levels}
+        outputs = {level.name: scan_outputs(level, glob(args.scan_out)) for level in levels}
         enables = {level.name: scan_enable(level, args.scan_en) for level in levels}
         block_inputs = {name: set(inputs[name]) for name in blocks}
+        block_outputs = {name: set(outputs[name]) for name in blocks}
         graphs = [Graph(level, blocks) for level in levels]
     except (Unusable, OSError, ValueError) as error:
         print(f"{CHECK}: FAIL: {error}")
@@ -587,6 +648,15 @@ def main():
               f"to {reached}")
         if idle:
             print(f"{CHECK}: {level.name}: {len(idle)} of the scan_in ports reach no scan input, first {idle[0]}")
+
+        # SCAN_OUT FROM QN
+        counts, flops, block_pins = follow_scan_outputs(graph, outputs[level.name], block_outputs, failures)
+        reached = f"{plural(len(flops), 'scan flop')}"
+        if graph.block_instances:
+            reached += f" and {plural(len(block_pins), 'partition scan_out pin')}"
+        print(f"{CHECK}: {level.name}: {len(outputs[level.name])} scan_out ports followed back through "
+              f"{plural(counts['buffers'], 'buffer')} and {plural(counts['inverters'], 'inverter')} "
+              f"to {reached}")
 
         # SE FROM SCAN_EN
         port = enables[level.name]
