@@ -82,6 +82,21 @@ proc port_path_cells {} {
     if {[llength [get_property $port clocks]] || [get_property $port slack_max] in {"" INF}} continue
     lappend nets [list $net [$bterm getIoType]]
   }
+
+  # At a top that keeps its partitions' port paths too (power_keep_block_paths),
+  # a partition's output is followed like an input port and its input like
+  # an output port, so that the top does not spend the share of the period
+  # that the partition's budgets leave it.
+  if {[info exists ::power_keep_block_paths] && $::power_keep_block_paths} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::partition_master} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lappend nets [list $net [expr {[$iterm getIoType] eq "OUTPUT" ? "INPUT" : "OUTPUT"}]]
+      }
+    }
+  }
   for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach item $nets {
@@ -111,10 +126,23 @@ proc port_path_cells {} {
 }
 
 set kept_cells {}
-if {$power_keep_port_paths} {
+if {$power_keep_port_paths || ([info exists power_keep_block_paths] && $power_keep_block_paths)} {
   set kept_cells [port_path_cells]
 }
 puts "power: [dict size $kept_cells] cells on port paths kept"
+
+# Cells that the threshold plan stepped down keep their threshold voltage,
+# so that the plan's classes keep the slack that it gave them.
+if {$::env(POWER_INPUT) eq "9_threshold"} {
+  set channel [open $results/threshold_cells.txt]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name ne ""} {
+      dict set kept_cells $name 1
+    }
+  }
+  close $channel
+  puts "power: [dict size $kept_cells] cells kept with those of the threshold plan"
+}
 
 # CANDIDATES
 # Each cell may move one step up in threshold voltage a pass (SLVT to LVT,

@@ -164,6 +164,7 @@ proc step_down {items} {
 # four rounds. A round steps every cell of the class's paths under the
 # target down once, within the SLVT cap.
 set rows {}
+set stepped_cells {}
 foreach {class start_patterns end_patterns target} $threshold_plan {
   set before [class_worst $start_patterns $end_patterns]
   set to_lvt 0
@@ -189,6 +190,7 @@ foreach {class start_patterns end_patterns target} $threshold_plan {
     if {[llength $items] == 0} break
     set kept [step_down $items]
     foreach item $kept {
+      lappend stepped_cells [[lindex $item 0] getName]
       if {[string match *_SL [[lindex $item 2] getName]]} {
         incr to_slvt
         incr slvt_cells
@@ -217,6 +219,11 @@ set line [format "threshold: SLVT %d of %d cells, %.2f %% (cap %.1f %%)" $slvt_c
   [expr {100.0 * $slvt_cells / $all_cells}] $slvt_cap_pct]
 puts $line
 puts $channel $line
+close $channel
+
+# Power recovery leaves these cells as they are.
+set channel [open $results/threshold_cells.txt w]
+puts $channel [join [lsort -unique $stepped_cells] "\n"]
 close $channel
 
 write_db $results/9_threshold.odb
