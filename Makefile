@@ -69,6 +69,7 @@ SYNTH_CELL_LEF = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(KIT_LEF_DIR)/asap7sc7
 # PARTITION SYNTHESIS
 PARTITION = $(BUILD)/$(PARTITION_NAME)
 PARTITION_SDC = constraints/$(PARTITION_NAME).func.sdc
+PARTITION_SHIFT_SDC = constraints/$(PARTITION_NAME).shift.sdc
 PARTITION_MACRO_LIBERTY = $(KIT_LIBERTY_DIR)/fakeram7_128x64.lib
 PARTITION_MACRO_LEF = $(KIT_LEF_DIR)/fakeram7_128x64.lef
 PARTITION_NETLIST = $(PARTITION)/synth.v
@@ -226,7 +227,7 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
 	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef $(HANDOFF)/filter_partition_ss.spef
 	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/FF.spef $(HANDOFF)/filter_partition_ff.spef
 	cp $(TOP_SDC) constraints/texture_filter.shift.sdc $(HANDOFF)/
-	cp $(PARTITION_SDC) constraints/filter_partition.shift.sdc $(HANDOFF)/
+	cp $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(HANDOFF)/
 	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt
 	cp scripts/cell_list.py scripts/cell_report.py $(HANDOFF)/
 	{ $(PYTHON) scripts/cell_report.py $(TOP)/final.v --top texture_filter --cells $(CELLLIST) \

@@ -23,32 +23,45 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # PORT BUDGETS
-# Half the core period at every port leaves the top half a cycle for its
-# wires over the other row of partitions.
+# The maximum delays are what the top delivers at SS, the latest arrival at
+# each input group and the output delay that the top's required times ask of
+# each output group, both from the partition's mean clock arrival, with a
+# margin. The minimum input delays are what the top delivers at FF, the
+# earliest arrival, with a margin. The boundary report measures both on the
+# top's routed layout, and the specification derives the figures.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_row[*] fill_texel[*] cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -max 500 $timed_inputs
+# PIXEL AND CONFIGURATION
+set_input_delay {*}$outside -max 600 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -max 620 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_input_delay {*}$outside -min 15 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_output_delay {*}$outside -max 650 [get_ports {pix_credit fill_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_credit fill_credit}]
+
+# FILL
+set_input_delay {*}$outside -max 690 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -min 35 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {fill_valid}]
+set_input_delay {*}$outside -min 15 [get_ports {fill_valid}]
+
+# RESULT AND STATUS
+set_output_delay {*}$outside -max 480 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -max 670 [get_ports {stat_conflict}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_conflict}]
+
+# RESET
+set_input_delay {*}$outside -max 350 [get_ports {core_rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
 
-# Minimum input delays follow from the top's registers that drive these pins
-# and the top's wires to them: the pins switch no earlier than this after the
-# partition's mean clock arrival at FF, with a margin. The specification
-# derives them.
-set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
-set_input_delay {*}$outside -min 40 [get_ports {fill_row[*] fill_texel[*]}]
-
-set timed_outputs [get_ports {pix_credit fill_credit stat_conflict res_valid res_quad[*] res_data[*]}]
-set_output_delay {*}$outside -max 500 $timed_outputs
-set_output_delay {*}$outside -min 0 $timed_outputs
-
 # SCAN PORTS
-# In this mode scan_en holds every scan flop on its functional input, so the
-# scan ports carry nothing and hold still. A delay of zero keeps each chain end
-# a constrained endpoint with its hold check. Shift mode times the chains with
-# their own budget.
-set_input_delay {*}$outside -max 0 [get_ports {scan_in[*]}]
+# The chains carry no data in this mode, and every chain end stays a
+# constrained endpoint with its hold check. The top makes setup from and to
+# its core scan ports false, so the scan ports keep the share of the period
+# that shift mode gives them (40%).
+set_input_delay {*}$outside -max 333.2 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 333.2 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -58,11 +58,10 @@ set_output_delay {*}$ring_outside -max 1600 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # SCAN PORTS
-# In this mode scan_en holds every scan flop on its functional input, so the
-# scan ports carry nothing and hold still. A delay of zero, on the clock of
-# each chain, keeps every chain end a constrained endpoint with its hold
-# check. Shift mode times the chains with their own budget. Bit 75 is the
-# ring chain, the other bits are core chains.
+# The chains carry no data in this mode, so the scan ports get the share of
+# the period that shift mode gives them (40%), on the clock of each chain.
+# This keeps every chain end a constrained endpoint with its hold check. Bit
+# 75 is the ring chain, the other bits are core chains.
 proc core_chain_ports {bus} {
   set names {}
   for {set bit 0} {$bit < 75} {incr bit} {
@@ -73,13 +72,27 @@ proc core_chain_ports {bus} {
 
 set core_scan_inputs [core_chain_ports scan_in]
 set core_scan_outputs [core_chain_ports scan_out]
-set_input_delay {*}$core_outside -max 0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 333.2 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 0 $core_scan_outputs
+set_output_delay {*}$core_outside -max 333.2 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$ring_outside -max 0 [get_ports {scan_in[75]}]
+
+# Case analysis holds scan_en low in this mode, so every scan flop takes its
+# functional input, no value from a core scan_in port reaches a register,
+# and the core scan_out ports carry chain ends that the tester samples only
+# while shifting. Setup from and to those ports is false, and their hold
+# stays checked. At 0.833 ns the ports on the east edge reach the west
+# partitions' chains about 30 ps after 40% of the period, and the chain ends
+# of the upper partitions leave the partition no share that it can meet.
+# scripts/scan_port_check.py proves on both levels' netlists that scan_in
+# drives only SI pins, that scan_out is driven only by chain-end flops and
+# that every SE pin follows scan_en (make check-scan-ports). Shift mode times
+# these ports with their own budget.
+set_false_path -setup -from $core_scan_inputs
+set_false_path -setup -to $core_scan_outputs
+set_input_delay {*}$ring_outside -max 1600 [get_ports {scan_in[75]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[75]}]
-set_output_delay {*}$ring_outside -max 0 [get_ports {scan_out[75]}]
+set_output_delay {*}$ring_outside -max 1600 [get_ports {scan_out[75]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[75]}]
 
 # RESETS

@@ -5,3 +5,30 @@ source [file join [file dirname [info script]] settings_top.tcl]
 set port_registers {
   {fill_*} 10.0
 }
+
+# THRESHOLD PLAN
+# Classes of setup paths whose cells step down in threshold voltage after
+# the ECO until the class meets its target slack at SS (ps): name,
+# startpoints, endpoints (port:NAME for a port, an instance otherwise),
+# target. Sign-off reads the top's setup up to 15 ps worse than the flow's
+# extraction, so the boundary classes aim at 30 ps. The credit and status
+# paths out of the partitions aim at 70 ps, since their slack is what the
+# partition's output budget for them must cover (specification, 1.2 GHz
+# grade). Power recovery leaves the stepped cells as they are.
+set threshold_plan {
+  fill_port         {port:fill_*}      {*}                  30
+  fill_broadcast    {u_fill_input.*}   {u_partition?}       30
+  pixel_drive       {u_request_input.*} {u_partition?}      30
+  partition_return  {u_partition?}     {u_return_buffer.*}  30
+  credits           {u_partition?}     {u_request_input.* u_fill_input.* u_ring_unit.*} 70
+  return_port       {*}                {port:ret_*}         30
+  request_input     {u_request_input.*} {u_request_input.*}  30
+}
+
+# POWER RECOVERY
+# The cells on the top's port paths and between its registers and the
+# partition pins keep their threshold voltage. Recovery spent the slack of
+# those paths down to the floor, and the output delay that the top then
+# asked of the partition pins rose from build to build beyond what the
+# partition's budgets leave it.
+set power_keep_block_paths 1

@@ -12,8 +12,8 @@ set period [get_property [get_clocks core_clk] period]
 # For each pin group of every partition: the latest arrival at the partition
 # pins, from the mean clock arrival at that partition's registers. The
 # partition's largest input delay of the group must cover it with the margin.
-# The top's functional constraints make setup from its core scan ports
-# false, so the scan pins have no latest arrival and are listed unchecked.
+# The top's functional constraints make setup from and to its core scan
+# ports false, so the scan pins are listed unchecked.
 set setup_false_groups {scan}
 
 foreach {group patterns} $input_groups {
@@ -72,6 +72,10 @@ proc required_time {pin} {
 }
 
 foreach {group patterns} [concat $output_groups $port_output_groups] {
+  if {$group in $setup_false_groups} {
+    lappend lines [format "output %-13s setup false at the top, maximum not checked" $group]
+    continue
+  }
   set maximum [group_budget output_max $group $patterns]
   set largest ""
   set pins 0

@@ -80,9 +80,11 @@ check-scan-cases:
 
 # SCAN PORTS
 # Every load that a scan_in port reaches through buffers and inverters is an
-# SI pin or a scan_in pin of a partition, and every SE pin follows scan_en
-# with an even number of inversions. The false setup paths from the core
-# scan_in ports in the 1.2 GHz grade's func constraints rest on this.
+# SI pin or a scan_in pin of a partition, every scan_out port is driven
+# through buffers and inverters by the QN pin of a scan flop or the scan_out
+# pin of a partition, and every SE pin follows scan_en with an even number of
+# inversions. The false setup paths from the core scan_in ports and to the
+# core scan_out ports in the 1.2 GHz grade's func constraints rest on this.
 scan_ports = $(PYTHON) -B scripts/scan_port_check.py --block filter_partition
 
 .PHONY: check-scan-ports check-scan-ports-cases
@@ -90,18 +92,23 @@ check-scan-ports:
 	$(scan_ports) --netlist $(call check_netlist,$(TOP_NAME)) --top texture_filter \
 	  --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition
 
-# Copies of the partition in which the buffer on scan_in[3] also drives a D
-# pin, one SE pin is tied low and another hangs on an inverted scan_en must
-# each fail on that pin.
+# Copies of the partition in which the buffer on scan_in[3] (the port itself
+# in the placed netlist) also drives a D pin, one SE pin is tied low, another
+# hangs on an inverted scan_en and the link in front of scan_out[3] takes a
+# logic gate's output must each fail there. The gate net is a synthesis name,
+# so the case generator checks that a logic gate drives it and writes that
+# gate down for the comparison.
 SCAN_PORT_CASES = $(CHECKS)/scan_port_cases
 SCAN_PORT_DATA_FLOP = u_interpolator.u_channel_blue.exponent_e5[13]$$_DFF_P_
 SCAN_PORT_TIED_FLOP = u_fill_buffer.blocking[74]$$_DFFE_PP_
 SCAN_PORT_INVERTED_FLOP = u_bank_arbiter.select_quad[4]$$_DFF_P_
+SCAN_PORT_GATE_NET = _05927_
 
 check-scan-ports-cases:
 	$(PYTHON) -B tests/cases/scan_port_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
 	  --port 'scan_in[3]' --data-flop '$(SCAN_PORT_DATA_FLOP)' --tied-flop '$(SCAN_PORT_TIED_FLOP)' \
-	  --inverted-flop '$(SCAN_PORT_INVERTED_FLOP)' --out $(SCAN_PORT_CASES)
+	  --inverted-flop '$(SCAN_PORT_INVERTED_FLOP)' --out-port 'scan_out[3]' --gate-net '$(SCAN_PORT_GATE_NET)' \
+	  --out $(SCAN_PORT_CASES)
 	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/scan_in_to_data.v --top filter_partition \
 	  > $(SCAN_PORT_CASES)/scan_in_to_data.txt 2>&1 || status=$$?; \
 	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_in_to_data.txt; \
@@ -117,7 +124,12 @@ check-scan-ports-cases:
 	  grep "^scan_port_check" $(SCAN_PORT_CASES)/enable_inverted.txt; \
 	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/enable_inverted.txt \
 	    | grep -qxF 'scan_port_check: FAIL: filter_partition: SE of scan flop $(SCAN_PORT_INVERTED_FLOP) follows scan_en inverted (1 inverter)'
-	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin and the inverted one"
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/scan_out_from_gate.v --top filter_partition \
+	  > $(SCAN_PORT_CASES)/scan_out_from_gate.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_out_from_gate.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_out_from_gate.txt \
+	    | grep -qxF "scan_port_check: FAIL: filter_partition: scan_out[3] leads back to $$(cat $(SCAN_PORT_CASES)/scan_out_from_gate.driver)"
+	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin, the inverted one and the scan_out port on a gate"
 
 # RESET STATE
 # Each level's resets are asserted from the start, with every other input

@@ -21,38 +21,57 @@ sdc = ["constraints/filter_partition_1200mhz.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/filter_partition.shift.sdc"]
+sdc = ["constraints/filter_partition_1200mhz.shift.sdc"]
 
-# Port budgets of the partition: half the period each side, which leaves the
-# top half a cycle for its wires over the other row of partitions. The least
-# input delays of the pixel, configuration and fill pins come from the top's
-# registers that drive them, in both modes. The top clocks its fill data
-# registers a stage late for the fill data pins' minimum.
+# Port budgets of the partition, each group's largest delays as the top
+# delivers them at SS with a margin, and the least input delays as it
+# delivers them at FF (specification, 1.2 GHz grade). Scan ports keep the
+# shift share of the period in func, where they carry no data.
 [[timing.port]]
-name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.015, 0.6]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.015, 0.62]
+
+[[timing.port]]
+name = ["fill_valid"]
 modes = ["func"]
 input_ns = [0.015, 0.5]
-output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.040, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.035, 0.69]
 
 [[timing.port]]
-name = ["core_rst_n", "stat_*", "res_*"]
+name = ["pix_credit", "fill_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.65]
 
-# In func the scan ports hold still, since scan_en keeps every scan flop on
-# its functional input. Shift mode times them with the shift budget.
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.67]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
@@ -63,7 +82,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.040, 4.0]
+input_ns = [0.035, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

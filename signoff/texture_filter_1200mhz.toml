@@ -28,14 +28,13 @@ sdc = ["constraints/texture_filter_1200mhz.func.sdc"]
 name = "shift"
 sdc = ["constraints/texture_filter.shift.sdc"]
 
-# In func the scan ports hold still, since case analysis holds scan_en low
-# and every scan flop on its functional input. Their paths matter only for
-# the constrained check. Shift mode times them with the shift budget.
+# Scan ports carry the shift budget in func too, where case analysis holds
+# scan_en low and their paths matter only for the constrained check.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
