@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/settings_partition.tcl",
     "sdc": [
-      "constraints/filter_partition.func.sdc"
+      "constraints/filter_partition_1200mhz.func.sdc"
     ]
   },
   "goal": {

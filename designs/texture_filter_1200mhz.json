@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/settings_top.tcl",
     "sdc": [
-      "constraints/texture_filter.func.sdc"
+      "constraints/texture_filter_1200mhz.func.sdc"
     ]
   },
   "goal": {
