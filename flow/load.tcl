@@ -53,6 +53,12 @@ if {[llength $dont_use] == 0} {
 }
 set_dont_use $dont_use
 
+# A level that plans its SLVT cells by path class (slvt_by_plan) keeps SLVT
+# out of every repair, and the threshold plan stage alone gives it.
+if {[info exists slvt_by_plan] && $slvt_by_plan} {
+  set_dont_use [get_lib_cells */*_SL]
+}
+
 # CONSTRAINTS
 # Every object that the constraints name must exist, so the getters are
 # wrapped while the file is read and an empty match stops the stage.

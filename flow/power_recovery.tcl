@@ -97,7 +97,7 @@ proc port_path_cells {} {
       }
     }
   }
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < $::power_path_depth && [llength $nets]} {incr depth} {
     set next {}
     foreach item $nets {
       lassign $item net direction
@@ -123,6 +123,12 @@ proc port_path_cells {} {
     set nets $next
   }
   return $cells
+}
+
+# Paths are followed this many cells deep from each pin, unless the level
+# sets its own depth.
+if {![info exists power_path_depth]} {
+  set power_path_depth 8
 }
 
 set kept_cells {}

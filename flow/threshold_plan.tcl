@@ -158,6 +158,23 @@ proc step_down {items} {
   concat [step_down [lrange $items 0 [expr {$half - 1}]]] [step_down [lrange $items $half end]]
 }
 
+# Every pattern of the plan must name a port or an instance, so that a
+# mistyped class stops the stage rather than step nothing.
+proc pattern_matches {pattern} {
+  if {[string match port:* $pattern]} {
+    return [llength [get_ports -quiet [string range $pattern 5 end]]]
+  }
+  llength [get_cells -quiet $pattern]
+}
+
+foreach {class start_patterns end_patterns target} $threshold_plan {
+  foreach pattern [concat $start_patterns $end_patterns] {
+    if {[pattern_matches $pattern] == 0} {
+      error "threshold: class $class, pattern $pattern matches no port or instance"
+    }
+  }
+}
+
 # PLAN
 # Each class of the level's plan (threshold_plan in its settings: name,
 # startpoint and endpoint patterns, target setup slack in ps) takes up to
@@ -166,6 +183,7 @@ proc step_down {items} {
 set rows {}
 set stepped_cells {}
 foreach {class start_patterns end_patterns target} $threshold_plan {
+  set left($class) {}
   set before [class_worst $start_patterns $end_patterns]
   set to_lvt 0
   set to_slvt 0
@@ -177,12 +195,25 @@ foreach {class start_patterns end_patterns target} $threshold_plan {
     foreach name $names {
       set inst [[ord::get_db_block] findInst $name]
       if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
-      if {[on_clock_network $inst] || [hold_slack $inst] < 2 * $hold_margin} continue
+      if {[on_clock_network $inst]} {
+        dict incr left($class) "clock network"
+        continue
+      }
+      if {[hold_slack $inst] < 2 * $hold_margin} {
+        dict incr left($class) "hold slack under twice the margin"
+        continue
+      }
       set master [$inst getMaster]
       set lower [lower_master $master]
-      if {$lower eq ""} continue
+      if {$lower eq ""} {
+        dict incr left($class) "no lower flavor"
+        continue
+      }
       if {[string match *_SL [$lower getName]]} {
-        if {$slvt_cells + $planned_slvt >= $slvt_limit} continue
+        if {$slvt_cells + $planned_slvt >= $slvt_limit} {
+          dict incr left($class) "SLVT cap"
+          continue
+        }
         incr planned_slvt
       }
       lappend items [list $inst $master $lower]
@@ -210,10 +241,15 @@ set channel [open $results/threshold_plan.rpt w]
 foreach row $rows {
   lassign $row class target before after to_lvt to_slvt
   set line [format "threshold: %-18s target %5.1f ps  worst %s ps before, %s ps after  %4d cells to LVT  %4d to SLVT" \
-    $class $target [expr {$before eq "" ? "none" : [format %.1f $before]}] \
-    [expr {$after eq "" ? "none" : [format %.1f $after]}] $to_lvt $to_slvt]
+    $class $target [expr {$before eq "" ? "over 200" : [format %.1f $before]}] \
+    [expr {$after eq "" ? "over 200" : [format %.1f $after]}] $to_lvt $to_slvt]
   puts $line
   puts $channel $line
+  dict for {reason count} $left($class) {
+    set line [format "threshold: %-18s %d cells left as they were: %s" $class $count $reason]
+    puts $line
+    puts $channel $line
+  }
 }
 set line [format "threshold: SLVT %d of %d cells, %.2f %% (cap %.1f %%)" $slvt_cells $all_cells \
   [expr {100.0 * $slvt_cells / $all_cells}] $slvt_cap_pct]
