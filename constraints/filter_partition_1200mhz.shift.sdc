@@ -28,7 +28,11 @@ set outside [at_mean_arrival core_clk]
 
 set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_row[*] fill_texel[*] cfg_format_enable[*] cfg_nan_policy scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $timed_inputs
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode}]
+
+# The top's scan_in ports reach the east partitions' scan_in pins as early as
+# 5 ps after the mean at FF, on the same wires in both modes.
+set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
 
 # Minimum input delays follow from the top's registers that drive these pins
 # and the top's wires to them: the pins switch no earlier than this after the

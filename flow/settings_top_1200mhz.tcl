@@ -7,22 +7,26 @@ set port_registers {
 }
 
 # THRESHOLD PLAN
-# Classes of setup paths whose cells step down in threshold voltage after
-# the ECO until the class meets its target slack at SS (ps): name,
-# startpoints, endpoints (port:NAME for a port, an instance otherwise),
-# target. Sign-off reads the top's setup up to 15 ps worse than the flow's
-# extraction, so the boundary classes aim at 30 ps. The credit and status
-# paths out of the partitions aim at 70 ps, since their slack is what the
-# partition's output budget for them must cover (specification, 1.2 GHz
-# grade). Power recovery leaves the stepped cells as they are.
+# Repair keeps to RVT and LVT (slvt_by_plan), and a stage after the ECO
+# steps the cells of each class's setup paths under its target down in
+# threshold voltage: name, startpoints, endpoints (port:NAME for a port, an
+# instance otherwise), target slack at SS (ps). Sign-off reads the top's
+# setup up to 15 ps worse than the flow's extraction, so the classes aim at
+# 30 ps. The credit and status paths out of the partitions aim at 70 ps,
+# since their slack is what the partition's output budget for them must
+# cover (specification, 1.2 GHz grade).
+set slvt_by_plan 1
 set threshold_plan {
-  fill_port         {port:fill_*}      {*}                  30
-  fill_broadcast    {u_fill_input.*}   {u_partition?}       30
-  pixel_drive       {u_request_input.*} {u_partition?}      30
-  partition_return  {u_partition?}     {u_return_buffer.*}  30
-  credits           {u_partition?}     {u_request_input.* u_fill_input.* u_ring_unit.*} 70
-  return_port       {*}                {port:ret_*}         30
-  request_input     {u_request_input.*} {u_request_input.*}  30
+  fill_port         {port:fill_*}       {*}                  30
+  request_port      {port:req_*}        {*}                  30
+  fill_broadcast    {u_fill_input.*}    {u_partition?}       30
+  pixel_drive       {u_request_input.*} {u_partition?}       30
+  partition_return  {u_partition?}      {u_return_buffer.*}  30
+  credits           {u_partition?}      {u_request_input.* u_fill_input.* u_ring_unit.*} 70
+  return_port       {*}                 {port:ret_*}         30
+  request_input     {u_request_input.*} {*}                  30
+  fill_unpack       {u_fill_input.*}    {*}                  30
+  return_buffer     {u_return_buffer.*} {*}                  30
 }
 
 # POWER RECOVERY
@@ -32,3 +36,10 @@ set threshold_plan {
 # asked of the partition pins rose from build to build beyond what the
 # partition's budgets leave it.
 set power_keep_block_paths 1
+set power_path_depth 32
+
+# ROUTING
+# Repair keeps to RVT and LVT, so a single fill broadcast net can still miss
+# by some 25 ps on the global routes. Detailed routing starts from there,
+# since the threshold plan after the ECO gives that class its SLVT cells.
+set route_setup_gate -40

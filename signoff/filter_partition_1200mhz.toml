@@ -24,48 +24,48 @@ name = "shift"
 sdc = ["constraints/filter_partition_1200mhz.shift.sdc"]
 
 # Port budgets of the partition, each group's largest delays as the top
-# delivers them at SS with a margin, and the least input delays as it
+# delivers them at SS with 40 ps of margin, and the least delays as it
 # delivers them at FF (specification, 1.2 GHz grade). Scan ports keep the
 # shift share of the period in func, where they carry no data.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.015, 0.6]
+input_ns = [0.015, 0.53]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.015, 0.62]
+input_ns = [0.015, 0.52]
 
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.015, 0.5]
+input_ns = [0.015, 0.46]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.035, 0.69]
+input_ns = [0.035, 0.62]
 
 [[timing.port]]
 name = ["pix_credit", "fill_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.67]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.67]
+output_ns = [0.0, 0.57]
 
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.32]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]

@@ -69,6 +69,16 @@ scheme = "synchroniser"
 from = ["u_ring_unit.u_core_config.config_ack", "u_ring_unit.u_core_config.config_needed", "u_ring_unit.u_ring_node.config_request", "u_ring_unit.u_ring_node.session", "u_ring_unit.u_ring_node.snapshot_request", "u_ring_unit.u_stall_counters.snapshot_ack"]
 reason = "request, acknowledge and session toggles of the configuration and snapshot handshakes, each a single bit into a two-stage synchronizer"
 
+# In func the core scan_in ports hold still, since scan_en keeps every scan
+# flop on its functional input, and the constraints make setup from them
+# false, which the crossings check reads as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func"]
+reason = "core scan ports, static in func: they reach only SI pins of the partitions' first chain flops, which scan_en held low deselects (scripts/scan_port_check.py, make check-scan-ports); shift mode times them at 100 MHz"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_unit.u_ring_node.config_hold"]
