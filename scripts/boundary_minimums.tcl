@@ -72,9 +72,46 @@ foreach {group patterns} $input_groups {
 
 # OUTPUTS
 # For each output group: the capture clock at the registers that the pins
-# reach, from the mean clock arrival at the partition's registers, and the
-# least time from the pin to those registers.
+# reach, from the mean clock arrival at the partition's registers, the
+# least time from the pin to those registers, and the latest time until
+# which the top's hold checks need the pins to stay. The partition's own
+# hold check holds its pins for the hold uncertainty less its minimum output
+# delay after the mean, which must cover that time with the margin.
+set channel [open $::env(BOUNDARY_SDC)]
+set text [read $channel]
+close $channel
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $text -> hold_uncertainty]} {
+  fail "no hold uncertainty in $::env(BOUNDARY_SDC)"
+}
+
+proc hold_required {pin} {
+  set required ""
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_min_$edge]
+    set slack [get_property $pin slack_min_$edge]
+    if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e6 || abs($slack) > 1e6} {
+      continue
+    }
+    set time [expr {$arrival - $slack}]
+    if {$required eq "" || $time > $required} {
+      set required $time
+    }
+  }
+  return $required
+}
+
+# The speed grades' constraints give each output group its minimum on a line
+# of its own (BOUNDARY_OUTPUT_MINIMUMS = 1). The main build's give every
+# output 0 on one line, and its report lists the outputs' hold unchecked.
+set check_output_minimums [expr {[info exists ::env(BOUNDARY_OUTPUT_MINIMUMS)] && $::env(BOUNDARY_OUTPUT_MINIMUMS)}]
+
 foreach {group patterns} $output_groups {
+  set minimum 0
+  if {$check_output_minimums} {
+    set minimum [group_budget output_min $group $patterns]
+  }
+  set latest_hold ""
+  set unloaded 0
   set latest_capture ""
   set least_wire ""
   set pins 0
@@ -90,7 +127,19 @@ foreach {group patterns} $output_groups {
           incr constant
           continue
         }
+        set required [hold_required $pin]
+        if {$required eq "" && [llength $registers] == 0} {
+          incr unloaded
+          continue
+        }
+        if {$required eq ""} {
+          fail "[get_full_name $pin] has no hold requirement at the top"
+        }
         incr pins
+        if {$latest_hold eq "" || $required - $mean > $latest_hold} {
+          set latest_hold [expr {$required - $mean}]
+          set latest_hold_name [get_full_name $pin]
+        }
         foreach register $registers {
           set capture [expr {[clock_arrival [clock_pin_of $register]] - $mean}]
           set path [find_timing_paths -through $pin -to $register -path_delay min -group_path_count 1]
@@ -111,6 +160,16 @@ foreach {group patterns} $output_groups {
   if {$latest_capture eq ""} {
     fail "no output pin of group $group reaches a register of the top"
   }
-  lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps, %d constant pins left out" \
-    $group $pins $latest_capture $least_wire $constant]
+  if {!$check_output_minimums} {
+    lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps, held until %6.1f ps (%s), not held to a minimum output delay, %d constant and %d unread pins left out" \
+      $group $pins $latest_capture $least_wire $latest_hold $latest_hold_name $constant $unloaded]
+    continue
+  }
+  set held [expr {$hold_uncertainty - $minimum}]
+  lappend lines [format "output %-13s %4d pins: capture clock at most %6.1f ps, pin to register at least %6.1f ps, held until %6.1f ps (%s), minimum output delay %s ps holds them %.1f ps, %d constant and %d unread pins left out" \
+    $group $pins $latest_capture $least_wire $latest_hold $latest_hold_name $minimum $held $constant $unloaded]
+  if {$held - $latest_hold < $margin} {
+    lappend faults [format "%s pins must hold until %.1f ps after the mean, and their minimum output delay of %s ps holds them %.1f ps, less than that and %s ps of margin" \
+      $group $latest_hold $minimum $held $margin]
+  }
 }

@@ -32,7 +32,7 @@ if {![file readable $::env(BOUNDARY_PARTITION_SDC)]} {
 set channel [open $::env(BOUNDARY_PARTITION_SDC)]
 set budgets {input_min {} input_max {} output_max {}}
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*set_(input|output)_delay\s.*-(min|max)\s+([0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> direction bound value patterns]} {
+  if {[regexp {^\s*set_(input|output)_delay\s.*-(min|max)\s+(-?[0-9.]+)\s+\[get_ports\s+\{([^\}]*)\}\]} $line -> direction bound value patterns]} {
     foreach pattern $patterns {
       dict set budgets ${direction}_$bound $pattern $value
     }

@@ -22,7 +22,7 @@ PARTITION_COPIES = 0 1 2 3
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
-  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case check-scan-ports)
+  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case boundary-report-output-case check-scan-ports)
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
   check-strap-alignment-cases check-scan-ports-cases
@@ -104,6 +104,10 @@ SCAN_PORT_TIED_FLOP = u_fill_buffer.blocking[74]$$_DFFE_PP_
 SCAN_PORT_INVERTED_FLOP = u_bank_arbiter.select_quad[4]$$_DFF_P_
 SCAN_PORT_GATE_NET = _05927_
 
+# Copies of the top, read with the real partition beside them, in which the
+# chain behind scan_in[0] also drives pix_data[0] of u_partition0, or the link
+# in front of scan_out[0] takes res_valid of u_partition0 in place of its
+# scan_out[0], must each fail at the top.
 check-scan-ports-cases:
 	$(PYTHON) -B tests/cases/scan_port_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
 	  --port 'scan_in[3]' --data-flop '$(SCAN_PORT_DATA_FLOP)' --tied-flop '$(SCAN_PORT_TIED_FLOP)' \
@@ -129,7 +133,23 @@ check-scan-ports-cases:
 	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_out_from_gate.txt; \
 	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_out_from_gate.txt \
 	    | grep -qxF "scan_port_check: FAIL: filter_partition: scan_out[3] leads back to $$(cat $(SCAN_PORT_CASES)/scan_out_from_gate.driver)"
-	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin, the inverted one and the scan_out port on a gate"
+	$(PYTHON) -B tests/cases/scan_port_top_cut.py --netlist $(call check_netlist,$(TOP_NAME)) --top texture_filter \
+	  --block-netlist $(call check_netlist,$(PARTITION_NAME)) --block filter_partition \
+	  --in-port 'scan_in[0]' --data-pin 'u_partition0/pix_data[0]' --out-port 'scan_out[0]' \
+	  --driver-pin u_partition0/res_valid --out $(SCAN_PORT_CASES)
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/scan_in_to_partition_data.v --top texture_filter \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
+	  > $(SCAN_PORT_CASES)/scan_in_to_partition_data.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_in_to_partition_data.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_in_to_partition_data.txt \
+	    | grep -qxF 'scan_port_check: FAIL: texture_filter: scan_in[0] reaches pin pix_data[0] of u_partition0 (filter_partition)'
+	status=0; $(scan_ports) --netlist $(SCAN_PORT_CASES)/scan_out_from_partition_output.v --top texture_filter \
+	  --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
+	  > $(SCAN_PORT_CASES)/scan_out_from_partition_output.txt 2>&1 || status=$$?; \
+	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_out_from_partition_output.txt; \
+	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_out_from_partition_output.txt \
+	    | grep -qxF 'scan_port_check: FAIL: texture_filter: scan_out[0] leads back to pin res_valid of u_partition0 (filter_partition)'
+	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin, the inverted one and the scan_out port on a gate in the partition, and at the top the scan_in port on a partition data pin and the scan_out port fed from a partition data output"
 
 # RESET STATE
 # Each level's resets are asserted from the start, with every other input
@@ -342,7 +362,7 @@ cell-budget-cases:
 # reads the partition's clock report of the same layouts.
 BOUNDARY_MARGIN_PS = 10
 boundary_report = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=FF BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
-  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) \
+  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) BOUNDARY_OUTPUT_MINIMUMS=$(if $(GRADE),1,0) \
   BOUNDARY_LIBERTY='$(call timing_liberty,FF) $(PARTITION)/views/filter_partition_ff.lib' \
   BOUNDARY_DEF=$(call check_layout,$(TOP_NAME)) BOUNDARY_SDC=$(TOP_SDC)
 
@@ -364,6 +384,20 @@ boundary-report: clock-report-partition
 	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary/FF.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary/FF.log 2>&1 || { tail -5 $(CHECKS)/boundary/FF.log; exit 1; }
 	grep "^boundary_report" $(CHECKS)/boundary/FF.log
+
+# A result minimum output delay of 5 ps, which holds the pins 3 ps after the
+# mean, must fail against the top's hold checks on the same layouts.
+.PHONY: boundary-report-output-case
+boundary-report-output-case: PNR_THREADS = $(CHECK_THREADS)
+boundary-report-output-case: clock-report-partition
+	@mkdir -p $(CHECKS)/boundary_cases
+	status=0; $(boundary_report) BOUNDARY_PARTITION_SDC=tests/cases/boundary_high_output_minimum.sdc \
+	  BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),FF) \
+	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/output.rpt \
+	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/output.log 2>&1 || status=$$?; \
+	  grep "^boundary_report" $(CHECKS)/boundary_cases/output.log; \
+	  test $$status -eq 1 && grep -q "FAIL: result pins must hold until .* and their minimum output delay of 5 ps holds them 3.0 ps" $(CHECKS)/boundary_cases/output.log
+	@echo "boundary_report refused a result minimum output delay of 5 ps"
 
 .PHONY: boundary-report-maximums boundary-report-maximums-case
 boundary-report-maximums: PNR_THREADS = $(CHECK_THREADS)
