@@ -31,15 +31,15 @@ set_input_delay {*}$outside -max 4000 $timed_inputs
 set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode}]
 
 # The top's scan_in ports reach the east partitions' scan_in pins as early as
-# 5 ps after the mean at FF, on the same wires in both modes.
-set_input_delay {*}$outside -min -10 [get_ports {scan_in[*]}]
+# 5.3 ps after the mean at FF, on the same wires in both modes.
+set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
 
 # Minimum input delays follow from the top's registers that drive these pins
 # and the top's wires to them: the pins switch no earlier than this after the
 # partition's mean clock arrival at FF, with a margin. The specification
 # derives them.
 set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
-set_input_delay {*}$outside -min 35 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {fill_row[*] fill_texel[*]}]
 
 set timed_outputs [all_outputs]
 set_output_delay {*}$outside -max 4000 $timed_outputs

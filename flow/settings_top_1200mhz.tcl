@@ -43,3 +43,10 @@ set power_path_depth 32
 # by some 25 ps on the global routes. Detailed routing starts from there,
 # since the threshold plan after the ECO gives that class its SLVT cells.
 set route_setup_gate -40
+
+# TIMING REPAIR
+# Flat timing counts the input ports from the mean over the partitions'
+# registers too, which at FF came 4.5 ps earlier than the top's own mean,
+# and two request inputs missed hold there by 1.0 ps with the top's 5 ps
+# margin. The grade's top keeps 15 ps.
+set hold_margin 15

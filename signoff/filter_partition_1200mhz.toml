@@ -24,28 +24,28 @@ name = "shift"
 sdc = ["constraints/filter_partition_1200mhz.shift.sdc"]
 
 # Port budgets of the partition, each group's largest delays as the top
-# delivers them at SS with 40 ps of margin, and the least delays as it
-# delivers them at FF (specification, 1.2 GHz grade). Scan ports keep the
+# delivered them at SS with 40 to 60 ps of margin, and the least delays as
+# it delivered them at FF (specification, 1.2 GHz grade). Scan ports keep the
 # shift share of the period in func, where they carry no data.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.015, 0.53]
+input_ns = [0.015, 0.57]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.015, 0.52]
+input_ns = [0.015, 0.61]
 
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.015, 0.46]
+input_ns = [0.015, 0.52]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.035, 0.62]
+input_ns = [0.025, 0.65]
 
 [[timing.port]]
 name = ["pix_credit", "fill_credit"]
@@ -55,7 +55,7 @@ output_ns = [0.0, 0.67]
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.53]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["stat_*"]
@@ -65,7 +65,7 @@ output_ns = [0.0, 0.57]
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.32]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
@@ -82,7 +82,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.035, 4.0]
+input_ns = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
