@@ -22,7 +22,7 @@ PARTITION_COPIES = 0 1 2 3
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
-  $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case boundary-report-output-case check-scan-ports)
+  check-scan-ports-top-cases $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case boundary-report-output-case check-scan-ports)
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
   check-strap-alignment-cases check-scan-ports-cases
@@ -104,10 +104,6 @@ SCAN_PORT_TIED_FLOP = u_fill_buffer.blocking[74]$$_DFFE_PP_
 SCAN_PORT_INVERTED_FLOP = u_bank_arbiter.select_quad[4]$$_DFF_P_
 SCAN_PORT_GATE_NET = _05927_
 
-# Copies of the top, read with the real partition beside them, in which the
-# chain behind scan_in[0] also drives pix_data[0] of u_partition0, or the link
-# in front of scan_out[0] takes res_valid of u_partition0 in place of its
-# scan_out[0], must each fail at the top.
 check-scan-ports-cases:
 	$(PYTHON) -B tests/cases/scan_port_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
 	  --port 'scan_in[3]' --data-flop '$(SCAN_PORT_DATA_FLOP)' --tied-flop '$(SCAN_PORT_TIED_FLOP)' \
@@ -133,6 +129,15 @@ check-scan-ports-cases:
 	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_out_from_gate.txt; \
 	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_out_from_gate.txt \
 	    | grep -qxF "scan_port_check: FAIL: filter_partition: scan_out[3] leads back to $$(cat $(SCAN_PORT_CASES)/scan_out_from_gate.driver)"
+	@echo "scan_port_check refused, in the partition, the scan_in port on a D pin, the tied SE pin, the inverted one and the scan_out port on a gate"
+
+# Copies of the top, read with the real partition beside them, in which the
+# chain behind scan_in[0] also drives pix_data[0] of u_partition0, or the link
+# in front of scan_out[0] takes res_valid of u_partition0 in place of its
+# scan_out[0], must each fail at the top. The top is
+# placed only in a whole build, so these run with the project checks.
+.PHONY: check-scan-ports-top-cases
+check-scan-ports-top-cases:
 	$(PYTHON) -B tests/cases/scan_port_top_cut.py --netlist $(call check_netlist,$(TOP_NAME)) --top texture_filter \
 	  --block-netlist $(call check_netlist,$(PARTITION_NAME)) --block filter_partition \
 	  --in-port 'scan_in[0]' --data-pin 'u_partition0/pix_data[0]' --out-port 'scan_out[0]' \
@@ -149,7 +154,7 @@ check-scan-ports-cases:
 	  grep "^scan_port_check" $(SCAN_PORT_CASES)/scan_out_from_partition_output.txt; \
 	  test $$status -eq 1 && tail -1 $(SCAN_PORT_CASES)/scan_out_from_partition_output.txt \
 	    | grep -qxF 'scan_port_check: FAIL: texture_filter: scan_out[0] leads back to pin res_valid of u_partition0 (filter_partition)'
-	@echo "scan_port_check refused the scan_in port on a D pin, the tied SE pin, the inverted one and the scan_out port on a gate in the partition, and at the top the scan_in port on a partition data pin and the scan_out port fed from a partition data output"
+	@echo "scan_port_check refused, at the top, the scan_in port on a partition data pin and the scan_out port fed from a partition data output"
 
 # RESET STATE
 # Each level's resets are asserted from the start, with every other input
