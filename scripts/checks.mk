@@ -436,12 +436,13 @@ boundary-report-cases:
 	@echo "boundary_report refused the clock report without a mean"
 
 # Fill pins given a minimum input delay of 80 ps must fail on the same
-# layouts. This case needs the routed top, so it runs with the checks rather
-# than with the other cases.
+# layouts. The case's constraints give the outputs one line, so their hold is
+# left out here. This case needs the routed top, so it runs with the checks
+# rather than with the other cases.
 boundary-report-margin-case: PNR_THREADS = $(CHECK_THREADS)
 boundary-report-margin-case: clock-report-partition
 	@mkdir -p $(CHECKS)/boundary_cases
-	status=0; $(boundary_report) BOUNDARY_PARTITION_SDC=tests/cases/boundary_high_minimums.sdc \
+	status=0; $(boundary_report) BOUNDARY_OUTPUT_MINIMUMS=0 BOUNDARY_PARTITION_SDC=tests/cases/boundary_high_minimums.sdc \
 	  BOUNDARY_SPEF=$(call check_spef,$(TOP_NAME),FF) \
 	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/margin.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/margin.log 2>&1 || status=$$?; \
