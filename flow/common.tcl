@@ -67,6 +67,237 @@ proc clear_channels {} {
   return $moved
 }
 
+# CHANNEL REPEATERS
+# Repair buffers a long net along its route, and where that route crosses a
+# partition it leaves the repeater over the partition, on no row; logic that
+# repair rebuilds on such a path lands there too. Detailed placement then
+# takes each to the nearest free site, which may lie far off the route or at
+# a channel mouth. cells_over_partitions lists the movable cells whose
+# centre lies over a partition.
+proc cells_over_partitions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach partition $boxes {
+      if {$x > [$partition xMin] && $x < [$partition xMax] && $y > [$partition yMin] && $y < [$partition yMax]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# The location of a pin in database units: a cell pin at its cell's centre,
+# a partition pin at its own shape, a port at its pin.
+proc pin_point {object} {
+  if {[string match *dbBTerm* $object]} {
+    set box [$object getBBox]
+  } elseif {[[[$object getInst] getMaster] isBlock]} {
+    set box [$object getBBox]
+  } else {
+    set box [[$object getInst] getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The pins of a net other than those of the instance inst, as points.
+proc net_points {net inst} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend points [pin_point $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend points [pin_point $bterm]
+  }
+  return $points
+}
+
+# Half-perimeter wire length of a set of points with the point {x y} added.
+proc points_length {points x y} {
+  set llx $x
+  set lly $y
+  set urx $x
+  set ury $y
+  foreach point $points {
+    lassign $point px py
+    set llx [expr {min($llx, $px)}]
+    set lly [expr {min($lly, $py)}]
+    set urx [expr {max($urx, $px)}]
+    set ury [expr {max($ury, $py)}]
+  }
+  expr {$urx - $llx + $ury - $lly}
+}
+
+# The buffers and inverters whose centre lies in the horizontal channel, or
+# in the vertical channel with vertical set.
+proc repeaters_in_channel {vertical} {
+  set found {}
+  lassign [lindex [channel_boxes] [expr {$vertical ? 0 : 1}]] llx lly urx ury
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x > $llx && $x < $urx && $y > $lly && $y < $ury} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Each cell over a partition, and each repeater in the vertical channel,
+# which the tree takes for its trunk (see top_cts.tcl), goes to a point of
+# its own route where it can stand: a repeater in the horizontal channel at
+# the same x, and any cell in the band beyond the partition at the same x or
+# beside the partition's outer edge at the same y, whichever adds least wire
+# to its nets. A repeater of a net that crosses the horizontal channel thus
+# stands where the net crosses it, and detailed placement moves it only
+# along the channel. The channels take repeaters alone (see
+# clear_channels). A cell whose x falls within mouth (um) of the vertical
+# channel takes the x at that distance on the side of its nets' pins, so
+# that the channel mouths stay free. Returns a dict of the cells moved and
+# the places they went to.
+proc place_channel_repeaters {mouth} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [channel_boxes] vertical horizontal
+  lassign $vertical vllx vlly vurx vury
+  lassign $horizontal hllx hlly hurx hury
+  set mouth [dbu $mouth]
+  set bands [band_boxes]
+  set north [lindex [dict get $bands north] 1]
+  set south [lindex [dict get $bands south] 3]
+  set moved [dict create]
+  set places [dict create channel_h 0 band 0 side 0 kept 0]
+  set p0 [[$block findInst u_partition0] getBBox]
+  set p1 [[$block findInst u_partition1] getBBox]
+  set cells [concat [cells_over_partitions] [repeaters_in_channel 1]]
+  set from_vertical [llength [repeaters_in_channel 1]]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set w [$box dx]
+    set h [$box dy]
+    set x [$box xMin]
+    set y [$box yMin]
+    set nets {}
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+        set points [net_points [$iterm getNet] $inst]
+        lappend nets $points
+        foreach point $points {
+          incr sum [lindex $point 0]
+          incr count
+        }
+      }
+    }
+    if {$x + $w > $vllx - $mouth && $x < $vurx + $mouth} {
+      set centre [expr {$count ? $sum / $count : $x}]
+      set x [expr {$centre < ($vllx + $vurx) / 2 ? $vllx - $mouth - $w : $vurx + $mouth}]
+    }
+    set upper [expr {$y >= $hury}]
+    set west [expr {$x + $w / 2 < $vllx}]
+    set candidates [dict create \
+      band [list $x [expr {$upper ? $north : $south - $h}]] \
+      side [list [expr {$west ? [$p0 xMin] - $w : [$p1 xMax]}] $y]]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      dict set candidates channel_h [list $x [expr {min(max($y, $hlly), $hury - $h)}]]
+    }
+    set best ""
+    set best_cost 0
+    dict for {place point} $candidates {
+      lassign $point cx cy
+      if {$cx < [$core xMin] || $cx + $w > [$core xMax]} continue
+      set cost 0
+      foreach points $nets {
+        incr cost [points_length $points [expr {$cx + $w / 2}] [expr {$cy + $h / 2}]]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $place
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      dict incr places kept
+      continue
+    }
+    lassign [dict get $candidates $best] cx cy
+    $inst setLocation $cx $cy
+    dict set moved [$inst getName] [list $cx $cy]
+    dict incr places $best
+  }
+  puts "channel repeaters: [dict size $moved] cells moved to their route, $from_vertical of them repeaters from\
+    the vertical channel: [dict get $places channel_h] repeaters into the horizontal channel,\
+    [dict get $places band] cells to the bands, [dict get $places side] beside the partitions,\
+    [dict get $places kept] left"
+  return $moved
+}
+
+# The places of a list of instances, as a dict by name.
+proc repeater_places {insts} {
+  set places [dict create]
+  foreach inst $insts {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+# The cells that legalization moved farthest since the places of a dict from
+# repeater_places, with their masters.
+proc report_largest_moves {places count} {
+  set block [ord::get_db_block]
+  set moves {}
+  dict for {name point} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $point x y
+    lassign [$inst getLocation] fx fy
+    lappend moves [list [expr {abs($fx - $x) + abs($fy - $y)}] $name [[$inst getMaster] getName] $x $y]
+  }
+  foreach move [lrange [lsort -integer -decreasing -index 0 $moves] 0 [expr {$count - 1}]] {
+    lassign $move distance name master x y
+    puts [format "legalization: %s (%s) from (%.1f %.1f) moved %.1f um" $name $master [microns $x] [microns $y] [microns $distance]]
+  }
+}
+
+# How far legalization took the cells of a dict from place_channel_repeaters
+# or repeater_places: largest and mean distance in um.
+proc report_repeater_moves {places what} {
+  set block [ord::get_db_block]
+  set largest 0
+  set total 0
+  set worst ""
+  dict for {name point} $places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $point x y
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    incr total $distance
+    if {$distance > $largest} {
+      set largest $distance
+      set worst $name
+    }
+  }
+  set count [dict size $places]
+  puts [format "channel repeaters: legalization moved %d %s at most %.1f um (%s), mean %.2f um" \
+    $count $what [microns $largest] $worst [expr {$count ? [microns $total] / $count : 0.0}]]
+}
+
 # The checks below stop the stage with an error, so the run exits non-zero.
 
 # MACROS

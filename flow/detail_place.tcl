@@ -26,16 +26,58 @@ repair_design
 if {$rebuffer_placed_nets} {
   repair_timing -setup
 }
+
+# CHANNEL REPEATERS
+# At the top, repeaters and logic that repair left over a partition go to
+# their own route by the channels and bands where the level asks for it
+# (channel_repeaters, see common.tcl); either way the report says how far
+# legalization moved them.
+if {$level eq "top"} {
+  if {[info exists channel_repeaters] && $channel_repeaters} {
+    set repeater_targets [place_channel_repeaters $channel_mouth]
+    set repeater_what "cells placed on their route"
+  } else {
+    set repeater_targets [repeater_places [cells_over_partitions]]
+    set repeater_what "cells over the partitions"
+  }
+}
 global_connect
 
 # DETAILED PLACEMENT
+set repaired_places [repeater_places [[ord::get_db_block] getInsts]]
 detailed_placement
+report_largest_moves $repaired_places 8
+if {$level eq "top"} {
+  report_repeater_moves $repeater_targets $repeater_what
+}
+# Where the level places repeaters on their route, the vertical channel is
+# blocked while improvement runs, which would otherwise draw repeaters back
+# into it for the tree to push out again.
+set vertical_blockage ""
+if {$level eq "top" && [info exists channel_repeaters] && $channel_repeaters} {
+  set vertical_blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lindex [channel_boxes] 0]]
+}
 improve_placement
+if {$vertical_blockage ne ""} {
+  odb::dbBlockage_destroy $vertical_blockage
+}
 if {$level eq "top"} {
   puts "placement: [clear_channels] cells moved out of the channels"
 
   # The legalizer may put a moved cell back into a channel, so the channels
-  # are blocked while it runs.
+  # are blocked while it runs. The blockage takes every movable cell out of
+  # the channels, repeaters too, which moved cells up to 120 um and added
+  # 18% to the wire length in the grade's top. Where the level places its
+  # repeaters on their route, those in the horizontal channel hold their
+  # legal sites while the channels are blocked.
+  set held {}
+  if {[info exists channel_repeaters] && $channel_repeaters} {
+    foreach inst [repeaters_in_channel 0] {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    puts "channel repeaters: [llength $held] repeaters in the horizontal channel hold their sites"
+  }
   set channel_blockages {}
   foreach channel [channel_boxes] {
     lassign $channel llx lly urx ury
@@ -45,10 +87,14 @@ if {$level eq "top"} {
   foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
   }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   set left [clear_channels]
   if {$left} {
     error "$left cells other than repeaters stay in the channels"
   }
+  report_repeater_moves $repeater_targets "$repeater_what, after improvement"
 }
 check_placement -verbose
 check_macros
