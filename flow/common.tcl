@@ -68,12 +68,9 @@ proc clear_channels {} {
 }
 
 # CHANNEL REPEATERS
-# Repair buffers a long net along its route, and where that route crosses a
-# partition it leaves the repeater over the partition, on no row; logic that
-# repair rebuilds on such a path lands there too. Detailed placement then
-# takes each to the nearest free site, which may lie far off the route or at
-# a channel mouth. cells_over_partitions lists the movable cells whose
-# centre lies over a partition.
+# Repair leaves repeaters, and logic that it rebuilds, over the partitions
+# where no row lies, and legalization then takes them to the nearest free
+# site, far off their route or into a channel mouth.
 proc cells_over_partitions {} {
   set block [ord::get_db_block]
   set boxes {}
@@ -98,8 +95,7 @@ proc cells_over_partitions {} {
   return $found
 }
 
-# The location of a pin in database units: a cell pin at its cell's centre,
-# a partition pin at its own shape, a port at its pin.
+# Pin location
 proc pin_point {object} {
   if {[string match *dbBTerm* $object]} {
     set box [$object getBBox]
@@ -111,7 +107,7 @@ proc pin_point {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The pins of a net other than those of the instance inst, as points.
+# Pins of a net but those of inst
 proc net_points {net inst} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -125,7 +121,7 @@ proc net_points {net inst} {
   return $points
 }
 
-# Half-perimeter wire length of a set of points with the point {x y} added.
+# Half-perimeter length with {x y} added
 proc points_length {points x y} {
   set llx $x
   set lly $y
@@ -141,8 +137,7 @@ proc points_length {points x y} {
   expr {$urx - $llx + $ury - $lly}
 }
 
-# The buffers and inverters whose centre lies in the horizontal channel, or
-# in the vertical channel with vertical set.
+# Repeaters in one channel
 proc repeaters_in_channel {vertical} {
   set found {}
   lassign [lindex [channel_boxes] [expr {$vertical ? 0 : 1}]] llx lly urx ury
@@ -159,17 +154,11 @@ proc repeaters_in_channel {vertical} {
 }
 
 # Each cell over a partition, and each repeater in the vertical channel,
-# which the tree takes for its trunk (see top_cts.tcl), goes to a point of
-# its own route where it can stand: a repeater in the horizontal channel at
-# the same x, and any cell in the band beyond the partition at the same x or
-# beside the partition's outer edge at the same y, whichever adds least wire
-# to its nets. A repeater of a net that crosses the horizontal channel thus
-# stands where the net crosses it, and detailed placement moves it only
-# along the channel. The channels take repeaters alone (see
-# clear_channels). A cell whose x falls within mouth (um) of the vertical
-# channel takes the x at that distance on the side of its nets' pins, so
-# that the channel mouths stay free. Returns a dict of the cells moved and
-# the places they went to.
+# which the tree takes for its trunk, moves to the point on its route that
+# adds least wire: a repeater into the horizontal channel at the same x, any
+# cell into the band beyond the partition or beside its outer edge. A cell
+# within mouth (um) of the vertical channel's x steps aside to that distance,
+# toward its nets' pins, so that the channel mouths stay free.
 proc place_channel_repeaters {mouth} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -247,7 +236,7 @@ proc place_channel_repeaters {mouth} {
   return $moved
 }
 
-# The places of a list of instances, as a dict by name.
+# Places by instance name
 proc repeater_places {insts} {
   set places [dict create]
   foreach inst $insts {
@@ -256,8 +245,7 @@ proc repeater_places {insts} {
   return $places
 }
 
-# The cells that legalization moved farthest since the places of a dict from
-# repeater_places, with their masters.
+# Largest legalization moves
 proc report_largest_moves {places count} {
   set block [ord::get_db_block]
   set moves {}
@@ -274,8 +262,7 @@ proc report_largest_moves {places count} {
   }
 }
 
-# How far legalization took the cells of a dict from place_channel_repeaters
-# or repeater_places: largest and mean distance in um.
+# Largest and mean move of the listed cells
 proc report_repeater_moves {places what} {
   set block [ord::get_db_block]
   set largest 0

@@ -28,10 +28,6 @@ if {$rebuffer_placed_nets} {
 }
 
 # CHANNEL REPEATERS
-# At the top, repeaters and logic that repair left over a partition go to
-# their own route by the channels and bands where the level asks for it
-# (channel_repeaters, see common.tcl); either way the report says how far
-# legalization moved them.
 if {$level eq "top"} {
   if {[info exists channel_repeaters] && $channel_repeaters} {
     set repeater_targets [place_channel_repeaters $channel_mouth]
@@ -50,9 +46,8 @@ report_largest_moves $repaired_places 8
 if {$level eq "top"} {
   report_repeater_moves $repeater_targets $repeater_what
 }
-# Where the level places repeaters on their route, the vertical channel is
-# blocked while improvement runs, which would otherwise draw repeaters back
-# into it for the tree to push out again.
+# Improvement would draw repeaters back into the vertical channel, which the
+# tree then clears again.
 set vertical_blockage ""
 if {$level eq "top" && [info exists channel_repeaters] && $channel_repeaters} {
   set vertical_blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lindex [channel_boxes] 0]]
@@ -65,11 +60,9 @@ if {$level eq "top"} {
   puts "placement: [clear_channels] cells moved out of the channels"
 
   # The legalizer may put a moved cell back into a channel, so the channels
-  # are blocked while it runs. The blockage takes every movable cell out of
-  # the channels, repeaters too, which moved cells up to 120 um and added
-  # 18% to the wire length in the grade's top. Where the level places its
-  # repeaters on their route, those in the horizontal channel hold their
-  # legal sites while the channels are blocked.
+  # are blocked while it runs. The blockage also takes the repeaters out,
+  # which moved cells up to 120 um in the grade's top, so where the level
+  # places repeaters on their route those in the horizontal channel are held.
   set held {}
   if {[info exists channel_repeaters] && $channel_repeaters} {
     foreach inst [repeaters_in_channel 0] {
