@@ -156,12 +156,10 @@ proc repeaters_in_channel {vertical} {
 # Each cell over a partition, and each repeater in the vertical channel,
 # which the tree takes for its trunk, moves to the point on its route that
 # adds least wire: a repeater into the horizontal channel at the same x, any
-# cell into the band beyond the partition or beside its outer edge. A cell
-# within mouth (um) of the vertical channel's x steps aside to that distance,
-# toward its nets' pins, so that the channel mouths stay free.
+# cell into the band beyond the partition at the same x. A cell within mouth
+# (um) of the vertical channel's x steps aside to that distance, toward its
+# nets' pins, so that the channel mouths stay free.
 proc place_channel_repeaters {mouth} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
   lassign [channel_boxes] vertical horizontal
   lassign $vertical vllx vlly vurx vury
   lassign $horizontal hllx hlly hurx hury
@@ -170,9 +168,7 @@ proc place_channel_repeaters {mouth} {
   set north [lindex [dict get $bands north] 1]
   set south [lindex [dict get $bands south] 3]
   set moved [dict create]
-  set places [dict create channel_h 0 band 0 side 0 kept 0]
-  set p0 [[$block findInst u_partition0] getBBox]
-  set p1 [[$block findInst u_partition1] getBBox]
+  set places [dict create channel_h 0 band 0]
   set cells [concat [cells_over_partitions] [repeaters_in_channel 1]]
   set from_vertical [llength [repeaters_in_channel 1]]
   foreach inst $cells {
@@ -198,11 +194,7 @@ proc place_channel_repeaters {mouth} {
       set centre [expr {$count ? $sum / $count : $x}]
       set x [expr {$centre < ($vllx + $vurx) / 2 ? $vllx - $mouth - $w : $vurx + $mouth}]
     }
-    set upper [expr {$y >= $hury}]
-    set west [expr {$x + $w / 2 < $vllx}]
-    set candidates [dict create \
-      band [list $x [expr {$upper ? $north : $south - $h}]] \
-      side [list [expr {$west ? [$p0 xMin] - $w : [$p1 xMax]}] $y]]
+    set candidates [dict create band [list $x [expr {$y >= $hury ? $north : $south - $h}]]]
     if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       dict set candidates channel_h [list $x [expr {min(max($y, $hlly), $hury - $h)}]]
     }
@@ -210,7 +202,6 @@ proc place_channel_repeaters {mouth} {
     set best_cost 0
     dict for {place point} $candidates {
       lassign $point cx cy
-      if {$cx < [$core xMin] || $cx + $w > [$core xMax]} continue
       set cost 0
       foreach points $nets {
         incr cost [points_length $points [expr {$cx + $w / 2}] [expr {$cy + $h / 2}]]
@@ -220,10 +211,6 @@ proc place_channel_repeaters {mouth} {
         set best_cost $cost
       }
     }
-    if {$best eq ""} {
-      dict incr places kept
-      continue
-    }
     lassign [dict get $candidates $best] cx cy
     $inst setLocation $cx $cy
     dict set moved [$inst getName] [list $cx $cy]
@@ -231,8 +218,7 @@ proc place_channel_repeaters {mouth} {
   }
   puts "channel repeaters: [dict size $moved] cells moved to their route, $from_vertical of them repeaters from\
     the vertical channel: [dict get $places channel_h] repeaters into the horizontal channel,\
-    [dict get $places band] cells to the bands, [dict get $places side] beside the partitions,\
-    [dict get $places kept] left"
+    [dict get $places band] cells to the bands"
   return $moved
 }
 
