@@ -53,10 +53,8 @@ set hold_margin 15
 
 # CHANNEL REPEATERS
 # Cells that repair leaves over a partition, and repeaters in the vertical
-# channel, which the tree takes for its trunk, go to the horizontal channel,
-# a band or a side margin on their own route, and no nearer than
-# channel_mouth (um) to the vertical channel's x. Repeaters in the
-# horizontal channel hold their sites while the channels are blocked for the
-# other cells (see common.tcl and detail_place.tcl).
+# channel, which the tree takes for its trunk, go to the horizontal channel
+# or a band on their own route, no nearer than channel_mouth (um) to the
+# vertical channel's x.
 set channel_repeaters 1
 set channel_mouth 10.0
