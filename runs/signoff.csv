@@ -56,16 +56,16 @@ texture_filter_1200mhz,bench_fill_samples_per_cycle,4
 texture_filter_1200mhz,bench_one_partition_samples_per_cycle,3.273
 texture_filter_1200mhz,bench_peak_samples_per_cycle,4
 texture_filter_1200mhz,bench_quiet_latency_cycles,16
-texture_filter_1200mhz,cell_area_um2,2330.61
+texture_filter_1200mhz,cell_area_um2,2331.6
 texture_filter_1200mhz,core_area_um2,88362.7
 texture_filter_1200mhz,die_area_um2,90699.3
 texture_filter_1200mhz,excepted_endpoints,706
 texture_filter_1200mhz,exceptions,18
-texture_filter_1200mhz,hold_slack_ns,0.014386
+texture_filter_1200mhz,hold_slack_ns,0.016065
 texture_filter_1200mhz,max_delays_ns,14.833
 texture_filter_1200mhz,period_ns,0.833
-texture_filter_1200mhz,power_mw,260.503
-texture_filter_1200mhz,setup_slack_ns,0.01537
+texture_filter_1200mhz,power_mw,260.468
+texture_filter_1200mhz,setup_slack_ns,0.031702
 texture_filter_1200mhz,synth_cells,7975
 texture_filter_1200mhz,timed_endpoints,16084
-texture_filter_1200mhz,wire_length_um,398136
+texture_filter_1200mhz,wire_length_um,389120
