@@ -11,7 +11,10 @@ input delays, the scan chains stitched again after the tree and the top's
 band registers, rows 23 to 27 from a review of the clock gate rules, the
 top's timing views on sign-off's parasitics and the view check, and rows 28
 to 37 from a review of the clock arrival plan and the changed partition
-port minimums of release 1.1. No limit was eased to close any of them.
+port minimums of release 1.1, rows 38 to 45 from a review of the 1.2 GHz
+grade's threshold plan, clock arrival and partition budgets, and rows 46 to
+48 from a review of the grade's channel repeater placement. No limit was
+eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +385,103 @@ port minimums of release 1.1. No limit was eased to close any of them.
      - minor
      - Updated from the final runs.
      - ``project_checks_5``.
+   * - 38
+     - 1.2 GHz grade: the partition's outputs kept a minimum output delay
+       of 0, which holds a pin only for the 8 ps of hold uncertainty after
+       the mean, while the top's hold checks need the results up to 7.7 ps
+       after the mean at FF (build 7), so the margin was 0.3 ps, and the
+       boundary report only printed the outputs.
+     - serious
+     - The grade's boundary report now fails an output group whose minimum
+       output delay does not hold the pins 10 ps beyond what the top's hold
+       checks need. The results take -15 ps (held 23.0 ps against at most
+       10.1 ps needed).
+     - ``make boundary-report GRADE=1200mhz``, and
+       ``boundary-report-output-case`` (a 5 ps result minimum must fail).
+   * - 39
+     - The grade's partition budgets stated no single margin: over what the
+       top delivered they kept 28.9 to 150.4 ps, and the credits the least,
+       although the delivered figures moved by up to 100 ps between builds.
+     - serious
+     - Every maximum is now the latest figure of the top's builds 7 to 12
+       plus 60 ps, rounded up to 10 ps, or 40 ps where the partition cannot
+       meet more (credits and status), and the report fails a group under
+       10 ps.
+     - ``make boundary-report-maximums GRADE=1200mhz``,
+       ``project_checks_1200mhz_1``, ``project_checks_1200mhz_2``.
+   * - 40
+     - SLVT was not planned by class: repair used it anywhere (at least 854
+       partition and 796 top SLVT cells came from repair, not from the
+       plan).
+     - serious
+     - Every repair of the grade keeps to RVT and LVT (``slvt_by_plan``), and
+       the threshold plan stage alone gives SLVT, to the classes under their
+       targets. The signed-off grade holds 16 SLVT cells in the partition
+       and none at the top.
+     - ``threshold_plan.rpt`` of both levels; the instance report.
+   * - 41
+     - Power recovery followed the paths from the partition pins only 8
+       cells deep, and stepped up 11 cells 9 and 10 cells past
+       ``pix_credit``, ``fill_credit`` and ``stat_conflict``.
+     - minor
+     - The grade's top follows those paths 32 cells deep
+       (``power_path_depth``).
+     - ``make boundary-report-maximums GRADE=1200mhz``.
+   * - 42
+     - The specification gave wrong reasons for the classes that stopped
+       short of their targets (the fill ports' hold buffers had been
+       stepped), and the stage gave none.
+     - minor
+     - The stage now reports, for each class, the cells it left and why,
+       and the specification quotes the final report.
+     - ``threshold_plan.rpt``.
+   * - 43
+     - A class whose patterns match nothing, or whose paths all have over
+       200 ps of slack, printed the same "none" line, so a mistyped class
+       passed.
+     - minor
+     - The stage stops on a pattern that names no port or instance, and
+       prints "over 200" for a class with no path under 200 ps.
+     - None beyond the stage's own stop.
+   * - 44
+     - The scan port check's top-level branch, which the false paths on the
+       top's scan ports rest on, was never seen to fail.
+     - minor
+     - Two broken top netlists: a ``scan_in`` port also driving
+       ``u_partition0/pix_data[0]``, and ``scan_out[0]`` fed from
+       ``u_partition0/res_valid``. The check refuses both.
+     - ``make check-scan-ports-cases``.
+   * - 45
+     - The partition ports table gave the fill data minimum of release 1.1
+       as 44 ps, the constraints 40 ps.
+     - minor
+     - Table corrected.
+     - None.
+   * - 46
+     - The specification said that no placed repeater stands within 10 um
+       of the vertical channel's x. Placement improvement moves those cells
+       up to 50.7 um, and the tree stage's repair fills the mouths again:
+       144, 294 and 442 non-clock cells in the horizontal channel, north
+       and south band mouths after the tree, against 154, 360 and 521
+       before the change.
+     - serious
+     - Open. The specification now gives the counts. Blocking the mouths
+       through the tree stage cleared them but left the top at +11.8 ps at
+       the ECO with 9 SLVT cells, and spreading the cells along the channel
+       gave +9.3 ps, against +37.9 ps and none for the kept build.
+     - Probe counts on the placed and tree-stage databases of the three
+       builds (specification, 1.2 GHz grade, Channel repeaters).
+   * - 47
+     - The step's side-margin place could never be chosen, since the
+       partitions' outer edges lie on the core's edges.
+     - minor
+     - Removed. The grade top's layout stayed byte-identical.
+     - Final DEF of the grade top before and after the change.
+   * - 48
+     - The before-and-after table left out the moves in placement
+       improvement, setup on the global routes before repair, the buffers
+       that setup repair removed, and hold repair stopping at its buffer
+       limit on the global routes.
+     - minor
+     - Added to the table and the text below it.
+     - None.

@@ -314,6 +314,57 @@ that of the final layout (``scan_chains_tree.txt`` of each level's build).
      - ``ring_clk``
      - 210
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block, with the same pins, abstract outline,
+straps, bumps, scan chains and resets, timed at 0.833 ns on ``core_clk``.
+``make handoff GRADE=1200mhz`` builds the same set of views as above into
+``build/handoff_1200mhz/`` from the grade's signed-off layouts
+(``partition_1200mhz_signoff_4``, ``top_1200mhz_signoff_4``). Its timing
+views are the grade's, and its constraints are
+``texture_filter_1200mhz.func.sdc`` and ``filter_partition_1200mhz.func.sdc``
+with the shift constraints, whose port budgets in ns are those of the main
+build at the top (request 320 ps, fill 480 ps, return 410 ps, ring 40% of
+4 ns). In ``func`` the grade's top makes setup from its core ``scan_in``
+ports and to its core ``scan_out`` ports false, since those ports hold still
+outside shift. The cluster may treat them as static in ``func``, and must
+time them in shift as before.
+
+.. list-table:: Clock arrival at the grade's registers after the clock port (clock report of ``project_checks_1200mhz_2``)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``core_clk``, top's registers, mean
+     - 338.0 ps (310.9 to 397.9)
+     - 211.3 ps (196.9 to 243.3)
+   * - ``core_clk``, partitions' registers (partition pin plus the partition's mean)
+     - 332.1 to 344.6 ps
+     - 204.2 to 210.5 ps
+   * - ``ring_clk``, mean
+     - 124.8 ps
+     - 74.2 ps
+
+.. list-table:: Power of the grade at TT, 1.2 GHz, on the bench's workload (sign-off's power report)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Leakage
+   * - Each partition (``partition_1200mhz_signoff_4``)
+     - 54.83 mW
+     - 1.04 mW
+   * - Whole block (``top_1200mhz_signoff_4``)
+     - 260.47 mW
+     - 4.69 mW (4 x 1.04 + 0.52)
+
+The SRAMs' power for IR is taken at 1.64 mW a bank and 1.09 mW a return
+SRAM, scaled from the main build by the clock. The static IR drop is
+0.47% in a partition and 1.57% at the top (VSS; VDD 1.37%), against the same split of 1.0% and
+2.0%, and rests on the same assumed bumps.
+
 Known limits
 ------------
 

@@ -217,7 +217,7 @@ the partition pin follows, and how late the top's capture clock comes.
      - -6.3
      - 30.0
      - 56.7
-     - 44
+     - 40
    * - Fill valid (``fill_valid``)
      - 4
      - -12.2
@@ -1553,6 +1553,422 @@ the buffer and three for the credit make 53 cycles in all.
 The rates and the quiet latency that the workload run reports are held to
 the specification's limits: at least 4.0 samples per cycle at peak, at least
 3.7 with one fill every four cycles, and a quiet latency of at most 17.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade is the same block, from the same RTL and testbench, with
+the same ports, latency in cycles, partition outline and floorplan, closed
+at 0.833 ns at SS (0.63 V, 100 C) with hold at SS and FF. The 1.1 GHz build
+stays the main one. ``make GRADE=1200mhz`` builds the grade into folders of
+its own (``build/filter_partition_1200mhz``, ``build/texture_filter_1200mhz``)
+from its own constraints (``constraints/*_1200mhz.*.sdc``), layout settings
+(``flow/settings_*_1200mhz.tcl``, which read the main ones and add to them)
+and sign-off configurations (``signoff/*_1200mhz.toml``). The top's port
+budgets stay in ns as at 1.1 GHz (request 320 ps, fill 480 ps, return
+410 ps), since the neighbours' delays do not scale with this block's clock.
+The ring clock, scan shift, uncertainty, OCV and the IR split are unchanged.
+The macros' power for IR scales with the clock to 1.64 mW a bank and
+1.09 mW a return SRAM.
+
+Where the time was missing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first build changed only the period (``runs/grade_1200mhz_1.rst``). The
+partition met 0.833 ns with its flow unchanged: at global route setup was
++18.0 ps, and every class of paths kept at least the power recovery floor
+of 20 ps. The top missed by 75 ps at global route and stopped before
+detailed routing. Its worst paths by class, on the global routes:
+
+.. list-table:: Worst setup slack at SS by path class, first build of the top, global routes
+   :header-rows: 1
+
+   * - Class
+     - Worst (ps)
+     - Failing endpoints
+   * - Scan ports (``scan_in`` to the partitions' chains)
+     - -81.7
+     - 13
+   * - Fill ports (``fill_*`` to the fill input registers)
+     - -17.9
+     - 6
+   * - Fill broadcast (to the partitions' fill pins)
+     - -6.9
+     - 1
+   * - Return port
+     - +7.8
+     - 0
+   * - Request input logic
+     - +21.8
+     - 0
+   * - Pixel drive (to the partitions' pixel pins)
+     - +36.1
+     - 0
+
+The bank read and crossbar cycle, the interpolator and the partition's
+datapath were not where the time was missing. The missing time lay at the
+top's ports and at the boundary.
+
+* *Scan ports.* At 40% of 0.833 ns the core ``scan_in`` ports on the east
+  edge reach the west partitions' chains about 30 ps late, over 240 ps of
+  wire, and the chain ends of the upper partitions leave the partition no
+  share of the period that it can meet. These ports carry no data in
+  ``func``: case analysis holds ``scan_en`` low, every scan flop takes its
+  functional input, and the tester samples ``scan_out`` only while shifting.
+  The grade's ``func`` constraints make setup from the core ``scan_in``
+  ports and to the core ``scan_out`` ports false, and keep their hold
+  checked and their 40% budgets. ``scripts/scan_port_check.py`` (``make
+  check-scan-ports``) proves on both levels' final netlists that every
+  ``scan_in`` port reaches only SI pins, that every ``scan_out`` port is
+  driven only by a chain-end flop, and that every SE pin follows
+  ``scan_en`` with an even number of inversions. Shift mode times these
+  ports at 100 MHz as before.
+* *Fill ports.* The unpack lanes drew the fill input registers up to 110 um
+  east of their pins, and the port wire took most of the 326 ps that the
+  480 ps budget leaves. Global placement now moves every register that
+  takes a fill port through buffers alone to within 10 um of the west edge
+  (``port_registers`` in the grade's top settings).
+* *Fill broadcast, results, credits, status.* These are the boundary
+  classes. They are held by the threshold plan and the partition budgets
+  below.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+The grade plans its SLVT cells by path class. Every repair, from placement
+to the ECO, keeps to RVT and LVT (``slvt_by_plan`` in the grade's settings).
+A scripted stage between the ECO and power recovery
+(``flow/threshold_plan.tcl``) then steps the cells of each class's setup
+paths under the class's target down one flavor a round (RVT to LVT, LVT to
+SLVT), within the flow's 25% cap, without taking hold below the level's
+margin or adding slew and load violations. A cell with less than twice the
+hold margin of hold slack keeps its flavor, since a faster cell shortens
+hold paths too, and registers take LVT at most, since the approved list has
+no SLVT flop. The classes of each level together take every path, and the
+stage stops on a class pattern that names no port or instance. Power
+recovery keeps its floors (20 ps in the partition, 40 ps at the top), and
+leaves the stepped cells as they are. At the grade's top it also leaves the
+cells on the top's port paths and on the paths to and from the partition
+pins, 32 cells deep, whose slack the partition budgets below count on.
+
+The targets are slack at SS on the flow's extraction. The top's classes aim
+at 30 ps, since sign-off reads the top up to 15 ps worse than the flow, and
+the credit and status paths out of the partitions at 70 ps, since their
+slack is what the partition's output budget for them must cover. The
+partition's port classes aim at 30 ps and its inner classes at 25 ps.
+
+.. list-table:: Threshold plan, worst slack of each class at SS before and after the stage, and cells stepped (``threshold_plan.rpt`` of the layouts of ``partition_1200mhz_signoff_4`` and ``top_1200mhz_signoff_4``)
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Target (ps)
+     - Before (ps)
+     - After (ps)
+     - To LVT
+     - To SLVT
+   * - Partition
+     - Input ports
+     - 30
+     - +2.4
+     - +13.6
+     - 49
+     - 16
+   * - Partition
+     - Output ports, queues and arbiter
+     - 30, 25
+     - +28.1
+     - +28.1
+     - 0
+     - 0
+   * - Partition
+     - Bank inputs, bank read
+     - 25
+     - +81.3, over 200
+     - the same
+     - 0
+     - 0
+   * - Partition
+     - Crossbar and interpolator
+     - 25
+     - +25.1
+     - +25.1
+     - 0
+     - 0
+   * - Top
+     - Fill ports
+     - 30
+     - +37.9
+     - +37.9
+     - 0
+     - 0
+   * - Top
+     - Credits and status from the partitions
+     - 70
+     - over 200
+     - the same
+     - 0
+     - 0
+   * - Top
+     - Eight other classes (request port, fill broadcast, pixel drive, results, return port, request input, unpack, return buffer)
+     - 30
+     - +58.3 or more
+     - the same
+     - 0
+     - 0
+
+The partition's input ports stop at +13.6 ps, short of their target: 1,821
+cell steps were refused there because the cells keep less than twice the
+hold margin of hold slack, most of them the hold buffers that hold the fill
+data pins to their minimum of 25 ps. The partition signs off with +12.8 ps
+on them. The output ports and the queues share their worst path,
+``fill_credit`` at its budget of 670 ps, whose six cells are hold-limited
+too, at +28.1 ps. At the top every class meets its target before the
+stage. In build 14, before the repeaters were placed on their route
+(Channel repeaters), the fill ports stood at +5.7 ps and took 36 cells to
+LVT and 7 to SLVT. After power recovery the grade holds 16 SLVT cells in the
+partition (0.05%) and none at the top, against the 28% limit, and the
+instance report in the hand-off counts them.
+
+Clock arrival at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the three groups of sinks that release 1.1 clocks away from
+the tree's balance (Clock arrival plan), with the same structure, since each
+lead is derived from hold at FF, which the period does not change. What the
+shorter period changes is the setup that a lead costs or gives, shown below
+on sign-off's extraction of the signed-off layouts (``partition_1200mhz_signoff_4``,
+``top_1200mhz_signoff_4``). The clock figures are from the clock report of
+``project_checks_1200mhz_2``. The return SRAM and fill figures come from a
+flat timing session for each corner over both levels, with the return
+SRAMs' inputs, their read data and the fill broadcast registers as the
+path ends.
+
+.. list-table:: Clock arrival plan of the grade
+   :header-rows: 1
+
+   * - Group
+     - Lead at SS
+     - Lead at FF
+     - Setup at SS
+     - Hold at FF
+   * - Texel banks (``BUFx12f`` of their own, three levels above the leaf)
+     - 37.2 ps (139.8 against the registers' 177.0 ps)
+     - 19.6 ps (83.4 against 103.0 ps)
+     - bank inputs +31.2 ps (``addr_in[2]``)
+     - bank inputs +18.7 ps
+   * - Return SRAMs (the same)
+     - 62.8 ps (275.2 against the top registers' mean of 338.0 ps)
+     - 33.4 ps (177.9 against 211.3 ps)
+     - inputs +330.0 ps, paths from the read data +475.1 ps
+     - inputs +27.0 ps
+   * - Fill data registers (two buffer stages late)
+     - late by two stages
+     - late by two stages
+     - fill broadcast to the partitions' fill pin registers +81.5 ps
+     - fill data pins at least 43.3 ps after the partition's mean, against
+       a minimum of 25 ps
+
+At 1.1 GHz the banks led by 39.0 and 19.2 ps, and the bank address kept
++34.1 ps. The bank read and crossbar cycle has no path under 200 ps of
+slack in the grade's partition. One late stage fewer on the fill data
+registers would give the broadcast about 19 ps that it does not need, and
+take the fill data pins about 19 ps earlier: to some 24 ps after the mean
+in the signed-off layout, under their minimum of 25 ps. Two stages keep
+the margin across the builds.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+At 1.1 GHz the partition's budgets were half the period on every port, and
+the top delivered the fill data pins about 670 ps after the partition's mean
+at SS (design review, row 34), so the views were no true contract. For the
+grade each group's budget comes from what the top delivers, measured by
+``scripts/boundary_report.tcl`` on the top's routed layout, from the mean
+clock arrival at the partition's registers:
+
+* at SS, the latest arrival at each input group, and for each output group
+  the output delay that the top's required times ask of the pins (the
+  period less the setup uncertainty and the required time);
+* at FF, the earliest arrival at each input group, and for each output group
+  the latest time until which the top's hold checks need the pins to stay.
+
+Each maximum delay is the latest figure over the top's builds 7 to 12
+(``runs/grade_1200mhz_1.rst``) plus a margin of 60 ps, rounded up to 10 ps,
+or at least 40 ps where the partition cannot meet more: the credits, whose
+670 ps the partition meets with +28.1 ps, and the status. Each minimum input
+delay keeps at least 10 ps below the earliest arrival, and each minimum
+output delay holds the pins at least 10 ps beyond the time that the top's
+hold checks need. The fill data pins' window, from their minimum to their
+maximum, is what the partition's fill pin registers can take: at 25 and
+670 ps they missed by 1.9 ps, at 25 and 650 ps they meet. ``make boundary-report boundary-report-maximums`` fails
+any group that keeps less than 10 ps, and the partition closes its own
+timing against these budgets. Flat timing over both levels checks the sum.
+
+.. list-table:: Partition budgets of the grade against what the top delivers (ps; the latest or earliest over builds 7 to 12, then the signed-off layouts in ``project_checks_1200mhz_2``)
+   :header-rows: 1
+
+   * - Group
+     - At SS, latest over builds / signed off
+     - Maximum delay
+     - At FF, earliest over builds / signed off
+     - Minimum delay
+   * - Pixel in
+     - 506.4 / 484.3
+     - 570
+     - 36.3 / 37.0
+     - 15
+   * - Fill data in
+     - 604.1 / 563.6
+     - 650
+     - 41.1 / 43.3
+     - 25
+   * - Fill valid in
+     - 450.2 / 438.0
+     - 520
+     - 37.1 / 40.7
+     - 15
+   * - Configuration in
+     - 547.6 / 449.3
+     - 610
+     - 72.3 / 74.2
+     - 15
+   * - Reset in
+     - 310.7 / 249.8
+     - 380
+     - 35.8 / 41.2
+     - 0
+   * - Result out, asked; held until
+     - 489.1 / 370.3
+     - 550
+     - 10.1 / 8.0
+     - -15 (holds 23.0)
+   * - Credits out, asked; held until
+     - 621.1 / 581.3
+     - 670
+     - -16.4 / -37.6
+     - 0 (holds 8.0)
+   * - Status out, asked; held until
+     - 529.3 / 544.9
+     - 570
+     - -12.3 / -18.9
+     - 0 (holds 8.0)
+   * - Scan ports
+     - setup false at the top
+     - 40% of the period
+     - ``scan_in`` 5.3 / 13.8
+     - ``scan_in`` -15
+
+The figures move with every top layout: the partition's budgets change its
+own repair, its views change with it, and the top is repaired against the
+views, not against the budgets. While power recovery still spent the top's
+paths to and from the partition pins down to its floor, the output delays
+asked moved by up to 100 ps between builds. With those cells kept they
+still moved, by 126 ps on the results from build 7 to build 8, when repair
+gave up SLVT, and by 92 ps on the configuration pins from build 11 to build
+12, and by 78 ps on the credits from build 14 to build 15, whose
+repeaters moved. The signed-off top keeps every group at least 25.1 ps
+inside its budget (the status, asked 544.9 ps of 570 ps), and the boundary
+report runs on
+every grade build and fails a layout that breaks a budget. The flow itself
+does not steer the top's arrivals at the partition pins toward the budgets,
+which stays a known limit of the grade.
+
+Channel repeaters
+~~~~~~~~~~~~~~~~~
+
+Repair at the top's detailed placement buffers the fill, result and scan
+nets along their routes, and where a route crosses a partition it leaves
+the repeater over the partition, on no row. Logic that setup repair
+rebuilds on such a path lands there too. The vertical channel takes
+repeaters as well, although the tree later makes it an exclusive region
+for its trunk (Floorplan). In the build before this work the first
+legalization moved these cells up to 50.4 um to the nearest free sites,
+and rebuilt logic piled up at the vertical channel's south mouth. The
+legalization that follows with the channels blocked then took every
+repeater out of both channels, moving cells up to 120.5 um and adding 18%
+to the wire length before the tree.
+
+The grade's top now places them on their own route, as a step of detailed
+placement (``channel_repeaters`` in the grade's top settings). Each cell
+over a partition and each repeater in the vertical channel goes to the
+point of its route that adds least wire to its nets. A repeater goes into
+the horizontal channel at the same x, where its net crosses the channel
+beside the partition pins that face it, and any cell may go into the band
+beyond the partition at the same x. A cell that would land within 10 um of
+the vertical channel's x steps aside to that distance, toward its nets'
+pins. The repeaters in the horizontal channel keep their sites while the
+channels are blocked for the other cells, and the vertical channel stays
+blocked while placement improvement runs.
+
+.. list-table:: Grade top, build 14 against the build with repeaters on their route (flow reports)
+   :header-rows: 1
+
+   * - Figure
+     - Build 14
+     - On their route
+   * - Cells placed on their route
+     - none
+     - 500 (360 from the vertical channel); 181 repeaters to the
+       horizontal channel, 319 cells to the bands
+   * - Largest move of the first legalization
+     - 50.4 um
+     - 5.2 um (those cells 4.5 um at most, 1.8 um mean)
+   * - Moves of those cells in placement improvement
+     -
+     - 50.7 um at most, 8.7 um mean
+   * - Largest move with the channels blocked, wire length change
+     - 120.5 um, +18%
+     - 0.6 um, 0%
+   * - Non-clock cells in the mouths after the tree stage (horizontal
+       channel, north band, south band, each 10 um either side of the
+       vertical channel)
+     - 154, 360, 521
+     - 144, 294, 442
+   * - Setup at SS after the tree (placement estimate)
+     - +32.4 ps
+     - +45.4 ps
+   * - Setup at SS on global routes, before and after repair
+     - -107.2 ps, +2.7 ps
+     - -138.1 ps, +15.5 ps
+   * - Buffers of setup repair at global route, inserted and removed
+     - 1,675 and 561
+     - 600 and none
+   * - Hold buffers, global route and ECO
+     - 4,317
+     - 4,274
+   * - Wire length after detailed routing (of it on M7)
+     - 396,530 um (113,191 um)
+     - 387,958 um (116,367 um)
+   * - Setup at SS after the ECO, before the threshold plan
+     - +5.7 ps
+     - +37.9 ps
+   * - Cells of the top
+     - 18,301
+     - 17,629
+   * - SLVT cells that the threshold plan gave
+     - 7 (fill ports)
+     - 0
+
+The mouths are less crowded than before, not clear. Placement
+improvement moves the placed cells on by up to 50.7 um, and the tree
+stage's repair puts its buffers on free sites near the mouths. Two further
+builds tried to clear them. With the mouths blocked for every cell from
+detailed placement through the tree stage they held no cell after the
+tree, but the top reached only +11.8 ps at the ECO with 18,371 cells and 9
+SLVT cells, since the south mouth holds return buffer logic. Spreading the
+cells that step aside by up to 40 um along the channel, without the
+blockages, gave +9.3 ps, 17,857 cells and 11 SLVT cells. Neither was kept.
+From one top layout to the next these figures move by more than the
+differences between the three builds, so the comparison rests on the
+legalization moves, which are exact, and on one build of each kind.
+
+Hold repair on the global routes stopped at its buffer limit in the kept
+build, and the ECO's hold repair closed the rest (hold at FF -6.4 ps before
+the ECO, +16.4 ps after it). The tree stage's port buffers still move up to
+56.1 um: the ring and scan ports on the east edge beside the lower right
+partition have no row between the partition and the die edge. Those ports
+run at 250 MHz and 100 MHz, and this was left as it is.
 
 Known limits
 ------------

@@ -407,3 +407,66 @@ the report lines of each run.
      - 0
      - 0
      - 4,696 (partition), 2,260 (top)
+   * - ``partition_1200mhz_signoff_1`` to ``_3``, ``top_1200mhz_signoff_1`` to ``_3``
+     - both
+     - 1.2 GHz grade, builds 7 to 14 (``runs/grade_1200mhz_1.rst``); ``top_1200mhz_signoff_1`` failed its crossings check, the others SIGNOFF PASS
+     - +12.8 (partition), +15.4 (top) in the last
+     - 0
+     - +10.6, +14.4
+     - 0
+     - 0
+     - 4,891 (partition), 2,331 (top)
+   * - ``project_checks_1200mhz_1``
+     - both
+     - ``make -k project-checks GRADE=1200mhz CHECK_STAGE=final`` on build 14 (figures from the same checks in the release candidate run below)
+     - +15.4 (flat)
+     - 0
+     - +4.9 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_3`` candidate, clean clone of 7de3357
+     - both
+     - 1.2 GHz grade, build 14, with the release bars: all five steps pass; superseded by build 15
+     - +12.8 (partition), +15.4 (top)
+     - 0
+     - +10.6, +14.4
+     - 0
+     - 0
+     - 4,891 (partition), 2,331 (top)
+   * - ``partition_1200mhz_signoff_4``
+     - partition
+     - 1.2 GHz grade, build 14's partition judged again beside the top of build 15: SIGNOFF PASS, 29 passed
+     - +12.8
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,891
+   * - ``top_1200mhz_signoff_4``
+     - top
+     - 1.2 GHz grade, build 15 (repeaters on their route), whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +31.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 2,332 (top)
+   * - ``project_checks_1200mhz_2``
+     - both
+     - ``make -k project-checks GRADE=1200mhz CHECK_STAGE=final`` on build 15
+     - +23.0 (flat)
+     - 0
+     - +11.0 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_3``, clean clone of 390021a
+     - both
+     - release 1.2, the grade: RTL to GDS, both whole sign-off runs with the release bars, project checks, hand-off: all pass
+     - +12.8 (partition), +31.7 (top)
+     - 0
+     - +10.6, +16.1
+     - 0
+     - 0
+     - 4,891 (partition), 2,332 (top)

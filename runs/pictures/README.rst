@@ -10,3 +10,7 @@ routed DEF (``make final-partition`` and ``make final-top`` write them as
   east edges and the interpolator between them.
 * ``texture_filter.png``: the routed top of run ``top_signoff_9`` with its
   four partitions.
+* ``filter_partition_1200mhz.png`` and ``texture_filter_1200mhz.png``: the
+  1.2 GHz grade's routed partition (``partition_1200mhz_signoff_4``) and
+  top (``top_1200mhz_signoff_4``), from ``make final-partition final-top
+  GRADE=1200mhz``.
