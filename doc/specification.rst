@@ -1997,3 +1997,15 @@ Known limits
   late stages are a fixed count, and the top's tree is rebuilt with every
   partition layout. The boundary report, which the release build runs,
   fails a top that breaks it.
+* In the 1.2 GHz grade the flow does not steer the top's arrivals at the
+  partition pins toward the partition's budgets. They moved by up to 126 ps
+  between builds, and the boundary report fails a layout that breaks one.
+* The grade's partition input ports stop at +13.6 ps on the flow's
+  extraction, short of their 30 ps plan target, since the hold buffers of
+  the fill data pins keep their threshold voltage.
+* The grade's vertical channel mouths are less crowded than in build 14 but
+  not clear, and the tree stage's port buffers of the east ring and scan
+  ports move up to 56.1 um (1.2 GHz grade, Channel repeaters).
+* The grade's top hold repair on the global routes stops at its buffer
+  limit, and the ECO closes the rest. The grade's block holds 8,403 hold
+  buffers and 147,041 cells without taps.
