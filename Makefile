@@ -151,7 +151,7 @@ else echo "FAIL $(1) (last lines of $(CI)/$(1).log follow)"; tail -25 $(CI)/$(1)
 endef
 
 # The speed grades' configurations through the lock and design checks. The
-# lock check alone judges nothing where ../shared/lock is not beside the
+# lock check alone judges nothing where the locked limits are not beside the
 # checkout, and a run that judges nothing fails.
 .PHONY: grade-design-check
 grade-design-check:
