@@ -30,41 +30,55 @@ byte-identical layouts and passed every step (`runs/release_2.rst`). Release
 1.0 is commit 2c212bc (`runs/release_1.rst`); its figures stand in the first
 column of each level.
 
-| Target (specification) | Limit | Partition 1.0 | Partition 1.1 | Top 1.0 | Top 1.1 |
-|---|---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns, slack >= 0 | +30.5 ps | +23.2 ps | +66.3 ps; +30.5 ps flat | +22.2 ps; +22.2 ps flat |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps (FF) | +13.9 ps (FF) | +8.7 ps (FF); +8.8 ps flat | +4.2 ps (FF); +5.1 ps flat |
-| Ring clock, scan shift | 4.0 ns, 10 ns | met in shift | met in shift | met | met |
-| Port register skew | 45.45 ps (5% of the period) | 7.1 ps | 9.7 ps | 18.9 ps | 29.4 ps |
-| Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | 4.000 | | |
-| Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | 4.000 | | |
-| Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills | 16; 16 with fills | | |
-| Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp (`scripts/accuracy_bound.py`) | the same RTL and bench | | |
-| Cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
-| SLVT share of instances | <= 28% | 4.20% | 1.45% | 22.25% | 0.16% |
-| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 0.43% (estimate) | 1.25% VDD, 1.43% VSS (estimate) | 1.24% VDD, 1.43% VSS (estimate) |
-| Partition utilization and shape | 52%, about 1.4:1, die 15,900 to 16,050 um2 | 50.9%, die 16,049.7 um2 | 50.1%, die 16,049.7 um2 | | |
-| Channels between partitions | <= 12 um | | | 10.4 um and 10.8 um | the same |
-| Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M6 | M1 to M7, reserved tracks free | the same (own check) |
-| Scan | chains of at most 500 flops | 16 chains of 334 to 335 | the same | 11 core chains of 230 to 231, 1 ring chain of 210 | the same |
-| Size | about 116,000 placed cells, 36 SRAMs | 31,950 without taps | 30,611 without taps | 21,218 without taps; 149,018 in all | 18,038 without taps; 140,482 in all |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+**Release 1.2 is commit 390021a.** It adds **the 1.2 GHz grade** (0.833 ns
+at SS, hold at FF), the same RTL, testbench, interfaces, outline and
+floorplan, built by `make GRADE=1200mhz` into folders of its own from its
+own constraints, settings and sign-off configurations (specification, 1.2
+GHz grade). Its figures, in the 1.2 GHz columns, are from the whole sign-off
+runs `partition_1200mhz_signoff_4` and `top_1200mhz_signoff_4` (the top's
+recorded with `--record`), and the project checks `project_checks_1200mhz_2`
+(`runs/grade_1200mhz_1.rst`). One `make signoff GRADE=1200mhz
+SIGNOFF_ARGS=--release` from a fresh clone of 390021a, with the locked
+limits and testbench beside it, rebuilt the same layouts and passed every
+step (`runs/release_3.rst`). The 1.1 GHz build stays the main one; its
+configurations and records are unchanged, and what changed in the files that
+its build reads is in `runs/release_3.rst`.
+
+| Target (specification) | Limit | Partition 1.0 | Partition 1.1 | Partition 1.2 GHz | Top 1.0 | Top 1.1 | Top 1.2 GHz |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS (0.63 V, 100 C), 27 ps uncertainty, 5% OCV | 0.909 ns (grade: 0.833 ns), slack >= 0 | +30.5 ps | +23.2 ps | +12.8 ps | +66.3 ps; +30.5 ps flat | +22.2 ps; +22.2 ps flat | +31.7 ps; +23.0 ps flat |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +11.6 ps (FF) | +13.9 ps (FF) | +10.6 ps (SS) | +8.7 ps (FF); +8.8 ps flat | +4.2 ps (FF); +5.1 ps flat | +16.1 ps (FF); +11.0 ps flat |
+| Ring clock, scan shift | 4.0 ns, 10 ns | met in shift | met in shift | met in shift | met | met | met |
+| Port register skew | 5% of the period: 45.45 ps (grade: 41.65 ps) | 7.1 ps | 9.7 ps | 13.8 ps (of 41.65) | 18.9 ps | 29.4 ps | 23.2 ps (of 41.65) |
+| Peak rate | >= 4.0 samples per cycle | 4.000 (bench, `test=workload`) | 4.000 | 4.000 (the same RTL and bench) | | |  |
+| Rate with one fill every fourth cycle, random partitions | >= 3.7 | 4.000 (bench) | 4.000 | 4.000 | | |  |
+| Quad latency without fills or conflicts | <= 17 cycles | 16 (bench); 16 with fills | 16; 16 with fills | 16; 16 with fills | | |  |
+| Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp (`scripts/accuracy_bound.py`) | the same RTL and bench | the same RTL and bench | | |  |
+| Cells outside the approved list | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| SLVT share of instances | <= 28% | 4.20% | 1.45% | 0.05% (16 cells) | 22.25% | 0.16% | 0 (no cell) |
+| Static IR drop | 3% together (1.0% partition, 2.0% top) | 0.43% (estimate) | 0.43% (estimate) | 0.47% (estimate) | 1.25% VDD, 1.43% VSS (estimate) | 1.24% VDD, 1.43% VSS (estimate) | 1.37% VDD, 1.57% VSS (estimate) |
+| Partition utilization and shape | 52%, about 1.4:1, die 15,900 to 16,050 um2 | 50.9%, die 16,049.7 um2 | 50.1%, die 16,049.7 um2 | 51.4%, die 16,049.7 um2 | | |  |
+| Channels between partitions | <= 12 um | | |  | 10.4 um and 10.8 um | the same | the same |
+| Routing layers | partition M1 to M6; top M1 to M7, every third M7 track free | M1 to M6 | M1 to M6 | M1 to M6 | M1 to M7, reserved tracks free | the same (own check) | the same (own check) |
+| Scan | chains of at most 500 flops | 16 chains of 334 to 335 | the same | the same | 11 core chains of 230 to 231, 1 ring chain of 210 | the same | the same |
+| Size | about 116,000 placed cells, 36 SRAMs | 31,950 without taps | 30,611 without taps | 32,353 without taps | 21,218 without taps; 149,018 in all | 18,038 without taps; 140,482 in all | 17,629 without taps; 147,041 in all |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The release's own targets, counted by `scripts/cell_budget.py` on the final
 netlists and by sign-off's power figure at TT on the bench's workload
 (specification, Cell budget and Power grid and IR drop):
 
-| Figure | Release 1.0 | Aim | Release 1.1 |
-|---|---|---|---|
-| Hold buffers, whole block | 10,275 | at most 5,000 | 5,421 (4 x 396 + 3,837), missed |
-| Placed cells without taps, whole block | 149,018 | at most 140,000 | 140,482, missed |
-| Power at TT, whole block | 239.1 mW | no higher | 236.2 mW |
-| of it: clock network | 10.86 mW | | 11.29 mW |
-| of it: registers | 25.27 mW | | 24.89 mW |
-| of it: logic | 27.16 mW | | 24.21 mW |
-| of it: SRAMs | 175.83 mW | | 175.83 mW |
-| Leakage at TT, whole block | 4.84 mW (4 x 1.05 + 0.63) | lower | 4.69 mW (4 x 1.04 + 0.52) |
-| SLVT share, top / partition | 22.25% / 4.20% | no higher | 0.16% / 1.45% |
+| Figure | Release 1.0 | Aim | Release 1.1 | 1.2 GHz grade (no aim) |
+|---|---|---|---|---|
+| Hold buffers, whole block | 10,275 | at most 5,000 | 5,421 (4 x 396 + 3,837), missed | 8,403 (4 x 1,030 + 4,283) |
+| Placed cells without taps, whole block | 149,018 | at most 140,000 | 140,482, missed | 147,041 |
+| Power at TT, whole block | 239.1 mW | no higher | 236.2 mW | 260.5 mW at 1.2 GHz |
+| of it: clock network | 10.86 mW | | 11.29 mW | 12.82 mW |
+| of it: registers | 25.27 mW | | 24.89 mW | 27.21 mW |
+| of it: logic | 27.16 mW | | 24.21 mW | 28.92 mW |
+| of it: SRAMs | 175.83 mW | | 175.83 mW | 191.52 mW |
+| Leakage at TT, whole block | 4.84 mW (4 x 1.05 + 0.63) | lower | 4.69 mW (4 x 1.04 + 0.52) | 4.69 mW (4 x 1.04 + 0.52) |
+| SLVT share, top / partition | 22.25% / 4.20% | no higher | 0.16% / 1.45% | 0 / 0.05% |
 
 The two count targets are missed by 8% and 0.3%. An earlier build met both
 (4,957 hold buffers, 139,586 cells), but its fill data pins switched only
@@ -91,7 +105,65 @@ SIGNOFF PASS for the partition (`partition_signoff_14`) and the top
 an empty `signoff/pending`, and the project's own checks pass on both
 layouts (`project_checks_5`). The release build from a fresh clone of
 8e51da2, with the release bars, passed all five steps in 46.9 minutes, both
-reports carrying `"release": true` (`runs/release_2.rst`).
+reports carrying `"release": true` (`runs/release_2.rst`). Built again from
+390021a in a fresh clone, the 1.1 GHz build gives release 1.1's DEFs byte
+for byte and passed its release run again, all five steps
+(`runs/release_3.rst`).
+
+**The 1.2 GHz grade** gives SIGNOFF PASS at both levels in whole runs
+(`partition_1200mhz_signoff_4`, `top_1200mhz_signoff_4`) with its own locked
+limits, and its project checks pass (`project_checks_1200mhz_2`): flat
+timing in both modes, the boundary report at SS and FF with its three bad
+cases, the view check, the scan shift, the reset state, the scan port check
+and the cell list and SLVT report. The grade's release build from a fresh
+clone of 390021a, with the release bars, passed all five steps in 33.9
+minutes, both reports carrying `"release": true` (`runs/release_3.rst`). How it was
+closed is in the specification (1.2 GHz grade) and `runs/grade_1200mhz_1.rst`:
+
+- Setup from the top's core `scan_in` ports and to its core `scan_out` ports
+  is false in `func`, where they carry no data, with their hold checked;
+  `make check-scan-ports` proves the structure behind it on both netlists
+  and refuses six broken ones. Sign-off lists them as static crossings,
+  printed as not verified.
+- The fill input registers stand within 10 um of their pins.
+- SLVT is planned by path class: repair keeps to RVT and LVT, and a stage
+  after the ECO steps down only the cells of classes under their targets
+  (16 SLVT cells in the partition, none at the top).
+- The partition's budgets come from what the top delivered at SS and FF
+  over six builds, with 40 to 60 ps of margin, and the boundary report holds
+  the signed-off layouts to them, outputs' hold included.
+- The clock arrival plan of release 1.1 stands, with its leads and setup
+  re-derived at 0.833 ns.
+- The top's repeaters and the logic that repair leaves over the partitions
+  go to the horizontal channel or the bands on their own route, 10 um clear
+  of the vertical channel, and the horizontal channel's repeaters keep
+  their sites when the channels are blocked for other cells. The largest
+  legalization move before the tree fell from 120.5 to 5.2 um, the top's
+  setup after the ECO rose from +5.7 to +37.9 ps, and the top needs no SLVT
+  cell.
+
+Open or weak in the grade:
+
+- The vertical channel's mouths are less crowded than before, not clear:
+  placement improvement and the tree stage's repair put 144, 294 and 442
+  non-clock cells into the mouths at the horizontal channel and the north
+  and south bands (154, 360 and 521 before). Two builds that cleared them
+  or spread the cells lost 26 to 29 ps of setup and added cells, and were
+  not kept (specification, 1.2 GHz grade, Channel repeaters).
+- Hold repair on the top's global routes stops at its buffer limit, and
+  the ECO closes the rest. The block holds 8,403 hold buffers, against
+  5,421 in release 1.1.
+- The tree stage's port buffers of the ring and scan ports on the east edge
+  beside the lower right partition move up to 56.1 um, since no row lies
+  between that partition and the die edge. Those ports run at 250 MHz and
+  100 MHz; this was left as it is.
+- The flow does not steer the top's arrivals at the partition pins toward
+  the partition's budgets. They moved by up to 126 ps between builds, and
+  the signed-off top keeps the status only 25.1 ps inside its budget. The
+  boundary report fails any build that breaks one.
+- The partition's input ports stay short of their 30 ps plan target
+  (+13.6 ps on the flow's extraction), since the hold buffers of the fill
+  data pins keep their threshold voltage.
 
 Signed off (SIGNOFF PASS at both levels, release bars): function (bench,
 coverage, mutants within the bars, gate-level runs of both netlists), logic
@@ -190,9 +262,11 @@ Open, each with its reason, and weak:
   (product bits of the blue channel) by 20,000 random cycles rather than a
   proof, in this release as in release 1.0; its equivalence check and the
   CI's proof of the placed netlist are full.
-- Channel repeaters: legalization with the channels blocked still moves
-  cells up to 123 um (HPWL up 18%) ahead of the tree. Repair at global route
-  rebuilds those nets. Not worked in this release.
+- Channel repeaters in release 1.1: legalization with the channels blocked
+  still moves cells up to 123 um (HPWL up 18%) ahead of the tree, and
+  repair at global route rebuilds those nets. Release 1.1's layout is kept
+  as released; the 1.2 GHz grade places them on their route
+  (specification, 1.2 GHz grade, Channel repeaters).
 - The top's timing views, held to flat timing on sampled ports of each
   interface at SS and FF, are up to 2.2 ps optimistic (`ring_out_valid`
   hold) and up to 9.1 ps pessimistic on two ring inputs (`project_checks_5`);
@@ -247,12 +321,13 @@ the project's sign-off. Results go to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through sign-off, the white-box clock gate check, the partition's flow through placement with its equivalence proof, early sign-off of both levels, and the project checks on their bad inputs |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, the white-box clock gate check, the partition's flow through placement with its equivalence proof, early sign-off of both levels, the project checks on their bad inputs, and the lock check of the 1.2 GHz grade's configurations |
 | `make clock-gate-check` | the testbench built with the clock gate probes, every run on the RTL |
 | `make final-partition` | the partition from RTL to GDS and its timing views |
 | `make final-top` | the top from RTL to the merged GDS |
 | `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level, the project's own checks and the hand-off; `SIGNOFF_ARGS=--release` gives both whole runs the release bars |
 | `make handoff` | the hand-off views in `build/handoff/` |
+| `make signoff GRADE=1200mhz` | the same for the 1.2 GHz grade, in `build/*_1200mhz` (every target takes `GRADE`) |
 
 CI runs `bash .ci/run`, which installs what the flow needs beside the EDA
 tools and calls `make ci`.
