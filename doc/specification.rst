@@ -1925,6 +1925,10 @@ blocked while placement improvement runs.
        vertical channel)
      - 154, 360, 521
      - 144, 294, 442
+   * - Of them buffers and inverters, after the tree stage and in the final
+       layout
+     - 154, 358, 130; 348, 926, 223
+     - 142, 293, 92; 211, 801, 101
    * - Setup at SS after the tree (placement estimate)
      - +32.4 ps
      - +45.4 ps
@@ -1952,7 +1956,10 @@ blocked while placement improvement runs.
 
 The mouths are less crowded than before, not clear. Placement
 improvement moves the placed cells on by up to 50.7 um, and the tree
-stage's repair puts its buffers on free sites near the mouths. Two further
+stage's repair puts its buffers on free sites near the mouths. In the final
+layout the north band's mouth holds 801 buffers and inverters, a fifth of
+its area, most of them hold buffers of the input ports, whose registers
+stand in that band. Two further
 builds tried to clear them. With the mouths blocked for every cell from
 detailed placement through the tree stage they held no cell after the
 tree, but the top reached only +11.8 ps at the ECO with 18,371 cells and 9
