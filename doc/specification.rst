@@ -1958,8 +1958,8 @@ The mouths are less crowded than before, not clear. Placement
 improvement moves the placed cells on by up to 50.7 um, and the tree
 stage's repair puts its buffers on free sites near the mouths. In the final
 layout the north band's mouth holds 801 buffers and inverters, a fifth of
-its area, most of them hold buffers of the input ports, whose registers
-stand in that band. Two further
+its area: 628 slew and load repair buffers and 166 of setup repair, on the
+long nets that leave the north band. Two further
 builds tried to clear them. With the mouths blocked for every cell from
 detailed placement through the tree stage they held no cell after the
 tree, but the top reached only +11.8 ps at the ECO with 18,371 cells and 9

@@ -148,8 +148,8 @@ Open or weak in the grade:
   placement improvement and the tree stage's repair put 144, 294 and 442
   non-clock cells into the mouths at the horizontal channel and the north
   and south bands (154, 360 and 521 before), and in the final layout the
-  north band's mouth holds 801 buffers and inverters, most of them hold
-  buffers of the input ports (926 before). Two builds that cleared them
+  north band's mouth holds 801 buffers and inverters, most of them slew
+  and load repair buffers (926 before). Two builds that cleared them
   or spread the cells lost 26 to 29 ps of setup and added cells, and were
   not kept (specification, 1.2 GHz grade, Channel repeaters).
 - Hold repair on the top's global routes stops at its buffer limit, and
