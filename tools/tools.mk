@@ -62,3 +62,9 @@ $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
   --Mdir $(1) --top-module tfu_tb -o bench $(2) > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
 endef
+
+# RTL run of a self-checking test in four states. Arguments: top module,
+# source files (packages first), log. The simulator exits 1 on $error.
+define sim_run_rtl
+$(SIM) --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
+endef
