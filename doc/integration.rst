@@ -177,8 +177,10 @@ effect of each reset alone.
      - What is lost
      - After release
    * - ``core_rst_n``
-     - ``req_ready``, ``fill_ready`` and ``ret_valid`` fall at the second or
-       third ``core_clk`` edge and stay low.
+     - ``req_ready``, ``fill_ready`` and ``ret_valid`` fall at the third
+       ``core_clk`` edge, or the fourth where the first synchronizer stage
+       resolves late, and stay low. ``config_pending`` is set until the core
+       has its configuration again.
      - Every quad and fill in flight, the stall counters and the texel
        store. The address unit must invalidate every tag when it asserts
        ``core_rst_n``.
@@ -188,8 +190,10 @@ effect of each reset alone.
      - ``ring_out_valid`` falls at the second or third ``ring_clk`` edge.
      - The ring registers return to their reset values, which the core
        applies. Filtering goes on.
-     - The node takes no command until it has seen a cycle with
-       ``ring_in_valid`` low.
+     - The node takes no command until it has sampled ``ring_in_valid``
+       low at the fourth ``ring_clk`` edge after the rise or later (the
+       fifth where the synchronizer resolves late). A message must start no
+       earlier than the sixth edge.
 
 Power
 -----

@@ -35,9 +35,12 @@ Clocks and resets
      - Ring reset, active low, asynchronous to both clocks.
 
 Each reset is taken through its own two-stage synchronizer, for assertion as
-well as release. The ready and valid port registers of a domain are cleared
-by the synchronizer output, and the logic behind them is reset one clock
-later. Ready and valid outputs therefore change only just after a clock edge
+well as release. ``req_ready``, ``fill_ready`` and ``ret_valid`` are
+registers that are cleared at the first ``core_clk`` edge that samples the
+synchronizer output low. ``ring_out_valid`` is its register ANDed with the
+synchronizer output, so it falls one edge sooner than a cleared register
+would. The logic behind the ports is reset one clock after the synchronizer
+output. Ready and valid outputs therefore change only just after a clock edge
 of their own domain, never in the middle of a cycle.
 
 Request port
@@ -420,8 +423,10 @@ and ``done`` set.
      - ``32'h2``
      - ``[0]`` ``snapshot_ready``, ``[1]`` ``config_pending``: a written
        ``control`` value, or the reset value after a ring reset, has not yet
-       been applied by the core. It reads 1 after a ring reset until the core
-       has applied the reset value.
+       been applied by the core, or a core reset has cleared the core's copy
+       and the core has not yet applied ``control`` again. It reads 1 after a
+       ring reset until the core has applied the reset value, and after a
+       core reset as given under Resets.
    * - 4
      - ``request_stalls``
      - read
@@ -472,19 +477,31 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``req_ready``, ``fill_ready`` and ``ret_valid`` fall at the second or third
+``req_ready``, ``fill_ready`` and ``ret_valid`` fall at the third
 ``core_clk`` edge after ``core_rst_n`` falls, and stay low while it is low.
-Until they fall, the ports work as usual: a quad that is returned then is
-correct, and a quad or fill that is accepted then is dropped with everything
-else in flight. Every quad and fill in flight is dropped, no quad is returned
-for it, the stall counters are cleared, and the texel store becomes
-undefined. The ring registers keep their values.
+The first synchronizer stage takes the low level at the first edge, the
+synchronizer output is low from the second, and the port registers are
+cleared at the third. When ``core_rst_n`` falls inside the setup window of
+the first edge, that stage can resolve high and take the low level one edge
+later, and the ports then fall at the fourth edge. Up to and including the
+edge at which they fall, the ports work as usual: a quad that is returned
+then is correct, and a quad or fill that is accepted then is dropped with
+everything else in flight. Every quad and fill in flight is dropped, no quad
+is returned for it, the stall counters are cleared, and the texel store
+becomes undefined.
+
+The ring registers keep their values, except ``config_pending``
+(``status[1]``). Because the core has lost its copy of the configuration,
+``config_pending`` is set within 5 core cycles plus 3 ring cycles of the fall
+of ``core_rst_n``, and stays set while ``core_rst_n`` is low.
 
 After ``core_rst_n`` rises, ``fill_ready`` rises within 8 core cycles. The
 core asks the ring side for the configuration, and ``req_ready`` rises only
 when that copy has landed, within 64 core cycles plus 8 ring cycles. A quad
 offered in the first cycle after the reset ends is taken once ``req_ready``
-rises.
+rises. ``config_pending`` falls at the second or third ``ring_clk`` edge
+after ``req_ready`` rises, or later if ``control`` was written in the
+meantime, since the core must then apply that value too.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -492,10 +509,20 @@ Ring reset alone
 ``ring_out_valid`` falls at the second or third ``ring_clk`` edge after
 ``ring_rst_n`` falls, and stays low while it is low. The ring registers
 return to their reset values, and the core applies the reset ``control``
-value as it would a written one. Filtering goes on. After ``ring_rst_n``
-rises, the node passes nothing on and takes no command until it has seen a
-cycle with ``ring_in_valid`` low, so that the rest of a message cut by the
-reset is dropped.
+value as it would a written one. Filtering goes on.
+
+After ``ring_rst_n`` rises, the node passes nothing on and takes no command
+until it has sampled ``ring_in_valid`` low, so that the rest of a message cut
+by the reset is dropped. A low ``ring_in_valid`` counts only from the fourth
+``ring_clk`` edge after the rise on, because the node logic is still in reset
+at the first three. When ``ring_rst_n`` rises inside the setup window of the
+first edge and the first synchronizer stage resolves low, the count starts one
+edge later, at the fifth. Bytes sampled before the first counted low edge are
+neither passed on nor acted on. A message that starts at the fourth edge, after
+``ring_in_valid`` was low at the first three, is therefore dropped whole, and
+the ring master never finds it back. A sender must have ``ring_in_valid`` low
+at an edge from the fifth on before it starts its first message, so that
+message can start at the sixth edge at the earliest.
 
 Test ports
 ----------
