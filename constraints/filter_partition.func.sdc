@@ -23,25 +23,40 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # PORT BUDGETS
-# Half the core period at every port leaves the top half a cycle for its
-# wires over the other row of partitions.
+# Each group's maximum delay is the latest that the top delivered at SS, from
+# the partition's mean clock arrival, with 40 ps of margin, rounded up to
+# 10 ps: the latest arrival at each input group, and the output delay that
+# the top's required times ask of each output group. Each minimum input delay
+# keeps at least 15 ps below the earliest arrival that the top delivered at
+# FF, and each minimum output delay holds the pins at least 10 ps beyond the
+# time that the top's hold checks need. The boundary report measures all of
+# them on the top's routed layout, and the specification derives the figures.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_row[*] fill_texel[*] cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -max 500 $timed_inputs
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
+# PIXEL AND CONFIGURATION
+set_input_delay {*}$outside -max 560 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -max 640 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_input_delay {*}$outside -min 45 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_output_delay {*}$outside -max 730 [get_ports {pix_credit fill_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_credit fill_credit}]
 
-# Minimum input delays follow from the top's registers that drive these pins
-# and the top's wires to them: the pins switch no earlier than this after the
-# partition's mean clock arrival at FF, with a margin. The specification
-# derives them.
-set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
+# FILL
+set_input_delay {*}$outside -max 750 [get_ports {fill_row[*] fill_texel[*]}]
 set_input_delay {*}$outside -min 40 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -max 510 [get_ports {fill_valid}]
+set_input_delay {*}$outside -min 15 [get_ports {fill_valid}]
 
-set timed_outputs [get_ports {pix_credit fill_credit stat_conflict res_valid res_quad[*] res_data[*]}]
-set_output_delay {*}$outside -max 500 $timed_outputs
-set_output_delay {*}$outside -min 0 $timed_outputs
+# RESULT AND STATUS
+set_output_delay {*}$outside -max 460 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -min -10 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -max 680 [get_ports {stat_conflict}]
+set_output_delay {*}$outside -min 0 [get_ports {stat_conflict}]
+
+# RESET
+set_input_delay {*}$outside -max 360 [get_ports {core_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
 
 # SCAN PORTS
 # The chains carry no data in this mode, so the scan ports get the share of

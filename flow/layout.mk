@@ -165,10 +165,13 @@ PARTITION_VIEWS = $(PARTITION)/views
 VIEW_CORNERS = ss tt ff
 
 $(PARTITION_VIEWS)/views.sha256: $(PARTITION)/final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(call backend_inputs,$(PARTITION_NAME)),views)
+	$(call stamp,$< flow/views.tcl flow/budget_view.py $(call backend_inputs,$(PARTITION_NAME)),views)
 
 $(PARTITION_VIEWS)/filter_partition_%.lib: $(PARTITION_VIEWS)/views.sha256
 	$(call view_stage,$*)
+
+# The budget view of each corner is written in the same session.
+$(PARTITION_VIEWS)/budget/filter_partition_%.lib: $(PARTITION_VIEWS)/filter_partition_%.lib ;
 
 $(PARTITION_VIEWS)/filter_partition.lef: $(PARTITION_VIEWS)/filter_partition_ss.lib
 

@@ -5,7 +5,8 @@
 .PHONY: place-top-views cts-top route-top eco-top gds-top final-top
 
 PARTITION_TOP_VIEWS = $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_ss.lib \
-  $(PARTITION_VIEWS)/filter_partition_ff.lib
+  $(PARTITION_VIEWS)/filter_partition_ff.lib $(PARTITION_VIEWS)/budget/filter_partition_ss.lib \
+  $(PARTITION_VIEWS)/budget/filter_partition_ff.lib
 BACKEND_EXTRA_$(TOP_NAME) = tools/router_options.tcl flow/top_cts.tcl flow/top_route.tcl flow/top_m7_tracks.tcl flow/top_finish.tcl \
   $(PARTITION_TOP_VIEWS) $(PARTITION)/final.gds
 

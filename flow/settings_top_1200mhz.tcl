@@ -12,9 +12,9 @@ set port_registers {
 # threshold voltage: name, startpoints, endpoints (port:NAME for a port, an
 # instance otherwise), target slack at SS (ps). Sign-off reads the top's
 # setup up to 15 ps worse than the flow's extraction, so the classes aim at
-# 30 ps. The credit and status paths out of the partitions aim at 70 ps,
-# since their slack is what the partition's output budget for them must
-# cover (specification, 1.2 GHz grade).
+# 30 ps. The paths to and from the partition pins are timed on the budget
+# views, whose arcs already hold the partition's budgets, so the credit and
+# status paths aim at 30 ps like the rest.
 set slvt_by_plan 1
 set threshold_plan {
   fill_port         {port:fill_*}       {*}                  30
@@ -22,7 +22,7 @@ set threshold_plan {
   fill_broadcast    {u_fill_input.*}    {u_partition?}       30
   pixel_drive       {u_request_input.*} {u_partition?}       30
   partition_return  {u_partition?}      {u_return_buffer.*}  30
-  credits           {u_partition?}      {u_request_input.* u_fill_input.* u_ring_unit.*} 70
+  credits           {u_partition?}      {u_request_input.* u_fill_input.* u_ring_unit.*} 30
   return_port       {*}                 {port:ret_*}         30
   request_input     {u_request_input.*} {*}                  30
   fill_unpack       {u_fill_input.*}    {*}                  30
@@ -58,3 +58,9 @@ set hold_margin 15
 # vertical channel's x.
 set channel_repeaters 1
 set channel_mouth 10.0
+
+# DECAP
+# The grade's top draws 5.88 mW in its clock network and registers.
+set decap_target_pf 50
+set decap_clock_mw 2.07
+set decap_register_mw 3.81

@@ -26,7 +26,12 @@ foreach vt $vt_list {
     read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_[dict get $corner_names $corner]_nldm_2*] 0]
   }
 }
-foreach lib $macro_libs {
+# A level whose macros have a view a corner names them in view_macro_libs.
+set corner_macro_libs $macro_libs
+if {[info exists view_macro_libs]} {
+  set corner_macro_libs [dict get $view_macro_libs $corner]
+}
+foreach lib $corner_macro_libs {
   read_liberty $lib
 }
 read_db $results/final.odb
@@ -141,3 +146,23 @@ if {$corner eq "ss"} {
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_clock_latency > $views/${design}_${corner}_clock.rpt
+
+# BUDGET VIEW
+# The top's flow reads a copy of the view whose port arcs give the
+# partition's budgets, from the mean clock arrival at its registers, so that
+# its placement and repair work to the budgets rather than to this layout.
+# The copy carries the boundary report's margins (see the settings). The
+# scan ports keep their arcs, since their budgets in func only hold the shift
+# share of the period.
+if {[info exists budget_view_setup_margin]} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  file mkdir $views/budget
+  puts [exec python3 [file join [file dirname [info script]] budget_view.py] $views/${design}_$corner.lib \
+    --sdc $::env(SDC_FILE) --mean $mean --setup-margin $budget_view_setup_margin --hold-margin $budget_view_hold_margin \
+    --keep {scan_in[*]} --keep {scan_out[*]} --name ${design}_budget_$corner --out $views/budget/${design}_$corner.lib]
+}

@@ -23,28 +23,50 @@ sdc = ["constraints/filter_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/filter_partition.shift.sdc"]
 
-# Port budgets of the partition: half the period each side, which leaves the
-# top half a cycle for its wires over the other row of partitions. The least
-# input delays of the pixel, configuration and fill pins come from the top's
-# registers that drive them, in both modes. The top clocks its fill data
-# registers a stage late for the fill data pins' minimum.
+# Port budgets of the partition, each group's largest delays as the top
+# delivered them at SS with 40 ps of margin, and the least delays as it
+# delivered them at FF with at least 15 ps below (specification, Partition
+# budgets). Scan ports keep the shift share of the period in func, where
+# they carry no data.
 [[timing.port]]
-name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.015, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.030, 0.56]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.045, 0.64]
+
+[[timing.port]]
+name = ["fill_valid"]
+modes = ["func"]
+input_ns = [0.015, 0.51]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.040, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.040, 0.75]
 
 [[timing.port]]
-name = ["core_rst_n", "stat_*", "res_*"]
+name = ["pix_credit", "fill_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.73]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 0.46]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
@@ -53,7 +75,17 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+name = ["pix_*"]
+modes = ["shift"]
+input_ns = [0.030, 4.0]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.045, 4.0]
+
+[[timing.port]]
+name = ["fill_valid", "fill_credit"]
 modes = ["shift"]
 input_ns = [0.015, 4.0]
 output_ns = [0.0, 4.0]
