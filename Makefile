@@ -165,6 +165,7 @@ ci:
 	@$(call ci_step,grade_design,$(MAKE) grade-design-check)
 	@$(call ci_step,cell_scripts,$(MAKE) check-cell-scripts)
 	@$(call ci_step,clock_gates,$(MAKE) clock-gate-check)
+	@$(call ci_step,reset_boundaries,$(MAKE) reset-boundaries reset-boundaries-case)
 	@$(call ci_step,partition_layout,$(MAKE) place-partition layout-ci)
 	@$(call ci_step,partition_equivalence,$(MAKE) equivalence-partition NETLIST=$(PARTITION)/4_global_place.v)
 	@$(call ci_step,top_synthesis,$(MAKE) synth-top)

@@ -388,3 +388,370 @@ proc check_constraints {report} {
     error "constraints leave [llength $gaps] gaps, see $report"
   }
 }
+
+# SPARE CELLS
+# Island centers in microns. The partition's islands stand on a grid over
+# the logic between its bank columns, the top's along the middle of its
+# bands, clear of the vertical channel's mouths.
+proc spare_island_centers {} {
+  global spare_grid spare_bands spare_mouth
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set centers {}
+  if {[info exists spare_grid]} {
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set low [$core xMin]
+    set high [$core xMax]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $middle} {
+        set low [expr {max($low, [$box xMax])}]
+      } else {
+        set high [expr {min($high, [$box xMin])}]
+      }
+    }
+    lassign $spare_grid columns rows
+    set width [expr {($high - $low) / double($columns)}]
+    set height [expr {([$core yMax] - [$core yMin]) / double($rows)}]
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        lappend centers [list [microns [expr {$low + ($column + 0.5) * $width}]] \
+          [microns [expr {[$core yMin] + ($row + 0.5) * $height}]]]
+      }
+    }
+  }
+  if {[info exists spare_bands]} {
+    set bands [band_boxes]
+    set channel [lindex [channel_boxes] 0]
+    set channel_x [microns [expr {([lindex $channel 0] + [lindex $channel 2]) / 2}]]
+    foreach {band count height_share} $spare_bands {
+      lassign [dict get $bands $band] llx lly urx ury
+      set width [expr {($urx - $llx) / double($count)}]
+      set y [microns [expr {$lly + $height_share * ($ury - $lly)}]]
+      for {set index 0} {$index < $count} {incr index} {
+        set x [microns [expr {$llx + ($index + 0.5) * $width}]]
+        if {abs($x - $channel_x) < $spare_mouth} {
+          set x [expr {$channel_x + ($x < $channel_x ? -$spare_mouth : $spare_mouth)}]
+        }
+        lappend centers [list $x $y]
+      }
+    }
+  }
+  return $centers
+}
+
+# Each island takes the mix of spare_mix, named spare_<island>_<kind>_<n>,
+# with every input tied low by the island's own tie cell, spare_<island>_tie,
+# on the net spare_<island>_inputs, and every output open. Flops hang on the core clock and are left free for
+# the tree builder, the rest is dont_touch. The cells stand at the island's
+# center for detailed placement to legalize.
+proc place_spare_islands {centers mix clock_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set clock_net [[$block findBTerm $clock_port] getNet]
+  set island 0
+  set count 0
+  foreach center $centers {
+    set name [format spare_%02d $island]
+    lassign $center x y
+    set location [list [dbu $x] [dbu $y]]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_inputs]
+    [$tie findITerm L] connect $tie_net
+    set insts [list $tie]
+    foreach {kind master_name copies} $mix {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spare cell $master_name is not in the libraries"
+      }
+      for {set copy 0} {$copy < $copies} {incr copy} {
+        set inst [odb::dbInst_create $block $master ${name}_${kind}_$copy]
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
+            $iterm connect $clock_net
+          } else {
+            $iterm connect $tie_net
+          }
+        }
+        if {$kind ne "flop"} {
+          $inst setDoNotTouch 1
+        }
+        lappend insts $inst
+        incr count
+      }
+    }
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    foreach inst $insts {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    incr island
+  }
+  puts "spare cells: $count in $island islands"
+}
+
+# DECAP
+# Decap fills free sites, largest cells first, in the bins nearest the clock
+# buffers, the clock gates that drive the register banks and the SRAMs' pin
+# edges, until each region holds its share of the level's target. No bin
+# gives more than share of its free sites, so every region keeps free sites
+# for later changes. A decap takes the threshold voltage flavor of the cell
+# it abuts, and SLVT neighbours are not abutted. The cells are FIRM, since a
+# later legalization must not move them under routed wires.
+proc insert_decaps {target_pf cells regions bin_um share} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set bin [dbu $bin_um]
+
+  # Free sites, per row, as {x0 x1} in database units
+  set row_gaps {}
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set taken {}
+    foreach blockage $blockages {
+      lassign $blockage bx0 by0 bx1 by1
+      if {$by0 < $y1 && $by1 > $y0} {
+        lappend taken [list $bx0 $bx1]
+      }
+    }
+    lappend row_gaps [list $row $site $y0 $y1 [$box xMin] [$box xMax] $taken]
+  }
+  set row_height [expr {[lindex $row_gaps 0 3] - [lindex $row_gaps 0 2]}]
+  set row_base [tcl::mathfunc::min {*}[lmap entry $row_gaps {lindex $entry 2}]]
+  set neighbours {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set first [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
+    set last [expr {([$box yMax] - 1 - $row_base) / $row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend neighbours [expr {$row_base + $index * $row_height}] [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+    }
+  }
+
+  # Anchors: clock buffers, clock gates and the SRAMs' pin edges
+  set anchors {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[string match clkbuf* $name] || [string match ICG* [$master getName]]} {
+      lappend anchors [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } elseif {[$master isBlock] && [string match fake* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend anchors [list $x $y]
+        }
+      }
+    }
+  }
+
+  # Bins by distance to the nearest anchor
+  set core [$block getCoreArea]
+  set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
+  set bin_rows [expr {([$core yMax] - [$core yMin] + $bin - 1) / $bin}]
+  set ranked {}
+  for {set row 0} {$row < $bin_rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + ($column + 0.5) * $bin}]
+      set y [expr {[$core yMin] + ($row + 0.5) * $bin}]
+      set nearest 1e18
+      foreach anchor $anchors {
+        lassign $anchor ax ay
+        set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+        if {$distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      lappend ranked [list $nearest $column $row]
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+
+  # Free runs of sites in each bin, and the flavor of the cell they abut
+  set runs {}
+  foreach entry $row_gaps {
+    lassign $entry row site y0 y1 row_x0 row_x1 taken
+    set occupied $taken
+    if {[dict exists $neighbours $y0]} {
+      lappend occupied {*}[dict get $neighbours $y0]
+    }
+    set occupied [lsort -integer -index 0 $occupied]
+    set cursor $row_x0
+    set left_master ""
+    foreach item [concat $occupied [list [list $row_x1 $row_x1 ""]]] {
+      lassign $item x0 x1 master
+      if {$x0 > $cursor} {
+        set gap [list $cursor [expr {min($x0, $row_x1)}] $left_master $master]
+        set first [expr {([lindex $gap 0] - [$core xMin]) / $bin}]
+        set last [expr {([lindex $gap 1] - 1 - [$core xMin]) / $bin}]
+        set bin_row [expr {($y0 - [$core yMin]) / $bin}]
+        for {set column $first} {$column <= $last} {incr column} {
+          set start [expr {max([lindex $gap 0], [$core xMin] + $column * $bin)}]
+          set end [expr {min([lindex $gap 1], [$core xMin] + ($column + 1) * $bin)}]
+          set start [expr {$row_x0 + (($start - $row_x0 + $site - 1) / $site) * $site}]
+          if {$end - $start >= $site} {
+            dict lappend runs [list $column $bin_row] [list $row $y0 $start $end \
+              [expr {$start == [lindex $gap 0] ? $left_master : ""}] [expr {$end == [lindex $gap 1] ? $master : ""}]]
+          }
+        }
+      }
+      if {$x1 > $cursor} {
+        set cursor $x1
+        set left_master $master
+      }
+    }
+  }
+
+  # Placement
+  set regions_left {}
+  foreach {name box region_pf} $regions {
+    dict set regions_left $name $region_pf
+  }
+  set placed 0
+  set total_ff 0.0
+  set by_region {}
+  set index 0
+  foreach item $ranked {
+    lassign $item distance column bin_row
+    set key [list $column $bin_row]
+    if {![dict exists $runs $key]} continue
+    set x [expr {[$core xMin] + ($column + 0.5) * $bin}]
+    set y [expr {[$core yMin] + ($bin_row + 0.5) * $bin}]
+    set region ""
+    foreach {name box region_pf} $regions {
+      lassign $box rx0 ry0 rx1 ry1
+      if {$x >= [dbu $rx0] && $x < [dbu $rx1] && $y >= [dbu $ry0] && $y < [dbu $ry1]} {
+        set region $name
+        break
+      }
+    }
+    if {$region eq "" || [dict get $regions_left $region] <= 0} continue
+    set free 0
+    foreach run [dict get $runs $key] {
+      incr free [expr {[lindex $run 3] - [lindex $run 2]}]
+    }
+    set budget [expr {$share * $free}]
+    foreach run [dict get $runs $key] {
+      lassign $run row y0 start end left right
+      set flavor ""
+      foreach neighbour [list $left $right] {
+        if {[regexp {_ASAP7_75t_(R|L)$} $neighbour -> found]} {
+          set flavor $found
+          break
+        }
+      }
+      if {$flavor eq "" && $left eq "" && $right eq ""} {
+        set flavor R
+      }
+      if {$flavor eq ""} continue
+      set cursor $start
+      foreach {cell cap_ff} $cells {
+        set master [$db findMaster ${cell}_ASAP7_75t_$flavor]
+        set width [$master getWidth]
+        while {$cursor + $width <= $end && $budget >= $width && [dict get $regions_left $region] > 0} {
+          set inst [odb::dbInst_create $block $master decap_$index]
+          incr index
+          $inst setOrient [$row getOrient]
+          $inst setLocation $cursor $y0
+          $inst setPlacementStatus FIRM
+          set cursor [expr {$cursor + $width}]
+          set budget [expr {$budget - $width}]
+          dict set regions_left $region [expr {[dict get $regions_left $region] - $cap_ff / 1000.0}]
+          if {![dict exists $by_region $region]} {
+            dict set by_region $region 0.0
+          }
+          dict set by_region $region [expr {[dict get $by_region $region] + $cap_ff}]
+          set total_ff [expr {$total_ff + $cap_ff}]
+          incr placed
+        }
+      }
+    }
+  }
+  foreach {name box region_pf} $regions {
+    set held [expr {[dict exists $by_region $name] ? [dict get $by_region $name] / 1000.0 : 0.0}]
+    puts [format "decap: region %s holds %.1f pF of its %.1f pF" $name $held $region_pf]
+  }
+  puts [format "decap: %d cells, %.1f pF in all (target %.1f pF)" $placed [expr {$total_ff / 1000.0}] $target_pf]
+}
+
+# Splits the level's decap target over regions, each {name {llx lly urx ury}}
+# in microns, by the charge that its clock buffers and registers draw: the
+# clock network's power shared by clock buffer count and the registers'
+# power by register count, among the cells that stand in the regions.
+proc decap_regions {target_pf clock_mw register_mw boxes} {
+  set block [ord::get_db_block]
+  set counts {}
+  foreach {name box} $boxes {
+    dict set counts $name {0 0}
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* [$inst getName]]} {
+      set kind 0
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      set kind 1
+    } else {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach {name box} $boxes {
+      lassign $box llx lly urx ury
+      if {$x >= [dbu $llx] && $x < [dbu $urx] && $y >= [dbu $lly] && $y < [dbu $ury]} {
+        dict set counts $name [lreplace [dict get $counts $name] $kind $kind [expr {[lindex [dict get $counts $name] $kind] + 1}]]
+        break
+      }
+    }
+  }
+  set clocks [tcl::mathop::+ {*}[lmap {name pair} $counts {lindex $pair 0}]]
+  set registers [tcl::mathop::+ {*}[lmap {name pair} $counts {lindex $pair 1}]]
+  set weights {}
+  foreach {name pair} $counts {
+    lassign $pair clock register
+    dict set weights $name [expr {$clock_mw * $clock / double(max(1, $clocks)) + $register_mw * $register / double(max(1, $registers))}]
+  }
+  set sum [tcl::mathop::+ {*}[dict values $weights]]
+  set regions {}
+  foreach {name box} $boxes {
+    set pf [expr {$target_pf * [dict get $weights $name] / $sum}]
+    puts [format "decap: region %s, %s clock buffers and %s registers, %.1f pF" $name {*}[dict get $counts $name] $pf]
+    lappend regions $name $box $pf
+  }
+  return $regions
+}
+
+# Decap regions in microns: the partition's core in three stripes from
+# north to south (queues and arbiter, crossbar, interpolator), the top's two
+# bands. The channels take no decap.
+proc decap_boxes {level} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$level eq "partition"} {
+    set x0 [microns [$core xMin]]
+    set x1 [microns [$core xMax]]
+    set y0 [microns [$core yMin]]
+    set height [expr {([microns [$core yMax]] - $y0) / 3.0}]
+    return [list \
+      north [list $x0 [expr {$y0 + 2 * $height}] $x1 [microns [$core yMax]]] \
+      middle [list $x0 [expr {$y0 + $height}] $x1 [expr {$y0 + 2 * $height}]] \
+      south [list $x0 $y0 $x1 [expr {$y0 + $height}]]]
+  }
+  set boxes {}
+  dict for {name box} [band_boxes] {
+    lappend boxes $name [lmap value $box {microns $value}]
+  }
+  return $boxes
+}

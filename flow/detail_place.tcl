@@ -3,6 +3,11 @@ set input_db $::env(RESULTS_DIR)/5_scan_stitch.odb
 source $flow_dir/load.tcl
 source $flow_dir/common.tcl
 
+# SPARE CELLS
+if {[info exists spare_mix]} {
+  place_spare_islands [spare_island_centers] $spare_mix core_clk
+}
+
 # REPAIR
 # Where the settings ask for it, the buffers of timing-driven placement are
 # taken out and the nets buffered again on the final placement (see the top's

@@ -9,8 +9,8 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # FILL
-# Plain fillers close every row. Decaps are left out, since their metal can
-# come too close to wires that are already routed.
+# Plain fillers close every row. Decap went in before detailed routing, since
+# its metal can come too close to wires that are already routed.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -128,6 +128,17 @@ if {[llength $misses]} {
   error "global route misses timing, [join $misses {, }]: no detailed routing"
 }
 
+# DECAP
+# Decap goes in before detailed routing, where the router still sees it
+# (specification, Decap).
+if {[info exists decap_target_pf]} {
+  set regions [decap_regions $decap_target_pf $decap_clock_mw $decap_register_mw [decap_boxes $level]]
+  insert_decaps $decap_target_pf $decap_cells $regions $decap_bin $decap_free_share
+  check_placement -verbose
+  global_connect
+  check_supplies 0
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
 set channel [open $results/route_drc.rpt]

@@ -102,6 +102,28 @@ set scan_order_by_leaf 1
 set place_density 0.62
 set rebuffer_placed_nets 0
 
+# SPARE CELLS
+# Islands of one fixed mix for metal-only changes, 21 cells each, placed
+# after global placement (specification, Spare cells). The kit has no 2:1
+# multiplexer, so an AO22 and one of the island's inverters stand in for
+# one. Twenty islands on a 5 by 4 grid over the logic between the bank
+# columns give 420 spares, 1.3% of the partition's cells.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R    4
+  buf   BUFx2_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  3
+  nor2  NOR2x1_ASAP7_75t_R   2
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R  1
+  oai22 OAI22x1_ASAP7_75t_R  1
+  ao22  AO22x1_ASAP7_75t_R   2
+  flop  DFFHQNx1_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R  1
+  tielo TIELOx1_ASAP7_75t_R  1
+}
+set spare_grid {5 4}
+
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_L
 
@@ -148,6 +170,28 @@ set power_setup_floor 20
 set power_keep_port_paths 1
 set power_slack_guard 2
 set power_batch_size 200
+
+# DECAP
+# The target holds half the charge that the clock network and the registers
+# draw at each clock edge, at a droop of 10% of the supply, from their power
+# at TT on the workload (specification, Decap). Each cell's capacitance is
+# an estimate from its fins (0.103 fF a fin, from INVx1's input pin). Half of
+# each bin's free sites stays free for later changes.
+set decap_cells {DECAPx10 6.2 DECAPx6 3.7 DECAPx4 2.47 DECAPx2 1.24 DECAPx1 0.62}
+set decap_bin 5.0
+set decap_free_share 0.5
+set decap_target_pf 71
+set decap_clock_mw 2.31
+set decap_register_mw 5.34
+
+# BUDGET VIEWS
+# The copy of each timing view that the top's flow reads gives the port
+# budgets with the boundary report's margin of 10 ps, less what the top's
+# own repair margins already keep. Setup also keeps 15 ps for sign-off's
+# extraction, which reads the top's long nets up to 15 ps slower than the
+# flow's.
+set budget_view_setup_margin 20
+set budget_view_hold_margin 5
 
 # FINISH
 # Fillers come in every threshold voltage, since each gap takes the implant

@@ -17,3 +17,14 @@ set threshold_plan {
   queues        {u_fill_buffer.* u_pixel_queue.* u_bank_arbiter.* fill_pin_* format_enable* nan_policy* reset_n*} {*} 25
   datapath      {u_texel_crossbar.* u_interpolator.*} {*} 25
 }
+
+# BUDGET VIEWS
+# The grade's top keeps 15 ps of hold margin of its own, more than the
+# boundary report's 10 ps.
+set budget_view_hold_margin 0
+
+# DECAP
+# The grade's partition draws 8.54 mW in its clock network and registers.
+set decap_target_pf 73
+set decap_clock_mw 2.69
+set decap_register_mw 5.85

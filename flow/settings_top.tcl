@@ -3,13 +3,20 @@ set design texture_filter
 set level top
 set thread_count 8
 
-# The partition enters as the views of its routed layout, a slow and a fast
-# timing view, and its GDS.
+# The partition enters as the views of its routed layout and its GDS. The
+# flow times it by the budget views, whose port arcs give the partition's
+# budgets, a slow and a fast one, so that placement and repair keep the
+# arrivals at its pins inside them. The top's own timing views are written
+# with the partition's views of the same corner.
 set partition_dir $::env(PARTITION_DIR)
 set partition_views $partition_dir/views
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_views/filter_partition.lef]
-set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ss.lib]
-set fast_macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ff.lib]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/budget/filter_partition_ss.lib]
+set fast_macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/budget/filter_partition_ff.lib]
+set view_macro_libs {}
+foreach corner {ss tt ff} {
+  dict set view_macro_libs $corner [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_$corner.lib]
+}
 set macro_gds [list $partition_dir/final.gds]
 # The SRAMs of the kit have no layout, at the top nor inside the partition
 # GDS, and stay empty cells there.
@@ -156,6 +163,31 @@ set band_registers {
 }
 set rebuffer_placed_nets 1
 
+# SPARE CELLS
+# The partition's island mix, 16 islands in all: eight along the middle of
+# the north band and eight in the rows over the return SRAMs, none nearer
+# than spare_mouth (um) to the vertical channel's x. The channels hold no
+# spares.
+set spare_mix {
+  inv   INVx2_ASAP7_75t_R    4
+  buf   BUFx2_ASAP7_75t_R    2
+  nand2 NAND2x1_ASAP7_75t_R  3
+  nor2  NOR2x1_ASAP7_75t_R   2
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R  1
+  oai22 OAI22x1_ASAP7_75t_R  1
+  ao22  AO22x1_ASAP7_75t_R   2
+  flop  DFFHQNx1_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R  1
+  tielo TIELOx1_ASAP7_75t_R  1
+}
+set spare_bands {
+  north 8 0.5
+  south 8 0.8
+}
+set spare_mouth 10.0
+
 # PORT BUFFERS
 set port_buffer BUFx2_ASAP7_75t_L
 
@@ -232,6 +264,19 @@ set power_setup_floor 40
 set power_keep_port_paths 0
 set power_slack_guard 2
 set power_batch_size 200
+
+# DECAP
+# The target holds half the charge that the clock network and the registers
+# draw at each clock edge, at a droop of 10% of the supply, from their power
+# at TT on the workload (specification, Decap). Each cell's capacitance is
+# an estimate from its fins (0.103 fF a fin, from INVx1's input pin). Half of
+# each bin's free sites stays free for later changes.
+set decap_cells {DECAPx10 6.2 DECAPx6 3.7 DECAPx4 2.47 DECAPx2 1.24 DECAPx1 0.62}
+set decap_bin 5.0
+set decap_free_share 0.5
+set decap_target_pf 52
+set decap_clock_mw 2.06
+set decap_register_mw 3.52
 
 # FINISH
 set pre_gds_hook [file join [file dirname [info script]] top_finish.tcl]

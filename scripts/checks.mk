@@ -22,10 +22,11 @@ PARTITION_COPIES = 0 1 2 3
 # Each check-*-cases target shows its check refusing a bad input.
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
-  check-scan-ports-top-cases $(if $(GRADE),boundary-report-maximums boundary-report-maximums-case boundary-report-output-case check-scan-ports)
+  check-scan-ports-top-cases boundary-report-maximums boundary-report-maximums-case boundary-report-output-case \
+  check-spares $(if $(GRADE),check-scan-ports)
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
-  check-strap-alignment-cases check-scan-ports-cases
+  check-strap-alignment-cases check-scan-ports-cases check-spares-cases
 
 # GATE-LEVEL SIMULATION
 # Netlists run from X in four states, with the kit's cell models and the
@@ -367,15 +368,14 @@ cell-budget-cases:
 # reads the partition's clock report of the same layouts.
 BOUNDARY_MARGIN_PS = 10
 boundary_report = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=FF BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
-  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) BOUNDARY_OUTPUT_MINIMUMS=$(if $(GRADE),1,0) \
+  BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) BOUNDARY_OUTPUT_MINIMUMS=1 \
   BOUNDARY_LIBERTY='$(call timing_liberty,FF) $(PARTITION)/views/filter_partition_ff.lib' \
   BOUNDARY_DEF=$(call check_layout,$(TOP_NAME)) BOUNDARY_SDC=$(TOP_SDC)
 
 # At SS, the latest arrival at each input pin group and the output delay
 # that the top's required times ask of each output group, against the
 # partition's maximum delays with the same margin. It needs a partition SDC
-# that gives each group's maximum on a line that names its ports, as the
-# speed grades' constraints do, so it runs for a grade only.
+# that gives each group's maximum on a line that names its ports.
 boundary_report_ss = PLATFORM_DIR=$(PLATFORM) BOUNDARY_CORNER=SS BOUNDARY_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF)' \
   BOUNDARY_PARTITION_SDC=$(PARTITION_SDC) BOUNDARY_MARGIN_PS=$(BOUNDARY_MARGIN_PS) \
   BOUNDARY_LIBERTY='$(call timing_liberty,SS) $(PARTITION)/views/filter_partition_ss.lib' \
@@ -560,3 +560,103 @@ clock-gate-check-cases:
 	    echo "clock_gate_check refused $$case: $$line"; \
 	  else echo "clock_gate_check did not refuse $$case on its rule: $${line:-no clock gate failure}"; tail -3 $$work/run.log; exit 1; fi; \
 	done
+
+# SPARE CELLS
+# The islands that placement adds after global placement, held to the
+# spare plan: the mix of every island, every island cell placed near its
+# centroid and out of the keep-outs (the top's channel mouths), every input
+# on a tie cell, every output without load, the flops on the core clock, and
+# a spare of each kind within the distance of every logic cell.
+# The figures are the specification's spare plan (Spare cells). The top's
+# keep-out is the vertical channel with 10 um either side, over the whole
+# height, and its logic cells in the channels are measured but not held to
+# the distance.
+SPARE_MIX = inv=4,buf=2,nand2=3,nor2=2,aoi21=1,oai21=1,aoi22=1,oai22=1,ao22=2,flop=2,tiehi=1,tielo=1
+SPARE_ISLANDS_PARTITION = 20
+SPARE_ISLANDS_TOP = 16
+SPARE_DISTANCE_UM_PARTITION = 32
+SPARE_DISTANCE_UM_TOP = 60
+SPARE_ISLAND_RADIUS_UM = 4
+SPARE_KEEP_OUTS_TOP = 140.336,0,170.704,291.6
+SPARE_CHANNELS_TOP = 150.336,41.04,160.704,257.04 1.728,149.04,309.312,159.84
+spare_check = $(PYTHON) -B scripts/spare_check.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) --mix $(SPARE_MIX) \
+  --island-radius $(SPARE_ISLAND_RADIUS_UM)
+
+define require_spare_plan
+@test -n '$(SPARE_MIX)' -a -n '$(SPARE_ISLANDS_PARTITION)' -a -n '$(SPARE_ISLANDS_TOP)' -a -n '$(SPARE_DISTANCE_UM_PARTITION)' \
+  -a -n '$(SPARE_ISLAND_RADIUS_UM)' -a -n '$(SPARE_KEEP_OUTS_TOP)' \
+  || { echo "spare_check: FAIL: the spare plan, SPARE_MIX and the other SPARE_ figures, is not set"; exit 1; }
+endef
+
+.PHONY: check-spares check-spares-cases
+check-spares:
+	$(require_spare_plan)
+	$(spare_check) --top filter_partition --netlist $(call check_netlist,$(PARTITION_NAME)) \
+	  --def $(call check_layout,$(PARTITION_NAME)) --lef $(PARTITION_MACRO_LEF) --islands $(SPARE_ISLANDS_PARTITION) \
+	  --max-distance $(SPARE_DISTANCE_UM_PARTITION) --report $(CHECKS)/spares/filter_partition.txt
+	$(spare_check) --top texture_filter --netlist $(call check_netlist,$(TOP_NAME)) \
+	  --def $(call check_layout,$(TOP_NAME)) --lef $(TOP_MACRO_LEF) --lef $(PARTITION_VIEW_LEF) \
+	  --islands $(SPARE_ISLANDS_TOP) $(foreach box,$(SPARE_KEEP_OUTS_TOP),--keep-out $(box)) \
+	  $(foreach box,$(SPARE_CHANNELS_TOP),--channel $(box)) --max-distance $(SPARE_DISTANCE_UM_TOP) \
+	  --report $(CHECKS)/spares/texture_filter.txt
+
+# A copy of the partition in which one spare's output drives a logic cell,
+# one spare input is left open and one spare is missing from its island
+# must fail on all three.
+SPARE_CASES = $(CHECKS)/spare_cases
+SPARE_LOADED = spare_00_inv_0
+SPARE_CUT = spare_01_nand2_0
+SPARE_CUT_PIN = B
+SPARE_REMOVED = spare_02_buf_0
+
+check-spares-cases:
+	$(require_spare_plan)
+	$(PYTHON) -B tests/cases/spare_break.py --netlist $(call check_netlist,$(PARTITION_NAME)) \
+	  --def $(call check_layout,$(PARTITION_NAME)) --loaded $(SPARE_LOADED) --cut $(SPARE_CUT) --cut-pin $(SPARE_CUT_PIN) \
+	  --removed $(SPARE_REMOVED) --out $(SPARE_CASES)
+	status=0; $(spare_check) --top filter_partition --netlist $(SPARE_CASES)/spare_break.v \
+	  --def $(SPARE_CASES)/spare_break.def --lef $(PARTITION_MACRO_LEF) --islands $(SPARE_ISLANDS_PARTITION) \
+	  --max-distance $(SPARE_DISTANCE_UM_PARTITION) > $(SPARE_CASES)/check.txt 2>&1 || status=$$?; \
+	  grep "^spare_check" $(SPARE_CASES)/check.txt; \
+	  test $$status -eq 1 && grep -q "FAIL: output Y of $(SPARE_LOADED) is loaded" $(SPARE_CASES)/check.txt \
+	    && grep -q "FAIL: input $(SPARE_CUT_PIN) of $(SPARE_CUT) is open" $(SPARE_CASES)/check.txt \
+	    && grep -q "FAIL: island [0-9]* mix: .*missing $(SPARE_REMOVED)" $(SPARE_CASES)/check.txt
+	@echo "spare_check refused the loaded output, the open input and the missing spare"
+
+# RESET BOUNDARIES
+# A directed test on the RTL of the top: the fall of the core ports after
+# core_rst_n falls, config_pending over a core reset, and the first message
+# that the ring node takes after ring_rst_n rises, each also with the first
+# synchronizer stage resolving late (interface note, Resets).
+RESET_BOUNDARIES = $(CHECKS)/reset_boundaries
+RESET_BOUNDARIES_TIMEOUT = 120
+reset_boundaries_sources = $(addprefix $(1)/,$(call clock_gate_json,d['files'])) tests/cells/ICGx2_ASAP7_75t_R.v \
+  tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv tests/reset_boundaries/reset_boundaries_tb.sv
+
+.PHONY: reset-boundaries reset-boundaries-case
+reset-boundaries:
+	@rm -rf $(RESET_BOUNDARIES) && mkdir -p $(RESET_BOUNDARIES)
+	@status=0; timeout $(RESET_BOUNDARIES_TIMEOUT) \
+	  $(call sim_run_rtl,reset_boundaries_tb,$(call reset_boundaries_sources,.),$(RESET_BOUNDARIES)/run.log) || status=$$?; \
+	  grep "reset_boundaries: " $(RESET_BOUNDARIES)/run.log || tail -20 $(RESET_BOUNDARIES)/run.log; \
+	  test $$status -eq 0 && grep -q "^reset_boundaries: PASS" $(RESET_BOUNDARIES)/run.log
+
+# Bad input: a copy of the RTL with the patch below, in which the ring node
+# arms while its logic is still in reset, must fail the test on the line that
+# the patch's Expect line names.
+RESET_BOUNDARIES_CASE = ring_armed_in_reset
+reset_boundaries_case = $(RESET_BOUNDARIES)_case
+
+reset-boundaries-case:
+	@rm -rf $(reset_boundaries_case) && mkdir -p $(reset_boundaries_case) && cp -r rtl $(reset_boundaries_case)/
+	@patch -s -p1 -d $(reset_boundaries_case) < tests/cases/$(RESET_BOUNDARIES_CASE).patch \
+	  || { echo "reset_boundaries: $(RESET_BOUNDARIES_CASE) does not apply"; exit 1; }
+	@expect=$$(sed -n 's/^Expect: //p' tests/cases/$(RESET_BOUNDARIES_CASE).patch); \
+	  test -n "$$expect" || { echo "reset_boundaries: $(RESET_BOUNDARIES_CASE) has no Expect line"; exit 1; }; \
+	  status=0; timeout $(RESET_BOUNDARIES_TIMEOUT) \
+	  $(call sim_run_rtl,reset_boundaries_tb,$(call reset_boundaries_sources,$(reset_boundaries_case)),$(reset_boundaries_case)/run.log) \
+	  || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(reset_boundaries_case)/run.log; then \
+	    echo "reset_boundaries refused $(RESET_BOUNDARIES_CASE): $$(grep -m1 -F "$$expect" $(reset_boundaries_case)/run.log)"; \
+	  else echo "reset_boundaries did not refuse $(RESET_BOUNDARIES_CASE) (exit $$status)"; \
+	    tail -5 $(reset_boundaries_case)/run.log; exit 1; fi
