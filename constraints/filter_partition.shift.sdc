@@ -36,8 +36,8 @@ set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode scan
 # derives them.
 set_input_delay {*}$outside -min 30 [get_ports {pix_valid pix_data[*]}]
 set_input_delay {*}$outside -min 45 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -min 15 [get_ports {fill_valid}]
-set_input_delay {*}$outside -min 40 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {fill_valid}]
+set_input_delay {*}$outside -min 50 [get_ports {fill_row[*] fill_texel[*]}]
 
 set timed_outputs [all_outputs]
 set_output_delay {*}$outside -max 4000 $timed_outputs

@@ -107,7 +107,9 @@ def main():
     parser.add_argument("--mean", type=float, required=True, help="mean clock arrival at the registers (ps)")
     parser.add_argument("--setup-margin", type=float, default=0.0)
     parser.add_argument("--hold-margin", type=float, default=0.0)
-    parser.add_argument("--slew", type=float, default=20.0, help="clock pin slew of the output tables (ps)")
+    parser.add_argument("--derate", type=float, nargs=2, default=(1.0, 1.0), metavar=("EARLY", "LATE"),
+                        help="cell delay derates that the top applies to the view's arcs")
+    parser.add_argument("--slew", type=float, default=20.0, help="nominal slew of the tables (ps)")
     parser.add_argument("--load", type=float, default=5.0, help="output load of the budgets (fF)")
     parser.add_argument("--keep", action="append", default=[],
                         help="port pattern whose arcs stay as the layout gives them")
@@ -121,11 +123,32 @@ def main():
     text = re.sub(r"^library\s*\(\s*\w+\s*\)", f"library ({arguments.name})", text, count=1, flags=re.M)
 
     mean = arguments.mean
+    early_derate, late_derate = arguments.derate
     kept = [port_regex(pattern) for pattern in arguments.keep]
     counts = {"setup": 0, "hold": 0, "late": 0, "early": 0}
     short = []
     pins = re.compile(r"(\n    pin\(\"([^\"]+)\"\) \{.*?\n    \})", re.S)
     timings = re.compile(r"(\n      timing\(\) \{.*?\n      \})", re.S)
+    nominal_point = {"related_pin_transition": arguments.slew, "constrained_pin_transition": arguments.slew,
+                     "input_net_transition": arguments.slew, "total_output_net_capacitance": arguments.load}
+
+    # Every table keeps its slope in slew and load and is moved so that it
+    # gives the budget at the nominal point. The layout's own value there is
+    # compared with the budget without its margin, and a layout that needs
+    # more than its budget is listed.
+    def moved_table(pin, what, budget, margin, later_is_worse):
+        def move(indent, name, template, values):
+            nominal = table_value(templates[template], values, nominal_point)
+            if (nominal > budget) == later_is_worse and nominal != budget:
+                short.append(f"{pin} {what} {name} {nominal:.1f} ps against {budget:.1f} ps")
+            moved = [value + budget + margin - nominal for value in values]
+            axes = templates[template]["axes"]
+            columns = len(axes[1][1]) if len(axes) > 1 else len(moved)
+            rows = [",".join(f"{value:.2f}" for value in moved[row:row + columns])
+                    for row in range(0, len(moved), columns)]
+            joined = "\",\\\n \"".join(rows)
+            return f"{indent}{name}({template}) {{\n values(\"{joined}\");\n{indent}}}"
+        return move
 
     def pin_block(found):
         block, pin = found.group(1), found.group(2)
@@ -137,57 +160,45 @@ def main():
             group = timing.group(1)
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
             kind = kind.group(1) if kind else ""
+
+            # The top must bring the data no later than the mean clock
+            # arrival plus the maximum delay, and hold it until the mean plus
+            # the minimum. The top's own uncertainty is taken off, since the
+            # partition's budgets already carry it.
             if direction == "input" and kind in ("setup_rising", "hold_rising"):
                 check = "setup" if kind == "setup_rising" else "hold"
                 delay = budget_of(budgets, "input", "max" if check == "setup" else "min", pin)
                 if delay is None:
                     return group
-
-                # The top must bring the data no later than the mean clock
-                # arrival plus the maximum delay, and hold it until the mean
-                # plus the minimum. The top's own uncertainty is taken off,
-                # since the partition's budgets already carry it.
                 if check == "setup":
-                    value = period - uncertainty["setup"] - mean - delay + arguments.setup_margin
+                    budget = period - uncertainty["setup"] - mean - delay
+                    margin = arguments.setup_margin
                 else:
-                    value = mean + delay - uncertainty["hold"] + arguments.hold_margin
+                    budget = mean + delay - uncertainty["hold"]
+                    margin = arguments.hold_margin
                 counts[check] += 1
+                return rewrite_tables(group, {"rise_constraint", "fall_constraint"},
+                                      moved_table(pin, check, budget, margin, True))
 
-                def constant(indent, name, template, values):
-                    point = {"related_pin_transition": arguments.slew, "constrained_pin_transition": arguments.slew}
-                    nominal = table_value(templates[template], values, point)
-                    if nominal > value:
-                        short.append(f"{pin} {check} {name} {nominal:.1f} ps against {value:.1f} ps")
-                    return f"{indent}{name}(scalar) {{\n{indent}  values(\"{value:.2f}\");\n{indent}}}"
-                return rewrite_tables(group, {"rise_constraint", "fall_constraint"}, constant)
+            # The partition's outputs switch no later than the mean plus the
+            # period less the maximum delay, and no earlier than the mean less
+            # the minimum. The top derates these arcs like any cell, so they
+            # are written undivided by its derates.
             if direction == "output" and kind == "rising_edge":
                 early = "sdf_cond" in group
-                side = "min" if early else "max"
-                delay = budget_of(budgets, "output", side, pin)
+                delay = budget_of(budgets, "output", "min" if early else "max", pin)
                 if delay is None:
                     return group
                 if early:
-                    target = mean + uncertainty["hold"] - delay - arguments.hold_margin
+                    budget = (mean + uncertainty["hold"] - delay) / early_derate
+                    margin = -arguments.hold_margin / early_derate
                     counts["early"] += 1
                 else:
-                    target = mean + period - uncertainty["setup"] - delay + arguments.setup_margin
+                    budget = (mean + period - uncertainty["setup"] - delay) / late_derate
+                    margin = arguments.setup_margin / late_derate
                     counts["late"] += 1
-
-                # The tables keep their slope in load and slew, and are moved
-                # so that they give the budget at the nominal slew and load.
-                def shift(indent, name, template, values):
-                    point = {"input_net_transition": arguments.slew, "total_output_net_capacitance": arguments.load}
-                    nominal = table_value(templates[template], values, point)
-                    if (early and nominal < target) or (not early and nominal > target):
-                        short.append(f"{pin} {'early' if early else 'late'} {name} {nominal:.1f} ps against {target:.1f} ps")
-                    moved = [value + target - nominal for value in values]
-                    axes = templates[template]["axes"]
-                    columns = len(axes[1][1]) if len(axes) > 1 else len(moved)
-                    rows = [",".join(f"{value:.2f}" for value in moved[row:row + columns])
-                            for row in range(0, len(moved), columns)]
-                    joined = "\",\\\n \"".join(rows)
-                    return f"{indent}{name}({template}) {{\n values(\"{joined}\");\n{indent}}}"
-                return rewrite_tables(group, {"cell_rise", "cell_fall"}, shift)
+                return rewrite_tables(group, {"cell_rise", "cell_fall"},
+                                      moved_table(pin, "early" if early else "late", budget, margin, not early))
             return group
 
         return timings.sub(timing_block, block)

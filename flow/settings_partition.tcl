@@ -103,11 +103,12 @@ set place_density 0.62
 set rebuffer_placed_nets 0
 
 # SPARE CELLS
-# Islands of one fixed mix for metal-only changes, 21 cells each, placed
+# Islands of one fixed mix for metal-only changes, 22 cells each, placed
 # after global placement (specification, Spare cells). The kit has no 2:1
 # multiplexer, so an AO22 and one of the island's inverters stand in for
 # one. Twenty islands on a 5 by 4 grid over the logic between the bank
-# columns give 420 spares, 1.3% of the partition's cells.
+# columns give 440 spares, 1.4% of the partition's cells. The flops are scan
+# flops, so that a change can stitch one into a chain.
 set spare_mix {
   inv   INVx2_ASAP7_75t_R    4
   buf   BUFx2_ASAP7_75t_R    2
@@ -118,7 +119,8 @@ set spare_mix {
   aoi22 AOI22x1_ASAP7_75t_R  1
   oai22 OAI22x1_ASAP7_75t_R  1
   ao22  AO22x1_ASAP7_75t_R   2
-  flop  DFFHQNx1_ASAP7_75t_R 2
+  xor2  XOR2x1_ASAP7_75t_R   1
+  flop  SDFHx1_ASAP7_75t_R   2
   tiehi TIEHIx1_ASAP7_75t_R  1
   tielo TIELOx1_ASAP7_75t_R  1
 }
@@ -192,6 +194,10 @@ set decap_register_mw 5.34
 # flow's.
 set budget_view_setup_margin 20
 set budget_view_hold_margin 5
+
+# The top derates every cell's delays by 5%, the partition's arcs too, so
+# the output arcs are written divided by these derates (early, late).
+set budget_view_derates {0.95 1.05}
 
 # FINISH
 # Fillers come in every threshold voltage, since each gap takes the implant

@@ -178,7 +178,8 @@ set spare_mix {
   aoi22 AOI22x1_ASAP7_75t_R  1
   oai22 OAI22x1_ASAP7_75t_R  1
   ao22  AO22x1_ASAP7_75t_R   2
-  flop  DFFHQNx1_ASAP7_75t_R 2
+  xor2  XOR2x1_ASAP7_75t_R   1
+  flop  SDFHx1_ASAP7_75t_R   2
   tiehi TIEHIx1_ASAP7_75t_R  1
   tielo TIELOx1_ASAP7_75t_R  1
 }

@@ -164,5 +164,6 @@ if {[info exists budget_view_setup_margin]} {
   file mkdir $views/budget
   puts [exec python3 [file join [file dirname [info script]] budget_view.py] $views/${design}_$corner.lib \
     --sdc $::env(SDC_FILE) --mean $mean --setup-margin $budget_view_setup_margin --hold-margin $budget_view_hold_margin \
+    --derate {*}$budget_view_derates \
     --keep {scan_in[*]} --keep {scan_out[*]} --name ${design}_budget_$corner --out $views/budget/${design}_$corner.lib]
 }

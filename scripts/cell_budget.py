@@ -17,6 +17,7 @@ ROLE_PREFIXES = [
     ("repeaters", ("load_slew", "max_length", "wire", "max_cap", "max_fanout")),
     ("repair", ("rebuffer", "remap", "split", "clone", "gate_clone", "sizeup", "pin_swap", "buffer")),
 ]
+SPARE = re.compile(r"^spare_\d+_")
 ROWS = [
     "logic from synthesis",
     "scan flops and clock gates",
@@ -24,6 +25,7 @@ ROWS = [
     "hold buffers",
     "repair and port buffers",
     "repeaters",
+    "spare cells",
     "taps",
 ]
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
@@ -81,8 +83,12 @@ def read_module(path, top):
 def role_of(name, master, macros, synthesized):
     if master in macros:
         return "macro"
+    if master.startswith("DECAP"):
+        return "decap"
     if PHYSICAL_ONLY.match(master):
         return "fill"
+    if SPARE.match(name):
+        return "spares"
     for role, prefixes in ROLE_PREFIXES:
         for prefix in prefixes:
             if name.startswith(prefix) and (role in ("taps", "clock tree") or re.fullmatch(r"\d+", name[len(prefix):])):
@@ -145,6 +151,7 @@ def main():
             "port buffers": "repair and port buffers",
             "repair": "repair and port buffers",
             "repeaters": "repeaters",
+            "spares": "spare cells",
             "taps": "taps",
         }.get(role)
         if row:
@@ -248,6 +255,7 @@ def main():
         print(f"cell_budget: {row:28s} {counts[row]:7d}")
     print(f"cell_budget: {'placed, taps included':28s} {placed:7d}")
     print(f"cell_budget: {'macros':28s} {sum(1 for r in roles.values() if r == 'macro'):7d}")
+    print(f"cell_budget: {'decap, apart from the above':28s} {sum(1 for r in roles.values() if r == 'decap'):7d}")
     print(f"cell_budget: hold buffers by the start and end of their chain")
     for (start, end), count in sorted(classes.items(), key=lambda item: -item[1]):
         print(f"cell_budget:   {start:22s} -> {end:34s} {count:6d}")

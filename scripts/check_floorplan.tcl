@@ -433,8 +433,10 @@ dict for {clock range} $chain_specs {
     incr chain_count
   }
 }
+# Spare flops stay out of the chains until a change wires them in.
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]
+      && ![regexp {^spare_\d+_flop_} [$inst getName]]} {
     fault "scan flop [$inst getName] is in no chain"
   }
 }

@@ -273,8 +273,18 @@ endef
 
 clock-report: clock-report-partition clock-report-top
 
+# The partition is timed from its clock pin, which the top's tree drives, so
+# its report reads the constraints without their driving cell. With the
+# driving cell the partition's mean insertion came out 22.6 ps later at SS
+# and 8.6 ps at FF, which the boundary report took for the partition's
+# registers in the top.
+PARTITION_PIN_SDC = $(CHECKS)/clock_report/$(PARTITION_NAME).pin.sdc
+
 clock-report-partition:
-	$(call clock_report,$(PARTITION_NAME),$(call check_layout,$(PARTITION_NAME)),$(PARTITION_MACRO_LEF),,$(PARTITION_SDC))
+	@mkdir -p $(CHECKS)/clock_report
+	sed '/^set_driving_cell/d' $(PARTITION_SDC) > $(PARTITION_PIN_SDC)
+	@! grep -q "set_driving_cell" $(PARTITION_PIN_SDC) || { echo "clock_report: FAIL: a driving cell stays in $(PARTITION_PIN_SDC)"; exit 1; }
+	$(call clock_report,$(PARTITION_NAME),$(call check_layout,$(PARTITION_NAME)),$(PARTITION_MACRO_LEF),,$(PARTITION_PIN_SDC))
 
 clock-report-top:
 	$(call clock_report,$(TOP_NAME),$(call check_layout,$(TOP_NAME)),$(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF),$(PARTITION_VIEW_LIB),$(TOP_SDC))
@@ -571,7 +581,7 @@ clock-gate-check-cases:
 # keep-out is the vertical channel with 10 um either side, over the whole
 # height, and its logic cells in the channels are measured but not held to
 # the distance.
-SPARE_MIX = inv=4,buf=2,nand2=3,nor2=2,aoi21=1,oai21=1,aoi22=1,oai22=1,ao22=2,flop=2,tiehi=1,tielo=1
+SPARE_MIX = inv=4,buf=2,nand2=3,nor2=2,aoi21=1,oai21=1,aoi22=1,oai22=1,ao22=2,xor2=1,flop=2,tiehi=1,tielo=1
 SPARE_ISLANDS_PARTITION = 20
 SPARE_ISLANDS_TOP = 16
 SPARE_DISTANCE_UM_PARTITION = 32

@@ -15,6 +15,7 @@ KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # Liberty) on the scan_in wires and the scan_en tree of the top, so they
 # count as inverters.
 BUFFER = re.compile(r"^(BUF|HB)")
+SPARE = re.compile(r"^spare_\d+_")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 KIT_OUTPUTS = {"CON", "GCLK", "H", "L", "Q", "QN", "SN", "Y"}
@@ -320,6 +321,7 @@ class Graph:
         self.drivers = collections.defaultdict(list)
         self.loads = collections.defaultdict(list)
         self.scan_flops = []
+        self.spares = 0
         self.block_instances = []
         for key, direction in level.ports.items():
             if direction in ("input", "inout"):
@@ -351,6 +353,12 @@ class Graph:
 
     def add_kit_cell(self, name, cell, pins):
         where = f"{self.level.name}: {name} ({cell})"
+
+        # An unused spare cell has every output open and stands outside the
+        # scan network. Once a change wires one in, it is read like any other.
+        if SPARE.match(name) and not any(pins.get(pin) for pin in KIT_OUTPUTS):
+            self.spares += 1
+            return
         for pin, bits in pins.items():
             if pin not in KIT_INPUTS and pin not in KIT_OUTPUTS:
                 raise Unusable(f"{where} has a pin {pin} of no known direction")
@@ -636,7 +644,7 @@ def main():
         level = graph.level
         held = f", {plural(len(graph.block_instances), 'partition')}" if graph.block_instances else ""
         print(f"{CHECK}: {level.name}: {level.path}, {len(level.instances)} instances, "
-              f"{plural(len(graph.scan_flops), 'scan flop')}{held}")
+              f"{plural(len(graph.scan_flops), 'scan flop')}{held}, {plural(graph.spares, 'unused spare cell')} left out")
 
         # SCAN_IN TO SI
         counts, block_pins, idle = follow_scan_inputs(graph, inputs[level.name], block_inputs, failures)

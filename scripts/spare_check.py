@@ -14,7 +14,7 @@ CHECK = "spare_check"
 # from the plan.
 FUNCTIONS = {
     "inv": "INVx2", "buf": "BUFx2", "nand2": "NAND2x1", "nor2": "NOR2x1", "aoi21": "AOI21x1", "oai21": "OAI21x1",
-    "aoi22": "AOI22x1", "oai22": "OAI22x1", "ao22": "AO22x1", "flop": "DFFHQNx1", "tiehi": "TIEHIx1",
+    "aoi22": "AOI22x1", "oai22": "OAI22x1", "ao22": "AO22x1", "xor2": "XOR2x1", "flop": "SDFHx1", "tiehi": "TIEHIx1",
     "tielo": "TIELOx1",
 }
 SPARE = re.compile(r"spare_(\d{2,})_(?:tie|([a-z][a-z0-9]*)_(\d+))")

@@ -24,7 +24,7 @@ name = "shift"
 sdc = ["constraints/filter_partition.shift.sdc"]
 
 # Port budgets of the partition, each group's largest delays as the top
-# delivered them at SS with 40 ps of margin, and the least delays as it
+# delivered them at SS with 20 ps of margin, and the least delays as it
 # delivered them at FF with at least 15 ps below (specification, Partition
 # budgets). Scan ports keep the shift share of the period in func, where
 # they carry no data.
@@ -41,27 +41,27 @@ input_ns = [0.045, 0.64]
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.015, 0.51]
+input_ns = [0.030, 0.51]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.040, 0.75]
+input_ns = [0.050, 0.75]
 
 [[timing.port]]
 name = ["pix_credit", "fill_credit"]
 modes = ["func"]
-output_ns = [0.0, 0.73]
+output_ns = [0.0, 0.69]
 
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
-output_ns = [0.0, 0.46]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.68]
+output_ns = [0.0, 0.64]
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -87,13 +87,13 @@ input_ns = [0.045, 4.0]
 [[timing.port]]
 name = ["fill_valid", "fill_credit"]
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.030, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.040, 4.0]
+input_ns = [0.050, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
