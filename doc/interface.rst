@@ -492,7 +492,9 @@ becomes undefined.
 
 The ring registers keep their values, except ``config_pending``
 (``status[1]``). Because the core has lost its copy of the configuration,
-``config_pending`` is set within 5 core cycles plus 3 ring cycles of the fall
+``config_pending`` is set at the second ``ring_clk`` edge after the core edge
+that follows the ports' fall (the third on a late resolution of the ring
+side's synchronizer), so within 5 core cycles plus 3 ring cycles of the fall
 of ``core_rst_n``, and stays set while ``core_rst_n`` is low.
 
 After ``core_rst_n`` rises, ``fill_ready`` rises within 8 core cycles. The

@@ -23,7 +23,7 @@ PARTITION_COPIES = 0 1 2 3
 project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
   check-scan-ports-top-cases boundary-report-maximums boundary-report-maximums-case boundary-report-output-case \
-  check-spares $(if $(GRADE),check-scan-ports)
+  check-spares check-scan-ports
 project-check-cases: check-scan-cases check-reset-cases flat-timing-cases clock-report-cases check-m7-tracks-cases \
   cell-budget-cases boundary-report-cases clock-gate-check-cases \
   check-strap-alignment-cases check-scan-ports-cases check-spares-cases
@@ -635,9 +635,10 @@ check-spares-cases:
 
 # RESET BOUNDARIES
 # A directed test on the RTL of the top: the fall of the core ports after
-# core_rst_n falls, config_pending over a core reset, and the first message
-# that the ring node takes after ring_rst_n rises, each also with the first
-# synchronizer stage resolving late (interface note, Resets).
+# core_rst_n falls, config_pending over a core reset, the first message that
+# the ring node takes after ring_rst_n rises, and a ring reset in the middle
+# of a message, each also with the first synchronizer stage resolving late
+# (interface note, Resets).
 RESET_BOUNDARIES = $(CHECKS)/reset_boundaries
 RESET_BOUNDARIES_TIMEOUT = 120
 reset_boundaries_sources = $(addprefix $(1)/,$(call clock_gate_json,d['files'])) tests/cells/ICGx2_ASAP7_75t_R.v \
@@ -651,22 +652,23 @@ reset-boundaries:
 	  grep "reset_boundaries: " $(RESET_BOUNDARIES)/run.log || tail -20 $(RESET_BOUNDARIES)/run.log; \
 	  test $$status -eq 0 && grep -q "^reset_boundaries: PASS" $(RESET_BOUNDARIES)/run.log
 
-# Bad input: a copy of the RTL with the patch below, in which the ring node
-# arms while its logic is still in reset, must fail the test on the line that
-# the patch's Expect line names.
-RESET_BOUNDARIES_CASE = ring_armed_in_reset
-reset_boundaries_case = $(RESET_BOUNDARIES)_case
+# Bad inputs: copies of the RTL, each with one patch below, must each fail
+# the test on the line that the patch's Expect line names. One node arms
+# while its logic is still in reset, one sets config_pending a ring edge
+# late, one takes a byte while its logic is in reset and one drops the pin
+# gate on ring_out_valid.
+RESET_BOUNDARIES_CASES = ring_armed_in_reset pending_set_late ring_byte_in_reset ring_out_ungated
 
 reset-boundaries-case:
-	@rm -rf $(reset_boundaries_case) && mkdir -p $(reset_boundaries_case) && cp -r rtl $(reset_boundaries_case)/
-	@patch -s -p1 -d $(reset_boundaries_case) < tests/cases/$(RESET_BOUNDARIES_CASE).patch \
-	  || { echo "reset_boundaries: $(RESET_BOUNDARIES_CASE) does not apply"; exit 1; }
-	@expect=$$(sed -n 's/^Expect: //p' tests/cases/$(RESET_BOUNDARIES_CASE).patch); \
-	  test -n "$$expect" || { echo "reset_boundaries: $(RESET_BOUNDARIES_CASE) has no Expect line"; exit 1; }; \
+	@rm -rf $(RESET_BOUNDARIES)_cases
+	@for case in $(RESET_BOUNDARIES_CASES); do \
+	  work=$(RESET_BOUNDARIES)_cases/$$case; mkdir -p $$work && cp -r rtl $$work/ \
+	    && patch -s -p1 -d $$work < tests/cases/$$case.patch || { echo "reset_boundaries: $$case does not apply"; exit 1; }; \
+	  expect=$$(sed -n 's/^Expect: //p' tests/cases/$$case.patch); \
+	  test -n "$$expect" || { echo "reset_boundaries: $$case has no Expect line"; exit 1; }; \
 	  status=0; timeout $(RESET_BOUNDARIES_TIMEOUT) \
-	  $(call sim_run_rtl,reset_boundaries_tb,$(call reset_boundaries_sources,$(reset_boundaries_case)),$(reset_boundaries_case)/run.log) \
-	  || status=$$?; \
-	  if [ $$status -eq 1 ] && grep -qF "$$expect" $(reset_boundaries_case)/run.log; then \
-	    echo "reset_boundaries refused $(RESET_BOUNDARIES_CASE): $$(grep -m1 -F "$$expect" $(reset_boundaries_case)/run.log)"; \
-	  else echo "reset_boundaries did not refuse $(RESET_BOUNDARIES_CASE) (exit $$status)"; \
-	    tail -5 $(reset_boundaries_case)/run.log; exit 1; fi
+	    $(call sim_run_rtl,reset_boundaries_tb,$(call reset_boundaries_sources,$$work),$$work/run.log) || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -qF "$$expect" $$work/run.log; then \
+	    echo "reset_boundaries refused $$case: $$(grep -m1 -F "$$expect" $$work/run.log)"; \
+	  else echo "reset_boundaries did not refuse $$case (exit $$status)"; tail -5 $$work/run.log; exit 1; fi; \
+	done

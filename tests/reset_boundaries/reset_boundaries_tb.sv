@@ -186,6 +186,7 @@ module reset_boundaries_tb;
     realtime     ready_time;
     logic [31:0] value;
     int          pending_fall_edge;
+    int          pending_edge;
     logic        pending_at_ready;
     string       pending_text;
 
@@ -202,7 +203,19 @@ module reset_boundaries_tb;
       force dut.u_reset_control.u_core_sync.stage1 = 1'b1;
     end
 
+    // The core clears its copy one edge after the ports fall, when the logic
+    // reset takes effect, and config_pending follows at the second ring edge
+    // after that, through the ring side's two-stage synchronizer.
     fork
+      begin
+        repeat (fall_edge + 1) @(posedge core_clk);
+        pending_edge = 0;
+        while (config_pending !== 1'b1 && pending_edge < 4) begin
+          @(posedge ring_clk);
+          pending_edge++;
+          @(negedge ring_clk);
+        end
+      end
       begin
         for (int edge_count = 1; edge_count <= 6; edge_count++) begin
           @(negedge core_clk);
@@ -232,6 +245,8 @@ module reset_boundaries_tb;
     check(value === 32'h3 && pending_rise_time > fall_time && pending_rise_time - fall_time <= PENDING_BOUND,
       $sformatf("%s: config_pending %s, bound %.3f ns, status %h at the first ring edge after the bound (%.3f ns)",
         name, pending_text, PENDING_BOUND, value, byte1_time - fall_time));
+    check(pending_edge == 2, $sformatf("%s: config_pending set at ring edge %0d after core edge %0d, expected 2 (4: not set)",
+      name, pending_edge, fall_edge + 1));
 
     ring_read(REGISTER_CONTROL, value);
     check(value === CONTROL_WRITTEN, $sformatf("%s: control reads %h, expected %h", name, value, CONTROL_WRITTEN));
@@ -299,6 +314,56 @@ module reset_boundaries_tb;
       $sformatf("%s: %0d bytes passed on, control %h, expected %s", name, passed, value, taken ? "taken" : "dropped"));
   endtask
 
+  // RING RESET IN A MESSAGE
+  // ring_rst_n falls 2 ns before the edge that samples byte 2 of a write of
+  // control and rises after held_edges ring edges. Held over one edge, the
+  // reset still goes through the synchronizer, but the node logic is in reset
+  // for one cycle only, after the synchronizer output has risen again.
+  task automatic ring_cut(input int held_edges, input bit late);
+    string       name;
+    int          fall_edge;
+    int          expected_fall;
+    int          passed;
+    logic [31:0] value;
+
+    name = $sformatf("ring reset in a message, held %0d edge%s%s", held_edges, held_edges == 1 ? "" : "s",
+      late ? ", late resolution" : "");
+    expected_fall = late ? 3 : 2;
+    fall_edge = 0;
+    ring_bytes.delete();
+
+    fork
+      ring_send(COMMAND_WRITE, REGISTER_CONTROL, CONTROL_WRITTEN);
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        if (late) begin
+          force dut.u_reset_control.u_ring_sync.stage1 = 1'b1;
+        end
+        for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+          @(negedge ring_clk);
+          if (late && edge_count == 1) begin
+            release dut.u_reset_control.u_ring_sync.stage1;
+          end
+          if (edge_count == held_edges) begin
+            ring_rst_n = 1'b1;
+          end
+          if (ring_out_valid === 1'b0 && fall_edge == 0) fall_edge = edge_count;
+        end
+      end
+    join
+    repeat (3) @(negedge ring_clk);
+    passed = ring_bytes.size();
+
+    // Only the bytes sampled before the fall edge go out.
+    check(fall_edge == expected_fall, $sformatf("%s: ring_out_valid falls at ring edge %0d, expected %0d",
+      name, fall_edge, expected_fall));
+    ring_read(REGISTER_CONTROL, value);
+    check(passed == expected_fall + 1 && value === CONTROL_RESET,
+      $sformatf("%s: %0d bytes passed on, expected %0d, control %h, expected %h",
+        name, passed, expected_fall + 1, value, CONTROL_RESET));
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] return_stalls;
@@ -334,6 +399,9 @@ module reset_boundaries_tb;
     ring_release(1'b1, 5, 1'b0);
     ring_release(1'b1, 6, 1'b1);
     ring_release(1'b1, 7, 1'b1);
+    ring_cut(4, 1'b0);
+    ring_cut(4, 1'b1);
+    ring_cut(1, 1'b0);
     finish_run();
   end
 
