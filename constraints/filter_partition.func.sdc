@@ -29,9 +29,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # the top's required times ask of each output group. Each minimum input delay
 # keeps at least 15 ps below the earliest arrival that the top delivered at
 # FF. Each minimum output delay holds the pins at least 10 ps beyond the
-# time that the top's hold checks need, and 15 ps short of the earliest
-# output of the partition itself at FF, since the top's flow times the
-# partition by these budgets and would buffer any pin held shorter. The
+# time that the top's hold checks need, and leaves the partition's own
+# earliest output at FF its 15 ps hold margin, since the top's flow times
+# the partition by these budgets and would buffer any pin held shorter. The
 # boundary report measures them all on the top's routed layout, and the
 # specification derives the figures.
 source /opt/signoff/sdc.tcl
@@ -43,7 +43,7 @@ set_input_delay {*}$outside -min 30 [get_ports {pix_valid pix_data[*]}]
 set_input_delay {*}$outside -max 640 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
 set_input_delay {*}$outside -min 45 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
 set_output_delay {*}$outside -max 690 [get_ports {pix_credit fill_credit}]
-set_output_delay {*}$outside -min -15 [get_ports {pix_credit fill_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_credit fill_credit}]
 
 # FILL
 set_input_delay {*}$outside -max 750 [get_ports {fill_row[*] fill_texel[*]}]
@@ -55,7 +55,7 @@ set_input_delay {*}$outside -min 30 [get_ports {fill_valid}]
 set_output_delay {*}$outside -max 420 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -max 640 [get_ports {stat_conflict}]
-set_output_delay {*}$outside -min -30 [get_ports {stat_conflict}]
+set_output_delay {*}$outside -min -15 [get_ports {stat_conflict}]
 
 # RESET
 set_input_delay {*}$outside -max 360 [get_ports {core_rst_n}]

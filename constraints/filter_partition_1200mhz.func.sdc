@@ -30,9 +30,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # output group, both from the partition's mean clock arrival. Each minimum
 # input delay keeps at least 10 ps below the earliest arrival that the top
 # delivered at FF. Each minimum output delay holds the pins at least 10 ps
-# beyond the time that the top's hold checks need, and 15 ps short of the
-# earliest output of the partition itself at FF, since the top's flow times
-# the partition by these budgets and would buffer any pin held shorter. The
+# beyond the time that the top's hold checks need, and leaves the
+# partition's own earliest output at FF its 15 ps hold margin, since the
+# top's flow times the partition by these budgets and would buffer any pin
+# held shorter. The
 # boundary report measures them all on the top's routed layout, and the
 # specification derives the figures.
 source /opt/signoff/sdc.tcl
@@ -44,7 +45,7 @@ set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*]}]
 set_input_delay {*}$outside -max 610 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
 set_input_delay {*}$outside -min 15 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
 set_output_delay {*}$outside -max 670 [get_ports {pix_credit fill_credit}]
-set_output_delay {*}$outside -min -15 [get_ports {pix_credit fill_credit}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_credit fill_credit}]
 
 # FILL
 set_input_delay {*}$outside -max 650 [get_ports {fill_row[*] fill_texel[*]}]
@@ -56,7 +57,7 @@ set_input_delay {*}$outside -min 15 [get_ports {fill_valid}]
 set_output_delay {*}$outside -max 550 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -max 570 [get_ports {stat_conflict}]
-set_output_delay {*}$outside -min -30 [get_ports {stat_conflict}]
+set_output_delay {*}$outside -min -15 [get_ports {stat_conflict}]
 
 # RESET
 set_input_delay {*}$outside -max 380 [get_ports {core_rst_n}]

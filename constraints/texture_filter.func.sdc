@@ -76,6 +76,20 @@ set_input_delay {*}$core_outside -max 363.6 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 363.6 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# Case analysis holds scan_en low in this mode, so every scan flop takes its
+# functional input, no value from a core scan_in port reaches a register,
+# and the core scan_out ports carry chain ends that the tester samples only
+# while shifting. Setup from and to those ports is false, and their hold
+# stays checked. The ports on the east edge reach the west partitions'
+# chains over some 300 um, and a top repaired on the partition's budget views
+# missed them by 29.4 ps on its global routes.
+# scripts/scan_port_check.py proves on both levels' netlists that scan_in
+# drives only SI pins, that scan_out is driven only by chain-end flops and
+# that every SE pin follows scan_en (make check-scan-ports). Shift mode times
+# these ports with their own budget.
+set_false_path -setup -from $core_scan_inputs
+set_false_path -setup -to $core_scan_outputs
 set_input_delay {*}$ring_outside -max 1600 [get_ports {scan_in[75]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[75]}]
 set_output_delay {*}$ring_outside -max 1600 [get_ports {scan_out[75]}]

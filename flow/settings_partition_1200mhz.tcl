@@ -18,11 +18,6 @@ set threshold_plan {
   datapath      {u_texel_crossbar.* u_interpolator.*} {*} 25
 }
 
-# BUDGET VIEWS
-# The grade's top keeps 15 ps of hold margin of its own, more than the
-# boundary report's 10 ps.
-set budget_view_hold_margin 0
-
 # DECAP
 # The grade's partition draws 8.54 mW in its clock network and registers.
 set decap_target_pf 73

@@ -13,9 +13,17 @@ set partition_views $partition_dir/views
 set macro_lefs [list $platform/lef/fakeregfile_64x64.lef $partition_views/filter_partition.lef]
 set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/budget/filter_partition_ss.lib]
 set fast_macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/budget/filter_partition_ff.lib]
+
+# A report that times the layout on the partition's own views sets
+# PARTITION_VIEW_KIND to real.
+if {[info exists ::env(PARTITION_VIEW_KIND)] && $::env(PARTITION_VIEW_KIND) eq "real"} {
+  set macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ss.lib]
+  set fast_macro_libs [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_ff.lib]
+}
 set view_macro_libs {}
-foreach corner {ss tt ff} {
-  dict set view_macro_libs $corner [list $platform/lib/NLDM/fakeregfile_64x64.lib $partition_views/filter_partition_$corner.lib]
+foreach view_corner {ss tt ff} {
+  dict set view_macro_libs $view_corner [list $platform/lib/NLDM/fakeregfile_64x64.lib \
+    $partition_views/filter_partition_$view_corner.lib]
 }
 set macro_gds [list $partition_dir/final.gds]
 # The SRAMs of the kit have no layout, at the top nor inside the partition
@@ -236,8 +244,12 @@ set clock_late_groups {
 }
 
 # TIMING REPAIR
+# Flat timing counts the input ports from the mean over the partitions'
+# registers too, which came up to 82 ps earlier at SS than the clock of the
+# fill input registers, and a fill input missed hold there by 2.8 ps with a
+# hold margin of 5 ps. The top keeps 15 ps.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 15
 set slvt_cap_pct 25.0
 set repair_setup $router_repair_setup(top)
 

@@ -44,13 +44,6 @@ set power_path_depth 32
 # since the threshold plan after the ECO gives that class its SLVT cells.
 set route_setup_gate -40
 
-# TIMING REPAIR
-# Flat timing counts the input ports from the mean over the partitions'
-# registers too, which at FF came 4.5 ps earlier than the top's own mean,
-# and two request inputs missed hold there by 1.0 ps with the top's 5 ps
-# margin. The grade's top keeps 15 ps.
-set hold_margin 15
-
 # CHANNEL REPEATERS
 # Cells that repair leaves over a partition, and repeaters in the vertical
 # channel, which the tree takes for its trunk, go to the horizontal channel

@@ -152,8 +152,8 @@ report_clock_latency > $views/${design}_${corner}_clock.rpt
 # partition's budgets, from the mean clock arrival at its registers, so that
 # its placement and repair work to the budgets rather than to this layout.
 # The copy carries the boundary report's margins (see the settings). The
-# scan ports keep their arcs, since their budgets in func only hold the shift
-# share of the period.
+# scan ports take their budgets too: the top makes setup from and to its core
+# scan ports false, so only their minimums bind there.
 if {[info exists budget_view_setup_margin]} {
   set arrivals {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -165,5 +165,5 @@ if {[info exists budget_view_setup_margin]} {
   puts [exec python3 [file join [file dirname [info script]] budget_view.py] $views/${design}_$corner.lib \
     --sdc $::env(SDC_FILE) --mean $mean --setup-margin $budget_view_setup_margin --hold-margin $budget_view_hold_margin \
     --derate {*}$budget_view_derates \
-    --keep {scan_in[*]} --keep {scan_out[*]} --name ${design}_budget_$corner --out $views/budget/${design}_$corner.lib]
+    --name ${design}_budget_$corner --out $views/budget/${design}_$corner.lib]
 }

@@ -400,8 +400,10 @@ boundary-report: clock-report-partition
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary/FF.log 2>&1 || { tail -5 $(CHECKS)/boundary/FF.log; exit 1; }
 	grep "^boundary_report" $(CHECKS)/boundary/FF.log
 
-# A result minimum output delay of 5 ps, which holds the pins 3 ps after the
-# mean, must fail against the top's hold checks on the same layouts.
+# A result minimum output delay of 40 ps, which lets the pins change 32 ps
+# before the mean, must fail against the top's hold checks on the same
+# layouts. A minimum of 5 ps did not fail once the top's flow was repaired
+# on the budget views, which hold its staging registers clear of the pins.
 .PHONY: boundary-report-output-case
 boundary-report-output-case: PNR_THREADS = $(CHECK_THREADS)
 boundary-report-output-case: clock-report-partition
@@ -411,8 +413,8 @@ boundary-report-output-case: clock-report-partition
 	  BOUNDARY_PARTITION_CLOCKS=$(CHECKS)/clock_report/$(PARTITION_NAME).FF.rpt BOUNDARY_REPORT=$(CHECKS)/boundary_cases/output.rpt \
 	  $(PNR) scripts/boundary_report.tcl > $(CHECKS)/boundary_cases/output.log 2>&1 || status=$$?; \
 	  grep "^boundary_report" $(CHECKS)/boundary_cases/output.log; \
-	  test $$status -eq 1 && grep -q "FAIL: result pins must hold until .* and their minimum output delay of 5 ps holds them 3.0 ps" $(CHECKS)/boundary_cases/output.log
-	@echo "boundary_report refused a result minimum output delay of 5 ps"
+	  test $$status -eq 1 && grep -q "FAIL: result pins must hold until .* and their minimum output delay of 40 ps holds them -32.0 ps" $(CHECKS)/boundary_cases/output.log
+	@echo "boundary_report refused a result minimum output delay of 40 ps"
 
 .PHONY: boundary-report-maximums boundary-report-maximums-case
 boundary-report-maximums: PNR_THREADS = $(CHECK_THREADS)
@@ -498,8 +500,9 @@ view-check: views-top
 	done
 
 # Bad input: a view of the top timed on the flow's own extraction, which was
-# up to 17.5 ps optimistic at SS on req_valid (22.8 ps at FF), must fail the
-# check.
+# up to 17.5 ps optimistic at SS on req_valid (22.8 ps at FF) in release 1.1
+# and 12.5 ps on ring_out_data[7] in the grade of release 1.3, must fail the
+# check on some port.
 VIEW_CASE = $(CHECKS)/view_cases
 view-check-flow-view-case: PNR_THREADS = $(CHECK_THREADS)
 view-check-flow-view-case: $(TOP)/final.odb
@@ -510,7 +513,7 @@ view-check-flow-view-case: $(TOP)/final.odb
 	DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) \
 	$(PNR) flow/views.tcl > $(VIEW_CASE)/views_ss.log 2>&1 || { tail -20 $(VIEW_CASE)/views_ss.log; exit 1; }
 	@status=0; ( $(call view_compare,SS,$(VIEW_CASE)/texture_filter_ss.lib,$(VIEW_CASE)) ) > $(VIEW_CASE)/check.log 2>&1 || status=$$?; \
-	  test $$status -eq 1 && grep -q "req_valid .* FAIL: view optimistic" $(VIEW_CASE)/check.log \
+	  test $$status -eq 1 && grep -q " FAIL: view optimistic" $(VIEW_CASE)/check.log \
 	  || { echo "view_check did not refuse the view on the flow's extraction (status $$status)"; tail -5 $(VIEW_CASE)/check.log; exit 1; }
 	@echo "view_check refused the view timed on the flow's own extraction"
 
@@ -672,3 +675,23 @@ reset-boundaries-case:
 	    echo "reset_boundaries refused $$case: $$(grep -m1 -F "$$expect" $$work/run.log)"; \
 	  else echo "reset_boundaries did not refuse $$case (exit $$status)"; tail -5 $$work/run.log; exit 1; fi; \
 	done
+
+# PATH CLASSES
+# Setup at SS and hold at FF by path class on the final layout, timed on
+# sign-off's parasitics, the top on the partition's own views. A report for
+# the records, not a check.
+CLASS_SLACK_LIMIT = 200
+path_classes = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=$(call layout_settings,$(1)) \
+  SDC_FILE=constraints/$(1).func.sdc DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) PARTITION_VIEW_KIND=real \
+  CLASS_DB=$(BUILD)/$(1)/final.odb CLASS_SPEF=$(call check_spef,$(1),SS) CLASS_SLACK_LIMIT=$(CLASS_SLACK_LIMIT) \
+  CLASS_REPORT=$(CHECKS)/path_classes/$(1).rpt $(PNR) scripts/path_classes.tcl
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CHECKS)/path_classes
+	$(call path_classes,$(PARTITION_NAME)) > $(CHECKS)/path_classes/$(PARTITION_NAME).log 2>&1 \
+	  || { tail -5 $(CHECKS)/path_classes/$(PARTITION_NAME).log; exit 1; }
+	grep "^path_classes" $(CHECKS)/path_classes/$(PARTITION_NAME).log
+	$(call path_classes,$(TOP_NAME)) > $(CHECKS)/path_classes/$(TOP_NAME).log 2>&1 \
+	  || { tail -5 $(CHECKS)/path_classes/$(TOP_NAME).log; exit 1; }
+	grep "^path_classes" $(CHECKS)/path_classes/$(TOP_NAME).log

@@ -81,53 +81,63 @@ proc matches {name patterns} {
 }
 
 set limit $::env(CLASS_SLACK_LIMIT)
-set paths [find_timing_paths -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
-set rows {}
-foreach path $paths {
-  set start [point_name [get_property $path startpoint]]
-  set end [point_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  foreach {class start_patterns end_patterns} $classes($level) {
-    if {[matches $start $start_patterns] && [matches $end $end_patterns]} {
-      break
+set channel [open $::env(CLASS_REPORT) w]
+
+# Setup at the slow corner, then hold at the fast one.
+foreach {check_kind delay scene} {setup max slow hold min fast} {
+  array unset worst
+  array unset example
+  array unset worst_path
+  array unset count
+  array unset failing
+  array unset shown
+  set paths [find_timing_paths -path_delay $delay -scene $scene -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]
+  foreach path $paths {
+    set start [point_name [get_property $path startpoint]]
+    set end [point_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    foreach {class start_patterns end_patterns} $classes($level) {
+      if {[matches $start $start_patterns] && [matches $end $end_patterns]} {
+        break
+      }
+    }
+    if {![info exists worst($class)] || $slack < $worst($class)} {
+      set worst($class) $slack
+      set example($class) "$start -> $end"
+      set worst_path($class) $path
+    }
+    incr count($class)
+    if {$slack < 0} {
+      incr failing($class)
     }
   }
-  if {![info exists worst($class)] || $slack < $worst($class)} {
-    set worst($class) $slack
-    set example($class) "$start -> $end"
-    set worst_path($class) $path
-  }
-  incr count($class)
-  if {$slack < 0} {
-    incr failing($class)
-  }
-}
 
-set channel [open $::env(CLASS_REPORT) w]
-set header [format "%s: setup at SS, parasitics from %s, endpoints with slack under %s ps" $check $parasitics $limit]
-puts $header
-puts $channel $header
-foreach {class - -} $classes($level) {
-  if {![info exists worst($class)] || [info exists shown($class)]} {
-    continue
+  set header [format "%s: %s at %s, parasitics from %s, endpoints with slack under %s ps" $check $check_kind \
+    [string toupper [expr {$scene eq "slow" ? "ss" : "ff"}]] $parasitics $limit]
+  puts $header
+  puts $channel $header
+  foreach {class - -} $classes($level) {
+    if {![info exists worst($class)] || [info exists shown($class)]} {
+      continue
+    }
+    set shown($class) 1
+    set failed [expr {[info exists failing($class)] ? $failing($class) : 0}]
+    set line [format "%s: %-18s worst %7.1f ps  endpoints %5d  failing %5d  %s" $check $class $worst($class) \
+      $count($class) $failed $example($class)]
+    puts $line
+    puts $channel $line
   }
-  set shown($class) 1
-  set failed [expr {[info exists failing($class)] ? $failing($class) : 0}]
-  set line [format "%s: %-18s worst %7.1f ps  endpoints %5d  failing %5d  %s" $check $class $worst($class) \
-    $count($class) $failed $example($class)]
-  puts $line
-  puts $channel $line
-}
 
-# The worst path of each class in full.
-foreach class [lsort [array names worst_path]] {
-  set path $worst_path($class)
-  puts $channel "\n$class"
-  report_checks -path_delay max -scene slow -from [get_property $path startpoint] -to [get_property $path endpoint] \
-    -format full_clock_expanded -fields {slew cap fanout} > $::env(CLASS_REPORT).path
-  set detail [open $::env(CLASS_REPORT).path]
-  puts $channel [read $detail]
-  close $detail
+  # The worst path of each class in full.
+  foreach class [lsort [array names worst_path]] {
+    set path $worst_path($class)
+    puts $channel "\n$check_kind: $class"
+    report_checks -path_delay $delay -scene $scene -from [get_property $path startpoint] -to [get_property $path endpoint] \
+      -format full_clock_expanded -fields {slew cap fanout} > $::env(CLASS_REPORT).path
+    set detail [open $::env(CLASS_REPORT).path]
+    puts $channel [read $detail]
+    close $detail
+  }
 }
-file delete $::env(CLASS_REPORT).path
+file delete -force $::env(CLASS_REPORT).path
 close $channel

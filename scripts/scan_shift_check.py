@@ -5,6 +5,7 @@ from pathlib import Path
 import gate_sim
 
 CHECK = "scan_shift_check"
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+$")
 
 
 # CHAIN LISTS
@@ -165,12 +166,19 @@ def main():
                 instance_module[name] = modules[cell]
         cells = {}
         scan_cells = set()
+        spare_flops = 0
         for instance, module in instance_module.items():
             for cell, name, connections in module.instances:
                 if cell in modules:
                     continue
                 output = "QN" if "QN" in connections else "Q" if "Q" in connections else None
                 cells[(instance, name)] = (cell, output)
+
+                # An unused spare flop, with its output open, stays out of
+                # the chains until a change wires it in.
+                if SPARE_FLOP.match(name) and output is None:
+                    spare_flops += 1
+                    continue
                 if "SI" in connections:
                     scan_cells.add((instance, name))
         listed = set()
@@ -208,7 +216,8 @@ def main():
     except (OSError, ValueError, LookupError) as error:
         gate_sim.fail(CHECK, str(error))
 
-    print(f"{CHECK}: {len(chains)} chains, {len(listed)} flops, {cycles} shift cycles at {args.period_ns} ns")
+    print(f"{CHECK}: {len(chains)} chains, {len(listed)} flops, {cycles} shift cycles at {args.period_ns} ns, "
+          f"{spare_flops} unused spare flops left out")
     passed, verdict = gate_sim.simulate(args.sim, models + args.netlist + [str(bench)],
                                         "scan_shift_bench", work, "SCAN SHIFT")
     log = (work / "sim.log").read_text()

@@ -47,16 +47,28 @@ if {$source eq "flat"} {
   }
 
   # Parasitics of another layout leave drivers without wires, and the flat
-  # slack would read better than the layout's.
+  # slack would read better than the layout's. The open outputs of unused
+  # spare cells have no wire, and are counted apart.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     fail "the parasitic annotation report was not read: $text"
   }
+  set spares 0
+  foreach line [split $text "\n"] {
+    set pin [string trim $line]
+    if {[regexp {(^|/)spare_\d+_[a-z0-9]+_\d+/[A-Z]+$} $pin]} {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        incr spares
+      }
+    }
+  }
+  set unannotated [expr {$unannotated - $spares}]
   set nets [llength [get_nets -hierarchical *]]
-  puts "$check: $unannotated of $nets nets without parasitics, $partial in part"
+  puts "$check: $unannotated of $nets nets without parasitics, $partial in part, and $spares open outputs of spare cells"
   if {$partial > 0 || $unannotated > 0.01 * $nets} {
     fail "the parasitics do not belong to these netlists: $unannotated drivers without and $partial with part of their wires"
   }

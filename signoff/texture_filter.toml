@@ -85,3 +85,13 @@ reason = "the counter snapshot is held from the acknowledge toggle until the nex
 what = "unread_input"
 names = ["req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[122]", "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]", "req_data[186]", "req_data[187]", "req_data[188]", "req_data[189]", "req_data[190]", "req_data[191]", "req_data[250]", "req_data[251]", "req_data[252]", "req_data[253]", "req_data[254]", "req_data[255]"]
 reason = "the six reserved bits of each pixel, which the top replaces with the quad slot on the way to the partition"
+
+# In func the core scan_in ports hold still, since scan_en keeps every scan
+# flop on its functional input, and the constraints make setup from them
+# false, which the crossings check reads as asynchronous.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func"]
+reason = "core scan ports, static in func: they reach only SI pins of the partitions' first chain flops, which scan_en held low deselects (scripts/scan_port_check.py, make check-scan-ports); shift mode times them at 100 MHz"

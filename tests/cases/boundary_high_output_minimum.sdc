@@ -51,7 +51,7 @@ set_input_delay {*}$outside -min 15 [get_ports {fill_valid}]
 
 # RESULT AND STATUS
 set_output_delay {*}$outside -max 550 [get_ports {res_valid res_quad[*] res_data[*]}]
-set_output_delay {*}$outside -min 5 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -min 40 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -max 570 [get_ports {stat_conflict}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_conflict}]
 

@@ -103,7 +103,7 @@ def scan_nets(text, module, block, pin):
 def chain_to_partition(module, text, port, targets):
     following = {}
     for cell, name, connections in module.instances:
-        if cell.startswith(BUFFERS + INVERTERS) and connections.get("A"):
+        if cell.startswith(BUFFERS + INVERTERS) and connections.get("A") and connections.get("Y"):
             following.setdefault(net_name(connections["A"]), []).append(net_name(connections["Y"]))
     for match in ASSIGN.finditer(text):
         following.setdefault(reference(match.group(4)), []).append(reference(match.group(2)))
