@@ -13,8 +13,11 @@ top's timing views on sign-off's parasitics and the view check, and rows 28
 to 37 from a review of the clock arrival plan and the changed partition
 port minimums of release 1.1, rows 38 to 45 from a review of the 1.2 GHz
 grade's threshold plan, clock arrival and partition budgets, and rows 46 to
-48 from a review of the grade's channel repeater placement. No limit was
-eased to close any of them.
+48 from a review of the grade's channel repeater placement. Rows 49 to 61
+come from a review of release 1.3's decap plan, spare plan, 1.1 GHz partition
+budgets and budget views against the requirements, and rows 62 to 64 from a
+reading of the RTL against the interface note at three reset boundaries. No
+limit was eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +488,140 @@ eased to close any of them.
      - minor
      - Added to the table and the text below it.
      - None.
+   * - 49
+     - The budget views counted the partition's budgets from the mean clock
+       arrival without the driving cell of its constraints (161.9 ps at SS),
+       the boundary report from sign-off's clock report with it (183.0 ps).
+       A top closed on the views then kept 5.6 ps on the credits and 8.1 ps
+       on the status at SS in the boundary report, which asks for 10 ps,
+       and the report read every input arrival about 21 ps early.
+     - serious
+     - The partition's clock report, which the boundary report reads, now
+       times the partition without the driving cell, from its clock pin as
+       the top drives it (22.6 ps less at SS, 8.6 ps at FF on the release
+       1.1 layout). The 1.1 GHz budgets were derived again in that frame,
+       with a margin of 20 ps.
+     - ``make boundary-report boundary-report-maximums`` on both grades
+       (project checks of this release).
+   * - 50
+     - The cell count failed on every build with spares: 380 cells of no
+       known role in the partition.
+     - serious
+     - Spare cells and decap are roles of their own, counted apart.
+     - ``make cell-budget``; ``make cell-budget-cases`` still refuses an
+       unnamed cell.
+   * - 51
+     - The scan port check stopped on the first spare buffer, whose output
+       is open ("does not connect exactly the pins A, Y"), at both levels and
+       in CI's bad cases. Found by running it, not by the review.
+     - serious
+     - An unused spare, with every output open, is left out and counted. A
+       spare that a change wires in is read like any other cell.
+     - ``make check-scan-ports check-scan-ports-cases``.
+   * - 52
+     - The 1.1 GHz ``scan_in`` minimum of 0 kept only 12.4 ps below the
+       earliest arrival, under the rule's 15 ps, and the views leave the scan
+       arcs as the layout gives them.
+     - minor
+     - Counted from the pin, the earliest arrival is 21.0 ps, so 0 keeps the
+       rule.
+     - ``make boundary-report`` (scan group).
+   * - 53
+     - The views made the input checks constants, so a slow edge at a pin
+       cost the top nothing: the top drove fill pins with 76 and 139 ps
+       edges, where the real setup is 21 to 24 ps later than at 20 ps.
+     - minor
+     - The input tables keep their slope and are moved to the budget at a
+       20 ps slew, as the output tables are.
+     - Budget view logs; flat timing of this release.
+   * - 54
+     - The top derates the view's clock-to-output arcs by 5% like any cell,
+       which added 17 to 30 ps to the output budgets' margins at SS.
+     - minor
+     - The output arcs are written divided by the top's derates.
+     - Budget view logs.
+   * - 55
+     - The view's own check, which lists a layout that misses its budget,
+       compared against the budget with the margins, so it missed a
+       partition up to 20 ps short.
+     - minor
+     - It compares against the budget alone.
+     - Budget view logs (no arc listed in this release).
+   * - 56
+     - The top's 1,071 cells in the channels (first build) lie 100 to 141 um from the
+       nearest spare, against 50 um in the bands.
+     - minor
+     - Open. The channels are kept for repeaters and clock buffers, and a
+       change there reaches a band's island. The check measures and prints
+       the figure.
+     - ``make check-spares``.
+   * - 57
+     - The spare flops had no scan input, so a change that used one would
+       leave a register out of every chain.
+     - minor
+     - The spare flops are SDFHx1 with the scan input and enable tied low.
+     - ``make check-spares`` (mix).
+   * - 58
+     - The island held no arithmetic cell, while 8% of the partition is XOR,
+       XNOR and adder cells.
+     - minor
+     - One XOR2x1 an island.
+     - ``make check-spares`` (mix).
+   * - 59
+     - The decap targets leave out the SRAMs' charge, 15.6 pC a cycle for a
+       partition's banks, more than its clock network and registers draw.
+     - minor
+     - Stated in the specification (Decap): the SRAMs' power is assumed and
+       their views typical, so the targets are a floor.
+     - None. Dynamic drop is not analyzed.
+   * - 60
+     - The specification gave the partition's island pitch as 21.8 um (the
+       grid gives 22.7 um), cited a record that did not exist yet, and still
+       said that the grade's flow did not steer the top toward the budgets.
+     - minor
+     - Texts corrected.
+     - None.
+   * - 61
+     - The first minimum output delays of release 1.3 held the credits 23 ps,
+       and the grade's partition then had +1.4 ps of setup and +4.3 ps of
+       hold on them, since its hold buffers lay on the setup path. Found by
+       the grade's build.
+     - minor
+     - Credits 0 and status -15 ps, which the top needs for no time.
+     - Grade partition build of this release.
+   * - 62
+     - ``core_rst_n`` falling inside the setup window of the first
+       synchronizer stage and resolving late: ``req_ready``, ``fill_ready``
+       and ``ret_valid`` fall at the fourth ``core_clk`` edge, while the
+       interface note said the second or third.
+     - minor
+     - Note corrected: the third edge, the fourth on a late resolution,
+       since the three ports are registers cleared by the synchronizer's
+       output. The locked testbench expects them low by the third edge and
+       never resolves late.
+     - ``make reset-boundaries`` (normal and forced late resolution).
+   * - 63
+     - After ``ring_rst_n`` rises, ``ring_in_valid`` low at the first three
+       ``ring_clk`` edges does not count, and a message that starts at the
+       fourth is dropped whole. The note said any low cycle counted.
+     - minor
+     - Note corrected: a low counts from the fourth edge (the fifth on a
+       late resolution), so a first message starts at the sixth edge at the
+       earliest. The testbench's model already arms from the fourth edge but
+       never sends a message there.
+     - ``make reset-boundaries`` (messages at edges 4 to 7).
+   * - 64
+     - A core reset alone sets ``config_pending`` until the core has its
+       configuration again, while the note defined it only for a write or a
+       ring reset.
+     - minor
+     - Note corrected, with the edge at which it sets and the fall after
+       ``req_ready``. The testbench never reads the status in that window.
+       The directed test's first form missed three RTL changes tried
+       against it (the ring-side synchronizer of the request removed from
+       ``config_pending``, the ring node's byte valid no longer gated by its
+       reset, the pin gate on ``ring_out_valid`` removed). It now checks the
+       exact ring edge of the set and a ring reset in the middle of a
+       message, and each change is a bad case that it refuses.
+     - ``make reset-boundaries reset-boundaries-case`` (27 checks, four
+       patched copies refused).

@@ -369,6 +369,92 @@ SRAM, scaled from the main build by the clock. The static IR drop is
 0.47% in a partition and 1.57% at the top (VSS; VDD 1.37%), against the same split of 1.0% and
 2.0%, and rests on the same assumed bumps.
 
+Partition budgets, spare cells and decap
+----------------------------------------
+
+The partition's port budgets are a contract at both grades: the top's flow
+times the partition by budget views that give them, and the boundary report
+holds every top layout to them on sign-off's parasitics (specification,
+Partition ports and Budget views). A cluster that places the partition
+elsewhere must keep them. They count from the mean clock arrival at the
+partition's registers, measured from its clock pin (155.0 ps at SS and 94.3
+ps at FF at 1.1 GHz on the flow's extraction of this release's layout).
+
+.. list-table:: Partition budgets (ps)
+   :header-rows: 1
+
+   * - Group
+     - 1.1 GHz, maximum / minimum
+     - 1.2 GHz, maximum / minimum
+   * - ``pix_valid``, ``pix_data`` in
+     - 560 / 30
+     - 570 / 15
+   * - ``fill_row``, ``fill_texel`` in
+     - 750 / 50
+     - 650 / 25
+   * - ``fill_valid`` in
+     - 510 / 30
+     - 520 / 15
+   * - ``cfg_*`` in
+     - 640 / 45
+     - 610 / 15
+   * - ``core_rst_n`` in
+     - 360 / 0
+     - 380 / 0
+   * - ``res_*`` out
+     - 420 / -30
+     - 550 / -30
+   * - ``pix_credit``, ``fill_credit`` out
+     - 690 / 0
+     - 670 / 0
+   * - ``stat_conflict`` out
+     - 640 / -15
+     - 570 / -15
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 40% of the period / 0
+     - 40% of the period / 0 (``scan_in`` -15)
+
+Both levels hold spare islands for metal-only changes, each of 22 cells
+(four INVx2, two BUFx2, three NAND2x1, two NOR2x1, one each of AOI21x1,
+OAI21x1, AOI22x1, OAI22x1 and XOR2x1, two AO22x1, two SDFHx1, one TIEHIx1 and
+one TIELOx1) and a tie cell that ties every input low. The partition has 20
+islands on a 5 by 4 grid between its bank columns, the top 16 in its bands,
+none in the channels. A change finds them by name: ``spare_<island>_<kind>_<n>``,
+with the island's tie ``spare_<island>_tie`` on the net
+``spare_<island>_inputs``. It cuts a spare's inputs off that net on the
+routing layers and wires them, and its output, to the logic. The flops hang
+on the core clock tree and are outside the chains, with scan input and
+enable tied low.
+
+Decap stands before detailed routing near the clock buffers, clock gates and
+SRAM pins, in at most half of the free sites of each 5 um bin, so every
+region keeps room for ECO cells. The decap cells are in the netlists, for
+LVS, and FIXED in the DEF.
+
+.. list-table:: Decap and spares by level, this release's layouts (capacitance estimated from the cells' fins)
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Decap
+     - Spare cells and ties
+   * - Partition, 1.1 GHz
+     - 15,304
+     - 59.1 pF
+     - 440 and 20
+   * - Top, 1.1 GHz
+     - 11,695
+     - 52.0 pF
+     - 352 and 16
+   * - Partition, 1.2 GHz
+     - 15,089
+     - 57.1 pF
+     - 440 and 20
+   * - Top, 1.2 GHz
+     - 11,240
+     - 50.0 pF
+     - 352 and 16
+
 Known limits
 ------------
 

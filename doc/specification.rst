@@ -116,15 +116,17 @@ A core reset alone drops every quad and fill in flight, returns no quad for
 them, clears the stall counters and leaves every texel slot undefined,
 including the slots of a fill that was partly written when the reset came.
 The texture address unit must invalidate all its tags on a core reset. The
-ring registers keep their values. After the reset, ``fill_ready`` rises
+ring registers keep their values, except that ``config_pending`` is set
+while the core has no copy of the configuration. After the reset, ``fill_ready`` rises
 within 8 core cycles. The core asks the ring side for the configuration, and
 ``req_ready`` rises only when that copy has landed.
 
 A ring reset alone returns the ring registers to their reset values and holds
 ``ring_out_valid`` low. The core takes the reset ``control`` value as it
 would a written one and keeps filtering. After the reset the node passes
-nothing on until it has seen a cycle with ``ring_in_valid`` low, which drops
-the rest of any message that the reset cut.
+nothing on until it has sampled ``ring_in_valid`` low at an edge after its
+own logic has left reset, the fourth ``ring_clk`` edge after the rise or the
+fifth, which drops the rest of any message that the reset cut.
 
 The cycle counts of both cases are in the interface note under Resets.
 
@@ -166,96 +168,129 @@ Partition ports
 ~~~~~~~~~~~~~~~
 
 The partition ports are listed in the interface note under Partition ports.
-Every one is registered inside the partition next to its pin. The budget is
-0.50 ns of input delay and 0.50 ns of output delay on every port. We derive it
-from the longest top wire, which runs from the north band over an upper
-partition and the channel to a lower partition's north pins, about 115 um of
-unbuffered M7.
+Every one is registered inside the partition next to its pin.
 
-.. list-table::
+Up to release 1.2 the budget at 1.1 GHz was 0.50 ns of input delay and 0.50
+ns of output delay on every port, from the longest top wire, about 115 um of
+unbuffered M7 from the north band over an upper partition to a lower
+partition's north pins. The top of release 1.1 delivered the fill data pins
+703.7 ps after the partition's mean at SS, so the partition's views were no
+true contract and only flat timing held the sum. From release 1.3 each
+group's budget comes from what the top delivers, as for the 1.2 GHz grade
+(Partition budgets), measured by ``scripts/boundary_report.tcl`` on the
+top's routed layout from the mean clock arrival at the partition's
+registers:
+
+* at SS, the latest arrival at each input group, and for each output group
+  the output delay that the top's required times ask of the pins;
+* at FF, the earliest arrival at each input group, and for each output group
+  the latest time until which the top's hold checks need the pins to stay.
+
+The mean is counted from the partition's clock pin, which the top's tree
+drives, so the clock report that the boundary report reads times the
+partition without the driving cell of its constraints. With that cell the
+mean came out 22.6 ps later at SS and 8.6 ps at FF, which made the top's
+input arrivals look that much earlier than they are.
+
+Each maximum delay is the figure of the release 1.1 layout plus one margin
+of 20 ps, rounded up to 10 ps. The grade took 60 ps where the partition
+could meet it, but the fill data pins arrive 726.3 ps after the mean and
+their registers sit 0.909 ns from the next edge, so 20 ps is what the
+partition can keep on every group. Each minimum input delay keeps at least
+15 ps below the earliest arrival, the boundary report's 10 ps and a few ps
+for a new top layout. Each minimum output delay holds the pins at least 10
+ps beyond the time that the top's hold checks need, and no longer than the
+partition's own earliest output at FF less its 15 ps hold margin (results
+57.2 ps after the mean at 1.2 GHz and 63.1 ps at 1.1 GHz, credits 40.5 and
+44.4 ps, status 55.4 and 54.3 ps, on the flow's extraction, counted from
+the pin). The top's flow times the partition by these budgets, so a pin
+held for less than the top's staging registers need takes hold buffers in
+the top: with the release 1.2 minimums the grade's top took 5,393 hold
+buffers in its first build on the budget views, against 4,323 in release
+1.2 on the real views.
+The results therefore take -30 ps, which holds them 38 ps, and the credits
+and the status, which the top needs held for no time, 0 and -15 ps. Credits
+held 23 ps left the grade's partition +1.4 ps of setup and +4.3 ps of hold
+on them, since the hold buffers that the minimum asked for lay on the setup
+path. The top's flow is
+repaired against these budgets (Budget views), so a new top layout keeps
+them by construction, and the boundary report and flat timing prove them
+on every build.
+
+.. list-table:: Partition budgets at 1.1 GHz against the release 1.1 layout (ps, from the partition's mean clock arrival counted from its pin)
    :header-rows: 1
 
-   * - Path
-     - Share of 0.909 ns
-   * - Top register clock to output, top wire over a partition, partition pin
-     - 0.50 ns (the budget)
-   * - Pin to the partition's port register, including its setup
-     - 0.382 ns
-   * - Setup uncertainty
-     - 0.027 ns
-
-The partition side needs only a short wire and a flop setup, so the top gets
-the larger share. The same split holds for outputs. The flat timing run across
-the hierarchy checks these paths with real wires, and the share is an estimate
-until then.
-
-The minimum delays are set by hold at FF. The top drives every partition
-input from a register of its own, through buffers and inverters only, on
-the same clock tree, and the capture of every output is a register of the
-top. ``scripts/boundary_report.tcl`` (``make boundary-report``) measures on
-the top's routed layout at FF, against the mean clock arrival at each
-partition's registers, when the driving register's output switches, when
-the partition pin follows, and how late the top's capture clock comes.
-
-.. list-table:: Partition boundary at FF, least over the four copies (``project_checks_5``)
-   :header-rows: 1
-
-   * - Pin group
-     - Pins, all four copies
-     - Driving register's clock (ps)
-     - Driving register's output (ps)
-     - Pin (ps)
-     - Minimum input delay (ps)
-   * - Pixel (``pix_valid``, ``pix_data``)
-     - 260
-     - -11.0
-     - 21.5
-     - 50.1
-     - 15
-   * - Fill data (``fill_row``, ``fill_texel``)
-     - 1,660
-     - -6.3
-     - 30.0
-     - 56.7
-     - 40
-   * - Fill valid (``fill_valid``)
-     - 4
-     - -12.2
-     - 30.0
-     - 39.6
-     - 15
-   * - Configuration (``cfg_*``)
-     - 12
-     - -39.7
-     - -2.8
-     - 65.9
-     - 15
-   * - Reset (``core_rst_n``)
-     - 4
-     - -39.7
-     - 0.7
-     - 29.0
+   * - Group
+     - At SS, latest
+     - Maximum delay
+     - At FF, earliest
+     - Minimum delay
+   * - Pixel in (``pix_valid``, ``pix_data``)
+     - 535.7
+     - 560
+     - 58.7
+     - 30
+   * - Fill data in (``fill_row``, ``fill_texel``)
+     - 726.3
+     - 750
+     - 65.3
+     - 50
+   * - Fill valid in
+     - 483.8
+     - 510
+     - 48.2
+     - 30
+   * - Configuration in (``cfg_*``)
+     - 614.6
+     - 640
+     - 74.5
+     - 45
+   * - Reset in
+     - 335.3
+     - 360
+     - 37.6
+     - 0
+   * - Result out, asked; held until
+     - 397.0
+     - 420
+     - 12.5
+     - -30 (holds 38.0)
+   * - Credits out, asked; held until
+     - 662.9
+     - 690
+     - -6.4
+     - 0 (holds 8.0)
+   * - Status out, asked; held until
+     - 614.6
+     - 640
+     - -57.4
+     - -15 (holds 23.0)
+   * - Scan ports
+     - setup false at the top
+     - 40% of the period
+     - ``scan_in`` 21.0
      - 0
 
-The clock figure is the driving register's clock against the partition's
-mean, and the pin figure adds its clock-to-output and the shortest wire to
-the pin. The minimum is taken from the pin figure, and the boundary report
-fails when a group's pins switch less than 10 ps after their minimum. The
-fill data registers of the top come one buffer stage behind the rest of its
-tree (Clock arrival plan), which is what lifts their pins, and the minimum
-of the fill data pins keeps 16.7 ps below the least pin figure. The other
-minimums keep more, since the top's tree is built again with every partition
-layout. The reset keeps 0, since its four registers sit at the top level.
-The same minimums hold in ``shift``, where the same registers drive the pins
-on the same tree.
+On the layouts of this release (``project_checks_9``) the top keeps every
+group inside its budget: the inputs 74.5 to 163.6 ps inside their maximums
+at SS and the credits 37.8 ps, and at FF the fill data pins 18.8 ps above
+their minimum, the tightest group. The fill data arrive 675.5 ps after the
+mean at SS, 50.8 ps earlier than in release 1.1, since the top is now
+repaired against the budget.
 
-The outputs keep a minimum output delay of 0. The top's capture clock comes
-at most 6.0 ps after the partition's mean at FF, and the shortest way from
-a result pin to its staging register is 0.1 ps, so a result must hold for
-about that time plus the flop's hold. The partition's result registers
-switch at least their clock-to-output after the mean. A stricter minimum
-would buffer all four copies of the partition, while the top buffers once
-the pins that miss.
+The reset keeps a minimum of 0, since its four registers sit at the top
+level. The same input minimums hold in ``shift``, where the same registers
+drive the pins on the same tree. The grade's output minimums follow the same
+rule since release 1.3.
+
+The top drives every partition input from a register of its own, through
+buffers and inverters only, on the same clock tree, and the capture of every
+output is a register of the top. The fill data registers of the top come
+two buffer stages behind the rest of its tree (Clock arrival plan), which is
+what lifts their pins at FF and also delays them at SS. The fill pin
+registers of the partition took 300 hold buffers in each copy with a
+minimum of 40 ps (``scripts/cell_budget.py``), and their setup paths set the
+partition's worst slack at the 750 ps maximum.
 
 Hold across the boundary is decided by flat timing over both levels at SS
 and FF in both modes (project checks), not by the partition alone. The
@@ -263,6 +298,60 @@ partition keeps its 15 ps hold margin inside. The fill pin registers took
 1,105 hold buffers in each copy with a minimum of 0 (``partition_signoff_4``),
 731 with 10 ps (release 1.0) and take 43 with 44 ps, counted by
 ``scripts/cell_budget.py`` on the final netlists.
+
+Budget views
+~~~~~~~~~~~~
+
+The top's flow does not time the partition by the views of its layout but by
+budget views, one for SS and one for FF, written beside them in the same
+session (``flow/budget_view.py``). A budget view is the partition's own view
+with the port arcs replaced by the budgets, counted from the mean clock
+arrival at the partition's registers on that corner (mean *L*, period *T*,
+uncertainties *u*, delays *D*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Value
+   * - Setup at an input
+     - *T* - *u* setup - *L* - *D* max, plus the setup margin
+   * - Hold at an input
+     - *L* + *D* min - *u* hold, plus the hold margin
+   * - Clock to output, late
+     - *L* + *T* - *u* setup - *D* max, plus the setup margin
+   * - Clock to output, early
+     - *L* + *u* hold - *D* min, less the hold margin
+
+Every table keeps its slope in slew and load and is moved so that it gives
+the budget at a slew of 20 ps and, for outputs, the 5 fF load that the
+partition's budgets assume, so a slow edge at a pin still costs what it
+costs the partition. The top derates every cell's delays by 5%, the
+partition's arcs too, so the output arcs are written divided by those
+derates and give the budget once derated.
+The clock tree arcs stay as the layout gives them, so the top's tree still
+balances its registers against the partition's real insertion delay. The
+scan ports take their budgets too. Their maximum in ``func`` only holds the
+share of the period that ``shift`` gives them, but the top makes setup from
+and to its core scan ports false, so only their minimums bind. With the
+scan arcs left as the layout gave them, a 1.1 GHz top brought a ``scan_in``
+pin 5.8 ps after the mean at FF, and the boundary report refused it against
+the minimum of 0 and its 10 ps margin.
+
+With these views the top's placement, tree, repair on global routes and ECO
+all see a path to or from a partition pin as meeting its budget or not, so a
+top layout that closes its own timing keeps the budgets by construction. The
+views carry the boundary report's margin of 10 ps, less what the top's own
+repair margins already keep: setup 20 ps (10 ps of margin and 15 ps for
+sign-off's extraction, which reads the top's long nets up to 15 ps slower,
+less the flow's 5 ps), and no hold margin, since the top's own repair
+keeps 15 ps of hold at both grades. The mean *L* is the flow's own, on its own
+extraction of the partition, counted from the clock pin as the boundary
+report counts it (Partition ports). Sign-off, the boundary report and flat
+timing still read the partition's real views and netlist. The script prints
+every arc of the layout that falls outside its budget at the nominal point,
+margins left out, which would be a partition that misses its own
+constraints.
 
 Pipeline and latency
 --------------------
@@ -1240,6 +1329,197 @@ per bank and 1.0 mW per return SRAM, so each partition carries 12 mW of
 macro power. The IR figures rest on those assumed values and the typical
 macro views, so they are estimates.
 
+Decap
+-----
+
+Every level places decap cells before detailed routing. We size them from
+the charge that each level draws per cycle at TT (0.7 V) on the bench's
+workload, *Q* = *P* / (*V* *f*), with the power by class of sign-off's power
+check (release 1.1 runs ``partition_signoff_14`` and ``top_signoff_9``,
+grade runs ``partition_1200mhz_signoff_4`` and ``top_1200mhz_signoff_4``;
+the top's SRAMs and partitions left out).
+
+.. list-table:: Charge per cycle at TT (pC)
+   :header-rows: 1
+
+   * - Level and grade
+     - Clock network
+     - Registers
+     - Logic
+     - Decap target
+   * - Partition, 1.1 GHz
+     - 3.00 (2.31 mW)
+     - 6.94 (5.34 mW)
+     - 6.61 (5.09 mW)
+     - 71 pF
+   * - Partition, 1.2 GHz
+     - 3.20 (2.69 mW)
+     - 6.96 (5.85 mW)
+     - 7.25 (6.09 mW)
+     - 73 pF
+   * - Top, 1.1 GHz
+     - 2.68 (2.06 mW)
+     - 4.57 (3.52 mW)
+     - 5.01 (3.86 mW)
+     - 52 pF
+   * - Top, 1.2 GHz
+     - 2.46 (2.07 mW)
+     - 4.53 (3.81 mW)
+     - 5.40 (4.54 mW)
+     - 50 pF
+
+The clock network and the registers draw their charge within about 100 ps
+of the clock edge, before the bumps and the package can supply it, while
+the logic's charge spreads over the cycle. We let the explicit decap hold
+half of that edge charge at a droop of 10% of the supply (70 mV), so the
+target is 0.5 *Q* edge / 70 mV. The other half is taken as held by the
+capacitance of the idle cells and the grid. That share is an assumption,
+not a computed figure.
+
+A decap cell's capacitance is taken from its fins. INVx1 has 6 fins and an
+input capacitance of 0.62 fF at TT in the kit's Liberty, 0.103 fF a fin, and
+a decap cell is one gate over the channel of each device, so DECAPx10 (60
+fins) gives 6.2 fF, DECAPx6 3.7, DECAPx4 2.47, DECAPx2 1.24 and DECAPx1
+0.62 fF. These are estimates. The kit's Liberty has no view of the decap
+cells, so their leakage is in no power figure.
+
+``insert_decaps`` (``flow/common.tcl``) runs in the route stage, after the
+repair on global routes and before detailed routing:
+
+* The level's target is split over regions by the charge of the clock
+  buffers and registers in each: the partition's core in three stripes
+  from north to south (queues and arbiter, crossbar, interpolator), the
+  top's two bands. The channels take none.
+* The core is cut into 5 um bins, ranked by their distance to the nearest
+  clock buffer, clock gate (the drivers of the register banks) or SRAM pin.
+  The nearest bins are filled first, largest cells first.
+* No bin gives more than half of its free sites, so every region keeps free
+  sites for later ECO cells, and no decap enters a blockage (the partition's
+  strips in front of the bank pins, the top's channels).
+* A decap takes the threshold voltage flavor of the cell it abuts, never
+  SLVT, and is FIRM, so that the ECO's legalization leaves it under the
+  routed wires.
+
+.. list-table:: Decap placed (build of this release)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Capacitance
+     - Target
+   * - Partition, 1.1 GHz
+     - 15,304
+     - 59.1 pF (north 22.3, middle 18.8, south 18.0)
+     - 71 pF
+   * - Partition, 1.2 GHz
+     - 15,089
+     - 57.1 pF (north 21.2, middle 18.5, south 17.4)
+     - 73 pF
+   * - Top, 1.1 GHz
+     - 11,695
+     - 52.0 pF
+     - 52 pF
+   * - Top, 1.2 GHz
+     - 11,240
+     - 50.0 pF
+     - 50 pF
+
+The partition falls short of its target by about 20%, in its north and
+middle stripes, where half of the free sites is less than the target asks.
+We keep the free half there rather than meet the target. The targets leave
+out the SRAMs' own charge, 15.6 pC a cycle for a partition's banks at the
+1.5 mW a bank that the IR analysis assumes and 5.2 pC for the top's return
+SRAMs, because their power is assumed and their views are typical only.
+With it the partition would ask for 182 pF, so the targets are a floor. The
+dynamic drop is not analyzed, by the flow or by sign-off, so neither the
+target nor the shortfall is checked against a drop limit. Static IR drop is signed off as
+before (Power grid and IR drop).
+
+Spare cells
+-----------
+
+Every level holds islands of spare cells for metal-only changes. The mix
+follows the final netlists of release 1.1. The partition is 19% inverters,
+17% flops, 6% buffers and about 35% AND-OR and OR-AND gates (AO22, AO21,
+OA222 and their kin), which NAND2, NOR2, AOI and OAI cells and inverters
+rebuild, and 8% XOR, XNOR and adder cells of the interpolator. The top is
+43% buffers, 24% inverters and 15% flops. Each island holds the same 22
+cells, all RVT, and a tie cell:
+
+.. list-table:: Island mix
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - INVx2_ASAP7_75t_R
+     - 4
+   * - Buffer
+     - BUFx2_ASAP7_75t_R
+     - 2
+   * - NAND2, NOR2
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 3, 2
+   * - AOI21, OAI21, AOI22, OAI22
+     - the x1 cells
+     - 1 each
+   * - Multiplexer
+     - AO22x1_ASAP7_75t_R (the kit has no 2:1 multiplexer, so an AO22 and
+       one of the island's inverters stand in for one)
+     - 2
+   * - XOR2
+     - XOR2x1_ASAP7_75t_R (with an inverter, an XNOR)
+     - 1
+   * - Flop
+     - SDFHx1_ASAP7_75t_R, a scan flop, so that a change can stitch it into
+       a chain
+     - 2
+   * - Tie high, tie low
+     - TIEHIx1_ASAP7_75t_R, TIELOx1_ASAP7_75t_R
+     - 1, 1
+
+``place_spare_islands`` (``flow/common.tcl``) adds them at the start of
+detailed placement, after global placement and after the chains are
+stitched, so no spare is in a chain. Every island cell is named
+``spare_<island>_<kind>_<n>`` and found by query (``get_cells
+spare_*_nand2_*``, or ``spare_07_*`` for one island). Every input is tied
+low by the island's own ``spare_<island>_tie`` on the net
+``spare_<island>_inputs``, the flops' scan enable and scan input too, and
+every output is open. The island cells and
+their tie nets are dont_touch, so repair, power recovery and the threshold
+plan leave them as they are. The flops are left free, since the tree
+builder must hang them on the core clock: their clock pins join the clock
+net before the tree is built, so a metal-only change finds them clocked.
+
+* The partition has 20 islands on a 5 by 4 grid over the logic between the
+  bank columns, 22.7 um by 25.9 um apart, 440 spares. A cell inside the
+  grid is at most 24.3 um from an island. The corners above the bank
+  columns lie further out, and the worst cell so far stood 28.2 um away,
+  so the check holds 32 um.
+* The top has 16 islands, eight along the middle of the north band and
+  eight in the rows over the return SRAMs, 38.4 um apart, none within 10 um
+  of the vertical channel, 352 spares. The bands' cells lie within 50 um,
+  and the check holds 60 um. The channels hold no island, since they are
+  kept for clock buffers and repeaters, and their 1,421 cells (1,094 in the
+  grade) lie up to
+  141 um from a spare (Known limits).
+
+``scripts/spare_check.py`` (``make check-spares``, in the project checks)
+reads the final netlist and DEF of each level and fails unless every island
+holds the mix, every island cell stands within 4 um of its island's middle
+and outside the top's channel mouths, every input is on a tie cell, every
+output is open, every flop is clocked, and every logic cell has a spare of
+each kind within 32 um at the partition and 60 um in the top's bands. The
+top's cells in the channels are measured but not held to a distance. It
+refuses a broken copy with a loaded output, an open input and a missing
+spare (``make check-spares-cases``). Its figures for this release are in
+``runs/release_4.rst``, the record of this release.
+
+A metal-only change reaches a spare by cutting the spare's inputs off its
+island's tie net and its output net, and wiring them to the logic on the
+routing layers. The base layers, the spare's place and the decap stay.
+
 Scan and clock gating
 ---------------------
 
@@ -1842,7 +2122,7 @@ timing against these budgets. Flat timing over both levels checks the sum.
      - 489.1 / 370.3
      - 550
      - 10.1 / 8.0
-     - -15 (holds 23.0)
+     - -30 (holds 38.0; -15 in release 1.2)
    * - Credits out, asked; held until
      - 621.1 / 581.3
      - 670
@@ -1852,16 +2132,16 @@ timing against these budgets. Flat timing over both levels checks the sum.
      - 529.3 / 544.9
      - 570
      - -12.3 / -18.9
-     - 0 (holds 8.0)
+     - -15 (holds 23.0; 0 in release 1.2)
    * - Scan ports
      - setup false at the top
      - 40% of the period
      - ``scan_in`` 5.3 / 13.8
      - ``scan_in`` -15
 
-The figures move with every top layout: the partition's budgets change its
-own repair, its views change with it, and the top is repaired against the
-views, not against the budgets. While power recovery still spent the top's
+Up to release 1.2 the figures moved with every top layout: the partition's
+budgets changed its own repair, its views changed with it, and the top was
+repaired against the views, not against the budgets. While power recovery still spent the top's
 paths to and from the partition pins down to its floor, the output delays
 asked moved by up to 100 ps between builds. With those cells kept they
 still moved, by 126 ps on the results from build 7 to build 8, when repair
@@ -1870,9 +2150,15 @@ gave up SLVT, and by 92 ps on the configuration pins from build 11 to build
 repeaters moved. The signed-off top keeps every group at least 25.1 ps
 inside its budget (the status, asked 544.9 ps of 570 ps), and the boundary
 report runs on
-every grade build and fails a layout that breaks a budget. The flow itself
-does not steer the top's arrivals at the partition pins toward the budgets,
-which stays a known limit of the grade.
+every grade build and fails a layout that breaks a budget. These figures
+count from the mean with the partition's driving cell (Partition ports), 22
+to 23 ps later at SS than the partition's pin. Since release 1.3 the grade's
+top is repaired against the budget views (Budget views), and the boundary
+report counts from the pin, so the top keeps the budgets by construction.
+On the grade's layouts of this release (``project_checks_1200mhz_4``) every
+input group is at least 124.5 ps inside its maximum at SS, the credits 75.6
+ps and the status 140.3 ps, and at FF the fill data pins are 33.0 ps above
+their minimum.
 
 Channel repeaters
 ~~~~~~~~~~~~~~~~~
@@ -1990,23 +2276,32 @@ Known limits
 * The figures that rest on the macros' typical views and assumed power stay
   estimates: SRAM timing, bank and return SRAM power and the IR drop. The
   top's drop also rests on the assumed bump map (Power grid and IR drop).
-* The built design places 140,482 cells without taps, against the 116,000
-  of the plan (Cell budget). Synthesis gives 120,384, and the layout adds
-  hold buffers, repair and port buffers, the top's repeaters and the tree.
+* The built design places 140,832 logic cells without taps and 2,208 spare
+  cells at 1.1 GHz (146,145 and 2,208 at 1.2 GHz), against the 116,000 of
+  the plan (Cell budget). Synthesis gives 119,369, and the layout adds hold
+  buffers, repair and port buffers, the top's repeaters and the tree.
 * The top's input ports take 2,266 hold buffers at their minimum input delay
   of 0, and no plan of their registers' clock that was tried took them out
   without moving them to the pixel drive registers (Clock arrival plan).
 * The hold buffer counts move by some hundreds from one top layout to the
-  next, since every partition layout rebuilds the top's tree. The block's
-  5,421 miss the 5,000, and its 140,482 cells the 140,000, that release 1.1
-  aimed at.
-* Nothing in the flow holds the fill data pins' minimum input delay: the
-  late stages are a fixed count, and the top's tree is rebuilt with every
-  partition layout. The boundary report, which the release build runs,
-  fails a top that breaks it.
-* In the 1.2 GHz grade the flow does not steer the top's arrivals at the
-  partition pins toward the partition's budgets. They moved by up to 126 ps
-  between builds, and the boundary report fails a layout that breaks one.
+  next, since every partition layout rebuilds the top's tree. The 1.1 GHz
+  block holds 7,263 (5,421 in release 1.1): the top keeps 15 ps of hold
+  margin for flat timing, and 887 stand on paths to and from the partition
+  pins, where the budget views hold the top to the budgets rather than to
+  what the partition really gives.
+* The top keeps the partition's budgets by construction only as far as its
+  own repair closes on the budget views. The boundary report and flat
+  timing still decide, and the views' margins rest on sign-off reading the
+  top's long nets at most 15 ps slower than the flow.
+* The budget views ask the top to hold the result pins only as long as the
+  budget says, not as long as the partition really holds them, so the top
+  takes hold buffers at its staging registers that it did not need on the
+  partition's own views (runs/release_4.rst).
+* The top's cells in the channels (1,421 at 1.1 GHz, 1,094 at 1.2 GHz) lie up
+  to 141 um from the nearest
+  spare, since the channels hold no island (Spare cells).
+* The decap targets leave out the SRAMs' charge, and the partitions hold
+  about 80% of theirs. Dynamic drop is not analyzed (Decap).
 * The grade's partition input ports stop at +13.6 ps on the flow's
   extraction, short of their 30 ps plan target, since the hold buffers of
   the fill data pins keep their threshold voltage.

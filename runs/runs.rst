@@ -470,3 +470,129 @@ the report lines of each run.
      - 0
      - 0
      - 4,891 (partition), 2,332 (top)
+   * - ``partition_signoff_15``
+     - partition
+     - 1.1 GHz, first build with spares and decap: SIGNOFF FAIL, spare tie cell and net shared a name
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 4,767
+   * - ``partition_signoff_16``
+     - partition
+     - 1.1 GHz, budgets with 40 ps of margin from the mean with the driving cell: SIGNOFF PASS, superseded
+     - +12.6
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,767
+   * - ``top_signoff_10``
+     - top
+     - 1.1 GHz, first top on the budget views: SIGNOFF FAIL on the record check alone
+     - +14.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 2,396
+   * - ``partition_1200mhz_signoff_5``
+     - partition
+     - 1.2 GHz, release 1.3 partition, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +13.1
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,923
+   * - ``partition_signoff_17``
+     - partition
+     - 1.1 GHz, release 1.3 partition, budgets counted from the pin, whole sign-off with ``--record``: SIGNOFF PASS, 28 passed
+     - +20.3
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 4,757
+   * - ``top_signoff_11``
+     - top
+     - 1.1 GHz, top with 5 ps of hold margin: SIGNOFF PASS, superseded after flat timing missed hold by 2.8 ps
+     - +21.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,338
+   * - ``top_1200mhz_signoff_5``
+     - top
+     - 1.2 GHz, top on the budget views with the scan arcs of the layout: SIGNOFF PASS, superseded
+     - +21.7
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 2,465
+   * - ``project_checks_6`` to ``project_checks_8``
+     - both
+     - 1.1 GHz project checks on the layouts above: spares unread by four checks, views written at FF, then flat hold -2.8 ps, then a scan_in pin 5.8 ps after the mean (runs/release_4.rst)
+     - +23.4 (flat)
+     - 0
+     - -2.8 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``top_signoff_12``
+     - top
+     - 1.1 GHz, top with 15 ps of hold margin: SIGNOFF PASS, superseded after the boundary report refused the scan pins
+     - +19.9
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 2,338
+   * - ``top_signoff_13``
+     - top
+     - 1.1 GHz, release 1.3 top, scan pins on their budgets too, whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +16.0
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 2,468
+   * - ``top_1200mhz_signoff_6``
+     - top
+     - 1.2 GHz, release 1.3 top, whole sign-off with ``--record``: SIGNOFF PASS, 29 passed
+     - +14.6
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 2,406
+   * - ``project_checks_9``
+     - both
+     - ``make -k project-checks CHECK_STAGE=final`` on the 1.1 GHz layouts of release 1.3: all pass
+     - +16.0 (flat)
+     - 0
+     - +11.7 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``project_checks_1200mhz_3``
+     - both
+     - 1.2 GHz project checks: the view check took the spares for foreign parasitics, and the result output case no longer failed on a 5 ps minimum
+     - +22.0 (flat)
+     - 0
+     - +3.6 (flat)
+     - n/a
+     - n/a
+     - n/a
+   * - ``project_checks_1200mhz_4``
+     - both
+     - ``make -k project-checks GRADE=1200mhz CHECK_STAGE=final`` on the grade layouts of release 1.3: all pass
+     - +22.0 (flat)
+     - 0
+     - +4.6 (flat)
+     - n/a
+     - n/a
+     - n/a
