@@ -13,9 +13,8 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, from the signed-off layouts; it did so as the last step of
-the release build (``release_2``), whose layouts are byte-identical to those
-of the runs that the figures below name. Nothing in the table is
+``build/handoff/``, from the signed-off layouts; it does so as the last step
+of each release build (``release_4`` for release 1.3). Nothing in the table is
 committed, because each view is made from the committed RTL and scripts.
 
 .. list-table::
@@ -37,7 +36,10 @@ committed, because each view is made from the committed RTL and scripts.
      - Timing views of the block at SS, TT and FF, each written in a
        session of its own corner from the SDC without its driving cell.
    * - ``filter_partition_{ss,tt,ff}.lib``
-     - The same for the partition, as the block's own top reads them.
+     - The same for the partition, as sign-off of the block reads them. The
+       block's own flow times the partition by budget copies of these
+       (``views/budget/``), which are not handed off: the partition's
+       constraints carry the same budgets.
    * - ``texture_filter.v``, ``filter_partition.v``
      - The final netlists, with the scan chains stitched.
    * - ``texture_filter_{ss,ff}.spef``, ``filter_partition_{ss,ff}.spef``
@@ -63,10 +65,10 @@ layout, the same parasitics that signed the block off, and carry no derates
 of their own, so the cluster must derate the block's cell as it derates every
 other cell (5% early and late). With that, a comparison with flat timing at
 SS and FF on 42 sampled slacks a corner of the request, fill, return and
-ring ports (the view check of ``project_checks_5``) finds no view slack more
-than 2.2 ps above the flat one (``ring_out_valid`` hold at SS); the views
-read up to 9.1 ps less slack than flat on two ring inputs
-(``ring_in_data[0]`` hold, ``ring_in_valid`` setup). Views timed on the
+ring ports (the view check of ``project_checks_9``) finds no view slack more
+than 2.9 ps above the flat one (``ring_out_valid`` setup at SS), and 1.7 ps
+in the grade (``project_checks_1200mhz_4``). In release 1.1 the figure was
+2.2 ps (``project_checks_5``). Views timed on the
 flow's own extraction had been up to 22.8 ps optimistic (``view_check_1``).
 
 The partition's views are timed on the flow's own extraction, since the

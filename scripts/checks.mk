@@ -181,18 +181,20 @@ check-reset-top:
 	  $(foreach port,$(TOP_CORE_CONTROL),--output $(port)=core_clk) \
 	  $(foreach port,$(TOP_RING_CONTROL),--output $(port)=ring_clk) --work $(CHECKS)/reset_top
 
-# The head entry of the pixel queue without its reset keeps its unknown
-# start value, which reaches pix_credit once the reset is released.
+# The first entry of the fill buffer without its reset keeps its unknown
+# start value, which reaches fill_credit once the reset is released. The
+# pixel queue's head entry served until release 1.3, whose synthesis takes
+# that entry's reset through other logic.
 RESET_CASES = $(CHECKS)/reset_cases
 
 check-reset-cases:
 	$(call require_gate_sim,reset_state_check)
 	$(PYTHON) -B tests/cases/reset_cut.py --netlist $(call check_netlist,$(PARTITION_NAME)) --top filter_partition \
-	  --flop 'u_pixel_queue.entry_valid[0]$$_DFF_P_' --reset-flop 'reset_n$$_DFF_P_' --out $(RESET_CASES)/netlist_cut.v
+	  --flop 'u_fill_buffer.entry_valid[0]$$_DFF_P_' --reset-flop 'reset_n$$_DFF_P_' --out $(RESET_CASES)/netlist_cut.v
 	status=0; $(reset_state) $(reset_partition) --netlist $(RESET_CASES)/netlist_cut.v \
 	  --work $(RESET_CASES)/cut > $(RESET_CASES)/cut.txt 2>&1 || status=$$?; \
 	  grep "^reset_state_check" $(RESET_CASES)/cut.txt; \
-	  test $$status -eq 1 && grep -q "pix_credit is unknown" $(RESET_CASES)/cut.txt
+	  test $$status -eq 1 && grep -q "fill_credit is unknown" $(RESET_CASES)/cut.txt
 	@echo "reset_state_check refused the netlist with a reset removed"
 
 # FLAT TIMING
