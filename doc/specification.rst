@@ -1742,6 +1742,56 @@ release 1.1 those of ``partition_signoff_14`` and ``top_signoff_9``.
      - 25,557 / 22,377
      - 159,697 / 151,161
 
+Release 1.3 adds the spare islands, which the count gives a row of their
+own, and decap, which it counts apart like the fillers. At 1.1 GHz:
+
+.. list-table:: Placed cells by stage (``make cell-budget``), release 1.3 at 1.1 GHz (``project_checks_9``)
+   :header-rows: 1
+
+   * - Row
+     - Partition, one copy
+     - Top
+     - Whole block
+   * - Logic from synthesis
+     - 22,344
+     - 4,879
+     - 94,255
+   * - Scan flops and clock gates
+     - 5,396
+     - 2,757
+     - 24,341
+   * - Clock tree
+     - 284
+     - 233
+     - 1,369
+   * - Hold buffers
+     - 534
+     - 5,127
+     - 7,263
+   * - Repair and port buffers
+     - 1,872
+     - 4,161
+     - 11,649
+   * - Repeaters
+     - 0
+     - 1,955
+     - 1,955
+   * - Spare cells and island ties
+     - 460
+     - 368
+     - 2,208
+   * - Taps
+     - 1,585
+     - 4,339
+     - 10,679
+   * - Placed, without taps
+     - 30,890
+     - 19,480
+     - 143,040
+
+The partition also holds 15,304 decap cells and the top 11,695, and the
+1.2 GHz grade 15,089 and 11,240.
+
 Synthesis gives 28,106 cells for the partition and 7,960 for the top,
 120,384 in all, so the logic and flop rows are what synthesis gave, less the
 cells that repair rebuilt. The plan's 25,000 for a partition held 6,200 flops

@@ -246,4 +246,59 @@ was not analyzed, since neither the flow nor sign-off has that analysis.
 The spare cells were not used in a trial metal-only change; the spare check
 proves their ties, open outputs, clocks and places, not an ECO through them.
 
-The release builds from a clean clone of the release commit follow below.
+Release builds
+--------------
+
+Release 1.3 is commit ``eec5b3c``. Each grade was built and signed off once
+in one piece from a fresh clone of it, with the locked limits and the locked
+testbench beside the clone, by::
+
+   make signoff SIGNOFF_ARGS=--release
+   make signoff GRADE=1200mhz SIGNOFF_ARGS=--release
+
+which run both levels from RTL to GDS, the whole sign-off of the partition
+and then of the top with the release bars, the project checks and the
+hand-off. Layout steps whose inputs had not changed since earlier builds on
+the same machine were taken from the router's own result cache, so the
+times are not those of a build on a new machine.
+
+The 1.1 GHz build took 31 minutes (190 minutes of CPU)::
+
+   PASS layout
+   PASS filter_partition
+   PASS texture_filter
+   PASS project_checks
+   PASS handoff
+   5 passed, 0 failed
+
+   SIGNOFF PASS filter_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS texture_filter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true``, the lock check passed at both levels
+(3 of 3 items, the testbench among them), and the record check compared the
+main figures with ``runs/signoff.csv`` (19 of 19 items for the partition,
+20 of 20 for the top). The DEF and GDS of both levels have the same SHA-256
+as those that ``partition_signoff_17`` and ``top_signoff_13`` judged
+(partition DEF ``d7c1222c...``, GDS ``180f98f1...``; top DEF
+``35b7ee6f...``, GDS ``282bc42a...``), so every layout figure of those runs
+stands for this release.
+
+The 1.2 GHz build took 31 minutes (190 minutes of CPU), with the same five
+steps passing::
+
+   SIGNOFF PASS filter_partition_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS texture_filter_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``"release": true``, with the lock check (3 of 3) and the
+record check (19 of 19, 20 of 20) passing. The DEF and GDS of both levels
+equal those of ``partition_1200mhz_signoff_5`` and ``top_1200mhz_signoff_6``
+(partition DEF ``f3cf50b4...``, GDS ``5c41333d...``; top DEF
+``2a6517fa...``, GDS ``bde0a0b8...``).
+
+An earlier release build from ``7e4ee6c`` was stopped after its layout
+step, which had given the same DEFs, when a local CI run on that commit
+failed one bad case of the project checks (the reset state case, whose cut
+point the partition's new synthesis had moved); ``eec5b3c`` mends that case
+and changes nothing that a layout or a sign-off run reads. CI (``.ci/run``
+on a fresh clone of ``eec5b3c`` with an empty HOME) then passed 12 of 12
+steps.

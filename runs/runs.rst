@@ -596,3 +596,21 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``release_4``, clean clone of eec5b3c, 1.1 GHz
+     - both
+     - release 1.3: RTL to GDS, both whole sign-off runs with the release bars, project checks, hand-off: all pass
+     - +20.3 (partition), +16.0 (top)
+     - 0
+     - +12.9, +16.7
+     - 0
+     - 0
+     - 4,757 (partition), 2,468 (top)
+   * - ``release_4``, clean clone of eec5b3c, 1.2 GHz
+     - both
+     - release 1.3, the grade: the same five steps, all pass
+     - +13.1 (partition), +14.6 (top)
+     - 0
+     - +12.9, +16.0
+     - 0
+     - 0
+     - 4,923 (partition), 2,406 (top)

@@ -18,7 +18,7 @@ ring node.
 
 ## Targets and results
 
-**Release 1.3 is the commit that records the runs below** (its hash is in `runs/release_4.rst` once the release builds have run). It readies the base layers of both
+**Release 1.3 is commit eec5b3c.** It readies the base layers of both
 grades for tape-out and for later metal-only changes: decap before detailed
 routing, spare islands at both levels, partition budgets at 1.1 GHz derived
 from what the top delivers, and a top flow that times the partitions by
@@ -79,7 +79,11 @@ same layouts: flat timing in both modes at SS and FF, the boundary report at
 SS and FF for both grades, the spare check, the view check, the scan shift
 and scan port checks, the reset state check, the clock report, the reserved
 M7 track and strap checks, the cell list and SLVT report and the cell
-budget.
+budget. One `make signoff SIGNOFF_ARGS=--release` and one `make signoff
+GRADE=1200mhz SIGNOFF_ARGS=--release` from a fresh clone of eec5b3c, with the
+locked limits and testbench beside it, each passed all five steps in 31
+minutes with the release bars, on layouts byte-identical to the signed-off
+ones (`runs/release_4.rst`).
 
 Closed in this release:
 
