@@ -1499,7 +1499,7 @@ net before the tree is built, so a metal-only change finds them clocked.
   so the check holds 32 um.
 * The top has 16 islands, eight along the middle of the north band and
   eight in the rows over the return SRAMs, 38.4 um apart, none within 10 um
-  of the vertical channel, 352 spares. The bands' cells lie within 50 um,
+  of the vertical channel, 352 spares. The bands' cells lie within 51 um,
   and the check holds 60 um. The channels hold no island, since they are
   kept for clock buffers and repeaters, and their 1,421 cells (1,094 in the
   grade) lie up to
