@@ -216,33 +216,153 @@ $(TOP_VIEWS)/texture_filter.lef: $(TOP_VIEWS)/texture_filter_ss.lib
 
 views-top: $(TOP_VIEWS)/texture_filter.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/texture_filter_$(corner).lib)
 
+# HAND-OFF CONSTRAINTS
+# Plain SDC for each level, mode and corner, written by the timer from the
+# sign-off constraints read on the final layout as sign-off reads them, so
+# that every budget names the reference register that sign-off took at that
+# corner. OpenROAD writes them, since the router's own mean-arrival
+# procedure picks other registers (tools/README.rst).
+HANDOFF_SDC = $(BUILD)/handoff_sdc$(grade_suffix)
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+KIT_CELL_LEF_CORE = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_corner_liberty = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(call upper,$(1))_nldm_2*))))
+
+# The kit's clock gates pass no clock in the timer once case analysis holds
+# their test enable at 1, as shift mode does, because a condition on the
+# gated clock arc then reads false. Sign-off times those registers, so the
+# constraints are read with a run-time copy of the flop libraries whose
+# clock gate arcs carry no condition. The copies stay in the build tree.
+HANDOFF_TIMING_LIBERTY = $(BUILD)/handoff_liberty
+kit_seq_liberty = $(foreach vt,R L SL,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(call upper,$(1))_nldm_2*)))
+handoff_corner_liberty = $(filter-out $(call kit_seq_liberty,$(1)),$(call kit_corner_liberty,$(1))) \
+  $(addprefix $(HANDOFF_TIMING_LIBERTY)/,$(notdir $(call kit_seq_liberty,$(1))))
+
+$(HANDOFF_TIMING_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.new
+	mv $@.new $@
+handoff_sdc_source = $(if $(filter shift,$(2)),$(if $(filter filter_partition,$(1)),$(PARTITION_SHIFT_SDC),constraints/texture_filter.shift.sdc),$(if $(filter filter_partition,$(1)),$(PARTITION_SDC),$(TOP_SDC)))
+handoff_layout = $(if $(filter filter_partition,$(1)),$(PARTITION),$(TOP))
+handoff_lefs = $(KIT_CELL_LEF_CORE) $(if $(filter filter_partition,$(1)),$(PARTITION_MACRO_LEF),$(TOP_MACRO_LEF) $(PARTITION_VIEWS)/filter_partition.lef)
+handoff_libs = $(call handoff_corner_liberty,$(2)) $(if $(filter filter_partition,$(1)),$(PARTITION_MACRO_LIBERTY),$(TOP_MACRO_LIBERTY) $(PARTITION_VIEWS)/filter_partition_$(2).lib)
+handoff_name = $(if $(filter filter_partition,$(1)),$(PARTITION_NAME),$(TOP_NAME))
+HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
+
+define handoff_sdc_rule
+$(HANDOFF_SDC)/$(1).$(2).$(3).sdc: $(call handoff_layout,$(1))/final.def $(call handoff_sdc_source,$(1),$(2)) \
+  $(HANDOFF_PARASITICS)/$(call handoff_name,$(1))/parasitics/SS.spef $(call handoff_libs,$(1),$(3)) flow/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	HANDOFF_DEF=$(call handoff_layout,$(1))/final.def \
+	HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(call handoff_name,$(1))/parasitics/$(call upper,$(3)).spef \
+	HANDOFF_SDC=$(call handoff_sdc_source,$(1),$(2)) HANDOFF_OUT=$$@ \
+	HANDOFF_LEVEL=$(call handoff_name,$(1)) HANDOFF_CORNER=$(call upper,$(3)) \
+	openroad -no_init -no_splash -threads 4 -exit flow/handoff_sdc.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach level,filter_partition texture_filter,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+HANDOFF_SDC_FILES = $(foreach level,filter_partition texture_filter,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/$(level).$(mode).$(corner).sdc)))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
 # HAND-OFF
-# The views that go to the cluster top, gathered in one folder.
+# The views that go to the cluster top, gathered in one folder with a
+# manifest that ties each file to its commit, grade and sign-off run.
 HANDOFF = $(BUILD)/handoff$(grade_suffix)
 
 .PHONY: handoff views-top signoff
 handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
-  $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef
+  $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef $(HANDOFF_SDC_FILES)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/texture_filter.gds
 	cp $(PARTITION)/final.gds $(HANDOFF)/filter_partition.gds
 	cp $(TOP)/final.v $(HANDOFF)/texture_filter.v
 	cp $(PARTITION)/final.v $(HANDOFF)/filter_partition.v
-	cp $(TOP_VIEWS)/texture_filter.lef $(TOP_VIEWS)/texture_filter_*.lib $(HANDOFF)/
-	cp $(PARTITION_VIEWS)/filter_partition.lef $(PARTITION_VIEWS)/filter_partition_*.lib $(HANDOFF)/
-	cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/SS.spef $(HANDOFF)/texture_filter_ss.spef
-	cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/FF.spef $(HANDOFF)/texture_filter_ff.spef
-	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/SS.spef $(HANDOFF)/filter_partition_ss.spef
-	cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/FF.spef $(HANDOFF)/filter_partition_ff.spef
-	cp $(TOP_SDC) constraints/texture_filter.shift.sdc $(HANDOFF)/
-	cp $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(HANDOFF)/
+	cp $(TOP_VIEWS)/texture_filter.lef $(PARTITION_VIEWS)/filter_partition.lef $(HANDOFF)/
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) scripts/handoff_liberty.py $(PARTITION_VIEWS)/filter_partition_$$corner.lib \
+	    --leakage $(PARTITION_VIEWS)/filter_partition_$$corner.leakage --out $(HANDOFF)/filter_partition_$$corner.lib; \
+	  $(PYTHON) scripts/handoff_liberty.py $(TOP_VIEWS)/texture_filter_$$corner.lib \
+	    --leakage $(TOP_VIEWS)/texture_filter_$$corner.leakage --netlist $(TOP)/final.v \
+	    --block filter_partition=$(PARTITION_VIEWS)/filter_partition_$$corner.leakage --out $(HANDOFF)/texture_filter_$$corner.lib; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/texture_filter_$$corner.spef; \
+	  cp $(HANDOFF_PARASITICS)/$(PARTITION_NAME)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/filter_partition_$$corner.spef; \
+	done
+	cp $(HANDOFF_SDC_FILES) $(HANDOFF)/
 	cp $(CELLLIST)/approved.txt $(HANDOFF)/approved_cells.txt
 	cp scripts/cell_list.py scripts/cell_report.py $(HANDOFF)/
 	{ $(PYTHON) scripts/cell_report.py $(TOP)/final.v --top texture_filter --cells $(CELLLIST) \
 	    --macro fakeregfile_64x64 --macro filter_partition; \
 	  $(PYTHON) scripts/cell_report.py $(PARTITION)/final.v --top filter_partition --cells $(CELLLIST) \
 	    --macro fakeram7_128x64; } > $(HANDOFF)/instance_report.txt
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --commit $(HANDOFF_COMMIT) --grade "$(if $(GRADE),$(GRADE),1100mhz)" \
+	  --signoff $(PARTITION_NAME)=$(BUILD)/signoff/$(PARTITION_NAME)/report.json \
+	  --signoff $(TOP_NAME)=$(BUILD)/signoff/$(TOP_NAME)/report.json \
+	  --layout $(PARTITION_NAME)=$(PARTITION)/final.def --layout $(TOP_NAME)=$(TOP)/final.def
 	ls -l $(HANDOFF)
+
+# HAND-OFF CONSTRAINT COMPARISON
+# Each delivered SDC is read back on the final layout, written in sign-off's
+# units and compared, command by command and port by port, with the
+# constraints as sign-off read them in its own run of that layout.
+HANDOFF_COMPARE = $(BUILD)/handoff_compare$(grade_suffix)
+
+define handoff_compare_rule
+$(HANDOFF_COMPARE)/$(1).$(2).$(3).txt: $(HANDOFF)/manifest.txt scripts/handoff_sdc_readback.tcl scripts/sdc_compare.py
+	@mkdir -p $$(@D)
+	HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	HANDOFF_DEF=$(call handoff_layout,$(1))/final.def \
+	HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(call handoff_name,$(1))/parasitics/$(call upper,$(3)).spef \
+	HANDOFF_SDC=$(HANDOFF)/$(1).$(2).$(3).sdc READBACK_OUT=$$(@:.txt=.sdc) \
+	openroad -no_init -no_splash -threads 4 -exit scripts/handoff_sdc_readback.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -20 $$(@:.txt=.log); exit 1; }
+	$(PYTHON) scripts/sdc_compare.py $(BUILD)/signoff/$(call handoff_name,$(1))/timing/$(2)/$(call upper,$(3))/effective.sdc \
+	  $$(@:.txt=.sdc) --label "$(1) $(2) $(call upper,$(3))" --report $(BUILD)/signoff/$(call handoff_name,$(1))/report.json \
+	  --layout $(call handoff_layout,$(1))/final.def > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach level,filter_partition texture_filter,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_compare_rule,$(level),$(mode),$(corner))))))
+
+.PHONY: handoff-sdc-compare handoff-sdc-compare-case
+handoff-sdc-compare: $(foreach level,filter_partition texture_filter,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/$(level).$(mode).$(corner).txt)))
+	@grep -h ": PASS\|: FAIL" $^
+	@echo "handoff_sdc_compare: $$(grep -l ': PASS' $^ | wc -l) of $(words $^) hand-off constraint files equal sign-off's"
+
+# One delivered SDC with a single input delay moved by 10 ps must fail.
+handoff-sdc-compare-case: $(HANDOFF)/manifest.txt
+	@mkdir -p $(HANDOFF_COMPARE)/case
+	sed -f tests/cases/handoff_sdc_changed_delay.sed $(HANDOFF)/texture_filter.func.ss.sdc > $(HANDOFF_COMPARE)/case/texture_filter.func.ss.sdc
+	@! cmp -s $(HANDOFF)/texture_filter.func.ss.sdc $(HANDOFF_COMPARE)/case/texture_filter.func.ss.sdc \
+	  || { echo "handoff_sdc_compare case: the bad case changed nothing"; exit 1; }
+	HANDOFF_LEFS="$(call handoff_lefs,texture_filter)" HANDOFF_LIBS="$(call handoff_libs,texture_filter,ss)" \
+	HANDOFF_DEF=$(TOP)/final.def HANDOFF_SPEF=$(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/SS.spef \
+	HANDOFF_SDC=$(HANDOFF_COMPARE)/case/texture_filter.func.ss.sdc READBACK_OUT=$(HANDOFF_COMPARE)/case/readback.sdc \
+	openroad -no_init -no_splash -threads 4 -exit scripts/handoff_sdc_readback.tcl > $(HANDOFF_COMPARE)/case/readback.log 2>&1
+	@if $(PYTHON) scripts/sdc_compare.py $(BUILD)/signoff/$(TOP_NAME)/timing/func/SS/effective.sdc \
+	  $(HANDOFF_COMPARE)/case/readback.sdc --label "changed fill_data[3] delay" > $(HANDOFF_COMPARE)/case/compare.txt; then \
+	  cat $(HANDOFF_COMPARE)/case/compare.txt; echo "handoff_sdc_compare case: FAIL, a moved input delay passed"; exit 1; \
+	elif grep -q "port fill_data\[3\]" $(HANDOFF_COMPARE)/case/compare.txt; then \
+	  grep -A2 "port fill_data\[3\]" $(HANDOFF_COMPARE)/case/compare.txt; echo "handoff_sdc_compare case: PASS, refused on fill_data[3]"; \
+	else cat $(HANDOFF_COMPARE)/case/compare.txt; echo "handoff_sdc_compare case: FAIL, refused for another reason"; exit 1; fi
+
+# RELEASE PICTURES
+# The routed pictures of this grade's levels, made only from layouts that a
+# passing sign-off run of this build judged, and copied into runs/pictures.
+.PHONY: release-pictures
+release-pictures: $(PARTITION)/final.png $(TOP)/final.png
+	$(PYTHON) scripts/judged_layout.py $(BUILD)/signoff/$(PARTITION_NAME)/report.json $(PARTITION)/final.def
+	$(PYTHON) scripts/judged_layout.py $(BUILD)/signoff/$(TOP_NAME)/report.json $(TOP)/final.def
+	cp $(PARTITION)/final.png runs/pictures/$(PARTITION_NAME).png
+	cp $(TOP)/final.png runs/pictures/$(TOP_NAME).png
 
 # SIGN-OFF
 # Both levels from RTL to GDS, then the whole sign-off of each level, the
@@ -258,7 +378,7 @@ signoff:
 	@$(call signoff_step,$(PARTITION_NAME),signoff run signoff/$(PARTITION_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
-	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@$(call signoff_step,handoff,$(MAKE) -j 3 handoff-sdc && $(MAKE) handoff)
 	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"
 	@! grep -q fail $(SIGNOFF_LOGS)/tally
 

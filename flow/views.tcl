@@ -147,6 +147,20 @@ if {$corner eq "ss"} {
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_clock_latency > $views/${design}_${corner}_clock.rpt
 
+# LEAKAGE
+# The timing model carries no power. The block's leakage at this corner,
+# macros by their own views, is written beside it for the hand-off copy of
+# the view. The view itself stays without it, because the top's flow reads
+# the block's leakage and places differently with it.
+with_output_to_variable power_text {report_power -digits 6}
+if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s} $power_text -> leakage_watts]} {
+  error "views: no total leakage in the power report"
+}
+set channel [open $views/${design}_$corner.leakage w]
+puts $channel "$leakage_watts W"
+close $channel
+puts "views: leakage [format %.4f [expr {$leakage_watts * 1e3}]] mW at $corner"
+
 # BUDGET VIEW
 # The top's flow reads a copy of the view whose port arcs give the
 # partition's budgets, from the mean clock arrival at its registers, so that
