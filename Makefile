@@ -136,6 +136,7 @@ FORCE:
 
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/handoff_check.mk
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so that one run shows every
@@ -366,7 +367,7 @@ release-pictures: $(PARTITION)/final.png $(TOP)/final.png
 
 # SIGN-OFF
 # Both levels from RTL to GDS, then the whole sign-off of each level, the
-# partition first, the project's own checks and the hand-off. Every step
+# partition first, the project's own checks, the hand-off and its check. Every step
 # runs, and any failure fails the target. SIGNOFF_ARGS reaches both whole
 # runs: make signoff SIGNOFF_ARGS=--release gives the release bars.
 SIGNOFF_LOGS = $(BUILD)/signoff_logs$(grade_suffix)
@@ -379,6 +380,7 @@ signoff:
 	@$(call signoff_step,$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
 	@$(call signoff_step,handoff,$(MAKE) -j 3 handoff-sdc && $(MAKE) handoff)
+	@$(call signoff_step,handoff_check,$(MAKE) handoff-check)
 	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"
 	@! grep -q fail $(SIGNOFF_LOGS)/tally
 

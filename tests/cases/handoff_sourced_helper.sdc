@@ -1,0 +1,1 @@
+source /nonexistent/helper.tcl
