@@ -9,56 +9,277 @@ ring protocol are given in the interface note (*Texture filter pipe
 interface*), and the sizes and budgets behind them in the specification
 (*Texture filter pipe specification*).
 
-Views
------
+Hand-off
+--------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, from the signed-off layouts; it does so as the last step
-of each release build (``release_4`` for release 1.3). Nothing in the table is
-committed, because each view is made from the committed RTL and scripts.
+``make handoff`` gathers the views of the main grade into
+``build/handoff/`` (``make handoff GRADE=1200mhz`` into
+``build/handoff_1200mhz/``) from the layouts that sign-off passed. It is the
+fifth step of ``make signoff`` and ``make handoff-check`` the sixth, so every
+release build makes and tries its own hand-off. Nothing in the folder is
+committed, because each file is made from the committed RTL and scripts.
 
-.. list-table::
+.. list-table:: Hand-off folder
    :header-rows: 1
 
    * - File
      - What it is for
    * - ``texture_filter.gds``
      - The block's layout for the chip's GDS merge, with the partition's
-       GDS merged in. The SRAMs are empty cells.
+       GDS merged in. The SRAMs are empty cells (below).
    * - ``filter_partition.gds``
      - The partition's own layout, as merged into the block.
    * - ``texture_filter.lef``
      - The abstract for the chip's floorplan and router, with the M7
        obstruction cut to leave the reserved tracks open.
    * - ``filter_partition.lef``
-     - The partition's abstract, for reading the partition netlist.
+     - The partition's abstract, for reading the block's netlist and layout.
    * - ``texture_filter_{ss,tt,ff}.lib``
-     - Timing views of the block at SS, TT and FF, each written in a
-       session of its own corner from the SDC without its driving cell.
+     - Timing views of the block, one a corner, each written in a session
+       of its own corner, with the block's leakage at that corner.
    * - ``filter_partition_{ss,tt,ff}.lib``
-     - The same for the partition, as sign-off of the block reads them. The
-       block's own flow times the partition by budget copies of these
-       (``views/budget/``), which are not handed off: the partition's
-       constraints carry the same budgets.
+     - The same for the partition, as sign-off of the block reads them.
    * - ``texture_filter.v``, ``filter_partition.v``
-     - The final netlists, with the scan chains stitched.
-   * - ``texture_filter_{ss,ff}.spef``, ``filter_partition_{ss,ff}.spef``
-     - Sign-off's parasitics of the routed layouts, for flat timing of the
-       chip.
-   * - ``texture_filter.{func,shift}.sdc``
-     - The block's constraints in both modes, with the port budgets.
-   * - ``filter_partition.{func,shift}.sdc``
-     - The partition's constraints in both modes, with its port budgets.
-   * - ``approved_cells.txt``
-     - The approved cell list, derived from the installed libraries.
-   * - ``instance_report.txt``
-     - The instance report of both final netlists: cells outside the list
-       (none) and the SLVT share.
+     - The final netlists, with the scan chains stitched and the spare
+       cells in place.
+   * - ``texture_filter_{ss,tt,ff}.spef``, ``filter_partition_{ss,tt,ff}.spef``
+     - Sign-off's extraction of each routed layout. The block's SPEF stops
+       at the partitions' pins.
+   * - ``texture_filter.{func,shift}.{ss,tt,ff}.sdc``
+     - The block's constraints for each mode and corner, plain SDC.
+   * - ``filter_partition.{func,shift}.{ss,tt,ff}.sdc``
+     - The partition's constraints, likewise.
+   * - ``approved_cells.txt``, ``instance_report.txt``
+     - The approved cell list derived from the installed libraries, and the
+       report of both final netlists against it (no cell outside it, the
+       SLVT share).
    * - ``cell_list.py``, ``cell_report.py``
-     - The scripts that make the two files above. ``cell_list.py
+     - The scripts that make those two files. ``cell_list.py
        --liberty-dir LIBERTY_DIR --lef CELL_LEF... --out DIR`` writes the
        list, and ``cell_report.py NETLIST --cells DIR --macro NAME...``
        checks a netlist against it.
+   * - ``manifest.txt``
+     - Every other file with its SHA-256, the commit and grade, and the two
+       sign-off runs whose layouts the files come from.
+
+The grade's folder holds the same names. Its SDC files come from the
+grade's constraints (``constraints/*_1200mhz.func.sdc`` and the shift
+constraints), and its views and parasitics from the grade's layouts.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make handoff [GRADE=1200mhz]`` needs a passing sign-off run of both
+  levels in the same build. The manifest step stops unless the run's
+  report judged exactly the final DEF that the files come from.
+* ``make handoff-check [GRADE=1200mhz]`` loads every file of the folder
+  in fresh sessions with an empty ``HOME``, from a copy of the folder
+  outside the build tree and with nothing else but the kit. It fails on any error, unread file, unconstrained port,
+  unannotated loaded net or open GDS reference other than the SRAMs, and
+  on a manifest that does not match the files.
+* ``make handoff-sdc-compare [GRADE=1200mhz]`` reads each SDC back on the
+  final layout and compares it, command by command and port by port, with
+  the constraints as sign-off read them in its run of that layout.
+* ``make handoff-check-cases`` and ``make handoff-sdc-compare-case`` show
+  both checks refusing broken copies: an SDC that sources a missing file,
+  a SPEF of the other level, a LEF with a pin removed, and an SDC with one
+  input delay moved by 10 ps.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``constraints/`` give every port budget from the mean
+clock arrival at the level's registers, through a procedure of the sign-off
+installation, so they load only where that installation is. The hand-off
+SDC are resolved instead. ``flow/handoff_sdc.tcl`` reads the final layout
+with the corner's libraries and sign-off's parasitics, propagates the
+clocks, reads the level's constraints as sign-off does, and writes what the
+timer holds with ``write_sdc``. The file starts with ``set_units -time ps
+-capacitance fF``, sources nothing and defines nothing.
+
+Each budget then counts from the clock arrival at one named register, the
+``-reference_pin`` of every input and output delay. It is the register whose
+clock arrival lies nearest the mean arrival of the level's rising-edge
+registers at that corner (SRAMs, clock gates and the partitions left out of
+the mean), which is the register sign-off took. It differs from corner to
+corner, and the read-back comparison shows it equal to sign-off's in every
+file.
+
+.. list-table:: Reference registers of the 1.1 GHz hand-off (``core_clk``; ``ring_clk`` at the top in the last column)
+   :header-rows: 1
+
+   * - Level, corner
+     - ``core_clk`` reference register
+     - ``ring_clk`` reference register
+   * - partition, SS
+     - ``u_pixel_queue.g_entry[3].stored[18]``
+     - none
+   * - partition, TT
+     - ``u_fill_buffer.g_entry[0].stored_texel[173]``
+     - none
+   * - partition, FF
+     - ``u_fill_buffer.g_entry[1].stored_texel[216]``
+     - none
+   * - block, SS
+     - ``u_return_buffer.ret_valid``
+     - ``u_ring_unit.u_ring_node.counter_registers[111]``
+   * - block, TT
+     - ``u_fill_input.input_data[145]``
+     - ``u_ring_unit.u_ring_node.read_word[7]``
+   * - block, FF
+     - ``u_fill_input.input_data[156]``
+     - ``u_ring_unit.u_ring_node.counter_registers[17]``
+
+Both modes take the same registers. To time the block with these files, the
+cluster reads the block's netlist with the kit's cell libraries of one
+corner, the SRAM views and the hand-off's ``filter_partition_<corner>.lib``,
+then the SPEF and the SDC of that corner. The SDC already propagates the
+clocks and sets the derates (5% early and late on cells and nets, 10% on the
+SRAMs), case analysis, port budgets and exceptions. Three points need the
+cluster's own settings:
+
+* In shift mode the kit's clock gates pass no clock in the timer, because
+  their gated clock arc carries the condition ``(ENA) + (!ENA * SE)``,
+  which the timer reads as false once case analysis holds ``scan_en`` at 1.
+  With the kit's flop libraries as installed, 6,714 endpoints of the
+  partition are unconstrained in shift mode and its reference register has
+  no clock. Sign-off times those registers, and so must the cluster: read
+  the flop libraries (``asap7sc7p5t_SEQ_*``) with that ``when`` line removed
+  from every clock gate, as ``make handoff`` does for its own sessions.
+  Functional mode is not affected.
+* The driving cell (``BUFx4_ASAP7_75t_R``) and the 5 fF load stand for the
+  block's neighbours in its own sign-off. In the cluster, the real
+  neighbours replace them.
+* The SDC time the block on its own. Against the cluster's registers, the
+  block's Liberty views carry the same budgets, from the same mean.
+
+Abstracts
+~~~~~~~~~
+
+.. list-table:: LEF contents
+   :header-rows: 1
+
+   * - Item
+     - ``texture_filter.lef``
+     - ``filter_partition.lef``
+   * - Size
+     - 311.04 x 291.6 um, CLASS BLOCK
+     - 148.608 x 108 um, CLASS BLOCK
+   * - Signal pins
+     - 960, on M4 (267), M5 (517) and M6 (176)
+     - 594, all on M5
+   * - Clock pins
+     - ``core_clk`` and ``ring_clk``, marked USE SIGNAL by the writer
+     - ``core_clk``, USE SIGNAL
+   * - Power pins
+     - ``VDD`` and ``VSS`` on the M9 straps (31 rectangles each)
+     - ``VDD`` and ``VSS`` on the M6 straps (20 and 21 rectangles)
+   * - Obstructions
+     - M1 to M9 over the whole block, M7 cut into 1,621 strips
+     - M1 to M6 over the whole block
+   * - Reserved M7 tracks
+     - Every third M7 track open, with its spacing on either side
+     - Not applicable (the partition uses M1 to M6)
+   * - Antenna data
+     - None
+     - None
+
+Both abstracts also list the threshold implant layers (``LVTN`` to
+``SLVTP``) among their obstructions, which a router ignores.
+
+.. list-table:: Liberty contents (each corner, SS, TT and FF)
+   :header-rows: 1
+
+   * - Item
+     - ``texture_filter_<corner>.lib``
+     - ``filter_partition_<corner>.lib``
+   * - Pins
+     - 962 (VDD and VSS included)
+     - 596
+   * - Setup and hold arcs on inputs
+     - 513 setup, 586 hold
+     - 501 each
+   * - Clock-to-output arcs
+     - 688
+     - 156
+   * - Clock insertion
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` on both clocks
+     - the same on ``core_clk``
+   * - Clock checks
+     - minimum period and pulse width on both clocks
+     - the same on ``core_clk``
+   * - Leakage
+     - ``cell_leakage_power``: the block's own cells and return SRAMs plus
+       four partitions
+     - ``cell_leakage_power``: cells and banks
+   * - Internal and switching power
+     - None
+     - None
+
+The chip's flows need two kinds of data that the views lack or carry only
+in part:
+
+* Antenna. The kit's technology LEF has no antenna rules and its cell LEFs
+  give no gate or diffusion areas, so no installed tool can derive
+  ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA`` for the block's pins, and
+  sign-off's antenna check has nothing to judge in this kit. The LEFs carry
+  none. A chip flow that applies its own antenna rule must take the gate
+  and diffusion areas from the cells that the hand-off netlists connect to
+  each pin.
+* Power. Leakage is in the hand-off copies of the Liberty views, from the
+  timer's power report of each level at that corner, with the SRAMs from
+  their typical-only views at every corner. The views that the block's own
+  flow and sign-off read carry none, because the top's flow reads a hardened
+  block's leakage and placed differently with it (run record *Hand-off
+  trial*). Dynamic
+  power is not in any view. The cluster takes it from sign-off's power at
+  TT on the bench's workload: 49.8 mW for each partition and 237.6 mW for
+  the whole block at 1.1 GHz (``partition_signoff_17``, ``top_signoff_13``),
+  54.6 mW and 259.5 mW at 1.2 GHz (``partition_1200mhz_signoff_5``,
+  ``top_1200mhz_signoff_6``).
+
+.. list-table:: Leakage in the hand-off Liberty views (mW)
+   :header-rows: 1
+
+   * - View
+     - SS
+     - TT
+     - FF
+   * - partition, 1.1 GHz
+     - 1.146
+     - 1.043
+     - 1.039
+   * - block, 1.1 GHz (own 0.563, 0.520, 0.518)
+     - 5.146
+     - 4.692
+     - 4.673
+   * - partition, 1.2 GHz
+     - 1.145
+     - 1.042
+     - 1.037
+   * - block, 1.2 GHz (own 0.604, 0.524, 0.520)
+     - 5.184
+     - 4.690
+     - 4.670
+
+The SRAMs (``fakeram7_128x64``, ``fakeregfile_64x64``) give 1.03 mW of each
+partition's figure at every corner, since their views are typical only.
+
+Manifest
+~~~~~~~~
+
+``scripts/handoff_manifest.py`` writes ``manifest.txt`` as the last step of
+``make handoff``. Its header names the commit (with ``-modified`` where the
+checkout held changes), the grade, and for each level the sign-off run that
+passed its layout: verdict, release flag, sign-off version, the SHA-256 of
+its ``report.json`` and of the DEF and GDS it judged. Files named
+``filter_partition*`` come from the partition's run and ``texture_filter*``
+from the block's. The body gives each file's SHA-256 and name, one a line,
+in the format of ``sha256sum``, so ``sed '/^#/d' manifest.txt | sha256sum
+-c`` checks a copy.
+
+Timing views
+~~~~~~~~~~~~
 
 The top's Liberty views are timed on sign-off's extraction of the final
 layout, the same parasitics that signed the block off, and carry no derates
@@ -325,12 +546,12 @@ that of the final layout (``scan_chains_tree.txt`` of each level's build).
 
 The 1.2 GHz grade is the same block, with the same pins, abstract outline,
 straps, bumps, scan chains and resets, timed at 0.833 ns on ``core_clk``.
-``make handoff GRADE=1200mhz`` builds the same set of views as above into
+``make handoff GRADE=1200mhz`` builds the same set of files as above into
 ``build/handoff_1200mhz/`` from the grade's signed-off layouts
-(``partition_1200mhz_signoff_4``, ``top_1200mhz_signoff_4``). Its timing
-views are the grade's, and its constraints are
-``texture_filter_1200mhz.func.sdc`` and ``filter_partition_1200mhz.func.sdc``
-with the shift constraints, whose port budgets in ns are those of the main
+(``partition_1200mhz_signoff_5``, ``top_1200mhz_signoff_6``). Its timing
+views are the grade's, and its SDC files are resolved from
+``texture_filter_1200mhz.func.sdc``, ``filter_partition_1200mhz.func.sdc``
+and the shift constraints, whose port budgets in ns are those of the main
 build at the top (request 320 ps, fill 480 ps, return 410 ps, ring 40% of
 4 ns). In ``func`` the grade's top makes setup from its core ``scan_in``
 ports and to its core ``scan_out`` ports false, since those ports hold still
@@ -472,4 +693,4 @@ The specification lists these with their figures (Known limits).
   block's 960 in the sign-off runs of these layouts, every draw clean.
 * The block's timing views are up to 2.2 ps optimistic against flat timing
   on the sampled ports (``ring_out_valid`` hold), and up to 9.1 ps
-  pessimistic on two ring inputs (Views).
+  pessimistic on two ring inputs (Timing views).
