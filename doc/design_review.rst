@@ -16,7 +16,9 @@ grade's threshold plan, clock arrival and partition budgets, and rows 46 to
 48 from a review of the grade's channel repeater placement. Rows 49 to 61
 come from a review of release 1.3's decap plan, spare plan, 1.1 GHz partition
 budgets and budget views against the requirements, and rows 62 to 64 from a
-reading of the RTL against the interface note at three reset boundaries. No
+reading of the RTL against the interface note at three reset boundaries.
+Rows 65 to 73 come from a trial of release 1.3's hand-off, loaded as a new
+user of the cluster top would load it (run record *Hand-off trial*). No
 limit was eased to close any of them.
 
 .. list-table::
@@ -625,3 +627,94 @@ limit was eased to close any of them.
        message, and each change is a bad case that it refuses.
      - ``make reset-boundaries reset-boundaries-case`` (27 checks, four
        patched copies refused).
+   * - 65
+     - The hand-off SDC of release 1.3 were copies of the sign-off
+       constraints. They source a file of the sign-off installation and call
+       its ``at_mean_arrival``, so on a machine without it no file loads.
+     - serious
+     - The hand-off SDC are written by the timer from the constraints read
+       on the final layout, plain SDC that sources and defines nothing,
+       with ``set_units`` first.
+     - ``make handoff-check`` (static pass and load of all 12 files a
+       grade), ``make handoff-check-cases`` (an SDC that sources a missing
+       file is refused).
+   * - 66
+     - One SDC a mode could not give the budgets that sign-off used: its
+       record shows a different reference register at each corner (the
+       partition's ``core_clk`` budgets at SS from
+       ``u_pixel_queue.g_entry[3].stored[18]``, at FF from
+       ``u_fill_buffer.g_entry[1].stored_texel[216]``).
+     - serious
+     - One file a mode and corner, each with sign-off's register at that
+       corner.
+     - ``make handoff-sdc-compare``: 12 of 12 files a grade equal to
+       sign-off's reading, command by command and port by port; a delay
+       moved by 10 ps is refused.
+   * - 67
+     - Written by the router, the partition's budgets at SS counted from
+       ``g_entry[2].stored[38]``, and OpenSTA on the netlist took a third
+       register, where sign-off took ``g_entry[3].stored[18]``.
+     - minor
+     - OpenROAD writes the files from the final DEF, as sign-off reads it
+       (tool notes).
+     - ``make handoff-sdc-compare``.
+   * - 68
+     - In shift mode the kit's clock gates pass no clock in the timer, since
+       ``scan_en`` held at 1 makes their arc condition false. The shift
+       files then took other reference registers than sign-off, and loaded
+       on the kit's flop libraries as installed they leave 6,714 partition
+       and up to 4,193 block endpoints untimed, the partition's
+       ``scan_out`` ports among them.
+     - serious
+     - The files are written and read back with copies of the flop
+       libraries without that condition, as sign-off reads them, and the
+       integration notes tell the cluster to do the same.
+     - ``make handoff-check`` (shift files loaded so, 0 unconstrained
+       endpoints, which it fails on), ``make handoff-sdc-compare``.
+   * - 69
+     - The Liberty views carried no leakage for the chip's power roll-up.
+       Written into the views themselves, the leakage moved the top's
+       layout (its global route missed setup by 27.1 ps), since the top's
+       flow reads the partition's views.
+     - minor
+     - Leakage only in the hand-off copies, from the views step's power
+       report of each level at each corner, the top's with four partitions
+       added. The layouts stay release 1.3's.
+     - ``make handoff`` (``scripts/handoff_liberty.py`` refuses a view
+       without a cell area or with leakage already in it), release builds
+       with identical DEFs.
+   * - 70
+     - TT Liberty views were handed off without TT parasitics, and nothing
+       tied a file to the commit, grade or sign-off run that made it.
+     - minor
+     - TT SPEF added. ``manifest.txt`` gives every file's SHA-256, the
+       commit, the grade and both sign-off runs, and ``make handoff``
+       stops unless each run passed and judged the DEF in hand.
+     - ``make handoff-check`` (manifest checked against the files).
+   * - 71
+     - No antenna data on the block's pins, which a chip router's antenna
+       check would need.
+     - minor
+     - None. The kit has no antenna rules and its cells no antenna areas,
+       so no installed tool can derive them; the integration notes say so
+       and what the cluster must use instead.
+     - Integration notes, Abstracts.
+   * - 72
+     - The committed layout pictures named ``top_signoff_12`` and
+       ``top_1200mhz_signoff_5``, while the release is ``top_signoff_13``
+       and ``top_1200mhz_signoff_6``.
+     - minor
+     - ``make release-pictures`` makes them only from DEFs that the
+       build's passing sign-off run judged. The images came out identical,
+       since those runs judged the same layouts.
+     - ``make release-pictures`` at both grades.
+   * - 73
+     - Noticed and left: the LEFs mark the clock pins USE SIGNAL; the
+       netlists keep tap and decap cells, which a timer links as black
+       boxes; one clock buffer in the partition drives nothing; the timer
+       (OpenSTA 3.1.0) crashed on a pin's arrival property after reading a
+       hand-off SDC.
+     - minor
+     - None. A changed partition LEF would change the top's layout; the
+       physical cells are needed for LVS; the crash is the timer's.
+     - Run record *Hand-off trial*.

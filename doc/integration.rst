@@ -685,12 +685,16 @@ The specification lists these with their figures (Known limits).
 
 * The SRAM views are typical only, so SRAM timing, the SRAMs' power and the
   IR drop are estimates, and the drop also rests on the assumed bump map.
-* The block places 140,482 cells without taps, against 116,000 planned.
+* The block places 140,832 cells without taps and spares, against 116,000 planned.
 * With all fills on one partition and footprints on fixed bank columns, the
   rate falls to 3.24 samples per cycle, and footprints that hold their bank
   columns raise the latency to 26 cycles.
 * DRC was read in draws of windows, 36 of the partition's 165 and 192 of the
   block's 960 in the sign-off runs of these layouts, every draw clean.
-* The block's timing views are up to 2.2 ps optimistic against flat timing
-  on the sampled ports (``ring_out_valid`` hold), and up to 9.1 ps
-  pessimistic on two ring inputs (Timing views).
+* The block's timing views are up to 2.9 ps optimistic against flat timing
+  on the sampled ports (``ring_out_valid`` setup at SS), and up to 9.6 ps
+  pessimistic, in the view check of ``project_checks_9`` (Timing views).
+* Shift constraints need the kit's flop libraries without the clock gate
+  arc condition, or a timer leaves the registers behind every clock gate
+  untimed (Constraints). The views carry no antenna data and no dynamic
+  power (Abstracts).

@@ -2359,5 +2359,14 @@ Known limits
   not clear, and the tree stage's port buffers of the east ring and scan
   ports move up to 56.1 um (1.2 GHz grade, Channel repeaters).
 * The grade's top hold repair on the global routes stops at its buffer
-  limit, and the ECO closes the rest. The grade's block holds 8,403 hold
-  buffers and 147,041 cells without taps.
+  limit, and the ECO closes the rest. The grade's block holds 8,143 hold
+  buffers and 146,145 cells without taps and spares.
+* The hand-off's shift constraints time the registers behind the clock
+  gates only where the kit's flop libraries are read without the gate's arc
+  condition, as sign-off reads them. With the libraries as installed, a
+  timer leaves 6,714 partition endpoints untimed in shift mode (integration
+  notes, Hand-off).
+* The abstracts carry no antenna data, since the kit has no antenna rules
+  or antenna areas, and the Liberty views no dynamic power. Leakage is in
+  the hand-off copies of the views only, because the top's flow placed
+  differently when the partition's own views carried it.

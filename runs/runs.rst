@@ -614,3 +614,12 @@ the report lines of each run.
      - 0
      - 0
      - 4,923 (partition), 2,406 (top)
+   * - ``handoff_trial_1``, release 1.3's hand-offs, then release 1.4's
+     - both
+     - hand-off loaded in fresh sessions: 1.3 failed 20 of 36 checks at each grade (constraints sourcing the sign-off installation, no manifest, no TT parasitics); 1.4 passes 32 of 32, its 12 SDC a grade equal to sign-off's reading
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - layouts of release 1.3, unchanged

@@ -18,19 +18,31 @@ ring node.
 
 ## Targets and results
 
-**Release 1.3 is commit eec5b3c.** It readies the base layers of both
-grades for tape-out and for later metal-only changes: decap before detailed
-routing, spare islands at both levels, partition budgets at 1.1 GHz derived
-from what the top delivers, and a top flow that times the partitions by
-those budgets, so that a new top layout keeps them by construction
-(specification, Partition ports, Budget views, Decap and Spare cells). The
-RTL, the testbench, the interfaces, the outline and every locked limit are
-those of release 1.2. The figures below are from the whole sign-off runs
+**Release 1.4 is commit 91d2341.** It makes the hand-off of both grades
+usable as delivered, on the layouts of release 1.3 (commit eec5b3c), which
+it keeps byte for byte: plain constraints for every level, mode and corner,
+leakage in the Liberty views, TT parasitics, a manifest, and a check that
+loads every file as a new user would (Hand-off, below). The RTL, the
+testbench, the interfaces, the outline and every locked limit are those of
+release 1.2. The figures below are from the whole sign-off runs
 `partition_signoff_17` and `top_signoff_13` (1.1 GHz) and
 `partition_1200mhz_signoff_5` and `top_1200mhz_signoff_6` (1.2 GHz), each
 recorded with `--record` in `runs/signoff.csv`, and from the project checks
 `project_checks_9` and `project_checks_1200mhz_4` on the same layouts
-(`runs/release_4.rst`). The figures of releases 1.0 to 1.2 are in
+(`runs/release_4.rst`). The release builds of 1.4 judged the same DEF and
+GDS files and matched every recorded figure (`runs/release_5.rst`).
+
+| Release | Commit | What it brought |
+|---|---|---|
+| 1.0 | 2c212bc | both levels signed off at 1.1 GHz |
+| 1.1 | 8e51da2 | clock arrival plan, partition port minimums and power recovery |
+| 1.2 | 390021a | the 1.2 GHz grade |
+| 1.3 | eec5b3c | decap, spare islands, partition budgets and budget views |
+| 1.4 | 91d2341 | a hand-off usable as delivered, on release 1.3's layouts |
+
+Each is rebuilt from its own commit with `make signoff
+SIGNOFF_ARGS=--release` (and `GRADE=1200mhz` from 1.2 on) in a fresh clone
+with the locked limits beside it. The figures of releases 1.0 to 1.2 are in
 `runs/releases.rst`.
 
 | Target (specification) | Limit | Partition 1.1 GHz | Top 1.1 GHz | Partition 1.2 GHz | Top 1.2 GHz |
@@ -72,46 +84,48 @@ view in the kit, so their leakage is in no power figure.
 
 ## Status
 
-**Release 1.3 is signed off at both grades and both levels.** Each whole
-run above gives SIGNOFF PASS with the lock check passing, the testbench
-included, and an empty `signoff/pending`, and the project checks pass on the
-same layouts: flat timing in both modes at SS and FF, the boundary report at
-SS and FF for both grades, the spare check, the view check, the scan shift
-and scan port checks, the reset state check, the clock report, the reserved
-M7 track and strap checks, the cell list and SLVT report and the cell
-budget. One `make signoff SIGNOFF_ARGS=--release` and one `make signoff
-GRADE=1200mhz SIGNOFF_ARGS=--release` from a fresh clone of eec5b3c, with the
-locked limits and testbench beside it, each passed all five steps in 31
-minutes with the release bars, on layouts byte-identical to the signed-off
-ones (`runs/release_4.rst`).
+**Release 1.4 is signed off at both grades and both levels.** One `make
+signoff SIGNOFF_ARGS=--release` and one `make signoff GRADE=1200mhz
+SIGNOFF_ARGS=--release` from a fresh clone of 91d2341, with the locked
+limits and testbench beside it, each passed all six steps: the layouts,
+SIGNOFF PASS at both levels with the release bars, the lock check, the
+testbench and an empty `signoff/pending`, the project checks, the hand-off
+and the hand-off check (`runs/release_5.rst`). The project checks are flat
+timing in both modes at SS and FF, the boundary report at SS and FF, the
+spare check, the view check, the scan shift and scan port checks, the reset
+state check, the clock report, the reserved M7 track and strap checks, the
+cell list and SLVT report and the cell budget.
 
 Closed in this release:
 
-- Decap at both levels, sized from the charge that the clock network and
-  the registers draw per cycle at TT, placed before detailed routing near
-  the clock buffers, clock gates and SRAM pins, with half of every 5 um
-  bin's free sites left for later changes. The tops hold their targets; the
-  partitions hold about 80% of theirs (Decap).
-- Spare islands of 22 cells at both levels (20 in each partition, 16 in the
-  top's bands), tied, dont_touch and outside the chains, their scan flops on
-  the clock tree, found by name; `make check-spares` checks them on the
-  final netlist and DEF and refuses a broken copy (Spare cells).
-- The 1.1 GHz partition's budgets come from what the top delivered, with
-  one margin of 20 ps, counted from the partition's clock pin; the partition
-  meets them in its own sign-off and the boundary report holds the top to
-  them (Partition ports).
-- The tops of both grades are placed and repaired on budget views of the
-  partition, so that they keep the budgets by construction (Budget views).
-- The interface note's three reset boundaries are corrected, and a directed
-  RTL test (`make reset-boundaries`) checks them and refuses four broken
-  copies of the RTL (design review, rows 62 to 64).
-- A review of the decap plan, the spare plan and the budgets found two
-  serious faults, both fixed: the budget views and the boundary report
-  counted from two different means, and the cell count failed on spares
-  (design review, rows 49 to 61).
+- The hand-off SDC are plain SDC for each level, mode and corner, resolved
+  on the final layout so that every budget names the register that
+  sign-off counted it from; they load without the sign-off installation
+  and equal sign-off's reading, command by command and port by port (12 of
+  12 files at each grade).
+- The hand-off Liberty views carry the leakage of each corner, the TT
+  parasitics are in the folder, and a manifest ties every file to its
+  commit, grade and the sign-off runs that passed its layouts.
+- `make handoff-check` loads every file in fresh sessions as a new user
+  would, and refuses broken copies; it failed release 1.3's hand-off on its
+  constraints, manifest and TT parasitics, and passes release 1.4's
+  (`runs/handoff_trial_1.rst`, design review rows 65 to 73).
+- The integration notes give the hand-off table, the contents of the LEF
+  and Liberty abstracts, how the constraints are derived and what the
+  cluster must set to use them, and the manifest.
+- The layout pictures are made only from layouts that the release's sign-off
+  runs judged, and name those runs.
 
 Open or weak:
 
+- In shift mode the kit's clock gates pass no clock in a timer once
+  `scan_en` is held at 1, so the cluster must read the kit's flop libraries
+  without the gate's arc condition to time the shift constraints, as
+  sign-off and the hand-off check do (integration notes, Constraints).
+- The views carry no antenna data (the kit has no antenna rules or areas)
+  and no dynamic power; the notes give what the cluster must use instead.
+- The leakage is only in the hand-off copies of the Liberty views, since the
+  top's flow placed differently when the partition's own views carried it.
 - The top's cells in the channels (1,421 at 1.1 GHz, 1,094 at 1.2 GHz) lie up
   to 141 um from the nearest
   spare, since the channels hold no island.
@@ -146,13 +160,34 @@ Resting on estimates:
   apart on each rail, `scripts/bump_sources.py`) and on that macro power.
 - The decap capacitance is an estimate from the cells' fins.
 
+## Hand-off
+
+`make handoff` gathers what the cluster top needs into `build/handoff/`
+(`GRADE=1200mhz`: `build/handoff_1200mhz/`), from layouts that a passing
+sign-off run of the same build judged: the GDS of both levels, the final
+netlists, the LEF abstracts, Liberty views and sign-off's parasitics at SS,
+TT and FF, plain SDC for each level, mode and corner, the approved cell
+list with its scripts and instance report, and `manifest.txt`, which gives
+every file's SHA-256 with the commit, the grade and the sign-off runs.
+`make signoff` builds it as its fifth step.
+
+`make handoff-check` is the sixth. It loads every file from a copy of the
+folder, each in a fresh session with an empty `HOME` and only the kit
+beside it (Liberty in OpenSTA, LEF in OpenROAD after the kit's technology
+LEF, the netlists linked, the SPEF annotated, the SDC counted for unmatched
+objects and unconstrained ports and endpoints, the GDS for open
+references), then compares each SDC with sign-off's own reading of the
+constraints. `make handoff-check-cases` shows it refusing broken copies.
+The integration notes (Hand-off) describe every file, what the abstracts
+carry and what the cluster must set to time the block.
+
 ## Documents
 
 - `doc/specification.rst`: the specification, with floorplan, clocking and
   the derivation of the main sizes and margins.
 - `doc/interface.rst`: ports, registers, ring protocol and ordering rules,
   complete enough to verify from.
-- `doc/integration.rst`: notes for the cluster top: views, pins, clocks,
+- `doc/integration.rst`: notes for the cluster top: the hand-off and its abstracts, pins, clocks,
   power, routing over the block and scan.
 - `doc/design_review.rst`: the findings of the plan's reviews and what
   covers each.
@@ -175,13 +210,15 @@ the project's sign-off. Results go to `build/`.
 | `make path-classes` | setup and hold by path class on the final layouts, for the run records |
 | `make final-partition` | the partition from RTL to GDS and its timing views |
 | `make final-top` | the top from RTL to the merged GDS |
-| `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level, the project's own checks and the hand-off; `SIGNOFF_ARGS=--release` gives both whole runs the release bars |
-| `make handoff` | the hand-off views in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, then the whole sign-off of each level, the project's own checks, the hand-off and its check; `SIGNOFF_ARGS=--release` gives both whole runs the release bars |
+| `make handoff` | the hand-off in `build/handoff/`, from layouts that sign-off passed |
+| `make handoff-check` | every hand-off file loaded in fresh sessions, and each SDC compared with sign-off's reading (`handoff-check-cases`: its broken copies) |
+| `make release-pictures` | the layout pictures in `runs/pictures`, from the DEFs that the build's sign-off runs judged |
 | `make signoff GRADE=1200mhz` | the same for the 1.2 GHz grade, in `build/*_1200mhz` (every target takes `GRADE`) |
 
 CI runs `bash .ci/run`, which installs what the flow needs beside the EDA
 tools and calls `make ci`.
 
-Release 1.0 is rebuilt from its own commit: `git checkout 2c212bc` in a
-fresh clone, then `make signoff SIGNOFF_ARGS=--release` with the locked
-limits beside it, as `runs/release_1.rst` records.
+Every release is rebuilt from its own commit (table above) in a fresh
+clone, with `make signoff SIGNOFF_ARGS=--release` and the locked limits
+beside it, as `runs/release_1.rst` records for release 1.0.
