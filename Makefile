@@ -135,6 +135,26 @@ check-cell-scripts: $(CELLLIST)/approved.txt
 FORCE:
 
 -include flow/layout.mk
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+# TIMING LIBRARIES
+# The kit's clock gates pass no clock in the timer once case analysis holds
+# their test enable at 1, as shift mode does, because a condition on the
+# gated clock arc then reads false. Sign-off times those registers, so the
+# hand-off constraints and flat timing in shift mode read a run-time copy of
+# the flop libraries whose clock gate arcs carry no condition. The copies
+# stay in the build tree.
+OPEN_GATE_LIBERTY = $(BUILD)/open_gate_liberty
+kit_seq_liberty = $(foreach vt,R L SL,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(call upper,$(1))_nldm_2*)))
+open_gate_seq_liberty = $(addprefix $(OPEN_GATE_LIBERTY)/,$(notdir $(call kit_seq_liberty,$(1))))
+
+$(OPEN_GATE_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.new
+	mv $@.new $@
+
 include scripts/checks.mk
 include scripts/handoff_check.mk
 
@@ -202,7 +222,6 @@ $(HANDOFF_PARASITICS)/%/parasitics/TT.spef $(HANDOFF_PARASITICS)/%/parasitics/FF
 # (up to 17.5 ps of slack on req_valid at SS), and the views follow the
 # parasitics they are timed on.
 TOP_VIEWS = $(TOP)/views
-upper = $(shell echo $(1) | tr a-z A-Z)
 
 $(TOP_VIEWS)/texture_filter_%.lib: $(TOP)/final.odb $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/SS.spef \
   flow/views.tcl $(call layout_settings,$(TOP_NAME)) flow/settings_top.tcl $(TOP_SDC)
@@ -228,23 +247,8 @@ HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 KIT_CELL_LEF_CORE = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 kit_corner_liberty = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_$(call upper,$(1))_nldm_2*))))
+handoff_corner_liberty = $(filter-out $(call kit_seq_liberty,$(1)),$(call kit_corner_liberty,$(1))) $(call open_gate_seq_liberty,$(1))
 
-# The kit's clock gates pass no clock in the timer once case analysis holds
-# their test enable at 1, as shift mode does, because a condition on the
-# gated clock arc then reads false. Sign-off times those registers, so the
-# constraints are read with a run-time copy of the flop libraries whose
-# clock gate arcs carry no condition. The copies stay in the build tree.
-HANDOFF_TIMING_LIBERTY = $(BUILD)/handoff_liberty
-kit_seq_liberty = $(foreach vt,R L SL,$(firstword $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(call upper,$(1))_nldm_2*)))
-handoff_corner_liberty = $(filter-out $(call kit_seq_liberty,$(1)),$(call kit_corner_liberty,$(1))) \
-  $(addprefix $(HANDOFF_TIMING_LIBERTY)/,$(notdir $(call kit_seq_liberty,$(1))))
-
-$(HANDOFF_TIMING_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIBERTY_DIR)/asap7sc7p5t_SEQ_%.lib
-	@mkdir -p $(@D)
-	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@.new
-	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $<) -gt 0
-	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@.new
-	mv $@.new $@
 handoff_sdc_source = $(if $(filter shift,$(2)),$(if $(filter filter_partition,$(1)),$(PARTITION_SHIFT_SDC),constraints/texture_filter.shift.sdc),$(if $(filter filter_partition,$(1)),$(PARTITION_SDC),$(TOP_SDC)))
 handoff_layout = $(if $(filter filter_partition,$(1)),$(PARTITION),$(TOP))
 handoff_lefs = $(KIT_CELL_LEF_CORE) $(if $(filter filter_partition,$(1)),$(PARTITION_MACRO_LEF),$(TOP_MACRO_LEF) $(PARTITION_VIEWS)/filter_partition.lef)

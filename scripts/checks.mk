@@ -204,13 +204,19 @@ TIMING_SESSIONS = func:SS func:FF shift:SS shift:FF
 timing_liberty = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT,$(firstword \
   $(wildcard $(KIT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*)))) \
   $(KIT_LIBERTY_DIR)/fakeram7_128x64.lib $(KIT_LIBERTY_DIR)/fakeregfile_64x64.lib
+# Shift mode holds scan_en at 1, so it reads the flop libraries without the
+# clock gates' arc condition, as sign-off does.
+shift_timing_liberty = $(filter-out $(call kit_seq_liberty,$(1)),$(call timing_liberty,$(1))) $(call open_gate_seq_liberty,$(1))
 timing_placed = $(if $(filter placed,$(CHECK_STAGE)),1,0)
 TYPICAL_ONLY_MACROS = fakeram7_128x64 fakeregfile_64x64
 
-flat-timing:
+flat-timing: $(call open_gate_seq_liberty,SS) $(call open_gate_seq_liberty,FF)
 	@mkdir -p $(CHECKS)/flat_timing
 	@failed=0; for session in $(TIMING_SESSIONS); do mode=$${session%:*}; corner=$${session#*:}; \
-	  if [ $$corner = SS ]; then liberty='$(call timing_liberty,SS)'; else liberty='$(call timing_liberty,FF)'; fi; \
+	  case $$session in \
+	    func:SS) liberty='$(call timing_liberty,SS)';; func:FF) liberty='$(call timing_liberty,FF)';; \
+	    shift:SS) liberty='$(call shift_timing_liberty,SS)';; shift:FF) liberty='$(call shift_timing_liberty,FF)';; \
+	  esac; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_TOP=texture_filter TIMING_LIBERTY="$$liberty" \
 	  TIMING_NETLISTS='$(call check_netlist,$(TOP_NAME)) $(call check_netlist,$(PARTITION_NAME))' \
 	  TIMING_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo constraints/texture_filter.shift.sdc; fi) TIMING_PLACED=$(timing_placed) \
@@ -226,7 +232,9 @@ flat-timing:
 	@echo "flat_timing: PASS"
 
 # A 300 ps core clock on the partition's netlist must show negative setup
-# slack.
+# slack, parasitics of another layout must be refused, and so must shift mode
+# on the kit's flop libraries as installed, whose clock gates then pass no
+# clock.
 flat-timing-cases:
 	@mkdir -p $(CHECKS)/flat_timing_cases
 	status=0; TIMING_MODE=func TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
@@ -246,6 +254,13 @@ flat-timing-cases:
 	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/foreign_spef.log; \
 	  test $$status -eq 1 && grep -q "do not belong to these netlists" $(CHECKS)/flat_timing_cases/foreign_spef.log
 	@echo "flat_timing refused parasitics of another layout"
+	status=0; TIMING_MODE=shift TIMING_CORNER=SS TIMING_TOP=filter_partition TIMING_LIBERTY='$(call timing_liberty,SS)' \
+	  TIMING_NETLISTS=$(call check_netlist,$(PARTITION_NAME)) TIMING_SDC=$(PARTITION_SHIFT_SDC) \
+	  TIMING_TYPICAL_ONLY=fakeram7_128x64 TIMING_PLACED=1 TIMING_REPORT=$(CHECKS)/flat_timing_cases/gated_shift.rpt \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_cases/gated_shift.log 2>&1 || status=$$?; \
+	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/gated_shift.log; \
+	  test $$status -eq 1 && grep -q "endpoints have no timed path" $(CHECKS)/flat_timing_cases/gated_shift.log
+	@echo "flat_timing refused shift mode on flop libraries whose clock gates pass no clock"
 
 # CLOCK REPORT
 # Utilization, skew and insertion delay of each level at SS and FF, in the

@@ -129,6 +129,15 @@ if {!$placed} {
   read_parasitics
 }
 
+# ENDPOINTS
+# Every endpoint must be timed. Shift mode reads the flop libraries without
+# the clock gates' arc condition, since no clock would pass a gate with it.
+set unconstrained {}
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  lappend unconstrained {*}[lrange $error 1 end]
+}
+puts "$check: [llength $unconstrained] unconstrained endpoints"
+
 # SLACK
 # Setup is judged at the slow corner only, hold at every corner.
 set checks {min hold}
@@ -162,8 +171,13 @@ foreach {side name} $checks {
 foreach line $lines {
   puts $line
 }
+if {[llength $unconstrained]} {
+  puts "$check: FAIL: [llength $unconstrained] endpoints have no timed path, for example [lindex $unconstrained 0]"
+}
 if {$faults} {
   puts "$check: FAIL: negative slack, paths in $report"
+}
+if {$faults || [llength $unconstrained]} {
   exit 1
 }
 puts "$check: PASS"
