@@ -18,8 +18,9 @@ come from a review of release 1.3's decap plan, spare plan, 1.1 GHz partition
 budgets and budget views against the requirements, and rows 62 to 64 from a
 reading of the RTL against the interface note at three reset boundaries.
 Rows 65 to 73 come from a trial of release 1.3's hand-off, loaded as a new
-user of the cluster top would load it (run record *Hand-off trial*). No
-limit was eased to close any of them.
+user of the cluster top would load it (run record *Hand-off trial*), and row
+74 from holding the project's own flat timing to the trial's shift-mode
+finding. No limit was eased to close any of them.
 
 .. list-table::
    :header-rows: 1
@@ -718,3 +719,15 @@ limit was eased to close any of them.
      - None. A changed partition LEF would change the top's layout; the
        physical cells are needed for LVS; the crash is the timer's.
      - Run record *Hand-off trial*.
+   * - 74
+     - Flat timing read the kit's flop libraries as installed in shift mode
+       too, so the registers behind every clock gate had no clock and
+       dropped out of its shift sessions, and it never counted untimed
+       endpoints. On release 1.3's layout its shift hold at FF read
+       +14.4 ps without them and +11.7 ps with them.
+     - minor
+     - Shift sessions read the flop libraries without the gates' arc
+       condition, and the check fails on any endpoint without a timed path
+       (0 in all four sessions).
+     - ``make flat-timing`` (project checks), ``make flat-timing-cases``
+       (shift mode on the installed libraries refused, 6,279 endpoints).

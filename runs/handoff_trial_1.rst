@@ -122,6 +122,14 @@ Shift mode, first generation
    cluster to read the flop libraries the same way, and the trial loads the
    shift files so.
 
+Flat timing in shift mode
+   The project's own flat timing read the same installed flop libraries in
+   its shift sessions and counted no untimed endpoints, so the registers
+   behind the clock gates had been missing from it unseen. With the
+   condition-free copies it keeps 0 unconstrained endpoints in all four
+   sessions, and its shift hold at FF on release 1.3's layout reads
+   +11.7 ps where it read +14.4 ps; it now fails on any untimed endpoint.
+
 Leakage in the views
    The first fix wrote the leakage into the partition's views themselves.
    The top's flow reads those views, and the top's layout moved: with only

@@ -18,7 +18,7 @@ ring node.
 
 ## Targets and results
 
-**Release 1.4 is commit 91d2341.** It makes the hand-off of both grades
+**Release 1.4 is commit e67e4c6.** It makes the hand-off of both grades
 usable as delivered, on the layouts of release 1.3 (commit eec5b3c), which
 it keeps byte for byte: plain constraints for every level, mode and corner,
 leakage in the Liberty views, TT parasitics, a manifest, and a check that
@@ -38,7 +38,7 @@ GDS files and matched every recorded figure (`runs/release_5.rst`).
 | 1.1 | 8e51da2 | clock arrival plan, partition port minimums and power recovery |
 | 1.2 | 390021a | the 1.2 GHz grade |
 | 1.3 | eec5b3c | decap, spare islands, partition budgets and budget views |
-| 1.4 | 91d2341 | a hand-off usable as delivered, on release 1.3's layouts |
+| 1.4 | e67e4c6 | a hand-off usable as delivered, on release 1.3's layouts |
 
 Each is rebuilt from its own commit with `make signoff
 SIGNOFF_ARGS=--release` (and `GRADE=1200mhz` from 1.2 on) in a fresh clone
@@ -86,7 +86,7 @@ view in the kit, so their leakage is in no power figure.
 
 **Release 1.4 is signed off at both grades and both levels.** One `make
 signoff SIGNOFF_ARGS=--release` and one `make signoff GRADE=1200mhz
-SIGNOFF_ARGS=--release` from a fresh clone of 91d2341, with the locked
+SIGNOFF_ARGS=--release` from a fresh clone of e67e4c6, with the locked
 limits and testbench beside it, each passed all six steps: the layouts,
 SIGNOFF PASS at both levels with the release bars, the lock check, the
 testbench and an empty `signoff/pending`, the project checks, the hand-off
@@ -115,6 +115,10 @@ Closed in this release:
   cluster must set to use them, and the manifest.
 - The layout pictures are made only from layouts that the release's sign-off
   runs judged, and name those runs.
+- Flat timing in shift mode reads the flop libraries without the clock
+  gates' arc condition, as sign-off does, and fails on any untimed
+  endpoint: before, the registers behind every clock gate dropped out of
+  its shift sessions unseen (design review, row 74).
 
 Open or weak:
 
