@@ -623,3 +623,30 @@ the report lines of each run.
      - n/a
      - n/a
      - layouts of release 1.3, unchanged
+   * - ``release_5``, clean clone of 91d2341, 1.1 GHz
+     - both
+     - release 1.4 candidate: 6 of 6 steps pass; superseded by the flat timing fix, its grade build stopped
+     - +20.3 (partition), +16.0 (top)
+     - 0
+     - +12.9, +16.7
+     - 0
+     - 0
+     - as release 1.3
+   * - ``release_5``, clean clone of e67e4c6, 1.1 GHz
+     - both
+     - release 1.4: layouts, both whole sign-offs with the release bars, project checks, hand-off and hand-off check, all pass; DEF and GDS as release 1.3
+     - +20.3 (partition), +16.0 (top)
+     - 0
+     - +12.9, +16.7
+     - 0
+     - 0
+     - as release 1.3
+   * - ``release_5``, clean clone of e67e4c6, 1.2 GHz
+     - both
+     - release 1.4, the grade: the same six steps, all pass; DEF and GDS as release 1.3
+     - +13.1 (partition), +14.6 (top)
+     - 0
+     - +12.9, +16.0
+     - 0
+     - 0
+     - as release 1.3

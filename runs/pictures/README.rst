@@ -27,3 +27,5 @@ which release 1.4 keeps, with the decap and the spare islands in them.
      - ``top_1200mhz_signoff_6``
      - ``2a6517fa``
 
+The release 1.4 builds from fresh clones of e67e4c6 judged the same DEFs
+(run record *Release 1.4*).
