@@ -219,7 +219,8 @@ flat-timing: $(call open_gate_seq_liberty,SS) $(call open_gate_seq_liberty,FF)
 	  esac; \
 	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_TOP=texture_filter TIMING_LIBERTY="$$liberty" \
 	  TIMING_NETLISTS='$(call check_netlist,$(TOP_NAME)) $(call check_netlist,$(PARTITION_NAME))' \
-	  TIMING_SDC=$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo constraints/texture_filter.shift.sdc; fi) TIMING_PLACED=$(timing_placed) \
+	  TIMING_SDC=$(if $(filter final,$(CHECK_STAGE)),$(HANDOFF_SDC)/texture_filter.$$mode.$$(echo $$corner | tr A-Z a-z).sdc,$$(if [ $$mode = func ]; then echo $(TOP_SDC); else echo constraints/texture_filter.shift.sdc; fi)) \
+	  TIMING_PLACED=$(timing_placed) \
 	  TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_MACROS)' \
 	  TIMING_SPEF=$(call check_spef,$(TOP_NAME),$$corner) \
 	  TIMING_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,$(PARTITION_NAME),$$corner))" \
@@ -702,6 +703,30 @@ path_classes = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=
   SDC_FILE=constraints/$(1).func.sdc DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) PARTITION_VIEW_KIND=real \
   CLASS_DB=$(BUILD)/$(1)/final.odb CLASS_SPEF=$(call check_spef,$(1),SS) CLASS_SLACK_LIMIT=$(CLASS_SLACK_LIMIT) \
   CLASS_REPORT=$(CHECKS)/path_classes/$(1).rpt $(PNR) scripts/path_classes.tcl
+
+# HOLD CORRELATION
+# Hold at FF of every endpoint near zero on the flow's own extraction of the
+# final layout, against sign-off's figure for the same endpoint, the top on
+# the partition's own views. The difference sets the levels' hold margins
+# (specification, Partition budgets). A report for the records, not a check.
+CORRELATION_SLACK_LIMIT = 60
+CORRELATION_FLOW_LIMIT = 200
+hold_correlation = PLATFORM_DIR=$(PLATFORM) RESULTS_DIR=$(BUILD)/$(1) FLOW_SETTINGS=$(call layout_settings,$(1)) \
+  SDC_FILE=constraints/$(1).func.sdc DONT_USE_FILE=$(DONT_USE_FILE) PARTITION_DIR=$(PARTITION) PARTITION_VIEW_KIND=real \
+  CORRELATION_DB=$(BUILD)/$(1)/final.odb CORRELATION_SPEF=$(BUILD)/$(1)/final.spef \
+  CORRELATION_SLACK_LIMIT=$(CORRELATION_FLOW_LIMIT) CORRELATION_OUT=$(CHECKS)/hold_correlation/$(1).flow.tsv \
+  $(PNR) scripts/hold_correlation.tcl > $(CHECKS)/hold_correlation/$(1).log 2>&1 \
+  || { tail -5 $(CHECKS)/hold_correlation/$(1).log; exit 1; }; \
+  grep "^hold_correlation" $(CHECKS)/hold_correlation/$(1).log; \
+  $(PYTHON) scripts/hold_correlation.py --name $(1) --flow $(CHECKS)/hold_correlation/$(1).flow.tsv \
+    --signoff $(PARASITICS_DIR)/$(1)/timing/func/FF/sta.tsv --limit $(CORRELATION_SLACK_LIMIT)
+
+.PHONY: hold-correlation
+hold-correlation: PNR_THREADS = $(CHECK_THREADS)
+hold-correlation:
+	@mkdir -p $(CHECKS)/hold_correlation
+	@$(call hold_correlation,$(PARTITION_NAME))
+	@$(call hold_correlation,$(TOP_NAME))
 
 .PHONY: path-classes
 path-classes:

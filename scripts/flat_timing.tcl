@@ -97,17 +97,14 @@ proc check_annotation {} {
   }
 }
 
-if {$placed} {
-  puts "$check: placed netlists, no parasitics, ideal clocks"
-} else {
-  set ::clock_tree_built 1
-  read_parasitics
-  check_annotation
-}
-
 # CONSTRAINTS
+# Routed netlists are timed on the top's hand-off constraints, whose port
+# budgets name the top's reference register, so the parasitics are read once,
+# after them. A second reading of the same parasitics adds every wire's
+# capacitance again in this timer.
 set sdc $::env(TIMING_SDC)
 require_files [list $sdc]
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $sdc
 
 # Macros with only a typical view carry 10% of derate in place of 5%. Each
@@ -121,12 +118,12 @@ foreach macro $::env(TIMING_TYPICAL_ONLY) {
   set_timing_derate -early -cell_delay 0.90 $cells
   set_timing_derate -late -cell_delay 1.10 $cells
 }
-# The port budgets need the clock latencies, so the parasitics come before
-# the constraints. They are read again after them, because a load that the
-# constraints set is timed wrongly until then.
-if {!$placed} {
+if {$placed} {
+  puts "$check: placed netlists, no parasitics, ideal clocks"
+} else {
   set_propagated_clock [all_clocks]
   read_parasitics
+  check_annotation
 }
 
 # ENDPOINTS
