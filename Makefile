@@ -275,6 +275,13 @@ HANDOFF_SDC_FILES = $(foreach level,filter_partition texture_filter,$(foreach mo
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
+# Flat timing of the final layouts reads the top's hand-off constraints, so
+# that it counts the block's ports from the register that the top's sign-off
+# and the cluster count them from, not from the mean over every register of
+# both levels.
+flat-timing: $(if $(filter final,$(CHECK_STAGE)),$(foreach mode,func shift,$(foreach corner,ss ff,\
+  $(HANDOFF_SDC)/texture_filter.$(mode).$(corner).sdc)))
+
 # HAND-OFF
 # The views that go to the cluster top, gathered in one folder with a
 # manifest that ties each file to its commit, grade and sign-off run.
@@ -290,11 +297,10 @@ handoff: final-partition final-top views-top $(CELLLIST)/approved.txt \
 	cp $(PARTITION)/final.v $(HANDOFF)/filter_partition.v
 	cp $(TOP_VIEWS)/texture_filter.lef $(PARTITION_VIEWS)/filter_partition.lef $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/handoff_liberty.py $(PARTITION_VIEWS)/filter_partition_$$corner.lib \
-	    --leakage $(PARTITION_VIEWS)/filter_partition_$$corner.leakage --out $(HANDOFF)/filter_partition_$$corner.lib; \
-	  $(PYTHON) scripts/handoff_liberty.py $(TOP_VIEWS)/texture_filter_$$corner.lib \
-	    --leakage $(TOP_VIEWS)/texture_filter_$$corner.leakage --netlist $(TOP)/final.v \
-	    --block filter_partition=$(PARTITION_VIEWS)/filter_partition_$$corner.leakage --out $(HANDOFF)/texture_filter_$$corner.lib; \
+	  cp $(PARTITION_VIEWS)/filter_partition_$$corner.lib $(TOP_VIEWS)/texture_filter_$$corner.lib $(HANDOFF)/; \
+	  grep -q cell_leakage_power $(HANDOFF)/filter_partition_$$corner.lib \
+	    && grep -q cell_leakage_power $(HANDOFF)/texture_filter_$$corner.lib \
+	    || { echo "handoff: a $$corner view carries no leakage"; exit 1; }; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(HANDOFF_PARASITICS)/$(TOP_NAME)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(HANDOFF)/texture_filter_$$corner.spef; \
@@ -383,7 +389,7 @@ signoff:
 	@$(call signoff_step,$(PARTITION_NAME),signoff run signoff/$(PARTITION_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,$(TOP_NAME),signoff run signoff/$(TOP_NAME).toml $(SIGNOFF_ARGS))
 	@$(call signoff_step,project_checks,$(MAKE) -k project-checks CHECK_STAGE=final)
-	@$(call signoff_step,handoff,$(MAKE) -j 3 handoff-sdc && $(MAKE) handoff)
+	@$(call signoff_step,handoff,{ $(MAKE) -j 3 handoff-sdc && $(MAKE) handoff; })
 	@$(call signoff_step,handoff_check,$(MAKE) handoff-check)
 	@echo "$$(grep -c pass $(SIGNOFF_LOGS)/tally) passed, $$(grep -c fail $(SIGNOFF_LOGS)/tally) failed"
 	@! grep -q fail $(SIGNOFF_LOGS)/tally

@@ -138,20 +138,44 @@ proc open_reserved_m7_tracks {lef} {
 }
 
 # VIEWS
+# The abstract marks every pin as a signal pin, so the clock ports are set
+# to USE CLOCK for the cluster's tools.
+proc mark_clock_pins {lef} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  foreach port $ports {
+    set pattern "(\n  PIN $port\n(?:    \[^\n\]*\n)*?    USE )SIGNAL ;"
+    if {[regsub $pattern $text "\\1CLOCK ;" text] != 1} {
+      error "views: no signal pin $port in $lef"
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: [join $ports { }] marked USE CLOCK in $lef"
+}
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   if {[info exists m7_reserved_period]} {
     open_reserved_m7_tracks $views/$design.lef
   }
+  mark_clock_pins $views/$design.lef
 }
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 report_clock_latency > $views/${design}_${corner}_clock.rpt
 
 # LEAKAGE
-# The timing model carries no power. The block's leakage at this corner,
-# macros by their own views, is written beside it for the hand-off copy of
-# the view. The view itself stays without it, because the top's flow reads
-# the block's leakage and places differently with it.
+# The level's leakage at this corner, its macros and hardened blocks by their
+# own views, goes into the view as the cell's leakage, so that the top is
+# laid out on the views that the cluster receives.
 with_output_to_variable power_text {report_power -digits 6}
 if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s} $power_text -> leakage_watts]} {
   error "views: no total leakage in the power report"
@@ -159,7 +183,8 @@ if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)\s} $power_text -> leakage_watts]}
 set channel [open $views/${design}_$corner.leakage w]
 puts $channel "$leakage_watts W"
 close $channel
-puts "views: leakage [format %.4f [expr {$leakage_watts * 1e3}]] mW at $corner"
+puts [exec python3 [file join [file dirname [info script]] view_leakage.py] $views/${design}_$corner.lib \
+  --watts $leakage_watts --note "report_power at $corner, macros and blocks by their views"]
 
 # BUDGET VIEW
 # The top's flow reads a copy of the view whose port arcs give the
