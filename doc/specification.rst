@@ -1110,7 +1110,9 @@ the entry's clock and on the path ask about 8 ps more, so the bank must come
 about 20 ps ahead of the mean. The tree builder put the banks a few ps after
 the mean, and every input took a hold buffer or two (768 in each copy). Each bank clock now
 takes a ``BUFx12f`` of its own, driven from the net three tree levels above
-its leaf and placed beside the bank's pins.
+its leaf and placed beside the bank's pins. The tree builder gives each bank
+clock a leaf of its own, so that leaf, and any tree buffer above it that
+then feeds nothing else, is removed once the pin has moved.
 
 .. list-table:: Bank clock and the bank's paths, partition (``partition_signoff_14``; clock figures from the clock report of ``project_checks_5``)
    :header-rows: 1

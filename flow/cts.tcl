@@ -33,11 +33,11 @@ if {[info exists post_cts_hook]} {
 # clocked ahead of the registers beside it (specification, Clock arrival
 # plan). A buffer at the tap instead left a long wire at the pin, which the
 # placement estimate read 60 ps slower at FF than extraction did, and hold
-# repair padded the macro inputs for it. A leaf buffer left without loads
-# is removed.
+# repair padded the macro inputs for it.
 if {[info exists clock_hoisted_pins]} {
   set hoist_master [[ord::get_db] findMaster $clock_hoist_buffer]
   set hoisted 0
+  set removed 0
   foreach {pattern levels} $clock_hoisted_pins {
     set pins [get_pins $pattern]
     if {[llength $pins] == 0} {
@@ -76,20 +76,41 @@ if {[info exists clock_hoisted_pins]} {
       $buffer setPlacementStatus PLACED
       incr hoisted
 
-      set loads 0
-      foreach other [$leaf_net getITerms] {
-        if {[$other isInputSignal]} {
-          incr loads
+      # The tree builder gives each macro clock pin a leaf of its own, so a
+      # tree buffer whose leaves fed only such pins drives nothing once they
+      # have moved. Each buffer left without loads is removed, walking up
+      # from the leaf, which ends at the latest on the net that feeds the
+      # new buffer.
+      set branch $leaf_net
+      while {1} {
+        set loaded 0
+        foreach other [$branch getITerms] {
+          if {[$other isInputSignal]} {
+            set loaded 1
+          }
         }
-      }
-      if {$loads == 0} {
-        set leaf [[$leaf_net getFirstOutput] getInst]
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $leaf_net
+        foreach port [$branch getBTerms] {
+          if {[$port getIoType] ne "INPUT"} {
+            set loaded 1
+          }
+        }
+        set driver [$branch getFirstOutput]
+        if {$loaded || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $branch
+        incr removed
+        if {$upper eq "NULL"} {
+          break
+        }
+        set branch $upper
       }
       puts "clock plan: [get_full_name $pin] on a buffer of its own from [$net getName], $levels levels above its leaf"
     }
   }
+  puts "clock plan: $hoisted clock pins on buffers of their own, $removed tree buffers left without loads removed"
   global_connect
   detailed_placement
 }
