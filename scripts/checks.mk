@@ -308,7 +308,9 @@ clock-report-top:
 	$(call clock_report,$(TOP_NAME),$(call check_layout,$(TOP_NAME)),$(TOP_MACRO_LEF) $(PARTITION_VIEW_LEF),$(PARTITION_VIEW_LIB),$(TOP_SDC))
 
 # Three registers of which one hangs on the clock port, in a core filled to
-# 84%, must fail on both counts.
+# 84%, must fail on both counts. A copy of the partition's layout with one
+# clock buffer more, whose output drives nothing, must fail on that buffer
+# alone.
 clock-report-cases:
 	@mkdir -p $(CHECKS)/clock_report_cases
 	status=0; PLATFORM_DIR=$(PLATFORM) CLOCK_LEVEL=filter_partition CLOCK_CORNER=SS \
@@ -320,6 +322,20 @@ clock-report-cases:
 	  test $$status -eq 1 && grep -q "1 of 3 registers of clk hang on no tree" $(CHECKS)/clock_report_cases/partial_tree.log \
 	    && grep -q "utilization 83.8 % is over 52.0 %" $(CHECKS)/clock_report_cases/partial_tree.log
 	@echo "clock_report refused the partial tree"
+	CASE_LEFS='$(CELL_LEFS) $(PARTITION_MACRO_LEF)' CASE_DEF=$(call check_layout,$(PARTITION_NAME)) \
+	  CASE_OUT=$(CHECKS)/clock_report_cases/unloaded_buffer.def \
+	  $(PNR) tests/cases/clock_unloaded_buffer.tcl > $(CHECKS)/clock_report_cases/unloaded_buffer_copy.log 2>&1 \
+	  || { tail -5 $(CHECKS)/clock_report_cases/unloaded_buffer_copy.log; exit 1; }
+	@grep "^clock case" $(CHECKS)/clock_report_cases/unloaded_buffer_copy.log
+	status=0; PLATFORM_DIR=$(PLATFORM) CLOCK_LEVEL=$(PARTITION_NAME) CLOCK_CORNER=SS \
+	  CLOCK_DEF=$(CHECKS)/clock_report_cases/unloaded_buffer.def CLOCK_SDC=$(PARTITION_SDC) \
+	  CLOCK_LEFS='$(CELL_LEFS) $(PARTITION_MACRO_LEF)' CLOCK_LIBERTY='$(call timing_liberty,SS)' \
+	  CLOCK_REPORT=$(CHECKS)/clock_report_cases/unloaded_buffer.rpt \
+	  $(PNR) scripts/clock_report.tcl > $(CHECKS)/clock_report_cases/unloaded_buffer.log 2>&1 || status=$$?; \
+	  grep "^clock_report" $(CHECKS)/clock_report_cases/unloaded_buffer.log; \
+	  test $$status -eq 1 && grep -q "core_clk: 1 of [0-9]* buffers and inverters drive no load, first clock_case_buffer (BUFx4_ASAP7_75t_L)" \
+	    $(CHECKS)/clock_report_cases/unloaded_buffer.log
+	@echo "clock_report refused the clock buffer without a load"
 
 # RESERVED M7 TRACKS
 # Every third M7 track of the top, counted from the first one of the DEF's

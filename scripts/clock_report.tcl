@@ -76,7 +76,9 @@ if {[dict exists $utilization_limits $level_name]} {
 # gates to its sinks. A register hangs on the tree when it meets a buffer or
 # an inverter on its way and its own clock net is one that the tree builder
 # marked as a clock net. The mark keeps a port buffer placed before the tree
-# from passing for one.
+# from passing for one. A buffer or inverter on the way drives no load when
+# its outputs reach no sink, output port or clock gate, directly or through
+# other buffers and inverters, and any such cell fails the report.
 set register_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_pins [get_full_name $pin] 1
@@ -93,15 +95,38 @@ proc is_clock_net {net} {
 }
 
 proc sinks_of {port} {
-  global register_pins
+  global register_pins tree_cells unloaded
   set found {}
-  set nets [list [list [get_nets -of_objects $port] 0]]
+  set order {}
+  set loaded {}
+  set children {}
+  set nets [list [list [get_nets -of_objects $port] 0 ""]]
   while {[llength $nets]} {
     set nets [lassign $nets entry]
-    lassign $entry net depth
+    lassign $entry net depth driver
+    if {$driver ne "" && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+      dict set loaded $driver 1
+    }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set name [get_full_name $pin]
       set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set cell_name [get_full_name $cell]
+        lappend order $cell_name
+        if {$driver ne ""} {
+          dict lappend children $driver $cell_name
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net ne ""} {
+            lappend nets [list $output_net [expr {$depth + 1}] $cell_name]
+          }
+        }
+        continue
+      }
+      if {$driver ne ""} {
+        dict set loaded $driver 1
+      }
       if {[is_block $cell]} {
         lappend found [list macro $pin $depth]
       } elseif {[dict exists $register_pins $name]} {
@@ -109,17 +134,29 @@ proc sinks_of {port} {
           set depth 0
         }
         lappend found [list register $pin $depth]
-      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend nets [list [get_nets -of_objects $output] [expr {$depth + 1}]]
-        }
       } elseif {[get_property $cell is_clock_gate]} {
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          lappend nets [list [get_nets -of_objects $output] $depth]
+          lappend nets [list [get_nets -of_objects $output] $depth ""]
         }
       } else {
         lappend found [list other $pin $depth]
       }
+    }
+  }
+
+  # Loads of each buffer and inverter, from the deepest up
+  set tree_cells [llength $order]
+  set unloaded {}
+  foreach cell_name [lreverse $order] {
+    if {[dict exists $children $cell_name]} {
+      foreach child [dict get $children $cell_name] {
+        if {[dict exists $loaded $child]} {
+          dict set loaded $cell_name 1
+        }
+      }
+    }
+    if {![dict exists $loaded $cell_name]} {
+      lappend unloaded [list $cell_name [get_property [get_cells $cell_name] ref_name]]
     }
   }
   return $found
@@ -138,11 +175,18 @@ foreach clock [all_clocks] {
     lappend faults "$name has [llength $sources] sources"
     continue
   }
+  set sinks [sinks_of $sources]
+  lappend lines [format "%s: %d buffers and inverters, %d without a load" $name $tree_cells [llength $unloaded]]
+  if {[llength $unloaded]} {
+    lassign [lindex [lsort -index 0 $unloaded] 0] example master
+    lappend faults "$name: [llength $unloaded] of $tree_cells buffers and inverters drive no load, first $example ($master)"
+  }
+
   set latencies {}
   set macro_latencies {}
   set macro_masters {}
   set untreed 0
-  foreach sink [sinks_of $sources] {
+  foreach sink $sinks {
     lassign $sink kind pin depth
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
     if {$kind eq "register"} {
