@@ -650,3 +650,12 @@ the report lines of each run.
      - 0
      - 0
      - as release 1.3
+   * - ``unloaded_tree_buffers_1``, tree stage removes the buffers that the clock plan leaves without loads
+     - partition
+     - tree to final layout (flow), clock report passes with no tree buffer without a load; sign-off not run
+     - +13.6
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 4,751

@@ -122,6 +122,13 @@ Closed in this release:
 
 Open or weak:
 
+- Release 1.4's layouts keep clock tree buffers that drive no load, where
+  the clock plan moved the bank and return SRAM clocks (one in each
+  partition, four in the 1.1 GHz top, one in the 1.2 GHz top), and the
+  clock report now fails on them. The tree stage now removes them. The
+  1.1 GHz partition rebuilt from the tree stage has none, and the other
+  levels were run only through the tree stage
+  (`runs/unloaded_tree_buffers_1.rst`).
 - In shift mode the kit's clock gates pass no clock in a timer once
   `scan_en` is held at 1, so the cluster must read the kit's flop libraries
   without the gate's arc condition to time the shift constraints, as
