@@ -26,46 +26,49 @@ set_case_analysis 0 [get_ports scan_mode]
 # Each group's maximum delay is the latest that the top delivered at SS, from
 # the partition's mean clock arrival, with 20 ps of margin, rounded up to
 # 10 ps: the latest arrival at each input group, and the output delay that
-# the top's required times ask of each output group. Each minimum input delay
-# keeps at least 15 ps below the earliest arrival that the top delivered at
-# FF. Each minimum output delay holds the pins at least 10 ps beyond the
-# time that the top's hold checks need, and leaves the partition's own
-# earliest output at FF its 15 ps hold margin, since the top's flow times
-# the partition by these budgets and would buffer any pin held shorter. The
-# boundary report measures them all on the top's routed layout, and the
+# the top's required times ask of each output group.
+# Each minimum input delay is the earliest arrival that the top of release
+# 1.4 delivers at FF less 15 ps, the boundary report's 10 ps and 5 ps for a
+# new top layout. The top's flow times the partition by these budgets, so a
+# top layout that brings a group earlier pays for it with its own buffers.
+# Each minimum output delay holds the pins until 20 ps before the partition's
+# own earliest output at FF, its 15 ps hold margin and 5 ps by which the
+# register that stands for the mean comes ahead of it, so that the top's
+# flow sees the outputs held about as long as the partition holds them. The boundary
+# report measures every group on the top's routed layout, and the
 # specification derives the figures.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # PIXEL AND CONFIGURATION
 set_input_delay {*}$outside -max 560 [get_ports {pix_valid pix_data[*]}]
-set_input_delay {*}$outside -min 30 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -min 37 [get_ports {pix_valid pix_data[*]}]
 set_input_delay {*}$outside -max 640 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
-set_input_delay {*}$outside -min 45 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_input_delay {*}$outside -min 87 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
 set_output_delay {*}$outside -max 690 [get_ports {pix_credit fill_credit}]
-set_output_delay {*}$outside -min 0 [get_ports {pix_credit fill_credit}]
+set_output_delay {*}$outside -min -16 [get_ports {pix_credit fill_credit}]
 
 # FILL
 set_input_delay {*}$outside -max 750 [get_ports {fill_row[*] fill_texel[*]}]
-set_input_delay {*}$outside -min 50 [get_ports {fill_row[*] fill_texel[*]}]
+set_input_delay {*}$outside -min 53 [get_ports {fill_row[*] fill_texel[*]}]
 set_input_delay {*}$outside -max 510 [get_ports {fill_valid}]
-set_input_delay {*}$outside -min 30 [get_ports {fill_valid}]
+set_input_delay {*}$outside -min 55 [get_ports {fill_valid}]
 
 # RESULT AND STATUS
 set_output_delay {*}$outside -max 420 [get_ports {res_valid res_quad[*] res_data[*]}]
-set_output_delay {*}$outside -min -30 [get_ports {res_valid res_quad[*] res_data[*]}]
+set_output_delay {*}$outside -min -35 [get_ports {res_valid res_quad[*] res_data[*]}]
 set_output_delay {*}$outside -max 640 [get_ports {stat_conflict}]
-set_output_delay {*}$outside -min -15 [get_ports {stat_conflict}]
+set_output_delay {*}$outside -min -26 [get_ports {stat_conflict}]
 
 # RESET
 set_input_delay {*}$outside -max 360 [get_ports {core_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n}]
+set_input_delay {*}$outside -min 34 [get_ports {core_rst_n}]
 
 # SCAN PORTS
 # The chains carry no data in this mode, so the scan ports get the share of
 # the period that shift mode gives them (40%). This keeps every chain end a
 # constrained endpoint with its hold check.
 set_input_delay {*}$outside -max 363.6 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 11 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 363.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -28,18 +28,16 @@ set outside [at_mean_arrival core_clk]
 
 set timed_inputs [get_ports {core_rst_n pix_valid pix_data[*] fill_valid fill_row[*] fill_texel[*] cfg_format_enable[*] cfg_nan_policy scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 4000 $timed_inputs
-set_input_delay {*}$outside -min 0 [get_ports {core_rst_n scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 
-# The top's scan_in ports reach the east partitions' scan_in pins as early as
-# 5.3 ps after the mean at FF, on the same wires in both modes.
-set_input_delay {*}$outside -min -15 [get_ports {scan_in[*]}]
-
-# Minimum input delays follow from the top's registers that drive these pins
-# and the top's wires to them: the pins switch no earlier than this after the
-# partition's mean clock arrival at FF, with a margin. The specification
-# derives them.
-set_input_delay {*}$outside -min 15 [get_ports {pix_valid pix_data[*] cfg_format_enable[*] cfg_nan_policy fill_valid}]
-set_input_delay {*}$outside -min 25 [get_ports {fill_row[*] fill_texel[*]}]
+# The top drives these pins from the same registers and ports on the same
+# tree in both modes, so they keep the minimums of functional mode.
+set_input_delay {*}$outside -min 39 [get_ports {core_rst_n}]
+set_input_delay {*}$outside -min 13 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 36 [get_ports {pix_valid pix_data[*]}]
+set_input_delay {*}$outside -min 83 [get_ports {cfg_format_enable[*] cfg_nan_policy}]
+set_input_delay {*}$outside -min 36 [get_ports {fill_valid}]
+set_input_delay {*}$outside -min 43 [get_ports {fill_row[*] fill_texel[*]}]
 
 set timed_outputs [all_outputs]
 set_output_delay {*}$outside -max 4000 $timed_outputs

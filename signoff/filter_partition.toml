@@ -23,30 +23,30 @@ sdc = ["constraints/filter_partition.func.sdc"]
 name = "shift"
 sdc = ["constraints/filter_partition.shift.sdc"]
 
-# Port budgets of the partition, each group's largest delays as the top
-# delivered them at SS with 20 ps of margin, and the least delays as it
-# delivered them at FF with at least 15 ps below (specification, Partition
-# budgets). Scan ports keep the shift share of the period in func, where
-# they carry no data.
+# Port budgets of the partition (specification, Partition budgets): each
+# group's largest delays as the top delivered them at SS with 20 ps of
+# margin, and each least delay what the other level gives at FF less 15 ps.
+# Scan ports keep the shift share of the period in func, where they carry no
+# data.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.030, 0.56]
+input_ns = [0.037, 0.56]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.045, 0.64]
+input_ns = [0.087, 0.64]
 
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.030, 0.51]
+input_ns = [0.055, 0.51]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.050, 0.75]
+input_ns = [0.053, 0.75]
 
 [[timing.port]]
 name = ["pix_credit", "fill_credit"]
@@ -66,10 +66,15 @@ output_ns = [0.0, 0.64]
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.034, 0.36]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.011, 0.3636]
+
+[[timing.port]]
+name = ["scan_out*", "scan_en", "scan_mode"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
@@ -77,24 +82,34 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["pix_*"]
 modes = ["shift"]
-input_ns = [0.030, 4.0]
+input_ns = [0.037, 4.0]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["shift"]
-input_ns = [0.045, 4.0]
+input_ns = [0.087, 4.0]
 
 [[timing.port]]
 name = ["fill_valid", "fill_credit"]
 modes = ["shift"]
-input_ns = [0.030, 4.0]
+input_ns = [0.055, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.050, 4.0]
+input_ns = [0.053, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_ns = [0.034, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.011, 4.0]
 
 [[timing.port]]
 name = ["*"]

@@ -23,29 +23,30 @@ sdc = ["constraints/filter_partition_1200mhz.func.sdc"]
 name = "shift"
 sdc = ["constraints/filter_partition_1200mhz.shift.sdc"]
 
-# Port budgets of the partition, each group's largest delays as the top
-# delivered them at SS with 40 to 60 ps of margin, and the least delays as
-# it delivered them at FF (specification, 1.2 GHz grade). Scan ports keep the
-# shift share of the period in func, where they carry no data.
+# Port budgets of the partition (specification, 1.2 GHz grade): each group's
+# largest delays as the top delivered them at SS with 40 to 60 ps of margin,
+# and each least delay what the other level gives at FF less 15 ps. Scan
+# ports keep the shift share of the period in func, where they carry no
+# data.
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-input_ns = [0.015, 0.57]
+input_ns = [0.036, 0.57]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func"]
-input_ns = [0.015, 0.61]
+input_ns = [0.083, 0.61]
 
 [[timing.port]]
 name = ["fill_valid"]
 modes = ["func"]
-input_ns = [0.015, 0.52]
+input_ns = [0.036, 0.52]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["func"]
-input_ns = [0.025, 0.65]
+input_ns = [0.043, 0.65]
 
 [[timing.port]]
 name = ["pix_credit", "fill_credit"]
@@ -65,25 +66,50 @@ output_ns = [0.0, 0.57]
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.38]
+input_ns = [0.039, 0.38]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.013, 0.3332]
+
+[[timing.port]]
+name = ["scan_out*", "scan_en", "scan_mode"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["pix_*", "cfg_*", "fill_valid", "fill_credit"]
+name = ["pix_*"]
 modes = ["shift"]
-input_ns = [0.015, 4.0]
+input_ns = [0.036, 4.0]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.083, 4.0]
+
+[[timing.port]]
+name = ["fill_valid", "fill_credit"]
+modes = ["shift"]
+input_ns = [0.036, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["fill_row*", "fill_texel*"]
 modes = ["shift"]
-input_ns = [0.025, 4.0]
+input_ns = [0.043, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["shift"]
+input_ns = [0.039, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.013, 4.0]
 
 [[timing.port]]
 name = ["*"]
