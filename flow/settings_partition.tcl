@@ -189,11 +189,13 @@ set decap_register_mw 5.34
 # BUDGET VIEWS
 # The copy of each timing view that the top's flow reads gives the port
 # budgets with the boundary report's margin of 10 ps, less what the top's
-# own repair margins already keep (5 ps setup, 15 ps hold). Setup also keeps
+# own repair margins already keep (5 ps setup, 10 ps hold). Setup also keeps
 # 15 ps for sign-off's extraction, which reads the top's long nets up to
-# 15 ps slower than the flow's.
+# 15 ps slower than the flow's, and hold 5 ps for the flow's optimism at
+# the partition pins, where the flow read hold up to 5.3 ps better than
+# sign-off on the pins with under 80 ps of slack.
 set budget_view_setup_margin 20
-set budget_view_hold_margin 0
+set budget_view_hold_margin 5
 
 # The top derates every cell's delays by 5%, the partition's arcs too, so
 # the output arcs are written divided by these derates (early, late).
