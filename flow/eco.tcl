@@ -107,16 +107,137 @@ proc size_up_drivers {} {
   puts "eco: $sized driver sizes changed for electrical limits"
 }
 
+# HOLD BUFFER RECOVERY
+# Hold repair on the global routes pads each path against that stage's
+# clock tree and the register that then stands for the mean, and on the
+# routed design many of those buffers leave tens of ps of hold to spare. A
+# hold buffer goes when its path keeps the hold margin at both corners
+# without it, taking its own delay on the worst path through it, with the
+# timing updated after each removal. Buffers on paths from or to a port
+# stay, because the hold of a port path follows the register that stands
+# for the mean, which the flow picks anew with each extraction. Buffers on
+# paths from or to a macro or a partition stay too: there the hold check or
+# the clock-to-output comes from a table that follows the slew, and on the
+# 1.2 GHz top a partition input so recovered missed by 17.6 ps once the
+# design was extracted again.
+proc fixed_end {pin} {
+  if {[$pin is_top_level_port]} {
+    return 1
+  }
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  return [expr {![string match *_ASAP7_75t_* $ref]}]
+}
+
+proc hold_surplus {inst} {
+  set input [get_pins [get_full_name $inst]/A]
+  set output [get_pins [get_full_name $inst]/Y]
+  set surplus 1e9
+  foreach scene {slow fast} {
+    set paths [find_timing_paths -path_delay min -scene $scene -through $output -group_path_count 1]
+    if {[llength $paths] == 0} {
+      return -1e9
+    }
+    set path [lindex $paths 0]
+    if {[fixed_end [get_property $path startpoint]] || [fixed_end [get_property $path endpoint]]} {
+      return -1e9
+    }
+    set arrivals {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {$pin eq $input || $pin eq $output} {
+        lappend arrivals [get_property $point arrival]
+      }
+    }
+    if {[llength $arrivals] != 2} {
+      return -1e9
+    }
+    set delay [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+    set left [expr {[get_property $path slack] - $delay - $::hold_margin}]
+    if {$left < $surplus} {
+      set surplus $left
+    }
+  }
+  return $surplus
+}
+
+set hold_guard 3.0
+set candidates {}
+foreach inst [get_cells -quiet hold*] {
+  set surplus [hold_surplus $inst]
+  if {$surplus > $hold_guard} {
+    lappend candidates [list [get_full_name $inst] $surplus]
+  }
+}
+puts "eco: [llength $candidates] hold buffers with more than $hold_guard ps to spare"
+
+# Only the nets of the buffers taken out are routed again, and the design
+# is extracted anew before the misses are read. The round's repair works on
+# global route estimates, which pad the routed design again where it has no
+# miss.
+if {[llength $candidates]} {
+  stage_report eco_recovery_before
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set recovered 0
+  set recovered_nets {}
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set inst [get_cells -quiet $name]
+    if {[llength $inst] != 1 || [hold_surplus $inst] <= $hold_guard} continue
+    set nets {}
+    foreach pin {A Y} {
+      lappend nets [get_full_name [get_nets -of_objects [get_pins $name/$pin]]]
+    }
+    # An empty or unmatched list would take out every buffer.
+    remove_buffers $name
+    if {[llength [get_cells -quiet $name]]} continue
+    lappend recovered_nets {*}$nets
+    incr recovered
+  }
+  set rerouted 0
+  foreach name [lsort -unique $recovered_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "eco: $recovered hold buffers taken out, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $results/eco_recovery_drc.rpt -verbose 1
+  set channel [open $results/eco_recovery_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  if {$violations} {
+    error "$violations router violations after the hold buffer recovery, see $results/eco_recovery_drc.rpt"
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/9_recovery.spef
+  read_spef $results/9_recovery.spef
+  read_constraints $::env(SDC_FILE)
+}
+
 set before [misses]
 stage_report eco_before
-if {[llength $before] == 0} {
+if {[llength $before] == 0 && [llength $candidates]} {
+  puts "eco: routed design meets timing and limits after the recovery"
+  write_db $results/9_eco.odb
+  write_def $results/9_eco.def
+  file copy -force $results/9_recovery.spef $results/9_eco.spef
+  stage_report eco
+} elseif {[llength $before] == 0} {
   puts "eco: routed design meets timing and limits, database kept as it is"
   file copy -force $results/8_route.odb $results/9_eco.odb
   file copy -force $results/8_route.def $results/9_eco.def
   file copy -force $results/8_route.spef $results/9_eco.spef
   file mtime $results/9_eco.odb [clock seconds]
 } else {
-  puts "eco: [join $before {, }]"
+  if {[llength $before]} {
+    puts "eco: [join $before {, }]"
+  }
 
   # ROUND
   # Cells that repair adds, resizes or moves are found against a record of the
@@ -127,10 +248,17 @@ if {[llength $before] == 0} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  # Only the checks that miss on the extraction are repaired, since the
+  # round's repair works on global route estimates and pads paths that the
+  # extraction already holds.
   global_route -start_incremental
   size_up_drivers
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  if {[string match "*setup at*" $before]} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[string match "*hold at*" $before]} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   buffer_ports -inputs -buffer_cell $port_buffer
   detailed_placement
   global_connect
