@@ -30,6 +30,8 @@ proc read_limits {file} {
 # MISSES
 # The routed design is timed on its own extraction. Setup at the slow corner,
 # hold at both and the electrical limits decide whether a round is needed.
+# A level may ask setup at the slow corner to keep a floor (eco_setup_target,
+# ps) where sign-off's extraction reads its paths slower than the flow's.
 proc misses {} {
   set found {}
   foreach name {slow fast} {
@@ -37,7 +39,11 @@ proc misses {} {
     foreach {check side} {setup max hold min} {
       if {$check eq "setup" && $name eq "fast"} continue
       set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
-      if {$worst < 0} {
+      set floor 0
+      if {$check eq "setup" && [info exists ::eco_setup_target]} {
+        set floor $::eco_setup_target
+      }
+      if {$worst < $floor} {
         lappend found "$check at $name [format %.1f $worst] ps"
       }
     }
@@ -254,7 +260,11 @@ if {[llength $before] == 0 && [llength $candidates]} {
   global_route -start_incremental
   size_up_drivers
   if {[string match "*setup at*" $before]} {
-    repair_timing -setup -setup_margin $setup_margin
+    set target $setup_margin
+    if {[info exists eco_setup_target] && $eco_setup_target > $target} {
+      set target $eco_setup_target
+    }
+    repair_timing -setup -setup_margin $target
   }
   if {[string match "*hold at*" $before]} {
     repair_timing -hold -hold_margin $hold_margin

@@ -271,6 +271,11 @@ set route_hold_gate -5
 # after routing, beyond what sizing its driver could mend.
 set eco_max_slew 230
 set route_slew_margin 10
+# The routed top is repaired until setup at SS keeps 10 ps on the flow's
+# extraction. With no floor the 1.1 GHz top of release 1.5 ended at +2.3 ps
+# in the flow and -4.1 ps at sign-off, on a reset path to the fill credit
+# counters whose 25.7 fF net behind a BUFx2 sign-off read 6.4 ps slower.
+set eco_setup_target 10
 
 # POWER RECOVERY
 # Cells step up in threshold voltage where setup at the slow corner stays at
