@@ -281,6 +281,7 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # both levels.
 flat-timing: $(if $(filter final,$(CHECK_STAGE)),$(foreach mode,func shift,$(foreach corner,ss ff,\
   $(HANDOFF_SDC)/texture_filter.$(mode).$(corner).sdc)))
+flat-timing-reference-case: $(HANDOFF_SDC)/texture_filter.func.ff.sdc
 
 # HAND-OFF
 # The views that go to the cluster top, gathered in one folder with a

@@ -20,7 +20,7 @@ check_spef = $(PARASITICS_DIR)/$(1)/parasitics/$(2).spef
 PARTITION_COPIES = 0 1 2 3
 
 # Each check-*-cases target shows its check refusing a bad input.
-project-checks: check-scan check-reset flat-timing clock-report check-m7-tracks check-strap-alignment cell-budget \
+project-checks: check-scan check-reset flat-timing flat-timing-reference-case clock-report check-m7-tracks check-strap-alignment cell-budget \
   boundary-report boundary-report-margin-case view-check view-check-flow-view-case clock-gate-check \
   check-scan-ports-top-cases boundary-report-maximums boundary-report-maximums-case boundary-report-output-case \
   check-spares check-scan-ports
@@ -231,6 +231,25 @@ flat-timing: $(call open_gate_seq_liberty,SS) $(call open_gate_seq_liberty,FF)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat_timing: FAIL in $$failed of 4 sessions"; exit 1; fi
 	@echo "flat_timing: PASS"
+
+# On the final layouts flat timing must refuse the top's hand-off constraints
+# with the fill data arriving 60 ps before the reference register's clock,
+# which the fill input registers cannot hold.
+.PHONY: flat-timing-reference-case
+flat-timing-reference-case: $(call open_gate_seq_liberty,FF)
+	@mkdir -p $(CHECKS)/flat_timing_cases
+	sed -f tests/cases/flat_timing_early_fill.sed $(HANDOFF_SDC)/texture_filter.func.ff.sdc > $(CHECKS)/flat_timing_cases/early_fill.sdc
+	@! cmp -s $(HANDOFF_SDC)/texture_filter.func.ff.sdc $(CHECKS)/flat_timing_cases/early_fill.sdc || { echo "flat_timing: the case changed nothing"; exit 1; }
+	status=0; TIMING_MODE=func TIMING_CORNER=FF TIMING_TOP=texture_filter TIMING_LIBERTY='$(call timing_liberty,FF)' \
+	  TIMING_NETLISTS='$(call check_netlist,$(TOP_NAME)) $(call check_netlist,$(PARTITION_NAME))' \
+	  TIMING_SDC=$(CHECKS)/flat_timing_cases/early_fill.sdc TIMING_PLACED=0 TIMING_TYPICAL_ONLY='$(TYPICAL_ONLY_MACROS)' \
+	  TIMING_SPEF=$(call check_spef,$(TOP_NAME),FF) \
+	  TIMING_SPEF_INSTANCES="$(foreach copy,$(PARTITION_COPIES),u_partition$(copy) $(call check_spef,$(PARTITION_NAME),FF))" \
+	  TIMING_REPORT=$(CHECKS)/flat_timing_cases/early_fill.rpt \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_cases/early_fill.log 2>&1 || status=$$?; \
+	  grep "^flat_timing" $(CHECKS)/flat_timing_cases/early_fill.log; \
+	  test $$status -eq 1 && grep -q "hold WNS -" $(CHECKS)/flat_timing_cases/early_fill.log
+	@echo "flat_timing refused fill data 60 ps early against the top's reference register"
 
 # A 300 ps core clock on the partition's netlist must show negative setup
 # slack, parasitics of another layout must be refused, and so must shift mode
