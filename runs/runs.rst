@@ -659,3 +659,39 @@ the report lines of each run.
      - 0
      - 0
      - 4,751
+   * - ``hold_recovery_1``, release 1.4 (e67e4c6) laid out again from a clean clone at both grades, hold buffers counted
+     - both
+     - final layout (flow); cell budget only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 534 and 5,127 hold buffers (1.1 GHz), 931 and 4,419 (1.2 GHz), as release 1.3
+   * - ``partition_signoff_18``, ``top_signoff_14``, release 1.5 flow before the ECO setup floor, 1.1 GHz
+     - both
+     - whole sign-off, recorded: partition SIGNOFF PASS, top SIGNOFF FAIL on setup
+     - +22.0 (partition), -4.1 (top, one endpoint)
+     - -4.1 (top)
+     - +12.1, +9.0
+     - 0
+     - 0
+     - 4,754 (partition), 2,370 (top)
+   * - ``partition_signoff_19``, ``top_signoff_15``, ``project_checks_10``, release 1.5 on b73c5bf, 1.1 GHz
+     - both
+     - make signoff with --record: six of six steps pass (SIGNOFF PASS at both levels, project checks, hand-off, hand-off check)
+     - +22.0 (partition), +31.4 (top); flat +22.8
+     - 0
+     - +12.1, +9.0; flat +9.0
+     - 0
+     - 0
+     - 4,754 (partition), 2,370 (top); 5,916 hold buffers in the block
+   * - ``partition_1200mhz_signoff_6``, ``top_1200mhz_signoff_7``, ``project_checks_1200mhz_5``, release 1.5 on b73c5bf, 1.2 GHz
+     - both
+     - make signoff with --record: six of six steps pass (SIGNOFF PASS at both levels, project checks, hand-off, hand-off check)
+     - +22.8 (partition), +28.7 (top); flat +22.8
+     - 0
+     - +12.3, +3.3; flat +3.3
+     - 0
+     - 0
+     - 4,916 (partition), 2,386 (top); 6,193 hold buffers in the block
