@@ -731,3 +731,91 @@ finding. No limit was eased to close any of them.
        (0 in all four sessions).
      - ``make flat-timing`` (project checks), ``make flat-timing-cases``
        (shift mode on the installed libraries refused, 6,279 endpoints).
+   * - 75
+     - Review of the release 1.5 budgets: a minimum input delay 15 ps below
+       the top's earliest arrival does not cover a new top layout, which
+       moved arrivals by up to 26 to 28 ps between layouts (1.2 GHz
+       configuration 72.3 to 98.3 ps, ``scan_in`` 5.3 to 28.2 ps; 1.1 GHz
+       configuration 74.5 to 102.2 ps, fill valid 48.2 to 70.7 ps).
+     - minor
+     - None to the figures. The top's flow times the partition by these
+       budgets through the budget views, so a top layout that brings a
+       group earlier pays with its own hold buffers; the constraints'
+       comments say so. The boundary report still holds every group 10 ps
+       inside.
+     - ``make boundary-report`` at SS and FF in ``func`` (project checks
+       ``project_checks_10`` and ``project_checks_1200mhz_5``); ``shift``
+       is left to flat timing.
+   * - 76
+     - Review of the release 1.5 budgets: output minimums holding the pins
+       until 15 ps before the partition's earliest output at FF left the
+       partition 0.1 to 0.5 ps of its own hold margin, since the register
+       that stands for the mean comes about 5 ps ahead of it.
+     - minor
+     - The output minimums hold the pins until 20 ps before the earliest
+       output (1.1 GHz results -35, credits -16, status -26 ps).
+     - ``partition_signoff_19``, ``partition_1200mhz_signoff_6``.
+   * - 77
+     - Review of the release 1.5 budgets: the budget views' hold margin
+       was commented as covering more than was measured.
+     - minor
+     - The comment gives the measured figures: the flow reads hold up to
+       5.3 ps better than sign-off on partition pins with under 80 ps of
+       slack (12.0 ps on ``scan_in``, which has more slack).
+     - ``make hold-correlation``; run record *Hold buffer recovery*.
+   * - 78
+     - Flat timing read the partitions' parasitics a second time after the
+       top's constraints, which doubled every wire's capacitance (an
+       internal partition path read -156.5 ps at SS).
+     - major
+     - The parasitics are read once, after the constraints.
+     - ``make flat-timing`` (project checks), ``make flat-timing-cases``.
+   * - 79
+     - Partition views with leakage moved the top's layout: its global
+       placement prices power, the partitions' leakage raised the power it
+       sees from 28.8 to 33.4 mW, it chose more SLVT cells and the global
+       route's setup moved by 57.7 ps.
+     - minor
+     - The views carry the leakage and the top is laid out on them, so the
+       cluster receives the Liberty that the top was closed with.
+     - Run record *Hold buffer recovery* (Views with leakage);
+       ``top_signoff_15``, ``top_1200mhz_signoff_7``.
+   * - 80
+     - Clock tree buffers without a load remained where the clock plan
+       moved the bank and return SRAM clocks (one in each partition, four
+       in the 1.1 GHz top, one in the 1.2 GHz top).
+     - minor
+     - The tree stage removes every buffer left without a load, walking up
+       from the leaf; the clock report counts them and fails on any.
+     - ``make clock-report`` and its bad case (run record *Unloaded clock
+       tree buffers*).
+   * - 81
+     - Sign-off's power figure of the top counts each partition copy with
+       its own run's power and also reads the partitions' leakage from
+       their views, now that the views carry it: 4.172 mW at 1.1 GHz
+       counted twice.
+     - minor
+     - None in the design. The figures of this release give sign-off's
+       figure and the figure without the repeated leakage; it is listed as
+       a weakness of the sign-off command.
+     - Run record *Hold buffer recovery* (Power).
+   * - 82
+     - The routed 1.1 GHz top missed setup at sign-off by 4.1 ps on a reset
+       path to the fill credit counters that the flow read at +2.3 ps,
+       since the ECO stage repaired setup only below 0.
+     - major
+     - The ECO stage repairs the routed top until setup at SS keeps 10 ps
+       on the flow's extraction.
+     - ``top_signoff_14`` (fails), ``top_signoff_15`` (passes).
+   * - 83
+     - Noticed and left: the boundary report judges the budgets in ``func``
+       only. In ``shift`` the partition's output minimums stay 0, which
+       hold the result pins 8 ps after the mean, while the top's hold
+       checks on the 1.1 GHz layout of release 1.5 need them until 8.3 ps
+       at FF.
+     - minor
+     - None in this release. Flat timing times both levels together in
+       ``shift`` and passes (+9.0 ps at FF); a ``shift`` pass of the
+       boundary report would need the shift minimums derived as the
+       ``func`` ones are.
+     - ``make flat-timing`` (``project_checks_10``).

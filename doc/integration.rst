@@ -169,8 +169,9 @@ Abstracts
      - 960, on M4 (267), M5 (517) and M6 (176)
      - 594, all on M5
    * - Clock pins
-     - ``core_clk`` and ``ring_clk``, marked USE SIGNAL by the writer
-     - ``core_clk``, USE SIGNAL
+     - ``core_clk`` and ``ring_clk``, USE CLOCK, set in the step that
+       writes the abstract
+     - ``core_clk``, USE CLOCK
    * - Power pins
      - ``VDD`` and ``VSS`` on the M9 straps (31 rectangles each)
      - ``VDD`` and ``VSS`` on the M6 straps (20 and 21 rectangles)
@@ -226,12 +227,16 @@ in part:
   none. A chip flow that applies its own antenna rule must take the gate
   and diffusion areas from the cells that the hand-off netlists connect to
   each pin.
-* Power. Leakage is in the hand-off copies of the Liberty views, from the
-  timer's power report of each level at that corner, with the SRAMs from
-  their typical-only views at every corner. The views that the block's own
-  flow and sign-off read carry none, because the top's flow reads a hardened
-  block's leakage and placed differently with it (run record *Hand-off
-  trial*). Dynamic
+* Power. Leakage is in the Liberty views, from the timer's power report
+  of each level at that corner, with the SRAMs from their typical-only
+  views at every corner. Since release 1.5 it is written in the step that
+  writes the views, and the top is laid out and signed off on the same
+  views that the hand-off copies, so the Liberty the cluster receives is
+  the one the top was closed with (run record *Hold buffer recovery*,
+  Views with leakage). Sign-off's power figure of the block counts the
+  partitions' leakage twice, once from their own runs and once from these
+  views (4.172 mW at 1.1 GHz); the figures below are without the repeat.
+  Dynamic
   power is not in any view. The cluster takes it from sign-off's power at
   TT on the bench's workload: 49.8 mW for each partition and 237.6 mW for
   the whole block at 1.1 GHz (``partition_signoff_17``, ``top_signoff_13``),
@@ -598,7 +603,11 @@ Partition budgets, spare cells and decap
 The partition's port budgets are a contract at both grades: the top's flow
 times the partition by budget views that give them, and the boundary report
 holds every top layout to them on sign-off's parasitics (specification,
-Partition ports and Budget views). A cluster that places the partition
+Partition ports and Budget views). Since release 1.5 each minimum input
+delay is the top's earliest arrival at FF less 15 ps and each minimum
+output delay holds the pins until 20 ps before the partition's earliest
+output at FF, so a cluster top that drives the partition's inputs earlier
+than this block's top must add its own delay. A cluster that places the partition
 elsewhere must keep them. They count from the mean clock arrival at the
 partition's registers, measured from its clock pin (155.0 ps at SS and 94.3
 ps at FF at 1.1 GHz on the flow's extraction of this release's layout).
@@ -610,32 +619,32 @@ ps at FF at 1.1 GHz on the flow's extraction of this release's layout).
      - 1.1 GHz, maximum / minimum
      - 1.2 GHz, maximum / minimum
    * - ``pix_valid``, ``pix_data`` in
-     - 560 / 30
-     - 570 / 15
+     - 560 / 37
+     - 570 / 36
    * - ``fill_row``, ``fill_texel`` in
-     - 750 / 50
-     - 650 / 25
+     - 750 / 53
+     - 650 / 43
    * - ``fill_valid`` in
-     - 510 / 30
-     - 520 / 15
+     - 510 / 55
+     - 520 / 36
    * - ``cfg_*`` in
-     - 640 / 45
-     - 610 / 15
+     - 640 / 87
+     - 610 / 83
    * - ``core_rst_n`` in
-     - 360 / 0
-     - 380 / 0
+     - 360 / 34
+     - 380 / 39
    * - ``res_*`` out
-     - 420 / -30
-     - 550 / -30
+     - 420 / -35
+     - 550 / -29
    * - ``pix_credit``, ``fill_credit`` out
-     - 690 / 0
-     - 670 / 0
+     - 690 / -16
+     - 670 / -12
    * - ``stat_conflict`` out
-     - 640 / -15
-     - 570 / -15
+     - 640 / -26
+     - 570 / -27
    * - ``scan_in``, ``scan_out`` in ``func``
-     - 40% of the period / 0
-     - 40% of the period / 0 (``scan_in`` -15)
+     - 40% of the period / ``scan_in`` 11, ``scan_out`` 0
+     - 40% of the period / ``scan_in`` 13, ``scan_out`` 0
 
 Both levels hold spare islands for metal-only changes, each of 22 cells
 (four INVx2, two BUFx2, three NAND2x1, two NOR2x1, one each of AOI21x1,

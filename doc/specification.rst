@@ -196,23 +196,28 @@ Each maximum delay is the figure of the release 1.1 layout plus one margin
 of 20 ps, rounded up to 10 ps. The grade took 60 ps where the partition
 could meet it, but the fill data pins arrive 726.3 ps after the mean and
 their registers sit 0.909 ns from the next edge, so 20 ps is what the
-partition can keep on every group. Each minimum input delay keeps at least
-15 ps below the earliest arrival, the boundary report's 10 ps and a few ps
-for a new top layout. Each minimum output delay holds the pins at least 10
-ps beyond the time that the top's hold checks need, and no longer than the
-partition's own earliest output at FF less its 15 ps hold margin (results
-57.2 ps after the mean at 1.2 GHz and 63.1 ps at 1.1 GHz, credits 40.5 and
-44.4 ps, status 55.4 and 54.3 ps, on the flow's extraction, counted from
-the pin). The top's flow times the partition by these budgets, so a pin
-held for less than the top's staging registers need takes hold buffers in
-the top: with the release 1.2 minimums the grade's top took 5,393 hold
-buffers in its first build on the budget views, against 4,323 in release
-1.2 on the real views.
-The results therefore take -30 ps, which holds them 38 ps, and the credits
-and the status, which the top needs held for no time, 0 and -15 ps. Credits
-held 23 ps left the grade's partition +1.4 ps of setup and +4.3 ps of hold
-on them, since the hold buffers that the minimum asked for lay on the setup
-path. The top's flow is
+partition can keep on every group.
+
+Since release 1.5 each minimum comes from what the other level gives, so
+that neither level pays for a budget that the other does not use:
+
+* Each minimum input delay is the earliest arrival that the top of release
+  1.4 delivers at FF less 15 ps: the boundary report's 10 ps and 5 ps for a
+  new top layout. A new top layout moved arrivals by up to 28 ps (design
+  review, row 75); the top's flow times the partition by these budgets, so
+  a top that brings a group earlier pays for it with its own hold buffers.
+* Each minimum output delay holds the pins until 20 ps before the
+  partition's own earliest output at FF: its 15 ps hold margin, and 5 ps
+  by which the register that stands for the mean comes ahead of it (with
+  15 ps the partition kept only 0.1 to 0.5 ps of its margin, design review,
+  row 76). The top's flow then sees the outputs held about as long as the
+  partition really holds them.
+
+Up to release 1.4 the results took -30 ps (held 38 ps), the credits 0 and
+the status -15 ps, while the partition held its results 63.1 ps after the
+mean at 1.1 GHz and 57.2 ps at 1.2 GHz: the top's flow, timing the
+partition by the budgets, took 887 hold buffers (623 at 1.2 GHz) on paths
+to and from the partition pins. The top's flow is
 repaired against these budgets (Budget views), so a new top layout keeps
 them by construction, and the boundary report and flat timing prove them
 on every build.
@@ -229,47 +234,47 @@ on every build.
      - 535.7
      - 560
      - 58.7
-     - 30
+     - 37 (30 up to release 1.4)
    * - Fill data in (``fill_row``, ``fill_texel``)
      - 726.3
      - 750
      - 65.3
-     - 50
+     - 53 (50)
    * - Fill valid in
      - 483.8
      - 510
      - 48.2
-     - 30
+     - 55 (30)
    * - Configuration in (``cfg_*``)
      - 614.6
      - 640
      - 74.5
-     - 45
+     - 87 (45)
    * - Reset in
      - 335.3
      - 360
      - 37.6
-     - 0
+     - 34 (0)
    * - Result out, asked; held until
      - 397.0
      - 420
      - 12.5
-     - -30 (holds 38.0)
+     - -35 (-30, which held 38.0)
    * - Credits out, asked; held until
      - 662.9
      - 690
      - -6.4
-     - 0 (holds 8.0)
+     - -16 (0, which held 8.0)
    * - Status out, asked; held until
      - 614.6
      - 640
      - -57.4
-     - -15 (holds 23.0)
+     - -26 (-15, which held 23.0)
    * - Scan ports
      - setup false at the top
      - 40% of the period
      - ``scan_in`` 21.0
-     - 0
+     - ``scan_in`` 11 (0); ``scan_out`` 0
 
 On the layouts of this release (``project_checks_9``) the top keeps every
 group inside its budget: the inputs 74.5 to 163.6 ps inside their maximums
@@ -278,8 +283,8 @@ their minimum, the tightest group. The fill data arrive 675.5 ps after the
 mean at SS, 50.8 ps earlier than in release 1.1, since the top is now
 repaired against the budget.
 
-The reset keeps a minimum of 0, since its four registers sit at the top
-level. The same input minimums hold in ``shift``, where the same registers
+The minimums of release 1.5 come from the top of release 1.4 at FF, not
+from the release 1.1 figures in the table, which give the maximums. The same input minimums hold in ``shift``, where the same registers
 drive the pins on the same tree. The grade's output minimums follow the same
 rule since release 1.3.
 
@@ -344,8 +349,10 @@ top layout that closes its own timing keeps the budgets by construction. The
 views carry the boundary report's margin of 10 ps, less what the top's own
 repair margins already keep: setup 20 ps (10 ps of margin and 15 ps for
 sign-off's extraction, which reads the top's long nets up to 15 ps slower,
-less the flow's 5 ps), and no hold margin, since the top's own repair
-keeps 15 ps of hold at both grades. The mean *L* is the flow's own, on its own
+less the flow's 5 ps), and 5 ps of hold for the flow's optimism at the
+partition pins, where the flow read hold up to 5.3 ps better than sign-off
+on the pins with under 80 ps of slack (design review, row 77); the top's
+own repair keeps 10 ps of hold at both grades. The mean *L* is the flow's own, on its own
 extraction of the partition, counted from the clock pin as the boundary
 report counts it (Partition ports). Sign-off, the boundary report and flat
 timing still read the partition's real views and netlist. The script prints
@@ -1201,6 +1208,25 @@ hold buffers and the drive registers 876, with the pixel pins switching
 18.6 ps after the partition's mean, below their minimum and its margin. With
 the hold buffers on the inputs, setup at SS is +66.3 ps on the request
 port's ``input_valid`` and +93.3 ps on the fill data.
+
+*Return staging gates.* Since release 1.5 the return buffer's staging clock
+gates take their clock two tree levels up, as its SRAMs take theirs three
+levels up, so the staging registers behind them launch early enough for
+the partition result paths and the SRAM writes that they feed; 219 hold
+buffers left the staging colour paths (run record *Hold buffer recovery*).
+
+*One port reference.* Flat timing, the top's sign-off and the hand-off
+constraints count the block's ports from the same register: the one that
+the top's own sign-off picks for the mean clock arrival over the top's
+registers, which the hand-off SDC names at each corner. Before release
+1.5 flat timing counted them from the mean over every register of both
+levels, which came up to 82 ps earlier at SS than the fill input
+registers' clock and which no cluster would use, and the top kept 15 ps of
+hold margin for it. The paths decided it: every input port feeds a
+register of the top, so the top's reference is the one the cluster times
+the ports with. The top's hold margin is now 10 ps, from the measured
+difference between the flow's hold at FF and sign-off's (at most 9.6 ps on
+the top, ``make hold-correlation``).
 
 *Output port registers.* The flow now picks the register that stands for the
 mean on the stage's wires, as sign-off picks it on its extraction, so it
@@ -2129,15 +2155,17 @@ Each maximum delay is the latest figure over the top's builds 7 to 12
 (``runs/grade_1200mhz_1.rst``) plus a margin of 60 ps, rounded up to 10 ps,
 or at least 40 ps where the partition cannot meet more: the credits, whose
 670 ps the partition meets with +28.1 ps, and the status. Each minimum input
-delay keeps at least 10 ps below the earliest arrival, and each minimum
-output delay holds the pins at least 10 ps beyond the time that the top's
-hold checks need. The fill data pins' window, from their minimum to their
+delay kept at least 10 ps below the earliest arrival, and each minimum
+output delay held the pins at least 10 ps beyond the time that the top's
+hold checks need. Since release 1.5 the minimums follow the rule of
+Partition ports: the top's earliest arrival at FF less 15 ps, and the
+partition's earliest output at FF less 20 ps. The fill data pins' window, from their minimum to their
 maximum, is what the partition's fill pin registers can take: at 25 and
 670 ps they missed by 1.9 ps, at 25 and 650 ps they meet. ``make boundary-report boundary-report-maximums`` fails
 any group that keeps less than 10 ps, and the partition closes its own
 timing against these budgets. Flat timing over both levels checks the sum.
 
-.. list-table:: Partition budgets of the grade against what the top delivers (ps; the latest or earliest over builds 7 to 12, then the signed-off layouts in ``project_checks_1200mhz_2``)
+.. list-table:: Partition budgets of the grade against what the top delivers (ps; the latest or earliest over builds 7 to 12, then the signed-off layouts in ``project_checks_1200mhz_2``; minimums of release 1.5 from the top of release 1.4, Partition ports)
    :header-rows: 1
 
    * - Group
@@ -2149,47 +2177,47 @@ timing against these budgets. Flat timing over both levels checks the sum.
      - 506.4 / 484.3
      - 570
      - 36.3 / 37.0
-     - 15
+     - 36 (15 up to release 1.4)
    * - Fill data in
      - 604.1 / 563.6
      - 650
      - 41.1 / 43.3
-     - 25
+     - 43 (25)
    * - Fill valid in
      - 450.2 / 438.0
      - 520
      - 37.1 / 40.7
-     - 15
+     - 36 (15)
    * - Configuration in
      - 547.6 / 449.3
      - 610
      - 72.3 / 74.2
-     - 15
+     - 83 (15)
    * - Reset in
      - 310.7 / 249.8
      - 380
      - 35.8 / 41.2
-     - 0
+     - 39 (0)
    * - Result out, asked; held until
      - 489.1 / 370.3
      - 550
      - 10.1 / 8.0
-     - -30 (holds 38.0; -15 in release 1.2)
+     - -29 (-30 up to release 1.4, which held 38.0)
    * - Credits out, asked; held until
      - 621.1 / 581.3
      - 670
      - -16.4 / -37.6
-     - 0 (holds 8.0)
+     - -12 (0, which held 8.0)
    * - Status out, asked; held until
      - 529.3 / 544.9
      - 570
      - -12.3 / -18.9
-     - -15 (holds 23.0; 0 in release 1.2)
+     - -27 (-15, which held 23.0)
    * - Scan ports
      - setup false at the top
      - 40% of the period
      - ``scan_in`` 5.3 / 13.8
-     - ``scan_in`` -15
+     - ``scan_in`` 13 (-15)
 
 Up to release 1.2 the figures moved with every top layout: the partition's
 budgets changed its own repair, its views changed with it, and the top was
@@ -2328,8 +2356,8 @@ Known limits
 * The figures that rest on the macros' typical views and assumed power stay
   estimates: SRAM timing, bank and return SRAM power and the IR drop. The
   top's drop also rests on the assumed bump map (Power grid and IR drop).
-* The built design places 140,832 logic cells without taps and 2,208 spare
-  cells at 1.1 GHz (146,145 and 2,208 at 1.2 GHz), against the 116,000 of
+* The built design places 138,916 logic cells without taps and 2,208 spare
+  cells at 1.1 GHz (144,505 and 2,208 at 1.2 GHz) in release 1.5, against the 116,000 of
   the plan (Cell budget). Synthesis gives 119,369, and the layout adds hold
   buffers, repair and port buffers, the top's repeaters and the tree.
 * The top's input ports take 2,266 hold buffers at their minimum input delay
@@ -2337,18 +2365,20 @@ Known limits
   without moving them to the pixel drive registers (Clock arrival plan).
 * The hold buffer counts move by some hundreds from one top layout to the
   next, since every partition layout rebuilds the top's tree. The 1.1 GHz
-  block holds 7,263 (5,421 in release 1.1): the top keeps 15 ps of hold
-  margin for flat timing, and 887 stand on paths to and from the partition
-  pins, where the budget views hold the top to the budgets rather than to
-  what the partition really gives.
+  block holds 5,916 (7,263 in release 1.4) and the grade's 6,193 (8,143).
+  The ECO stage's recovery leaves the buffers on paths from or to ports,
+  SRAMs and partitions, whose hold follows a reference register that the
+  flow picks anew at each extraction or a slew-dependent table: 706 stand
+  on the partition pins at 1.1 GHz and 621 at 1.2 GHz (run record *Hold
+  buffer recovery*).
 * The top keeps the partition's budgets by construction only as far as its
   own repair closes on the budget views. The boundary report and flat
   timing still decide, and the views' margins rest on sign-off reading the
   top's long nets at most 15 ps slower than the flow.
-* The budget views ask the top to hold the result pins only as long as the
-  budget says, not as long as the partition really holds them, so the top
-  takes hold buffers at its staging registers that it did not need on the
-  partition's own views (runs/release_4.rst).
+* The input minimums keep 15 ps below what the top of release 1.4
+  delivers, while a new top layout moved arrivals by up to 28 ps; a top
+  that brings a group earlier pays with its own hold buffers, and the
+  boundary report decides (design review, row 75).
 * The top's cells in the channels (1,421 at 1.1 GHz, 1,094 at 1.2 GHz) lie up
   to 141 um from the nearest
   spare, since the channels hold no island (Spare cells).
@@ -2361,14 +2391,18 @@ Known limits
   not clear, and the tree stage's port buffers of the east ring and scan
   ports move up to 56.1 um (1.2 GHz grade, Channel repeaters).
 * The grade's top hold repair on the global routes stops at its buffer
-  limit, and the ECO closes the rest. The grade's block holds 8,143 hold
-  buffers and 146,145 cells without taps and spares.
+  limit, and the ECO closes the rest. The grade's block holds 6,193 hold
+  buffers and 144,505 cells without taps and spares in release 1.5.
 * The hand-off's shift constraints time the registers behind the clock
   gates only where the kit's flop libraries are read without the gate's arc
   condition, as sign-off reads them. With the libraries as installed, a
   timer leaves 6,714 partition endpoints untimed in shift mode (integration
   notes, Hand-off).
 * The abstracts carry no antenna data, since the kit has no antenna rules
-  or antenna areas, and the Liberty views no dynamic power. Leakage is in
-  the hand-off copies of the views only, because the top's flow placed
-  differently when the partition's own views carried it.
+  or antenna areas, and the Liberty views no dynamic power. Since release
+  1.5 the views carry the leakage of each corner and the top is laid out
+  on them.
+* Sign-off's power figure of the top adds each partition copy's own run
+  and also the partitions' leakage from their views, so that leakage
+  (4.172 mW at 1.1 GHz) is counted twice; the figures of release 1.5 give
+  it with and without (design review, row 81).
