@@ -18,6 +18,40 @@ ring node.
 
 ## Targets and results
 
+**Release 1.5 is built and signed off on main but not yet released.** It
+takes out hold buffers at their causes on the frozen RTL and lays both
+levels out again at both grades: partition budgets from what each level
+gives, one port reference for the top and flat timing, a top hold margin
+of 10 ps from the measured flow-to-sign-off difference, a hold buffer
+recovery in the ECO stage, and partition views that carry their leakage
+(`runs/hold_recovery_1.rst`). Its whole sign-off runs with `--record`
+passed at both levels and both grades (`partition_signoff_19`, `top_signoff_15` and `project_checks_10` at 1.1 GHz, `partition_1200mhz_signoff_6`, `top_1200mhz_signoff_7` and `project_checks_1200mhz_5` at 1.2 GHz, each with the hand-off and its check passing, on commit b73c5bf); its release builds from a
+clean clone with the release bars have not been run, so release 1.4 below
+stays the released state.
+
+| Figure (release 1.5 runs) | 1.1 GHz | 1.2 GHz |
+|---|---|---|
+| Sign-off verdict, partition and top | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS |
+| Setup at SS: partition, top, flat | +22.0 ps, +31.4 ps, +22.8 ps | +22.8 ps, +28.7 ps, +22.8 ps |
+| Hold at FF: partition, top, flat | +12.1 ps, +9.0 ps, +9.0 ps | +12.3 ps, +3.3 ps, +3.3 ps |
+| Hold buffers, whole block (target at most 6,000; at most 7,200) | 5,916 (4 x 533 + 3,784); release 1.4: 7,263 | 6,193 (4 x 654 + 3,577); release 1.4: 8,143 |
+| Power at TT on the bench's workload (target below release 1.4: 237.56 mW; 259.54 mW) | 236.86 mW without the partitions' leakage counted twice; sign-off's figure 241.03 mW | 259.51 mW without it; sign-off's figure 263.67 mW |
+| Partition budgets, boundary report at SS and FF in `func` (every group 10 ps inside) | tightest: fill data 20.2 ps above its minimum at FF, results 57.4 ps inside their maximum at SS | tightest: pixels 15.8 ps above their minimum at FF, fill data 93.6 ps inside their maximum at SS |
+| Port register skew, partition and top (limit 45.45 ps; 41.65 ps) | 20.0 ps, 19.8 ps | 13.3 ps, 16.8 ps |
+| Static IR drop, partition and top (1.0%, 2.0%) | 0.43%, 1.46% (estimate) | 0.47%, 1.60% (estimate) |
+| Logic cells without taps and spares, whole block | 138,916 (release 1.4: 140,832) | 144,505 (146,145) |
+| Clock tree buffers without a load (clock report) | 0 at both levels | 0 at both levels |
+
+Also on main for release 1.5: the LEF abstracts mark the clock pins USE
+CLOCK, set in the step that writes them; the tree stage removes clock
+buffers left without a load and the clock report fails on any (its bad
+case is a layout with one such buffer); the hand-off step of `make
+signoff` logs the constraint generation; flat timing reads the top's
+hand-off constraints, so it counts the block's ports from the top's own
+reference register, reads the parasitics once, and refuses fill data 60 ps
+early (`make flat-timing-reference-case`). The figures of release 1.4
+below stay those of the released state.
+
 **Release 1.4 is commit e67e4c6.** It makes the hand-off of both grades
 usable as delivered, on the layouts of release 1.3 (commit eec5b3c), which
 it keeps byte for byte: plain constraints for every level, mode and corner,
@@ -122,36 +156,42 @@ Closed in this release:
 
 Open or weak:
 
+- Release 1.5's release builds (a clean clone, `make signoff
+  SIGNOFF_ARGS=--release` at both grades) have not been run. A release
+  build refuses `--release` and `--record` together, so the record runs
+  come first and the release builds must follow on the commit that holds
+  the record.
 - Release 1.4's layouts keep clock tree buffers that drive no load, where
   the clock plan moved the bank and return SRAM clocks (one in each
   partition, four in the 1.1 GHz top, one in the 1.2 GHz top), and the
-  clock report now fails on them. The tree stage now removes them. The
-  1.1 GHz partition rebuilt from the tree stage has none, and the other
-  levels were run only through the tree stage
+  clock report now fails on them. Release 1.5's layouts have none: the
+  tree stage removes them and the clock report passes at every level
   (`runs/unloaded_tree_buffers_1.rst`).
+- Sign-off's power figure of the top adds each partition copy's own run and
+  also the partitions' leakage from their views, which now carry it, so
+  that leakage (4.172 mW at 1.1 GHz) counts twice in release 1.5's figure
+  (design review, row 81).
+- The boundary report judges the budgets in `func` only. In `shift` the
+  output minimums stay 0, which hold the result pins 8 ps where the top's
+  hold checks need 8.3 ps at FF on release 1.5's 1.1 GHz layout; flat
+  timing's shift hold (+9.0 ps at FF) is what holds that boundary.
 - In shift mode the kit's clock gates pass no clock in a timer once
   `scan_en` is held at 1, so the cluster must read the kit's flop libraries
   without the gate's arc condition to time the shift constraints, as
   sign-off and the hand-off check do (integration notes, Constraints).
 - The views carry no antenna data (the kit has no antenna rules or areas)
   and no dynamic power; the notes give what the cluster must use instead.
-- The leakage is only in the hand-off copies of the Liberty views, since the
-  top's flow placed differently when the partition's own views carried it.
 - The top's cells in the channels (1,421 at 1.1 GHz, 1,094 at 1.2 GHz) lie up
   to 141 um from the nearest
   spare, since the channels hold no island.
 - The decap targets leave out the SRAMs' own charge, and dynamic drop is
   not analyzed by the flow or by sign-off, so neither the targets nor the
   partitions' 20% shortfall are checked against a drop limit.
-- Timing the partitions by their budgets costs the top hold buffers where
-  the partition holds its outputs longer than its budget says: the 1.1 GHz top holds 887 hold buffers on paths to
-  and from the partition pins and the 1.2 GHz top 623, where release 1.1
-  had none. The 1.1 GHz block's hold buffers rose from 5,421 to 7,263, the
-  15 ps hold margin of its top accounting for most of the rest, and the
-  grade's fell from 8,403 to 8,143.
-- The 1.1 GHz top keeps 15 ps of hold margin, as the grade's does, since
-  flat timing counts its inputs from a mean that includes the partitions'
-  registers (a fill input missed hold by 2.8 ps with 5 ps).
+- In release 1.4 the 1.1 GHz top holds 887 hold buffers on paths to and
+  from the partition pins and the 1.2 GHz top 623, and the 1.1 GHz block
+  7,263 in all; release 1.5 takes them to 706, 621 and 5,916
+  (`runs/hold_recovery_1.rst`). The ECO stage's recovery leaves the
+  buffers on paths from or to ports, SRAMs and partitions.
 - Setup from the 1.1 GHz top's core scan ports is false in `func`, as in
   the grade, with the same proof (`make check-scan-ports`); a top on the
   budget views missed those paths by 29.4 ps on its global routes.
