@@ -694,4 +694,22 @@ the report lines of each run.
      - +12.3, +3.3; flat +3.3
      - 0
      - 0
-     - 4,916 (partition), 2,386 (top); 6,193 hold buffers in the block
+     - 4,916 (partition), 2,385 (top); 6,193 hold buffers in the block
+   * - ``release_6``, clean clone of c5b7faf, 1.1 GHz
+     - both
+     - release 1.5: layouts, both whole sign-offs with the release bars, project checks, hand-off and hand-off check, all pass in 37.5 minutes
+     - +22.0 (partition), +31.4 (top); flat +22.8
+     - 0
+     - +12.1, +9.0; flat +9.0
+     - 0
+     - 0
+     - as the record runs ``partition_signoff_19`` and ``top_signoff_15``; 5,916 hold buffers in the block
+   * - ``release_6``, clean clone of c5b7faf, 1.2 GHz
+     - both
+     - release 1.5, the grade: the same six steps, all pass in 34.2 minutes
+     - +22.8 (partition), +28.7 (top); flat +22.8
+     - 0
+     - +12.3, +3.3; flat +3.3
+     - 0
+     - 0
+     - as the record runs ``partition_1200mhz_signoff_6`` and ``top_1200mhz_signoff_7``; 6,193 hold buffers in the block

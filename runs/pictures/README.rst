@@ -4,8 +4,9 @@ Layout pictures
 The pictures are made by ``flow/picture_final.tcl`` from each level's
 routed DEF and copied here by ``make release-pictures [GRADE=1200mhz]``,
 which first checks that the level's sign-off report in the same build
-passed and judged exactly that DEF. They show the layouts of release 1.3,
-which release 1.4 keeps, with the decap and the spare islands in them.
+passed and judged exactly that DEF. They show the layouts of release 1.5,
+made by its release builds from a fresh clone of c5b7faf (run record
+*Release 1.5*), with the decap and the spare islands in them.
 
 .. list-table::
    :header-rows: 1
@@ -15,17 +16,16 @@ which release 1.4 keeps, with the decap and the spare islands in them.
      - Final DEF (SHA-256, first 8)
    * - ``filter_partition.png``: the partition, banks in two columns along
        the west and east edges and the interpolator between them
-     - ``partition_signoff_17``
-     - ``d7c1222c``
+     - ``release_6`` (figures as ``partition_signoff_19``)
+     - ``393596c2``
    * - ``texture_filter.png``: the top with its four partitions
-     - ``top_signoff_13``
-     - ``35b7ee6f``
+     - ``release_6`` (figures as ``top_signoff_15``)
+     - ``31b589c1``
    * - ``filter_partition_1200mhz.png``: the 1.2 GHz grade's partition
-     - ``partition_1200mhz_signoff_5``
-     - ``f3cf50b4``
+     - ``release_6`` (figures as ``partition_1200mhz_signoff_6``)
+     - ``8d902db2``
    * - ``texture_filter_1200mhz.png``: the 1.2 GHz grade's top
-     - ``top_1200mhz_signoff_6``
-     - ``2a6517fa``
+     - ``release_6`` (figures as ``top_1200mhz_signoff_7``)
+     - ``eef7b13e``
 
-The release 1.4 builds from fresh clones of e67e4c6 judged the same DEFs
-(run record *Release 1.4*).
+The pictures of releases 1.3 and 1.4 are in the history of this folder.
