@@ -71,7 +71,7 @@
       "+test=ordering +seed=1",
       "+test=conflict +seed=1",
       "+test=backpressure +seed=1",
-      "+test=fill_one_partition +seed=1",
+      "+test=forced_fills +seed=1",
       "+test=core_reset +seed=1",
       "+test=ring_reset +seed=1",
       "+test=ring_config +seed=1",

@@ -74,5 +74,9 @@ figure = "bench_fill_samples_per_cycle"
 min = 3.7
 
 [[goal]]
+figure = "bench_forced_fill_samples_per_cycle"
+min = 3.7
+
+[[goal]]
 figure = "bench_quiet_latency_cycles"
 max = 17

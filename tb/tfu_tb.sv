@@ -2018,36 +2018,92 @@ module tfu_tb;
     ret_ready_percent = 100;
   endtask
 
-  task automatic test_fill_one_partition();
-    int partition;
+  // One fill offered every fourth cycle while every footprint stays on bank
+  // columns 1 and 2 and its rows move, so that every fill must be forced.
+  // Spread 1 sends the fills to one partition, 2 and 3 to that many
+  // partitions in turn, and 4 to any partition.
+  task automatic forced_fill_phase(input int phase, input int spread, input int fills, output real rate, output real fill_rate);
     int width;
     int height;
+    int first;
+    int partition;
+    int start_cycle;
+    int start_fills;
+    int waited;
     logic [255:0] request;
     logic format;
-    real rate;
     width = 32;
     height = 16;
     format = FORMAT_RGB9E5;
-    start_run();
-    prefill(0, (width / 4) * (height / 2), STYLE_PLAIN, int'(format));
-    partition = stimulus.below(PARTITIONS);
-    start_phase(3);
+    first = stimulus.below(PARTITIONS);
+    start_phase(phase);
     fill_period = 4;
-    // Footprints stay on bank columns 1 and 2 while their rows move.
     for (int quad = 0; quad < 1600; quad++) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         request[64 * p +: 64] = texture_pixel(4 * ((quad / 2 + p) % (width / 4)) + 1, 2 * ((quad / 16) % (height / 2)) + p / 2, width, height, format, 8'(stimulus.next32()), 8'(stimulus.next32()));
       end
       push_request(request);
     end
-    for (int fill = 0; fill < 410; fill++) begin
+    for (int fill = 0; fill < fills; fill++) begin
+      case (spread)
+        1: partition = first;
+        2: partition = (first + fill % 2) % PARTITIONS;
+        3: partition = (first + fill % 3) % PARTITIONS;
+        default: partition = stimulus.below(PARTITIONS);
+      endcase
       push_fill(partition, stimulus.below((width / 4) * (height / 2)), format, stimulus.sector(format, STYLE_PLAIN));
     end
+
+    // Fill rate while quads are still offered
+    start_cycle = core_cycle;
+    start_fills = fill_handshakes;
+    waited = 0;
+    while (request_busy || request_queue.size() > 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 30000) begin
+        fail("quads were not taken");
+      end
+    end
+    fill_rate = real'(fill_handshakes - start_fills) / real'(core_cycle - start_cycle);
+
     wait_drain();
     rate = window_rate(64);
     start_phase(0);
-    $display("fills to partition %0d only: %0.3f samples per cycle, largest latency %0d cycles", partition, rate, latency_max[3]);
-    $display("FIGURE one_partition_samples_per_cycle %0.3f", rate);
+    $display("fills over %0d of the partitions: %0.3f samples per cycle, %0.3f fills per cycle, largest latency %0d cycles", spread, rate, fill_rate, latency_max[phase]);
+  endtask
+
+  task automatic test_forced_fills();
+    real one_rate;
+    real two_rate;
+    real three_rate;
+    real any_rate;
+    real one_fills;
+    real two_fills;
+    real three_fills;
+    real any_fills;
+    int latency;
+    start_run();
+    prefill(0, 64, STYLE_PLAIN, int'(FORMAT_RGB9E5));
+    forced_fill_phase(3, 1, 410, one_rate, one_fills);
+    forced_fill_phase(4, 2, 520, two_rate, two_fills);
+    forced_fill_phase(5, 3, 520, three_rate, three_fills);
+    forced_fill_phase(6, 4, 520, any_rate, any_fills);
+    latency = latency_max[3];
+    for (int phase = 4; phase <= 6; phase++) begin
+      if (latency_max[phase] > latency) begin
+        latency = latency_max[phase];
+      end
+    end
+    $display("FIGURE one_partition_samples_per_cycle %0.3f", one_rate);
+    $display("FIGURE two_partition_samples_per_cycle %0.3f", two_rate);
+    $display("FIGURE three_partition_samples_per_cycle %0.3f", three_rate);
+    $display("FIGURE forced_fill_samples_per_cycle %0.3f", any_rate);
+    $display("FIGURE forced_fill_latency_max_cycles %0d", latency);
+    $display("FIGURE one_partition_fills_per_cycle %0.3f", one_fills);
+    $display("FIGURE two_partition_fills_per_cycle %0.3f", two_fills);
+    $display("FIGURE three_partition_fills_per_cycle %0.3f", three_fills);
+    $display("FIGURE forced_fill_fills_per_cycle %0.3f", any_fills);
   endtask
 
   // Waits for a core negedge at which both handshakes would complete at the
@@ -2488,7 +2544,7 @@ module tfu_tb;
       "ordering": test_ordering();
       "conflict": test_conflict();
       "backpressure": test_backpressure();
-      "fill_one_partition": test_fill_one_partition();
+      "forced_fills": test_forced_fills();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_config": test_ring_config();
