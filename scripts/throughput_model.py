@@ -6,10 +6,14 @@ from collections import deque
 
 PARTITIONS = 4
 BANKS = 8
-ACCEPT_TO_QUEUE = 2        # acceptance edge to the partition queue register
-CREDIT_RETURN = 3          # grant edge to the edge at which the top can use the credit
+ACCEPT_TO_QUEUE = 2        # acceptance edge to the partition pin registers
+FILL_ALLOCATE = 1          # pin register to fill buffer entry
+CREDIT_RETURN = 2          # grant edge to the edge at which the top can use the credit
 GRANT_TO_RETURN = 13       # grant edge to the edge at which the shader takes the quad
-FILL_FORCE_WAIT = 16
+FILL_FORCE_WAIT = 16       # cycles in the fill buffer before the fill is due
+QUIET_LATENCY = 16
+PIXEL_QUEUE_DEPTH = 12
+FILL_BUFFER_DEPTH = 4
 
 
 def footprint_banks(column):
@@ -22,7 +26,7 @@ def footprint_banks(column):
 class Partition:
     def __init__(self, whole_row_fills):
         self.queue = deque()              # (arrival edge, bank mask, quad)
-        self.fills = []                   # [arrival edge, remaining bank mask]
+        self.fills = []                   # [allocation edge, remaining bank mask]
         self.whole_row_fills = whole_row_fills
         self.forced_cycles = 0
         self.fill_residence = []          # edges from arrival to the last bank write
@@ -38,16 +42,18 @@ class Partition:
         if self.whole_row_fills:
             forced = ready_fills[0] if ready_fills else None
         else:
+            # due once it has waited in the buffer, forced at the next edge
             for fill in ready_fills:
-                if edge - fill[0] >= FILL_FORCE_WAIT:
+                if edge - fill[0] > FILL_FORCE_WAIT:
                     forced = fill
                     break
         forced_mask = forced[1] if forced else 0
 
+        # A forced cycle grants no pixel, whatever banks it reads.
         granted = None
         read_mask = 0
         if self.queue and self.queue[0][0] < edge:
-            if self.queue[0][1] & forced_mask:
+            if forced and (self.queue[0][1] & forced_mask or not self.whole_row_fills):
                 self.forced_cycles += 1
             else:
                 _, read_mask, granted = self.queue.popleft()
@@ -62,14 +68,14 @@ class Partition:
                 fill[1] &= ~writes
                 busy |= writes
         finished = [fill for fill in self.fills if fill[1] == 0]
-        self.fill_residence.extend(edge - fill[0] for fill in finished)
+        self.fill_residence.extend(edge - fill[0] + FILL_ALLOCATE for fill in finished)
         done = len(finished)
         self.fills = [fill for fill in self.fills if fill[1]]
         return granted, done
 
 
 def simulate(cycles, fill_target, footprint, seed, queue_depth=12, fill_depth=4,
-             fill_period=4, whole_row_fills=False):
+             fill_period=4, whole_row_fills=False, outstanding=None):
     rng = random.Random(seed)
     partitions = [Partition(whole_row_fills) for _ in range(PARTITIONS)]
     pixel_credits = [queue_depth] * PARTITIONS
@@ -84,6 +90,9 @@ def simulate(cycles, fill_target, footprint, seed, queue_depth=12, fill_depth=4,
     samples = 0
     fills_accepted = 0
     latencies = []
+    take_edges = deque()                   # take edges of returned quads, in order
+    fills_offered = 0
+    first_target = rng.randrange(PARTITIONS)
     columns = [rng.randrange(4) for _ in range(PARTITIONS)]
     run_left = 64
     warmup = cycles // 10
@@ -99,10 +108,16 @@ def simulate(cycles, fill_target, footprint, seed, queue_depth=12, fill_depth=4,
             if item[0] == "pixel":
                 partitions[partition].queue.append((edge, item[1], item[2]))
             else:
-                partitions[partition].fills.append([edge, (1 << BANKS) - 1])
+                partitions[partition].fills.append([edge + FILL_ALLOCATE, (1 << BANKS) - 1])
 
         # REQUEST PORT
-        if all(credit > 0 for credit in pixel_credits):
+        # With a limit, a quad is offered only while fewer quads are out, and a
+        # quad taken at this edge frees its place for this edge.
+        while take_edges and take_edges[0] <= edge:
+            take_edges.popleft()
+        in_flight = next_quad - next_return + len(take_edges)
+        offered = outstanding is None or in_flight < outstanding
+        if offered and all(credit > 0 for credit in pixel_credits):
             if footprint == "runs":
                 run_left -= 1
                 if run_left == 0:
@@ -120,7 +135,12 @@ def simulate(cycles, fill_target, footprint, seed, queue_depth=12, fill_depth=4,
 
         # FILL PORT
         if fill_target != "none" and edge % fill_period == 0:
-            target = rng.randrange(PARTITIONS) if fill_target == "random" else 0
+            if fill_target == "random":
+                target = rng.randrange(PARTITIONS)
+            else:
+                spread = {"one": 1, "two": 2, "three": 3}[fill_target]
+                target = (first_target + fills_offered % spread) % PARTITIONS
+            fills_offered += 1
             fill_source.append(target)
         if fill_source and all(credit > 0 for credit in fill_credits):
             target = fill_source.popleft()
@@ -144,6 +164,7 @@ def simulate(cycles, fill_target, footprint, seed, queue_depth=12, fill_depth=4,
         if next_return in quads and quads[next_return][1] == 0:
             accept, _, last_grant = quads[next_return]
             last_return_edge = max(last_grant + GRANT_TO_RETURN, last_return_edge + 1)
+            take_edges.append(last_return_edge)
             if accept >= warmup:
                 samples += PARTITIONS
                 latencies.append(last_return_edge - accept)
@@ -183,10 +204,12 @@ def print_table(title, header, rows):
 def main():
     parser = argparse.ArgumentParser(description="Cycle model of the request, fill and bank arbiter path.")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seeds", type=int, default=5, help="seeds 1 to N for the largest latency")
     parser.add_argument("--cycles", type=int, default=100000)
     parser.add_argument("--sweep-cycles", type=int, default=40000)
     parser.add_argument("--queue-depth", type=int, default=12)
     parser.add_argument("--fill-depth", type=int, default=4)
+    parser.add_argument("--outstanding", type=int, default=17, help="quads out at most, for the limited table")
     args = parser.parse_args()
 
     scenarios = [
@@ -197,6 +220,10 @@ def main():
         ("one partition", "one", "random"),
         ("one partition, columns held 64 quads", "one", "runs"),
         ("one partition, columns never change", "one", "fixed"),
+        ("two partitions in turn, columns held 64 quads", "two", "runs"),
+        ("two partitions in turn, columns never change", "two", "fixed"),
+        ("three partitions in turn, columns held 64 quads", "three", "runs"),
+        ("three partitions in turn, columns never change", "three", "fixed"),
     ]
     rows = []
     failures = []
@@ -214,6 +241,33 @@ def main():
                 ("Fill targets and footprints", "Samples/cycle", "Fills/cycle", "Fill credit edges",
                  "Forced cycles", "Smallest latency", "Largest latency"), rows)
 
+    # QUADS OUTSTANDING LIMITED
+    rows = []
+    for name, target, footprint in scenarios[:4]:
+        result = simulate(args.cycles, target, footprint, args.seed, args.queue_depth, args.fill_depth,
+                          outstanding=args.outstanding)
+        rows.append((name, f"{result['samples_per_cycle']:.3f}", f"{result['fills_per_cycle']:.3f}",
+                     result["largest_latency"]))
+    print_table(f"At most {args.outstanding} quads accepted and not yet taken, {args.cycles} cycles, seed {args.seed}",
+                ("Fill targets and footprints", "Samples/cycle", "Fills/cycle", "Largest latency"), rows)
+
+    # LARGEST LATENCY OVER SEEDS
+    # The bound of the specification's sizes, not of --queue-depth or --fill-depth:
+    # at most 11 older pixels hold credits at an acceptance, each of the 4 edges
+    # before its first grant grants one of them or is forced, and each fill
+    # entry is forced at most once in that time.
+    bound = (QUIET_LATENCY + PIXEL_QUEUE_DEPTH - 1 - (ACCEPT_TO_QUEUE + CREDIT_RETURN)
+             + FILL_BUFFER_DEPTH)
+    rows = []
+    for name, target, footprint in scenarios[1:]:
+        largest = max(simulate(args.cycles, target, footprint, seed, args.queue_depth, args.fill_depth)["largest_latency"]
+                      for seed in range(1, args.seeds + 1))
+        rows.append((name, largest))
+        if largest > bound:
+            failures.append(f"{name}: latency {largest} cycles, above the bound of {bound}")
+    print_table(f"Largest latency over seeds 1 to {args.seeds}, {args.cycles} cycles, bound {bound}",
+                ("Fill targets and footprints", "Largest latency"), rows)
+
     # WHOLE-ROW FILLS, FOR COMPARISON
     rows = []
     for name, target, footprint in scenarios[1:3] + scenarios[4:5]:
@@ -225,7 +279,7 @@ def main():
 
     # PIXEL QUEUE DEPTH
     rows = []
-    for depth in (5, 6, 8, 10, 12, 16):
+    for depth in (4, 5, 6, 8, 10, 12, 16):
         quiet = simulate(args.sweep_cycles // 4, "none", "random", args.seed, depth, args.fill_depth)
         held = simulate(args.sweep_cycles, "random", "runs", args.seed, depth, args.fill_depth)
         fixed = simulate(args.sweep_cycles, "random", "fixed", args.seed, depth, args.fill_depth)
@@ -250,7 +304,8 @@ def main():
         for failure in failures:
             print(f"FAIL: {failure}")
         return 1
-    print("PASS: 4.0 samples per cycle without fills, at least 3.7 with fills to random partitions")
+    print(f"PASS: 4.0 samples per cycle without fills, at least 3.7 with fills to random partitions, "
+          f"latency at most {bound} cycles")
     return 0
 
 
