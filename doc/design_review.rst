@@ -57,26 +57,32 @@ finding. No limit was eased to close any of them.
        cycles of waiting, and forwards its texels to younger pixels. Pixel
        queue of 12 entries, fill buffer of 4. A multicast fill mask was not
        adopted, because each sector has one owning partition and the rate is
-       stated per fill transfer.
-     - ``test=workload`` (rate with fills to random partitions),
-       ``test=fill_one_partition``. ``scripts/throughput_model.py`` covers
-       footprints held on the same bank columns, where the rate stays at
-       3.716 or above for random fill targets.
+       stated per fill transfer. Where the footprints keep their bank
+       columns every fill is still forced, and the rate is 3.274 with all
+       fills on one partition, 3.500 on two in turn and 3.668 on three,
+       against 3.7. No arbiter of single-port banks closes those, and they
+       stand as known limits in the specification.
+     - ``test=workload`` (fills to random partitions, footprints that move:
+       4.000), ``test=forced_fills`` (every fill forced, fills on one, two,
+       three and any partition: 3.703 to 3.731 for any partition at seeds
+       1 to 5). ``scripts/throughput_model.py`` (run ``forced_fills_1``)
+       gives the same spreads and, with at most 17 quads out, 3.685 to
+       3.697 for fills to random partitions.
    * - 3
      - The traffic of row 2. Each whole-row fill delayed every later quad of
        its partition by a cycle, so the conflict-free latency grew from 16
        to 17 after one fill and to 19 to 22 at the full fill rate, against
        the limit of 17.
      - serious
-     - Closed by the fix to row 2, since an ordinary fill costs no read
-       cycle. The specification states the latency with fills. Forced fill
-       cycles remain. The cycle model gives a largest latency of 17 with
-       fills to random partitions and random footprints, and 26 with
-       footprints that keep their bank columns, which the specification
-       lists as a known limit.
+     - Closed by the fix to row 2 for footprints that move, since an
+       ordinary fill costs no read cycle. Forced fill cycles remain. The
+       specification bounds the latency with them at 27 cycles from the
+       queue and credit sizes (Latency with fills) and lists it as a known
+       limit.
      - ``test=workload`` reports the quiet latency and the largest latency
-       with fills. ``scripts/throughput_model.py`` gives both per traffic
-       pattern.
+       with fills that are not forced (16). ``test=forced_fills`` reaches
+       the bound of 27 at seeds 1 to 5, and ``scripts/throughput_model.py``
+       checks it over seeds 1 to 5 (run ``forced_fills_1``).
    * - 4
      - ``req_ready`` registered high and ``core_rst_n`` falling 0.3 ns
        before the next edge. The address unit saw a completed handshake at

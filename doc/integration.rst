@@ -695,9 +695,13 @@ The specification lists these with their figures (Known limits).
 * The SRAM views are typical only, so SRAM timing, the SRAMs' power and the
   IR drop are estimates, and the drop also rests on the assumed bump map.
 * The block places 140,832 cells without taps and spares, against 116,000 planned.
-* With all fills on one partition and footprints on fixed bank columns, the
-  rate falls to 3.24 samples per cycle, and footprints that hold their bank
-  columns raise the latency to 26 cycles.
+* Footprints that hold their bank columns force every fill. The address
+  unit's slot FIFO and the shader's return credits must then cover up to
+  27 quads out, the bound on the latency with forced fills, to keep the
+  rate. Sized for 17, they hold the rate with forced fills to random
+  partitions below 3.7 samples per cycle. With fills on one, two or three
+  partitions the rate is below 3.7 whatever they hold (specification,
+  Throughput and Latency with fills).
 * DRC was read in draws of windows, 36 of the partition's 165 and 192 of the
   block's 960 in the sign-off runs of these layouts, every draw clean.
 * The block's timing views are up to 2.9 ps optimistic against flat timing

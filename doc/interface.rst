@@ -63,7 +63,9 @@ Request port
      - Pixel ``p`` (0 to 3) in bits ``[64p+63:64p]``, laid out as below.
 
 A quad is accepted at an edge where ``req_valid`` and ``req_ready`` are both
-high. ``req_data`` may change freely while ``req_valid`` is low.
+high. ``req_data`` may change freely while ``req_valid`` is low. An offer may
+be withdrawn or changed before it is taken. The quad present at the
+accepting edge is the one taken.
 
 .. list-table:: Pixel fields, bits within one 64-bit pixel
    :header-rows: 1
@@ -137,7 +139,9 @@ Fill port
      - 0 for RGB9E5, 1 for R11G11B10.
 
 A sector accepted at an edge writes texel ``b`` into bank ``b``, row
-``fill_row``, of partition ``fill_partition``, for ``b`` from 0 to 7.
+``fill_row``, of partition ``fill_partition``, for ``b`` from 0 to 7. An
+offer may be withdrawn or changed before it is taken. The sector present at
+the accepting edge is the one taken.
 ``fill_ready`` is high only while every partition has a free fill buffer
 entry. The format enables do not apply to fills.
 
@@ -330,6 +334,15 @@ taken at edge ``t + 16``. That is 16 core cycles against the limit of 17.
 The pipe takes a quad every cycle while ``ret_ready`` is high and no
 conflict or forced fill cycle occurs, which is four samples per cycle.
 
+A fill that has waited 16 cycles in its partition's fill buffer, because
+the pixels keep reading its banks, is forced: it takes one cycle in which
+that partition grants no pixel. With forced fills, ``ret_ready`` high and no
+bank conflicts, a quad is taken at most 27 cycles after its acceptance,
+provided that no fill waits for an older pixel of its own bank and row
+(specification, Latency with fills). Up to 27 quads can then be out at
+once, and a requester that allows fewer holds the rate below four samples
+per cycle.
+
 Configuration ring
 ------------------
 
@@ -377,6 +390,9 @@ and its command is carried out. Any other message is passed on with bytes 1
 to 5 unchanged. A ring master therefore sends each message with ``H`` equal
 to the number of nodes before its target, and finds it back with ``H`` zero
 and ``done`` set.
+
+A run of another length is passed on by the same rules, byte by byte. It
+never writes, and a read or snapshot in it acts at byte 1.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -460,11 +476,14 @@ and ``done`` set.
 The four counters live in the core domain. They are 32 bits, saturate at
 ``32'hFFFF_FFFF``, and are cleared only by a core reset. A snapshot returns
 counts that are exact up to a core edge between the snapshot command and the
-setting of ``snapshot_ready``.
+setting of ``snapshot_ready``. Stall cycles in the first nine core cycles
+after ``core_rst_n`` rises may or may not be counted.
 
 A new ``control`` value reaches the core through a handshake. The core then
-holds ``req_ready`` low until every accepted quad has returned, applies the
-value, and raises ``req_ready`` again. Every quad is filtered with the
+holds ``req_ready`` low until every accepted quad has returned (has been
+taken at the return port), applies the value, and raises ``req_ready``
+again. A value equal to the one in force is applied at once, without
+holding ``req_ready`` low. Every quad is filtered with the
 configuration in force when it was accepted. A quad accepted before the
 write message reached the node uses the old value, and the first quad
 accepted after ``config_pending`` has fallen uses the new one. Between the
@@ -473,6 +492,11 @@ quad and never goes back.
 
 Resets
 ------
+
+A reset is seen only if its pin is low at a rising edge of its own clock. A
+``core_rst_n`` pulse that is seen resets the core logic for at least four
+core cycles. A ``ring_rst_n`` pulse that is seen resets the ring logic for
+as many ``ring_clk`` cycles as the synchronizer saw it low, at least one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -499,7 +523,9 @@ of ``core_rst_n``, and stays set while ``core_rst_n`` is low.
 
 After ``core_rst_n`` rises, ``fill_ready`` rises within 8 core cycles. The
 core asks the ring side for the configuration, and ``req_ready`` rises only
-when that copy has landed, within 64 core cycles plus 8 ring cycles. A quad
+when that copy has landed, within 64 core cycles plus 8 ring cycles.
+``req_ready`` rises only once ``ring_rst_n`` is also high, since the
+configuration comes from the ring side. A quad
 offered in the first cycle after the reset ends is taken once ``req_ready``
 rises. ``config_pending`` falls at the second or third ``ring_clk`` edge
 after ``req_ready`` rises, or later if ``control`` was written in the
@@ -511,7 +537,8 @@ Ring reset alone
 ``ring_out_valid`` falls at the second or third ``ring_clk`` edge after
 ``ring_rst_n`` falls, and stays low while it is low. The ring registers
 return to their reset values, and the core applies the reset ``control``
-value as it would a written one. Filtering goes on.
+value as it would a written one. Filtering goes on. A snapshot under way is
+dropped. The counter registers read 0 until the next snapshot has landed.
 
 After ``ring_rst_n`` rises, the node passes nothing on and takes no command
 until it has sampled ``ring_in_valid`` low, so that the rest of a message cut

@@ -45,8 +45,8 @@ block places 149,018 cells without taps (Cell budget).
 * The sizing parameter is ``TEXEL_LANES``, the texel products that each
   channel forms per cycle. We build it at 4. The throughput target of four
   samples per cycle needs four lanes, because at 2 a pixel takes two passes
-  through the multipliers and the rate halves. The parameter may be 2 to 4,
-  and only 4 meets the rate.
+  through the multipliers and the rate halves. The RTL is built for four
+  lanes only: the interpolator stops elaboration at any other value.
 
 Clocks, modes and resets
 ------------------------
@@ -101,8 +101,9 @@ the synchronized reset synchronously, and datapath registers are not reset.
 * A transfer that completes before the ready or valid output falls is taken
   as usual. A quad or fill taken that way is dropped with the rest of the
   work in flight, and a quad returned that way is correct.
-* The top's logic reset lasts at least four core cycles, however short the
-  pulse at the pin, so that a short reset still reaches every register.
+* A reset is seen only if its pin is low at a rising edge of its own clock.
+  A pulse that is seen resets the top's logic for at least four core
+  cycles.
 * Each partition takes the logic reset from a register of its own beside its
   pin, because the top's reset tree alone arrives later than the partition's
   input budget, and registers it again at its pin like every other input.
@@ -432,46 +433,72 @@ the uncertainty.
 Latency with fills
 ~~~~~~~~~~~~~~~~~~
 
-A fill costs no read cycle while the footprints move across the bank columns,
-so in ordinary traffic the table above holds while fills run. A forced fill cycle (see Bank
-arbiter) or a bank conflict holds the pixels behind it in that partition for a
-cycle, and ``req_ready`` waits for the slowest partition. Under a sustained
-request stream the lost cycles add up in the pixel queue until its credits
-run out, so the latency grows by the queue's backlog. The cycle model (``scripts/throughput_model.py``, seed 1, 100,000
-cycles) gives these latencies, from acceptance to the edge at which the
-shader takes the quad:
+A fill costs no read cycle while the footprints move across the bank
+columns, so in ordinary traffic the table above holds while fills run. A
+forced fill cycle (Bank arbiter) grants no pixel in its partition, and
+``req_ready`` waits for the slowest partition. Under a sustained request
+stream the lost cycle is never made up, and the pixels behind it wait in
+the pixel queue until its credits run out.
 
-.. list-table::
+The queue and credit sizes bound that wait. We take a pixel accepted at
+edge *t*, with ``ret_ready`` high, footprints without bank conflicts, and no
+fill that waits for an older pixel of its own bank and row:
+
+* At most 11 older pixels of its partition hold credits at *t*, since the
+  top holds 12 and the pixel takes one. A pixel granted at edge *g* frees
+  its credit for an acceptance at *g* + 2 (Queue depths from the credit
+  loops).
+* The pixel's first grant edge is *t* + 3. Each of the edges *t* - 1 to
+  *t* + 2 either grants one of those older pixels or is forced, so at most
+  7 of them are left at *t* + 3, plus one for each of those edges that was
+  forced. Where the queue ran empty at one of these edges, fewer are left.
+* From *t* + 3 on, every edge grants an older pixel or is forced, until
+  the pixel's own grant.
+* Without a wait for an older pixel, a forced fill writes all its banks
+  and frees its entry. A new fill in that entry is forced 22 edges later
+  at the earliest (2 for the credit, 2 to the pin register, 1 to the
+  buffer and 17 in it), so each of the 4 entries is forced at most once
+  between *t* - 1 and the grant.
+
+The pixel is therefore granted at most 7 + 4 = 11 edges late, and the quad
+is taken at most **27 cycles** after its acceptance. The return buffer adds
+nothing, because the last grants of successive quads fall on increasing
+edges. Outside these conditions the bound grows: a bank conflict adds its
+extra read cycles, a fill that waits for an older pixel of its bank and row
+can be forced once more after that pixel leaves, and a stalled return adds
+its stall.
+
+The bound is reached. The testbench's ``forced_fills`` run, in which every
+fill is forced, gives 27 at seeds 1 to 5, and the cycle model gives 27 and
+no more over seeds 1 to 5 (run ``forced_fills_1``):
+
+.. list-table:: Largest latency, acceptance to the edge at which the quad is taken
    :header-rows: 1
 
-   * - Traffic
-     - Smallest
-     - Largest
+   * - Traffic, one fill offered every 4 cycles
+     - Testbench (RTL)
+     - Cycle model, seeds 1 to 5
    * - No fills
+     - 16 (``test=workload``)
      - 16
-     - 16
-   * - One fill every 4 cycles to random partitions
-     - 16
-     - 17
-   * - All fills to one partition
-     - 16
+   * - Fills to random partitions, footprints on new bank columns every quad
+     - 16 (``test=workload``)
+     - no such traffic
+   * - Fills to random partitions, a random bank column for every pixel
+     - no such run
      - 18
-   * - Fills to random partitions, bank columns held for 64 quads
-     - 22
-     - 26
-   * - Fills to random partitions, bank columns never change
-     - 22
-     - 26
+   * - All fills on one partition, a random bank column for every pixel
+     - no such run
+     - 24
+   * - Fills on one, two, three or any partition, every fill forced
+     - 27 (``test=forced_fills``)
+     - 25 to 27
 
-Random footprints now and then keep one of a fill's banks busy for 16 cycles,
-which forces a cycle and gives the 17 and 18 above. Footprints that stay on
-the same bank columns force a cycle for every fill, and then the latency
-reaches 26. The queue depth bounds it, since ``req_ready`` falls when the
-credits run out. The 17-cycle
-limit is met without fills and without bank conflicts. We read the limit as
-not applying to forced fill cycles, which are conflicts between a fill and
-the pixels for a bank, and we record the latencies above 17 as a known
-limit.
+The 17-cycle limit is met without fills, and with fills while the
+footprints move. With forced fill cycles it is not met: they are conflicts
+between a fill and the pixels for a bank, and we list the latency up to 27
+as a known limit. The address unit's slot FIFO and the shader's return
+credits, sized for 17 quads, then hold the rate below 3.7 (Throughput).
 
 Units
 -----
@@ -526,7 +553,8 @@ and hazards. Inside a partition they come down to these:
   many cycles as that bank needs, and each extra cycle is one pulse on
   ``stat_conflict``. Slots that name the same bank and row are read once.
 * A new configuration is applied only while the pipe is empty. The top holds
-  ``req_ready`` low until every accepted quad has returned, then applies it.
+  ``req_ready`` low until every accepted quad has returned (has been taken
+  at the return port), then applies it.
   The partitions see ``cfg_format_enable`` and ``cfg_nan_policy`` change only
   while they are empty.
 * An inactive pixel, and an active pixel whose format is disabled, passes its
@@ -760,35 +788,38 @@ Queue depths from the credit loops
 Both partition queues return credits to counters in the top. A pixel credit
 leaves the counter at the acceptance edge ``t``. The pixel is in the queue
 register at ``t + 2`` and is granted at ``t + 3`` at the earliest. The credit
-pulse is registered at the grant, registered again at the top's pin, and the
-counter and the registered ``req_ready`` use it for an acceptance at
-``t + 6``. An entry freed at a grant is therefore refilled 5 edges later at
-the earliest, and one credit needs 6 edges for its round trip. Six entries
-are the least that sustain one pixel per cycle. The other six entries absorb
-the drift between partitions that forced fill cycles cause, since
-``req_ready`` waits for the slowest partition.
+pulse is registered at the grant, and the top's counter and its registered
+``req_ready`` use it at once, for an acceptance at ``t + 5``. An entry freed
+at a grant is therefore refilled 4 edges later at the earliest, and one
+credit needs 5 edges for its round trip. Five entries are the least that
+sustain one pixel per cycle. The other seven absorb the drift between
+partitions that forced fill cycles cause, since ``req_ready`` waits for the
+slowest partition.
 
-The fill buffer has the same loop, plus the cycles that a fill waits for its
-banks. In the cycle model below, a fill among footprints that move keeps its
-credit away for 8.7 to 9.1 edges on average (2 to reach the buffer, about 4
-in it, 3 for the credit), so one fill every 4 cycles to one partition holds
-about 2.3 entries on average. Three entries are the least that carry the full
-fill rate, and we keep 4 for margin. A fill that is forced keeps its credit
-away for about 21 edges, which would need 6 entries at that rate. Four cover
-every case in which fills do not recur on held columns.
+The fill buffer has the same loop, plus one edge from the fill's pin
+register into the buffer and the cycles that the fill waits for its banks.
+In the cycle model below, a fill among footprints that move keeps its
+credit away for 8.7 to 9.1 edges on average (2 to reach the pin register,
+1 into the buffer, about 4 in it, 2 for the credit), so one fill every 4
+cycles to one partition holds about 2.3 entries on average. Three entries
+are the least that carry the full fill rate, and we keep 4 for margin. A
+fill that is forced keeps its credit away for about 22 edges, which would
+need 6 entries at that rate. Four cover every case in which fills do not
+recur on held columns.
 
 Throughput
 ----------
 
 ``scripts/throughput_model.py`` is a cycle model of the request port, the
-credit loops, the bank arbiter above, the fill port and the in-order return,
-with ``ret_ready`` always high and requests always offered. One fill is
-offered every 4 cycles. Footprints pick a bank column at random per pixel,
-hold one column per partition for 64 quads, or never change. The model does
-not apply the rule that a fill waits for older pixels of its own bank and row,
-which rows chosen at random almost never meet. It printed (seed 1, the first
-tenth of each run dropped, 100,000 cycles for the first table and 40,000 for
-the depth sweeps):
+credit loops, the bank arbiter above, the fill port and the in-order
+return, with the RTL's edges, ``ret_ready`` always high and requests always
+offered. One fill is offered every 4 cycles, to a random partition, to one
+partition, or to two or three partitions in turn. Footprints pick a bank
+column at random per pixel, hold one column per partition for 64 quads, or
+never change. The model does not apply the rule that a fill waits for older
+pixels of its own bank and row, which rows chosen at random almost never
+meet. It printed (run ``forced_fills_1``: seed 1, the first tenth of each
+run dropped):
 
 .. list-table:: Samples per cycle, pixel queue 12, fill buffer 4 (``scripts/throughput_model.py``, seed 1, 100,000 cycles)
    :header-rows: 1
@@ -807,74 +838,172 @@ the depth sweeps):
      - 4.000
      - 0.250
      - 8.7
-     - 1
+     - 3
    * - Random partitions, columns held 64 quads
-     - 3.732
+     - 3.735
      - 0.250
-     - 19.4
-     - 20,176
+     - 20.4
+     - 20,454
    * - Random partitions, columns never change
-     - 3.716
+     - 3.720
      - 0.250
-     - 19.7
-     - 21,070
+     - 20.7
+     - 21,456
    * - One partition
-     - 4.000
+     - 3.999
      - 0.250
      - 9.1
-     - 2
+     - 11
    * - One partition, columns held 64 quads
-     - 3.265
-     - 0.194
-     - 20.6
-     - 18,370
+     - 3.299
+     - 0.185
+     - 21.6
+     - 17,493
    * - One partition, columns never change
-     - 3.238
-     - 0.190
-     - 21.0
-     - 19,045
+     - 3.272
+     - 0.182
+     - 22.0
+     - 18,179
+   * - Two partitions in turn, columns held 64 quads
+     - 3.539
+     - 0.250
+     - 20.4
+     - 21,254
+   * - Two partitions in turn, columns never change
+     - 3.500
+     - 0.250
+     - 22.0
+     - 24,995
+   * - Three partitions in turn, columns held 64 quads
+     - 3.691
+     - 0.250
+     - 20.7
+     - 21,225
+   * - Three partitions in turn, columns never change
+     - 3.666
+     - 0.250
+     - 22.0
+     - 24,995
 
-With fills to random partitions the rate stays between 3.716 and 4.000,
-against the target of 3.7. With all fills on one partition and footprints
-that keep their columns, every fill is forced. That partition then loses a
-cycle for each fill, its fill buffer fills up, and ``fill_ready`` falls, so
-the fill port carries only 0.19 fills per cycle and the rate drops to 3.24.
-The specification sets no rate for that pattern, and we record it as a known
-limit.
+Where the footprints move, a fill costs no read cycle and the rate stays at
+4.0 whatever the fill targets. Where they keep their bank columns, every
+fill is forced and costs its partition one read cycle. A partition that
+takes a share *s* of one fill every 4 cycles then loses *s* / 4 of its
+cycles, and since ``req_ready`` waits for the slowest partition the block
+gives about 4 - *s* samples per cycle for the largest share *s*. The rate
+with forced fills therefore holds 3.7 only while no partition takes more
+than 30% of the fills:
 
-.. list-table:: Pixel queue depth, fills to random partitions (``scripts/throughput_model.py``, seed 1)
+* Fills to random partitions, a share of 25% on average: 3.720 to 3.735 in
+  the model and 3.703 to 3.731 on the RTL, at or above 3.7.
+* Three partitions in turn, 33%: 3.668, below 3.7.
+* Two partitions in turn, 50%: 3.500, below 3.7. No arbiter of single-port
+  banks does better while the footprints keep their columns, since every
+  forced fill needs a cycle in which the pixels read none of its banks.
+* One partition: its fill buffer fills up and ``fill_ready`` falls, so the
+  fill port carries 0.182 fills per cycle and the rate is 3.274, below 3.7.
+
+The testbench measures these rates on the RTL. Its ``workload`` run moves
+the footprints to new bank columns every quad, forces no fill, and gives
+4.000 samples per cycle with fills to random partitions. Its
+``forced_fills`` run holds every footprint on bank columns 1 and 2 while
+its rows move, so that every fill is forced:
+
+.. list-table:: Rates with every fill forced, testbench ``test=forced_fills`` on the RTL
+   :header-rows: 1
+
+   * - Fill targets
+     - Samples per cycle, seed 1
+     - Fills per cycle, seed 1
+     - Samples per cycle, seeds 1 to 5
+   * - One partition
+     - 3.274
+     - 0.182
+     - 3.274
+   * - Two partitions in turn
+     - 3.500
+     - 0.250
+     - 3.500
+   * - Three partitions in turn
+     - 3.668
+     - 0.250
+     - 3.668
+   * - Any partition, at random
+     - 3.729
+     - 0.247
+     - 3.703 to 3.731
+
+The model gives the same rates within 0.02. The three spreads below 3.7
+are known limits.
+
+The model offers requests as fast as the block takes them, which lets up to
+27 quads be out while fills are forced. The address unit's slot FIFO and the
+shader's return credits are sized for 17, so in the cluster at most 17
+quads are accepted and not yet taken. With that limit (a quad offered only
+while fewer than 17 are out, a place freed at the edge at which its quad is
+taken) the model gives:
+
+.. list-table:: At most 17 quads out (``scripts/throughput_model.py``, seed 1, 100,000 cycles)
+   :header-rows: 1
+
+   * - Fill targets and footprints
+     - Samples per cycle
+     - Largest latency
+   * - No fills
+     - 4.000
+     - 16
+   * - Random partitions
+     - 4.000
+     - 18
+   * - Random partitions, columns held 64 quads
+     - 3.697
+     - 21
+   * - Random partitions, columns never change
+     - 3.685
+     - 21
+
+With forced fills to random partitions the rate then falls to 3.685 and
+3.697, below 3.7, which is a known limit as well. The testbench cannot run
+this case, because its request driver does not see the take at the coming
+edge.
+
+.. list-table:: Pixel queue depth, fills to random partitions (``scripts/throughput_model.py``, seed 1, 40,000 cycles)
    :header-rows: 1
 
    * - Depth
      - No fills
      - Columns held 64 quads
      - Columns never change
+   * - 4
+     - 3.199
+     - 3.200
+     - 3.200
    * - 5
-     - 3.332
-     - 3.333
-     - 3.333
-   * - 6
      - 3.999
      - 3.643
-     - 3.630
+     - 3.629
+   * - 6
+     - 3.999
+     - 3.677
+     - 3.665
    * - 8
      - 3.999
-     - 3.702
-     - 3.686
+     - 3.712
+     - 3.698
    * - 10
      - 3.999
-     - 3.724
-     - 3.707
+     - 3.728
+     - 3.713
    * - 12
      - 3.999
-     - 3.733
-     - 3.717
+     - 3.735
+     - 3.720
    * - 16
      - 3.999
      - 3.741
-     - 3.727
+     - 3.728
 
-.. list-table:: Fill buffer depth, one fill offered every 4 cycles (``scripts/throughput_model.py``, seed 1)
+.. list-table:: Fill buffer depth, one fill offered every 4 cycles (``scripts/throughput_model.py``, seed 1, 40,000 cycles)
    :header-rows: 1
 
    * - Depth
@@ -882,27 +1011,29 @@ limit.
      - One partition: fills, samples
      - One partition, columns fixed: fills
    * - 2
-     - 0.154, 3.832
+     - 0.147, 3.846
      - 0.219, 3.999
-     - 0.095
+     - 0.091
    * - 3
-     - 0.250, 3.729
+     - 0.250, 3.737
      - 0.250, 3.999
-     - 0.143
+     - 0.136
    * - 4
-     - 0.250, 3.733
-     - 0.250, 4.000
-     - 0.190
+     - 0.250, 3.735
+     - 0.250, 3.999
+     - 0.182
    * - 6
-     - 0.250, 3.733
-     - 0.250, 4.000
+     - 0.250, 3.735
+     - 0.250, 3.999
      - 0.250
 
 For comparison, an arbiter in which a fill takes all eight banks for one cycle
-gives 3.711 samples per cycle with fills to random partitions and 2.999 with
-all fills on one partition, with the same queues. The script exits 1 when the
-rate without fills is below 4.0 or any rate with fills to random partitions
-is below 3.7, and it does so with a pixel queue of 6. The testbench's workload run measures the same figures on the RTL.
+gives 3.718 samples per cycle with fills to random partitions and 2.999 with
+all fills on one partition, with the same queues. The script exits 1 when
+the rate without fills is below 4.0, a rate with fills to random partitions
+is below 3.7, or a latency exceeds the bound of 27 cycles (Latency with
+fills). It does so with a pixel queue of 6, whose rates fall to 3.666 and
+3.678, and with a pixel queue of 16, whose latency reaches 30.
 
 Memories
 --------
@@ -1871,9 +2002,10 @@ written apart from the RTL. Its runs are chosen by plusarg.
    * - Run
      - What it checks
    * - ``test=workload``
-     - Sustained traffic with fills, the peak and fill rates, the quiet
-       latency and the largest latency with fills. It also gives the activity
-       for power.
+     - Sustained traffic with fills, the peak rate, the rate with one fill
+       every four cycles while the footprints move to new bank columns every
+       quad (no fill is forced), the quiet latency and the largest latency
+       with those fills. It also gives the activity for power.
    * - ``test=random``
      - Random requests, fills and back-pressure against the model.
    * - ``test=accuracy``
@@ -1888,8 +2020,11 @@ written apart from the RTL. Its runs are chosen by plusarg.
      - Bank conflicts and the ``bank_conflicts`` counter read over the ring.
    * - ``test=backpressure``
      - ``ret_ready`` falling and rising in any cycle.
-   * - ``test=fill_one_partition``
-     - All fills on one partition.
+   * - ``test=forced_fills``
+     - One fill every four cycles with every footprint on bank columns 1
+       and 2, so that every fill is forced: the rates and fills per cycle
+       with fills on one, two, three and any partition, and the largest
+       latency with forced fills.
    * - ``test=core_reset``
      - A core reset alone in mid-traffic, including during a partly written
        fill, and a request in the first cycle after it.
@@ -1905,12 +2040,16 @@ written apart from the RTL. Its runs are chosen by plusarg.
 Every run also checks that an offered fill is taken within 64 cycles
 outside a core reset. The bound follows from the arbiter: the oldest fill is
 forced after 16 cycles once the older pixels on its bank and row have left,
-which is at most twelve pixels of four read cycles each, and two edges into
-the buffer and three for the credit make 53 cycles in all.
+which is at most twelve pixels of four read cycles each, and three edges
+into the buffer and two for the credit make 53 cycles in all.
 
-The rates and the quiet latency that the workload run reports are held to
-the specification's limits: at least 4.0 samples per cycle at peak, at least
-3.7 with one fill every four cycles, and a quiet latency of at most 17.
+Sign-off holds the figures of these runs to the specification's limits:
+at least 4.0 samples per cycle at peak, at least 3.7 with one fill every
+four cycles in the workload run and with forced fills to any partition in
+the ``forced_fills`` run, and a quiet latency of at most 17. The rates with
+forced fills on one, two and three partitions, and the largest latency with
+forced fills, are printed and not held to a limit, since they miss it
+(Known limits).
 
 1.2 GHz grade
 -------------
@@ -2346,13 +2485,19 @@ run at 250 MHz and 100 MHz, and this was left as it is.
 Known limits
 ------------
 
-* Footprints that keep reading the same bank columns force a fill cycle for
-  every fill. With fills to random partitions the rate stays at 3.716 or
-  above, but the latency reaches 26 cycles, above the 17-cycle limit. Random
-  footprints force a fill cycle now and then, which gave a largest latency of
-  17 with fills to random partitions and 18 with all fills on one.
-* With all fills on one partition and footprints on fixed columns, the fill
-  port carries only 0.19 fills per cycle and the rate falls to 3.24.
+* Footprints that keep reading the same bank columns force a fill cycle
+  for every fill, and each forced cycle costs its partition a read cycle.
+  With one fill every four cycles the rate then holds 3.7 only while no
+  partition takes more than 30% of the fills. With fills on one partition
+  it is 3.274 samples per cycle (0.182 fills per cycle), on two partitions
+  in turn 3.500 and on three 3.668, against 3.7 (``test=forced_fills``,
+  Throughput).
+* With forced fills the latency reaches its bound of 27 cycles, against
+  the 17-cycle limit (Latency with fills).
+* With at most 17 quads out, as the address unit's slot FIFO and the
+  shader's return credits allow, the rate with forced fills to random
+  partitions is 3.685 to 3.697 in the cycle model, against 3.7 (run
+  ``forced_fills_1``, Throughput).
 * The figures that rest on the macros' typical views and assumed power stay
   estimates: SRAM timing, bank and return SRAM power and the IR drop. The
   top's drop also rests on the assumed bump map (Power grid and IR drop).
