@@ -713,3 +713,12 @@ the report lines of each run.
      - 0
      - 0
      - as the record runs ``partition_1200mhz_signoff_6`` and ``top_1200mhz_signoff_7``; 6,193 hold buffers in the block
+   * - ``forced_fills_1``
+     - top RTL
+     - testbench ``test=forced_fills`` at seeds 1 to 5 and the cycle model timed as the RTL: every fill forced gives 3.274, 3.500, 3.668 and 3.703 to 3.731 samples per cycle (one, two, three, any partition) and a largest latency of 27, the bound; at most 17 quads out, 3.685 to 3.697 (model)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
