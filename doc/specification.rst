@@ -36,7 +36,7 @@ Levels and names
      - 8 ``fakeram7_128x64``
 
 The plan counted about 116,000 placed cells and 36 SRAM macros. The built
-block places 149,018 cells without taps (Cell budget).
+block places more (Cell budget, Known limits).
 
 * The partitions are ``u_partition0`` to ``u_partition3``. One hard macro is
   placed four times, every instance in R0. Partition ``p`` filters pixel ``p``
@@ -480,7 +480,7 @@ no more over seeds 1 to 5 (run ``forced_fills_1``):
      - Cycle model, seeds 1 to 5
    * - No fills
      - 16 (``test=workload``)
-     - 16
+     - 16 (seed 1)
    * - Fills to random partitions, footprints on new bank columns every quad
      - 16 (``test=workload``)
      - no such traffic
@@ -1326,7 +1326,8 @@ pins' minimum of 15 ps. The output registers come one stage late too, since
 the late fill data registers move the mean clock arrival and the register
 that stands for it later, which cost the outputs hold.
 
-*Input port registers.* The input ports keep their hold buffers (2,266).
+*Input port registers.* The input ports keep their hold buffers (Known
+limits).
 The port data arrives at the early arrival of the register that stands for
 the mean, and a port register captures at its own late arrival, about 20 ps
 later at FF through the derates alone, so an input at its minimum delay of
@@ -1660,9 +1661,8 @@ net before the tree is built, so a metal-only change finds them clocked.
   eight in the rows over the return SRAMs, 38.4 um apart, none within 10 um
   of the vertical channel, 352 spares. The bands' cells lie within 51 um,
   and the check holds 60 um. The channels hold no island, since they are
-  kept for clock buffers and repeaters, and their 1,421 cells (1,094 in the
-  grade) lie up to
-  141 um from a spare (Known limits).
+  kept for clock buffers and repeaters, and the cells placed there lie far
+  from a spare (Known limits).
 
 ``scripts/spare_check.py`` (``make check-spares``, in the project checks)
 reads the final netlist and DEF of each level and fails unless every island
@@ -2505,8 +2505,9 @@ Known limits
   cells at 1.1 GHz (144,505 and 2,208 at 1.2 GHz) in release 1.5, against the 116,000 of
   the plan (Cell budget). Synthesis gives 119,369, and the layout adds hold
   buffers, repair and port buffers, the top's repeaters and the tree.
-* The top's input ports take 2,266 hold buffers at their minimum input delay
-  of 0, and no plan of their registers' clock that was tried took them out
+* The top's input ports take 2,401 hold buffers at 1.1 GHz and 2,473 at
+  1.2 GHz in release 1.5 (run record *Hold buffer recovery*), at their
+  minimum input delay of 0, and no plan of their registers' clock that was tried took them out
   without moving them to the pixel drive registers (Clock arrival plan).
 * The hold buffer counts move by some hundreds from one top layout to the
   next, since every partition layout rebuilds the top's tree. The 1.1 GHz
@@ -2524,9 +2525,10 @@ Known limits
   delivers, while a new top layout moved arrivals by up to 28 ps; a top
   that brings a group earlier pays with its own hold buffers, and the
   boundary report decides (design review, row 75).
-* The top's cells in the channels (1,421 at 1.1 GHz, 1,094 at 1.2 GHz) lie up
-  to 141 um from the nearest
-  spare, since the channels hold no island (Spare cells).
+* The top's cells in the channels (1,176 at 1.1 GHz, 1,159 at 1.2 GHz in
+  release 1.5) lie up to 142.3 um and 142.5 um from the nearest spare, since
+  the channels hold no island (Spare cells; spare checks of
+  ``project_checks_11`` and ``project_checks_1200mhz_6``).
 * The decap targets leave out the SRAMs' charge, and the partitions hold
   about 80% of theirs. Dynamic drop is not analyzed (Decap).
 * The grade's partition input ports stop at +13.6 ps on the flow's
@@ -2536,8 +2538,7 @@ Known limits
   not clear, and the tree stage's port buffers of the east ring and scan
   ports move up to 56.1 um (1.2 GHz grade, Channel repeaters).
 * The grade's top hold repair on the global routes stops at its buffer
-  limit, and the ECO closes the rest. The grade's block holds 6,193 hold
-  buffers and 144,505 cells without taps and spares in release 1.5.
+  limit, and the ECO closes the rest.
 * The hand-off's shift constraints time the registers behind the clock
   gates only where the kit's flop libraries are read without the gate's arc
   condition, as sign-off reads them. With the libraries as installed, a
