@@ -169,3 +169,44 @@ The five misses stand in ``signoff/pending`` under keys of the project's
 own, since no sign-off check measures them, and in the specification's Known
 limits. The 17-quad case is not in the testbench, because its request
 driver cannot see the take at the coming edge.
+
+Sign-off with the new testbench
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` and the same with ``GRADE=1200mhz``
+ran one after the other in a fresh clone of bb506f9, the commit that
+brought the testbench and the new limit, with an empty build folder. Both passed all six steps, and
+the layouts came out byte for byte as those of release 1.5 that
+``release_6`` judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Runs
+     - Steps, minutes
+     - DEF and GDS, SHA-256 (first 8), partition and top
+   * - 1.1 GHz
+     - ``partition_signoff_20``, ``top_signoff_16``, ``project_checks_11``
+     - 6 of 6, 39
+     - 393596c2 and 13eabda0, 31b589c1 and 02f2fb5b
+   * - 1.2 GHz
+     - ``partition_1200mhz_signoff_7``, ``top_1200mhz_signoff_8``, ``project_checks_1200mhz_6``
+     - 6 of 6, 37
+     - 8d902db2 and c9c2b4ce, eef7b13e and 5aa0f495
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   figures: ... bench_forced_fill_samples_per_cycle=3.729 bench_forced_fill_latency_max_cycles=27 ...
+   SIGNOFF PASS texture_filter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_peak_samples_per_cycle=4 ... bench_one_partition_samples_per_cycle=3.273 ... (1.2 GHz top)
+   SIGNOFF PASS texture_filter_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure that the record held before is unchanged, and the bench
+figures of the new run were added to ``runs/signoff.csv``. These runs also
+gave the hand-off figures that the integration notes now carry for
+release 1.5: the clock report, the view check, the IR drop, the power by
+group, the reference registers of the hand-off constraints and the decap
+counts.

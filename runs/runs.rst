@@ -722,3 +722,21 @@ the report lines of each run.
      - n/a
      - n/a
      - n/a
+   * - ``partition_signoff_20``, ``top_signoff_16``, ``project_checks_11``, release 1.5's layouts with the ``forced_fills`` testbench, on bb506f9, 1.1 GHz
+     - both
+     - make signoff with --record from an empty build folder: six of six steps pass in 39 minutes (SIGNOFF PASS at both levels, project checks, hand-off, hand-off check); DEF and GDS equal to ``release_6``'s
+     - +22.0 (partition), +31.4 (top); flat +22.8
+     - 0
+     - +12.1, +9.0; flat +9.0
+     - 0
+     - 0
+     - 4,754 (partition), 2,370 (top); 5,916 hold buffers in the block
+   * - ``partition_1200mhz_signoff_7``, ``top_1200mhz_signoff_8``, ``project_checks_1200mhz_6``, the same on bb506f9, 1.2 GHz
+     - both
+     - make signoff GRADE=1200mhz with --record from the same build folder: six of six steps pass in 37 minutes; DEF and GDS equal to ``release_6``'s
+     - +22.8 (partition), +28.7 (top); flat +22.8
+     - 0
+     - +12.3, +3.3; flat +3.3
+     - 0
+     - 0
+     - 4,916 (partition), 2,385 (top); 6,193 hold buffers in the block
