@@ -105,30 +105,30 @@ the mean), which is the register sign-off took. It differs from corner to
 corner, and the read-back comparison shows it equal to sign-off's in every
 file.
 
-.. list-table:: Reference registers of the 1.1 GHz hand-off (``core_clk``; ``ring_clk`` at the top in the last column)
+.. list-table:: Reference registers of the 1.1 GHz hand-off of release 1.5 (``core_clk``; ``ring_clk`` at the top in the last column)
    :header-rows: 1
 
    * - Level, corner
      - ``core_clk`` reference register
      - ``ring_clk`` reference register
    * - partition, SS
-     - ``u_pixel_queue.g_entry[3].stored[18]``
+     - ``u_pixel_queue.g_entry[9].stored[45]``
      - none
    * - partition, TT
-     - ``u_fill_buffer.g_entry[0].stored_texel[173]``
+     - ``u_interpolator.u_channel_blue.significand_e5[36]``
      - none
    * - partition, FF
-     - ``u_fill_buffer.g_entry[1].stored_texel[216]``
+     - ``u_fill_buffer.g_entry[1].stored_texel[246]``
      - none
    * - block, SS
-     - ``u_return_buffer.ret_valid``
-     - ``u_ring_unit.u_ring_node.counter_registers[111]``
+     - ``u_request_input.input_data[248]``
+     - ``u_ring_unit.u_ring_node.ring_out_data[3]``
    * - block, TT
-     - ``u_fill_input.input_data[145]``
-     - ``u_ring_unit.u_ring_node.read_word[7]``
+     - ``u_request_input.input_data[110]``
+     - ``u_ring_unit.u_ring_node.position[0]``
    * - block, FF
-     - ``u_fill_input.input_data[156]``
-     - ``u_ring_unit.u_ring_node.counter_registers[17]``
+     - ``u_return_buffer.done[3][2]``
+     - ``u_ring_unit.u_ring_node.counter_registers[81]``
 
 Both modes take the same registers. To time the block with these files, the
 cluster reads the block's netlist with the kit's cell libraries of one
@@ -233,17 +233,11 @@ in part:
   writes the views, and the top is laid out and signed off on the same
   views that the hand-off copies, so the Liberty the cluster receives is
   the one the top was closed with (run record *Hold buffer recovery*,
-  Views with leakage). Sign-off's power figure of the block counts the
-  partitions' leakage twice, once from their own runs and once from these
-  views (4.172 mW at 1.1 GHz); the figures below are without the repeat.
-  Dynamic
-  power is not in any view. The cluster takes it from sign-off's power at
-  TT on the bench's workload: 49.8 mW for each partition and 237.6 mW for
-  the whole block at 1.1 GHz (``partition_signoff_17``, ``top_signoff_13``),
-  54.6 mW and 259.5 mW at 1.2 GHz (``partition_1200mhz_signoff_5``,
-  ``top_1200mhz_signoff_6``).
+  Views with leakage). Dynamic power is not in any view. The cluster takes
+  it from sign-off's power at TT on the bench's workload, which Power below
+  gives for each grade with the partitions' leakage counted once.
 
-.. list-table:: Leakage in the hand-off Liberty views (mW)
+.. list-table:: Leakage in the hand-off Liberty views of release 1.5 (mW)
    :header-rows: 1
 
    * - View
@@ -251,21 +245,21 @@ in part:
      - TT
      - FF
    * - partition, 1.1 GHz
-     - 1.146
+     - 1.145
      - 1.043
      - 1.039
-   * - block, 1.1 GHz (own 0.563, 0.520, 0.518)
-     - 5.146
+   * - block, 1.1 GHz (own 0.562, 0.520, 0.518)
+     - 5.141
      - 4.692
-     - 4.673
+     - 4.672
    * - partition, 1.2 GHz
-     - 1.145
-     - 1.042
+     - 1.139
+     - 1.041
      - 1.037
-   * - block, 1.2 GHz (own 0.604, 0.524, 0.520)
-     - 5.184
-     - 4.690
-     - 4.670
+   * - block, 1.2 GHz (own 0.610, 0.525, 0.521)
+     - 5.168
+     - 4.688
+     - 4.669
 
 The SRAMs (``fakeram7_128x64``, ``fakeregfile_64x64``) give 1.03 mW of each
 partition's figure at every corner, since their views are typical only.
@@ -291,11 +285,13 @@ layout, the same parasitics that signed the block off, and carry no derates
 of their own, so the cluster must derate the block's cell as it derates every
 other cell (5% early and late). With that, a comparison with flat timing at
 SS and FF on 42 sampled slacks a corner of the request, fill, return and
-ring ports (the view check of ``project_checks_9``) finds no view slack more
-than 2.9 ps above the flat one (``ring_out_valid`` setup at SS), and 1.7 ps
-in the grade (``project_checks_1200mhz_4``). In release 1.1 the figure was
-2.2 ps (``project_checks_5``). Views timed on the
-flow's own extraction had been up to 22.8 ps optimistic (``view_check_1``).
+ring ports (the view check of ``project_checks_11``, on the layouts of
+release 1.5) finds no view slack more than 2.7 ps above the flat one
+(``ring_out_valid`` hold at FF), and none more than 9.7 ps below it
+(``ring_in_data[0]`` hold at SS). In the grade the figures are 1.6 ps
+(``ring_in_data[7]`` hold at SS) and 8.0 ps (``ring_in_data[0]`` setup at
+SS), in the view check of ``project_checks_1200mhz_6``. Views timed on the flow's own extraction
+had been up to 22.8 ps optimistic (``view_check_1``).
 
 The partition's views are timed on the flow's own extraction, since the
 block's layout reads them; they serve for reading the partition netlist, not
@@ -367,27 +363,24 @@ The port budgets count from the mean clock arrival at the block's own
 registers. The cluster balances its registers that talk to the block against
 that mean, which the block's timing views also carry.
 
-.. list-table:: Clock arrival at the block's registers after the clock port (``top_signoff_9``, ranges from the clock report of ``project_checks_5``)
+.. list-table:: Clock arrival at the block's registers after the clock port (clock report of ``project_checks_11``, release 1.5)
    :header-rows: 1
 
    * - Clock
      - SS
-     - TT
      - FF
    * - ``core_clk``, top's registers, mean
-     - 384.6 ps (351.8 to 427.4)
-     - 291.2 ps
-     - 238.1 ps (217.4 to 266.8)
+     - 390.8 ps (354.0 to 430.6)
+     - 242.7 ps (222.1 to 265.7)
    * - ``core_clk``, partitions' registers (partition pin plus the partition's mean)
-     - 392 to 409 ps
-     - not read
-     - 243 to 256 ps
+     - 351.4 to 366.7 ps
+     - 215.8 to 229.6 ps
    * - ``ring_clk``, mean
-     - 153.0 ps (151.8 to 154.9)
-     - 114.5 ps
-     - 93.0 ps (91.4 to 95.0)
+     - 177.5 ps (176.5 to 180.3)
+     - 106.1 ps (104.7 to 110.0)
 
-The top's registers spread over 75.6 ps at SS, since the fill data
+The clock report times SS and FF only. The top's registers spread over
+76.6 ps at SS, since the fill data
 registers come two buffer stages and the output registers one stage after
 the rest, on purpose (*Texture filter pipe specification*, Clock arrival
 plan). The port budgets count from the mean of all of them.
@@ -451,7 +444,7 @@ the specification gives, so its figures are estimates.
    * - Macro power assumed
      - 1.5 mW each ``fakeram7_128x64``, 1.0 mW each ``fakeregfile_64x64``
 
-.. list-table:: Static IR drop by level (``partition_signoff_14``, ``top_signoff_9``)
+.. list-table:: Static IR drop by level, release 1.5 (``partition_signoff_20``, ``top_signoff_16``)
    :header-rows: 1
 
    * - Level
@@ -459,33 +452,36 @@ the specification gives, so its figures are estimates.
      - Drop
    * - Top, bumps to the partition pins
      - 2.0%
-     - 1.24% on VDD, 1.43% on VSS
+     - 1.27% on VDD, 1.46% on VSS
    * - Partition, its pins to its cells
      - 1.0%
      - 0.43%
 
 Power at TT on the bench's workload (4.2 us at the signed-off period, final
-netlists with their parasitics) is 236.2 mW for the block, of which each
-partition takes 49.6 mW (``top_signoff_9``, ``partition_signoff_14``). The
-SRAMs' share is the assumed macro power.
+netlists with their parasitics) is 236.85 mW for the block, of which each
+partition takes 49.79 mW (``top_signoff_16``, ``partition_signoff_20``). The
+SRAMs' share is the assumed macro power. Sign-off's own figure for the
+block is 241.03 mW, since it adds the partitions' leakage from their views
+(4.17 mW) to their own runs, which already hold it. The table takes that
+repeat out.
 
-.. list-table:: Power at TT by group, whole block (sign-off's power report)
+.. list-table:: Power at TT by group, whole block (sign-off's power reports of ``top_signoff_16`` and ``partition_signoff_20``, each partition group taken four times)
    :header-rows: 1
 
    * - Group
      - Power
    * - Clock network
-     - 11.29 mW
+     - 11.28 mW
    * - Registers
-     - 24.89 mW
+     - 25.17 mW
    * - Logic
-     - 24.21 mW
+     - 24.57 mW
    * - SRAMs
      - 175.83 mW
    * - Total
-     - 236.23 mW
+     - 236.85 mW
    * - of it, leakage
-     - 4.69 mW, 4.64 mW of it in the 36 SRAMs
+     - 4.69 mW
 
 Routing over the block
 ----------------------
@@ -552,8 +548,8 @@ that of the final layout (``scan_chains_tree.txt`` of each level's build).
 The 1.2 GHz grade is the same block, with the same pins, abstract outline,
 straps, bumps, scan chains and resets, timed at 0.833 ns on ``core_clk``.
 ``make handoff GRADE=1200mhz`` builds the same set of files as above into
-``build/handoff_1200mhz/`` from the grade's signed-off layouts
-(``partition_1200mhz_signoff_5``, ``top_1200mhz_signoff_6``). Its timing
+``build/handoff_1200mhz/`` from the grade's signed-off layouts of release
+1.5 (``partition_1200mhz_signoff_7``, ``top_1200mhz_signoff_8``). Its timing
 views are the grade's, and its SDC files are resolved from
 ``texture_filter_1200mhz.func.sdc``, ``filter_partition_1200mhz.func.sdc``
 and the shift constraints, whose port budgets in ns are those of the main
@@ -563,39 +559,40 @@ ports and to its core ``scan_out`` ports false, since those ports hold still
 outside shift. The cluster may treat them as static in ``func``, and must
 time them in shift as before.
 
-.. list-table:: Clock arrival at the grade's registers after the clock port (clock report of ``project_checks_1200mhz_2``)
+.. list-table:: Clock arrival at the grade's registers after the clock port (clock report of ``project_checks_1200mhz_6``, release 1.5)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``core_clk``, top's registers, mean
-     - 338.0 ps (310.9 to 397.9)
-     - 211.3 ps (196.9 to 243.3)
+     - 326.7 ps (270.3 to 370.0)
+     - 202.9 ps (169.0 to 228.4)
    * - ``core_clk``, partitions' registers (partition pin plus the partition's mean)
-     - 332.1 to 344.6 ps
-     - 204.2 to 210.5 ps
+     - 298.3 to 315.4 ps
+     - 185.9 to 199.0 ps
    * - ``ring_clk``, mean
-     - 124.8 ps
-     - 74.2 ps
+     - 123.1 ps (121.7 to 124.1)
+     - 73.5 ps (71.2 to 75.2)
 
-.. list-table:: Power of the grade at TT, 1.2 GHz, on the bench's workload (sign-off's power report)
+.. list-table:: Power of the grade at TT, 1.2 GHz, on the bench's workload (sign-off's power report, the partitions' leakage counted once)
    :header-rows: 1
 
    * - Part
      - Power
      - Leakage
-   * - Each partition (``partition_1200mhz_signoff_4``)
-     - 54.83 mW
+   * - Each partition (``partition_1200mhz_signoff_7``)
+     - 54.60 mW
      - 1.04 mW
-   * - Whole block (``top_1200mhz_signoff_4``)
-     - 260.47 mW
+   * - Whole block (``top_1200mhz_signoff_8``; sign-off's own figure 263.67 mW)
+     - 259.51 mW
      - 4.69 mW (4 x 1.04 + 0.52)
 
 The SRAMs' power for IR is taken at 1.64 mW a bank and 1.09 mW a return
 SRAM, scaled from the main build by the clock. The static IR drop is
-0.47% in a partition and 1.57% at the top (VSS; VDD 1.37%), against the same split of 1.0% and
-2.0%, and rests on the same assumed bumps.
+0.47% in a partition and 1.60% at the top (VSS; VDD 1.39%), against the
+same split of 1.0% and 2.0% (``partition_1200mhz_signoff_7``,
+``top_1200mhz_signoff_8``), and rests on the same assumed bumps.
 
 Partition budgets, spare cells and decap
 ----------------------------------------
@@ -609,8 +606,8 @@ output delay holds the pins until 20 ps before the partition's earliest
 output at FF, so a cluster top that drives the partition's inputs earlier
 than this block's top must add its own delay. A cluster that places the partition
 elsewhere must keep them. They count from the mean clock arrival at the
-partition's registers, measured from its clock pin (155.0 ps at SS and 94.3
-ps at FF at 1.1 GHz on the flow's extraction of this release's layout).
+partition's registers, measured from its clock pin (154.8 ps at SS and 94.2
+ps at FF at 1.1 GHz on the flow's extraction of release 1.5's layout).
 
 .. list-table:: Partition budgets (ps)
    :header-rows: 1
@@ -663,7 +660,7 @@ SRAM pins, in at most half of the free sites of each 5 um bin, so every
 region keeps room for ECO cells. The decap cells are in the netlists, for
 LVS, and FIXED in the DEF.
 
-.. list-table:: Decap and spares by level, this release's layouts (capacitance estimated from the cells' fins)
+.. list-table:: Decap and spares by level, release 1.5's layouts (decap stage of the layouts that ``top_signoff_16`` and ``top_1200mhz_signoff_8`` judged; capacitance estimated from the cells' fins)
    :header-rows: 1
 
    * - Level
@@ -671,19 +668,19 @@ LVS, and FIXED in the DEF.
      - Decap
      - Spare cells and ties
    * - Partition, 1.1 GHz
-     - 15,304
-     - 59.1 pF
+     - 15,326
+     - 59.0 pF
      - 440 and 20
    * - Top, 1.1 GHz
-     - 11,695
+     - 11,630
      - 52.0 pF
      - 352 and 16
    * - Partition, 1.2 GHz
-     - 15,089
-     - 57.1 pF
+     - 15,033
+     - 57.2 pF
      - 440 and 20
    * - Top, 1.2 GHz
-     - 11,240
+     - 10,985
      - 50.0 pF
      - 352 and 16
 
@@ -694,7 +691,8 @@ The specification lists these with their figures (Known limits).
 
 * The SRAM views are typical only, so SRAM timing, the SRAMs' power and the
   IR drop are estimates, and the drop also rests on the assumed bump map.
-* The block places 140,832 cells without taps and spares, against 116,000 planned.
+* The block places more cells than the 116,000 planned (specification,
+  Known limits).
 * Footprints that hold their bank columns force every fill. The address
   unit's slot FIFO and the shader's return credits must then cover up to
   27 quads out, the bound on the latency with forced fills, to keep the
@@ -703,10 +701,11 @@ The specification lists these with their figures (Known limits).
   partitions the rate is below 3.7 whatever they hold (specification,
   Throughput and Latency with fills).
 * DRC was read in draws of windows, 36 of the partition's 165 and 192 of the
-  block's 960 in the sign-off runs of these layouts, every draw clean.
-* The block's timing views are up to 2.9 ps optimistic against flat timing
-  on the sampled ports (``ring_out_valid`` setup at SS), and up to 9.6 ps
-  pessimistic, in the view check of ``project_checks_9`` (Timing views).
+  block's 960 in the sign-off runs of release 1.5's layouts
+  (``partition_signoff_20``, ``top_signoff_16``, and the same in the grade's),
+  every draw clean.
+* The block's timing views are a few ps optimistic against flat timing on
+  some sampled ports (Timing views).
 * Shift constraints need the kit's flop libraries without the clock gate
   arc condition, or a timer leaves the registers behind every clock gate
   untimed (Constraints). The views carry no antenna data and no dynamic

@@ -2489,9 +2489,9 @@ Known limits
   for every fill, and each forced cycle costs its partition a read cycle.
   With one fill every four cycles the rate then holds 3.7 only while no
   partition takes more than 30% of the fills. With fills on one partition
-  it is 3.274 samples per cycle (0.182 fills per cycle), on two partitions
-  in turn 3.500 and on three 3.668, against 3.7 (``test=forced_fills``,
-  Throughput).
+  it is 3.274 samples per cycle (0.182 fills per cycle, 3.273 in the 1.2
+  GHz grade's bench), on two partitions in turn 3.500 and on three 3.668,
+  against 3.7 (``test=forced_fills``, Throughput).
 * With forced fills the latency reaches its bound of 27 cycles, against
   the 17-cycle limit (Latency with fills).
 * With at most 17 quads out, as the address unit's slot FIFO and the
