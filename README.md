@@ -24,18 +24,25 @@ partition budgets from what each level gives, one port reference for the
 top and flat timing, a top hold margin of 10 ps from the measured
 flow-to-sign-off difference, a hold buffer recovery in the ECO stage, and
 partition views that carry their leakage (`runs/hold_recovery_1.rst`).
-The RTL, the testbench, the interfaces, the latency in cycles, the
-partition outline, the die and every locked limit are those of release
-1.2. The figures below are from the whole sign-off runs
-`partition_signoff_19` and `top_signoff_15` (1.1 GHz) and
-`partition_1200mhz_signoff_6` and `top_1200mhz_signoff_7` (1.2 GHz), each
-recorded with `--record` in `runs/signoff.csv` on b73c5bf, and from the
-project checks `project_checks_10` and `project_checks_1200mhz_5` on the
-same layouts. The release builds `release_6` of c5b7faf passed every step
-with the release bars and gave the same figures (`runs/release_6.rst`);
-the rows of cell counts (SLVT, logic, spare, decap and filler cells, hold
-buffers) and of the clock report and the channels are read from their
-final netlists, DEFs and check logs.
+In release 1.5 the RTL, the testbench, the interfaces, the latency in
+cycles, the partition outline, the die and every locked limit are those of
+release 1.2.
+
+Since the release the testbench has a `forced_fills` run, in which every
+fill is forced, and the top's limits hold its rate with fills to any
+partition to at least 3.7 samples per cycle. The RTL, the layout scripts
+and the layouts are those of release 1.5. The figures below are from the
+whole sign-off runs `partition_signoff_20` and `top_signoff_16` (1.1 GHz)
+and `partition_1200mhz_signoff_7` and `top_1200mhz_signoff_8` (1.2 GHz),
+recorded with `--record` in `runs/signoff.csv` on bb506f9, and from the
+project checks `project_checks_11` and `project_checks_1200mhz_6` on the
+same layouts. These runs laid both levels out again from an empty build
+folder and judged the same DEF and GDS bytes as the release builds
+`release_6` of c5b7faf (`runs/release_6.rst`). The rows of cell counts
+(SLVT, logic, spare, decap and filler cells, hold buffers) and of the clock
+report and the channels are read from the final netlists, DEFs and check
+logs of `release_6`, and the rate with at most 17 quads out from the cycle
+model (`runs/forced_fills_1.rst`).
 
 | Release | Commit | What it brought |
 |---|---|---|
@@ -58,8 +65,12 @@ with the locked limits beside it. The figures of releases 1.0 to 1.4 are in
 | Ring clock, scan shift | 4.0 ns, 10 ns | met in shift | met | met in shift | met |
 | Port register skew | 5% of the period: 45.45 ps (grade: 41.65 ps) | 20.0 ps | 19.8 ps | 13.3 ps | 16.8 ps |
 | Partition budgets, held by the boundary report at SS and FF (`func`) | every group 10 ps inside | tightest: fill data 20.2 ps above its minimum at FF, results 57.4 ps inside their maximum at SS | | tightest: pixels 15.8 ps above their minimum at FF, fill data 93.6 ps inside their maximum at SS | |
-| Peak rate; rate with one fill every fourth cycle | >= 4.0; >= 3.7 samples per cycle | 4.000; 4.000 (bench, `test=workload`) | | the same RTL and bench | |
-| Quad latency without fills or conflicts | <= 17 cycles | 16; 16 with fills | | 16; 16 with fills | |
+| Peak rate; rate with one fill every fourth cycle, footprints that move | >= 4.0; >= 3.7 samples per cycle | 4.000; 4.000 (bench, `test=workload`) | | 4.000; 4.000 (bench at 0.833 ns) | |
+| Rate with one fill every fourth cycle, every fill forced, fills to any partition | >= 3.7 samples per cycle | 3.729 (bench, `test=forced_fills`; 3.703 to 3.731 at seeds 1 to 5) | | 3.729 | |
+| The same, fills on one, two and three partitions | >= 3.7 samples per cycle | **not met**: 3.274, 3.500, 3.668 (`test=forced_fills`) | | **not met**: 3.273, 3.500, 3.668 | |
+| The same, fills to random partitions, at most 17 quads out (the address unit's slot FIFO and the shader's return credits) | >= 3.7 samples per cycle | **not met**: 3.685 to 3.697 (cycle model, `forced_fills_1`) | | the same RTL | |
+| Quad latency without fills or conflicts | <= 17 cycles | 16; 16 with fills that are not forced | | 16; 16 with fills that are not forced | |
+| Largest quad latency with forced fills | <= 17 cycles | **not met**: 27, the bound from the queue and credit sizes (`test=forced_fills`) | | **not met**: 27 | |
 | Accuracy | bit-exact to the model, within 1 ulp of the exact sum | every bench result bit-exact; worst case 0.97 ulp | | the same | |
 | Cells outside the approved list | 0 | 0 | 0 | 0 | 0 |
 | SLVT share of instances | <= 28% | 1.80% (556 cells) | 0.24% (43 cells) | 0.07% (22 cells) | 0.05% (8 cells) |
@@ -109,6 +120,19 @@ spare check, the view check, the scan shift and scan port checks, the reset
 state check, the clock report, the reserved M7 track and strap checks, the
 cell list and SLVT report and the cell budget.
 
+**The block misses the specification's rate and latency with forced
+fills.** Where the footprints keep their bank columns, every fill is forced
+and costs its partition a read cycle. The rate then holds 3.7 samples per
+cycle only while no partition takes more than 30% of the fills, the latency
+reaches its bound of 27 cycles, and a cluster that holds 17 quads out keeps
+the rate below 3.7 (table above; specification, Throughput, Latency with
+fills and Known limits). No sign-off check measures these five misses, so
+they stand in `signoff/pending` under keys of the project's own, and
+sign-off gives SIGNOFF PASS beside them: `make signoff
+SIGNOFF_ARGS=--record` on bb506f9 passed all six steps at both grades
+(`runs/forced_fills_1.rst`). Release 1.5 was built before the
+`forced_fills` run existed, so its release builds did not measure them.
+
 Closed in this release:
 
 - Hold buffers of the whole block: 5,916 at 1.1 GHz (target at most
@@ -140,8 +164,21 @@ Closed in this release:
   top sign-off failed setup by 4.1 ps on one endpoint (design review, row
   82).
 
+Closed since the release, with the RTL and layouts unchanged:
+
+- The rate and latency with forced fills are measured on the RTL
+  (`test=forced_fills`), and the latency with them is bounded at 27 cycles
+  from the queue and credit sizes, a bound the RTL reaches. The cycle model
+  is timed as the RTL and gives the testbench's rates within 0.02
+  (`runs/forced_fills_1.rst`).
+- The integration notes hand over release 1.5's figures (clock arrival,
+  view check, IR drop, power, leakage, decap, reference registers), each
+  with the run that gave it.
+
 Open or weak:
 
+- The rate with forced fills on one, two or three partitions, the rate
+  with at most 17 quads out and the latency with forced fills (above).
 - Power: sign-off's figure of the top counts the partitions' leakage twice
   since the views carry it (above, and design review row 81). Only without
   the repeat are both grades below release 1.4, at 1.2 GHz by 0.03 mW.
@@ -152,9 +189,10 @@ Open or weak:
   hold checks need 8.3 ps at FF on release 1.5's 1.1 GHz layout; flat
   timing's shift hold (+9.0 ps at FF) is what holds that boundary (design
   review, row 83).
-- The top's hold buffers at its input ports (2,401 at 1.1 GHz, up from
-  2,211 in release 1.4) stand at their minimum input delay of 0; that item
-  had its three attempts in an earlier release and stays as it is. The ECO
+- The top's hold buffers at its input ports, up from release 1.4 at 1.1
+  GHz, stand at their minimum input delay of 0 (specification, Known
+  limits); that item had its three attempts in an earlier release and
+  stays as it is. The ECO
   stage's recovery leaves the buffers on paths from or to ports, SRAMs and
   partitions.
 - In shift mode the kit's clock gates pass no clock in a timer once
@@ -163,9 +201,8 @@ Open or weak:
   sign-off and the hand-off check do (integration notes, Constraints).
 - The views carry no antenna data (the kit has no antenna rules or areas)
   and no dynamic power; the notes give what the cluster must use instead.
-- The top's cells in the channels (1,176 at 1.1 GHz, 1,159 at 1.2 GHz) lie
-  up to 142.3 um and 142.5 um from the nearest spare, since the channels
-  hold no island.
+- The top's cells in the channels lie far from the nearest
+  spare, since the channels hold no island (specification, Known limits).
 - The decap targets leave out the SRAMs' own charge, and dynamic drop is
   not analyzed by the flow or by sign-off, so neither the targets nor the
   partitions' shortfall (59.0 of 71.0 pF and 57.2 of 73.0 pF) are checked
@@ -177,8 +214,8 @@ Open or weak:
 - Open items of earlier releases that this release did not touch stand as
   `runs/releases.rst` and the specification's Known limits list them: the
   grade's channel mouths, the east-edge port buffers, the SRAMs' typical
-  views, the DRC window draws, the mutant survivors behind the clock gate
-  check and the rate with all fills on one partition.
+  views, the DRC window draws and the mutant survivors behind the clock
+  gate check.
 
 Resting on estimates:
 
@@ -244,6 +281,7 @@ the project's sign-off. Results go to `build/`.
 | `make handoff-check` | every hand-off file loaded in fresh sessions, and each SDC compared with sign-off's reading (`handoff-check-cases`: its broken copies) |
 | `make release-pictures` | the layout pictures in `runs/pictures`, from the DEFs that the build's sign-off runs judged |
 | `make signoff GRADE=1200mhz` | the same for the 1.2 GHz grade, in `build/*_1200mhz` (every target takes `GRADE`) |
+| `python3 scripts/throughput_model.py` | the cycle model of the request, fill and bank arbiter path: rates by fill spread and footprint, with at most 17 quads out, and the latency bound over seeds 1 to 5 (outside CI, about 1.5 minutes) |
 
 CI runs `bash .ci/run`, which installs what the flow needs beside the EDA
 tools and calls `make ci`.
