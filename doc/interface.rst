@@ -524,8 +524,10 @@ of ``core_rst_n``, and stays set while ``core_rst_n`` is low.
 After ``core_rst_n`` rises, ``fill_ready`` rises within 8 core cycles. The
 core asks the ring side for the configuration, and ``req_ready`` rises only
 when that copy has landed, within 64 core cycles plus 8 ring cycles.
-``req_ready`` rises only once ``ring_rst_n`` is also high, since the
-configuration comes from the ring side. A quad
+A core reset that ends while ``ring_rst_n`` is low, and has been for at least
+three ``ring_clk`` cycles, keeps ``req_ready`` low until ``ring_rst_n`` has
+risen, since the configuration comes from the ring side. If ``ring_rst_n``
+falls later than that, ``req_ready`` may rise before it. A quad
 offered in the first cycle after the reset ends is taken once ``req_ready``
 rises. ``config_pending`` falls at the second or third ``ring_clk`` edge
 after ``req_ready`` rises, or later if ``control`` was written in the
